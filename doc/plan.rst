@@ -1,0 +1,853 @@
+.. ===========================================================================
+.. plan.rst  specification, floorplan and clocking
+.. ===========================================================================
+
+==================================
+Stayton-ROB receive reorder buffer
+==================================
+
+-----------------------------------------
+Specification with floorplan and clocking
+-----------------------------------------
+
+1 Block description
+===================
+
+Stayton-ROB is the receive reorder and gap-fill buffer of the NIC. Multicast
+payload segments of 64 bytes arrive out of order, duplicated or missing, and
+the block writes every context's lines to host memory in sequence order. It
+runs on a 1.1 GHz core clock (909 ps) in ASAP7, with a 100 MHz register ring
+clock that is asynchronous to it.
+
+The block is built at two levels. The slice (``rob_slice``) is a hardened
+block that is placed eight times. Each slice owns the groups that hash to it,
+keeps a window bitmap per context, drops duplicate and out-of-window
+segments, stores the accepted lines in its own SRAM and offers contiguous
+lines for release. The top (``rob_top``) holds the two ingress streams, the
+broadcast to the slices, the release arbiter, the merge of slice output into
+one host write stream, the register ring node and the clock and reset roots.
+
+The size parameter ``CTX_PER_SLICE`` sets the number of contexts in a slice.
+It is 4, 8 or 16, planned at 8, and is defined once in the shared package
+(``rob_pkg::CTX_PER_SLICE``). The top never overrides it. Each context owns
+``W = 256 / CTX_PER_SLICE`` lines of the slice's buffer, so W is 32 at the
+planned value. Section 9.6 gives the rule that fixes the final value.
+
+The ports, header and register formats, and the outcome of every request
+that can meet another, are given in the Stayton-ROB interface
+specification. This document covers the structure, timing, floorplan and
+budgets behind them.
+
+2 Data flow
+===========
+
+A segment passes the units below in order. The top broadcasts one line a
+cycle, and both ingress streams share that bus.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Unit
+     - Level
+     - Function
+   * - Ingress skid buffers
+     - top, west
+     - Two entries on each stream. ``mc_ready`` and ``rp_ready`` come
+       straight from a register.
+   * - Repair gather
+     - top, west
+     - Joins two 256-bit repair beats with identical headers into one line.
+       Malformed beats are dropped and counted.
+   * - Ingress arbiter
+     - top, west
+     - Sends a formed repair line if its slice has a credit, otherwise the
+       multicast head if its slice has a credit. The slice is the XOR fold
+       of the 16 group bits to 3.
+   * - Broadcast stages
+     - top, spine
+     - Stage 1 at the west end drives columns 0 and 1 (slices 0, 1, 4, 5).
+       Stage 2 at the spine centre repeats stage 1 one cycle later and drives
+       columns 2 and 3 (slices 2, 3, 6, 7). Each stage holds header and data
+       once and one valid per slice.
+   * - Ingress FIFO
+     - slice
+     - Eight entries of header and data. Every pop returns one credit.
+   * - Test-and-set
+     - slice
+     - Matches the group against the enabled contexts and tests the window
+       bitmap in one cycle.
+   * - Write stage
+     - slice
+     - One entry. Writes the line to one data bank and the metadata macro
+       and then sets the line's ready bit.
+   * - Release candidate
+     - slice
+     - Picks one enabled context whose head line is ready, round-robin, and
+       holds its slot and host address.
+   * - Release arbiter
+     - top, centre
+     - Registers every slice's request count and grants one slice a cycle.
+   * - Merge chain
+     - top, spine
+     - A 609-bit AND-OR chain (data, address, metadata, valid) running east.
+   * - Host port
+     - top, east
+     - Output register and an eight-entry skid FIFO that is bypassed when
+       empty.
+   * - Ring node and register bus
+     - top, centre
+     - Ring frames on ``ring_clk``. One access at a time crosses to the core
+       domain and on to the slices.
+
+2.1 Ingress and broadcast
+-------------------------
+
+Each slice has an eight-entry FIFO, and the top holds eight credits for it.
+A credit is taken when a line is sent and returned by the slice's
+``in_credit`` pulse when the line leaves the FIFO. The FIFO therefore never
+overflows and the slice never pushes back. A repair line waits while its
+slice has no credit, and the multicast head may then go to another slice
+ahead of it. A multicast line whose slice has no credit holds the multicast
+stream until a credit returns.
+
+The broadcast bus carries 576 shared bits (512 data and 64 header) and one
+valid per slice. Stage 2 is a copy of stage 1, so an east slice sees every
+line one cycle after a west slice.
+
+2.2 Slice pipeline
+------------------
+
+Cycle k lies between edge k and edge k+1. The test stage takes the FIFO head
+in any cycle in which the FIFO is not empty and the test stage is not
+stalled. Every segment taken pops the FIFO whatever its outcome. The context
+match selects the lowest-numbered enabled context whose group register
+equals the header's group. With no match the segment is dropped as unbound.
+The window test uses one modular difference against the context's head:
+
+::
+
+   d = (seq - head[c]) mod 2^24
+
+A segment with d < W tests the seen bit of its slot. A set bit makes it a
+duplicate. A clear bit accepts it, sets the seen bit at edge k+1 and loads
+the line into the write stage at the same edge. A segment with d >= 2^23 is
+a late duplicate, and any other is out of window. Each kind of drop has its
+own counter.
+
+The write stage holds one line. In a cycle in which it holds a line and
+``rel_grant`` is low, the line is written to both macros of its bank and to
+the metadata macro. At the edge that ends that cycle the line's ready bit is
+set and the stage empties, and the test stage may reload it at the same
+edge. The write cannot drain in a grant cycle, because the grant reads the
+same single-port macros. The test stage therefore stalls in a cycle in which
+the write stage holds a line and ``rel_grant`` is high. This is the only
+stall in the slice.
+
+The release candidate register is reloaded at every edge from registered
+state. Among the enabled contexts whose head line is ready it picks one
+round-robin and holds the context, the slot, the host address (base plus 64
+times the context's release count) and a valid bit. A line becomes
+releasable only through its ready bit, never through its seen bit, so a
+release never reads a slot whose write is still pending.
+
+2.3 Release and merge
+---------------------
+
+In a grant cycle the slice uses its candidate. If the candidate is valid the
+macros read its slot, and at the edge that ends the grant cycle the slot's
+seen and ready bits clear, the head advances by one and the release count
+increases by one. The read data pass the 4:1 bank mux in the next cycle and
+load the egress register with ``eg_valid`` high. If the candidate is not
+valid the grant is empty. The egress register is then loaded with
+``eg_valid`` low, no head moves, and the slice's empty-grant counter
+increases. Only a disable applied after the slice counted the line can leave
+a granted slice without a candidate (section 5.2).
+
+The egress register drives zeros while ``eg_valid`` is low, so the merge is
+a plain OR of the slice outputs. The west slices merge into a register at
+the spine centre, that result and the east slices merge into a register at
+the east end, and the host output register follows. Since every pick
+reaches the host port after exactly six edges (section 3.1), two picks never
+meet in the chain.
+
+3 Pipeline timing
+=================
+
+3.1 Release path
+----------------
+
+The release pick is the top arbiter's decision in cycle p. The table gives
+the register loaded at each edge after the pick. An east slice's grant
+passes one more register, which its shorter path to the east end returns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Edge
+     - West slice (columns 0 and 1)
+     - East slice (columns 2 and 3)
+   * - 1
+     - grant register beside the slice (top)
+     - grant register at the spine centre
+   * - 2
+     - SRAM captures the read address (bank pair and metadata)
+     - grant register beside the slice (top)
+   * - 3
+     - bank mux into the slice egress register
+     - SRAM captures the read address
+   * - 4
+     - merge register at the spine centre
+     - bank mux into the slice egress register
+   * - 5
+     - merge register at the east end
+     - merge register at the east end
+   * - 6
+     - host output register
+     - host output register
+
+The grant cycle is the cycle after the grant register beside the slice is
+loaded, and the six edges meet the limit of the Stayton-ROB requirements,
+item 6. The rebank into 64-line macros adds no stage, because the bank mux
+shares the read cycle with the macro's clock-to-output (section 3.3).
+
+3.2 Test-and-set against head advance
+-------------------------------------
+
+Test-and-set, head advance and bit clearing all update at the same edge
+from registered state. The table follows a release of context c, head h and
+slot s = c·W + (h mod W), granted in cycle k.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Cycle or edge
+     - Release
+     - Test stage (segment of context c)
+   * - cycle k
+     - grant cycle, the candidate's slot is read
+     - tests against head h. Seq h finds seen[s] set and is a duplicate.
+       Seq h+W has d = W and is out of window.
+   * - edge k+1
+     - seen[s] and ready[s] clear, head becomes h+1, release count + 1
+     - an accepted segment sets its seen bit and loads the write stage
+   * - cycle k+1
+     - read data pass the bank mux, no grant to this slice
+     - tests against head h+1. Seq h has d = 2^24 − 1 and is late. Seq h+W
+       has d = W − 1, finds seen[s] clear and is accepted.
+   * - edge k+2
+     - egress register loaded
+     - the line of seq h+W is in the write stage
+   * - cycle k+2
+     - a new grant is possible
+     - the write of seq h+W takes place unless this is a grant cycle
+
+Back-to-back segments of one context see each other, because the seen bit
+is set at the edge that ends the test. The slot released in cycle k is
+written again no earlier than cycle k+2, after its read. The candidate
+loaded at the edge that ends a grant cycle still shows the old head, and it
+is never used, because no grant follows in the next cycle.
+
+3.3 Read cycle
+--------------
+
+The read address is captured at the edge that ends the grant cycle, and in
+the next cycle the data cross the bank mux into the egress register. The
+cycle budget below rests on the typical-only SRAM view, so every figure in
+it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - ps
+     - Source
+   * - clock period
+     - 909
+     - requirements, item 7
+   * - setup uncertainty
+     - −27
+     - requirements, item 7
+   * - macro ``clk`` to ``rd_out``, 218 ps derated by 10%
+     - −240
+     - typical-only view
+   * - egress register setup and clock skew
+     - −40
+     - estimate
+   * - left for bank wire, 4:1 mux and wire to the egress register
+     - 602
+     - estimate
+
+The longest bank wire runs from the north macro row to the logic band, about
+150 um in the slice floorplan of section 7.1. The placed slack from macro
+``rd_out`` to the egress register is the measured check, and it is kept in
+the run records.
+
+4 Memory organization
+=====================
+
+Each slice holds eight ``fakeram7_64x256`` (33.25 x 46.8 um, pins on one
+long edge on M4) and one ``fakeram7_256x32`` (8.36 x 42 um). The 256-line
+data buffer is four banks of 64 lines. Each bank is two macros, half A
+holding line bits 255:0 and half B holding bits 511:256. The metadata macro
+holds one 32-bit word per line. The macros sit behind the wrappers
+``rob_sram_64x256`` and ``rob_sram_256x32``. The withdrawn shapes
+``fakeram_256x128`` and ``fakeram_256x64`` never appear in a netlist or DEF
+of either level.
+
+The slot address of context c and sequence number s is:
+
+::
+
+   slot = c * W + (s mod W)
+
+Slot bits 7:6 select the bank and bits 5:0 the row. All nine macros are
+single-port with a registered read, in which the address is captured at an
+edge and ``rd_out`` is valid after it. Only the addressed bank's two macros
+are enabled by ``ce_in``, and the metadata macro takes part in every access.
+A slice therefore does one write or one read per cycle, and sustains one
+line every two cycles when it both stores and releases every line.
+
+The arbiter never grants one slice in two consecutive cycles, so every
+slice has at least one write cycle between two reads. The 4:1 bank mux sits
+in the read cycle. Its first two levels sit in the macro channels beside the
+banks (section 7.1), and the last level sits at the egress register.
+
+5 Credits and flow control
+==========================
+
+5.1 Ingress credits and FIFO depth
+----------------------------------
+
+The credit loop of an east slice runs through six steps, one cycle each.
+
+1. The ingress arbiter sends the line and takes the credit.
+2. Broadcast stage 1 holds the line.
+3. Broadcast stage 2 holds the line and drives ``in_valid``.
+4. The FIFO is written and the test stage can take the line.
+5. The pop loads the ``in_credit`` register.
+6. The credit counter at the west end counts the credit back.
+
+A slice receiving one line a cycle therefore holds about six credits in the
+loop. Each pop can also be delayed by one cycle when the test stage stalls
+behind a write in a grant cycle. With grants to a slice at most every other
+cycle, up to two such delays fall into one loop, and the depth is six plus
+two, eight entries and eight credits. A depth of four limited an east slice
+to four lines in five cycles (the Stayton-ROB design review, finding R2).
+
+5.2 Release requests and grants
+-------------------------------
+
+Every slice registers a three-bit request count at every edge. For each
+enabled context it takes the number of ready lines that run unbroken from
+the head, examined four deep (0 to 4), and it sums these over the contexts
+and saturates the sum at 7. Only lines that can be released in order are
+counted, so a grant never moves a head past a gap.
+
+The arbiter at the spine centre registers every slice's count in the centre
+request register. A slice s is eligible in cycle p when all of these hold:
+
+* its registered count minus its grants in flight is above zero, the
+  difference being clamped at zero,
+* it was not picked in cycle p−1,
+* a host credit is available.
+
+One eligible slice is picked round-robin each cycle. The grants in flight of
+a slice are its picks in the last 3 cycles for a west slice and the last 4
+for an east slice. That is the time until the centre request register shows
+the release. For a west slice the head moves at edge 2 after the pick, the
+slice's count register shows it at edge 3 and the centre register at
+edge 4. An east slice's extra grant register adds one cycle.
+
+Within its window an east slice has at most two picks in flight, because no
+slice is picked twice in a row. Examining every context four lines deep lets
+a slice with one active context keep one release every two cycles (finding
+R9 of the design review). The count of 7 is enough, because no more than
+two grants are ever subtracted from it.
+
+A disable can remove a line that a slice has already counted. The arbiter
+may then grant a slice whose candidate has become invalid, and the grant is
+empty as section 2.3 describes.
+
+5.3 Host credits
+----------------
+
+The host side holds nine credits, one for the host output register and eight
+for the skid FIFO. Each pick takes one. A credit returns when a line is
+accepted at the host port (``host_valid`` and ``host_ready`` both high), and
+when a pick's slot marker, the pick delayed six edges beside the merge
+chain, reaches the host output stage with the line's valid low. An empty
+grant thus returns its credit, and no credit leaks after disables.
+
+At full rate a credit is away from pick to acceptance for seven cycles (six
+edges and the cycle at the port), so seven credits keep one line a cycle
+moving and the two others absorb the return path. Because the arbiter picks
+only against a credit, the output register and FIFO can hold every line in
+flight when ``host_ready`` falls, and no register in the release pipeline
+ever stalls.
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks
+----------
+
+``core_clk`` (909 ps) clocks everything except the ring node. It has one
+tree per level. The top tree balances the slices' clock pins, using the
+insertion delay in the slice timing model, against the top's own registers.
+``ring_clk`` (10 ns) clocks only the ring node and the ring side of its
+crossing. Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the wrapper
+``rob_clock_gate``, with the test enable driven by ``scan_en``.
+
+Signals between the two clocks pass only the crossing of section 6.4. Its
+request, acknowledge and the core reset state pass through two-flop
+synchronizers (``rob_sync2``, no reset). Address, data and status are held
+stable while the handshake that qualifies them is up, and the constraints
+bound every crossing path to one core period so that the held bus has
+settled before the synchronized edge samples it.
+
+6.2 Core reset
+--------------
+
+Resets are synchronous and active low. ``core_rst_n`` is registered once at
+the top, which resets the top logic, and passed to every slice, which
+registers it once more at its edge. The top keeps its own copy of the second
+stage. Core reset is in progress while any of the three is low: the
+``core_rst_n`` input, the top's reset register, or the second stage.
+
+A core reset alone clears the contexts, windows, FIFOs, credits, host
+credits, drain marks and every counter, and sets ``SCRATCH`` to zero. While
+it is in progress, ``mc_ready``, ``rp_ready`` and ``host_valid`` are low, so
+no stream port takes or offers a transfer while the logic behind it is in
+reset. A line held in the skid buffers, the slices or the host FIFO is lost.
+The ingress credits return to eight per slice and the host credits to nine.
+
+The ring node and the core-side endpoint of the crossing are kept out of
+core reset. The endpoint answers every unanswered access with ERROR at once
+while core reset is in progress, and an access that waits on a slice when
+the reset begins is answered ERROR as well. An access answered ERROR leaves
+no trace after the reset, because the reset clears every register it could
+have reached.
+
+6.3 Ring reset
+--------------
+
+``ring_rst_n`` resets the ring node and the ring side of the crossing. While
+it is low, ``ring_out_valid`` is low and no frame is accepted, so frames
+arriving at the node are lost. A ring reset alone loses only the access in
+progress. The core side sees the request fall, completes the four-phase
+handshake and returns to idle. A write that had already reached the core
+side may have been performed, so software reads the register back after a
+ring reset. Core traffic is not affected.
+
+6.4 Ring crossing
+-----------------
+
+One register access at a time crosses from the ring node to the core side
+as a four-phase handshake.
+
+1. The ring side sets up address, write flag and data and raises the
+   request.
+2. The core side sees the synchronized request, performs the access and
+   raises the acknowledge with status and read data held.
+3. The ring side sees the synchronized acknowledge, takes the status and
+   data and lowers the request.
+4. The core side sees the request fall and lowers the acknowledge. The ring
+   side raises no new request until it has seen the acknowledge fall.
+
+The ring side also keeps a synchronized copy of the core reset state. It
+uses it only to refuse an access before raising the request, answering
+ERROR at once, so an access never waits on a core domain held in reset. The
+core side decides the outcome of every access that it receives.
+
+The core side decodes the address. A top register answers in one cycle. A
+slice register is reached over the register bus: a one-cycle ``reg_req`` to
+the slice selected by address bits 14:12, with shared ``reg_write``,
+``reg_addr`` and ``reg_wdata``, registered in the top on the way out and on
+the way back. The slice answers with ``reg_ack`` after a fixed latency.
+
+6.5 Modes and scan
+------------------
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns
+and ``scan_en`` is high. In ``func`` ``scan_en`` is held at 0.
+
+Full scan uses ``SDFH`` flops, which are swapped in after floorplan and
+stitched by location after global placement. The RTL declares the scan ports
+and ties ``scan_out`` low. Each slice has four chains (``scan_in[3:0]``,
+``scan_out[3:0]``), and the top passes slice i's chains straight to
+``scan_in[4i+3:4i]`` and ``scan_out[4i+3:4i]``. The top has four chains of
+its own on ports 35 to 32. Chains 35 to 33 run on ``core_clk`` and chain 32
+on ``ring_clk``. That gives 36 scan inputs and 36 scan outputs.
+
+A lockup latch is inserted wherever a chain passes from one clock tree to
+another, to keep shift free of hold races across the skew between them. No
+chain ends on the first stage of a synchronizer, because that flop may be
+metastable in functional mode.
+
+7 Floorplan
+===========
+
+The outlines below are estimates from section 9.1. At RTL freeze the slice
+outline is set so that cells, taps and macros fill 56% of its core, and the
+top outline follows from it.
+
+7.1 Slice
+---------
+
+The slice core is about 175 x 171 um. Every port is on the south edge, and
+the pins are grouped by interface.
+
+The eight data macros fill the north part in two rows of four. In each row
+the macros form two mirrored pairs, and each pair faces a vertical channel
+of about 20 um with its pin edges. The outer macros are flush with the core
+edge, and the two inner macros are placed back to back. The west channel
+serves half A of all four banks and the east channel half B. Each channel
+holds the first two levels of its half's bank mux.
+
+The metadata macro and the logic band sit between the macro rows and the
+south edge. The ingress FIFO is placed under the ingress pins at the west
+end of the edge, the egress register under the egress pins at the east end,
+and the release and register logic between them.
+
+7.2 Top
+-------
+
+The top is a rectangle of about 790 x 402 um, close to 2:1. The slices form
+two rows of four along a horizontal spine of 60 um that holds the top logic.
+The north row is placed R0 and the south row MX, so every slice faces the
+spine with its ports. Plain channels between slices are at most 10 um wide.
+A west strip of 30 um holds the ingress logic and an east strip of 30 um the
+host port.
+
+The pins are placed by edge as the table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 14 26
+
+   * - Edge
+     - Ports
+     - Pins
+     - Placement
+   * - west
+     - ``mc_*``, ``rp_*``
+     - 901
+     - spread along the whole edge
+   * - east
+     - ``host_*``
+     - 610
+     - spread along the whole edge
+   * - north
+     - ``ring_*``
+     - 132
+     - about 60 um above the two centre columns, reaching the spine on M7
+   * - south
+     - ``core_clk``, ``core_rst_n``, ``scan_*``
+     - 75
+     - spread below the two centre columns
+
+The ring pins were first placed over the 10 um centre channel, which holds
+too few positions (the design review, finding R10).
+
+8 Power grid
+============
+
+Slices use M1 and M2 rails with M5 and M6 straps, and their supply pins are
+the M6 straps. Slices route signals on M1 to M6. The top adds M8 and M9
+straps over everything and reaches the slices' M6 straps and its own M5 and
+M6 straps through M7. The top routes signals on M2 to M7.
+
+The static IR-drop limit of 3% per rail (the Stayton-ROB requirements,
+item 7) is shared out as 2% at the top and 1% in the slice, since the drops
+of the two levels add. The top takes the larger share because its straps
+carry the current of all eight slices and of its own logic.
+
+Power enters from the chip's bump array. The specification takes one bump
+per rail every 50 um in x and y, with the VSS array offset from the VDD array
+by half a pitch in both directions, and each bump feeding the M9 straps under
+its pad. Those bumps are the top's power sources. Over the 790 x 402 um
+outline that gives about 16 x 8 bumps per rail (estimate). The slice is
+analysed with its M6 supply pins as sources.
+
+Macro power for IR analysis is 1.6 mW per ``fakeram7_64x256`` and 0.8 mW per
+``fakeram7_256x32`` at full activity, which is 13.6 mW of macro power per
+slice and 108.8 mW for the block. Logic power is taken from the activity of
+the ``workload`` run of the testbench. The results of the IR analysis are in
+the run records.
+
+9 Budgets
+=========
+
+Every figure in this section that is not a kit dimension is an estimate. The
+measured counterparts come from the flow and are kept in the run records.
+
+9.1 Slice outline
+-----------------
+
+The slice's utilization is 56% (the Stayton-ROB requirements, item 4). The
+table derives the outline from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area
+   * - data macros, 8 x 33.25 x 46.8 um
+     - 8 x 1,556 = 12,449 um²
+   * - metadata macro, 8.36 x 42 um
+     - 351 um²
+   * - macro area
+     - 12,800 um²
+   * - cells after scan and repair, 23,000 cells (estimate)
+     - about 4,000 um²
+   * - filled area
+     - about 16,800 um²
+   * - core at 56%
+     - about 30,000 um²
+   * - core outline
+     - about 175 x 171 um
+
+The width is set by the macro rows, four macros of 33.25 um and two channels
+of about 20 um (173 um). The height holds two macro rows of 46.8 um and a
+logic band of about 77 um. The cell area is an estimate that the first
+synthesis replaces. The core area is then (12,800 um² + cell area) / 0.56,
+and each 1,000 um² of cells moves the height by about 10 um at the fixed
+width.
+
+9.2 Macro channels
+------------------
+
+Each macro channel receives 256 write-data wires and sends out 256
+read-data wires, together with the address, write enable and the four bank
+enables of its half, about 523 vertical wires at its south end. The macro
+pins are on M4 and face the channel. The ASAP7 routing pitches are 36 nm on
+M3 (vertical), 48 nm on M4 (horizontal) and M5 (vertical), and seven M2
+tracks per 270 nm cell row (horizontal). The table compares the tracks of a
+20 um channel with the wires it carries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Direction and layer
+     - Tracks
+     - Wires
+     - Use
+   * - vertical, M3 over 20 um
+     - 555
+     -
+     -
+   * - vertical, M5 over 20 um
+     - 416
+     -
+     -
+   * - vertical, M3 and M5
+     - 971
+     - 523
+     - 54%
+   * - horizontal, M4 over one macro (46.8 um)
+     - 975
+     - 521 per side
+     - 53%
+   * - horizontal, M2 over one macro (46.8 um)
+     - 1,213
+     - mux cells
+     -
+
+Each macro brings 521 signal pins to its edge. The two macros facing each
+other use the same M4 rows, and a row serves both when each macro's wires
+turn vertical in its own half of the channel, which gives the 53% above. The
+M5 straps and the mux cells of the channel take part of the remaining
+tracks. A 10 um channel would offer 485 vertical tracks, fewer than the 523
+wires, so the channel is about 20 um. The slice's global route overflow is
+the measured check.
+
+9.3 Spine tracks
+----------------
+
+The widest cut through the spine crosses the broadcast bus (576 shared bits
+and 8 valids), the 609-bit merge chain (512 data, 64 address, 32 metadata and
+a valid), and about 100 grant, request, credit, reset and register bus
+wires, about 1,300 horizontal wires in all. The spine is 60 um high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Layer (horizontal)
+     - Tracks in 60 um
+     - Note
+   * - M2, seven tracks per 270 nm row
+     - 1,555
+     - mostly taken by the spine's own cells
+   * - M4, 48 nm
+     - 1,250
+     -
+   * - M6, 64 nm
+     - 937
+     - shared with the M6 power straps
+   * - M4 and M6
+     - 2,187
+     - 1,300 wires use about 60%
+
+The long wires fit on M4 and M6 alone, and M2 remains for the local wiring
+of the spine's logic. The top's global route overflow is the measured check.
+
+9.4 Pins
+--------
+
+The slice has 1,282 signal pins on its 175 um south edge. The table groups
+them by interface and gives the edge length each group needs at two M5
+tracks (96 nm) per pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 12 18
+
+   * - Group
+     - Ports
+     - Pins
+     - Edge
+   * - ingress
+     - ``in_valid``, ``in_hdr``, ``in_data``, ``in_credit``
+     - 578
+     - 55.5 um
+   * - egress
+     - ``eg_valid``, ``eg_data``, ``eg_addr``, ``eg_meta``
+     - 609
+     - 58.5 um
+   * - release
+     - ``rel_request``, ``rel_grant``
+     - 4
+     - 0.4 um
+   * - register bus
+     - ``reg_*``
+     - 80
+     - 7.7 um
+   * - clock, reset, scan
+     - ``core_clk``, ``core_rst_n``, ``scan_*``
+     - 11
+     - 1.1 um
+   * - total
+     -
+     - 1,282
+     - 123 um
+
+At the top the west edge needs 86.5 um for its 901 pins at two M4 tracks
+each, the east edge 58.6 um for 610, and the north edge 12.7 um for the 132
+ring pins at two M5 tracks. Every group fits with room to spread it.
+
+9.5 Port budgets
+----------------
+
+The top's port budgets come from the Stayton-ROB requirements, item 7, one
+for each interface, applied to every signal of that interface in both
+directions. They are listed with the ports in the interface specification.
+In ``func`` the scan ports carry 20% of the period of their chain's clock,
+because the chains of the far slices cross half the die to reach them (the
+design review, finding R12). In ``shift`` every port carries 50% of the
+10 ns period.
+
+The slice's partition budgets follow from the wire lengths of the top
+floorplan. The rate used is about 85 ps per 100 um of buffered wire at SS,
+the rate that the scan-port case of finding R12 implies (508 um in about
+430 ps). The table gives the external share of each slice interface, taken
+at the worst of the eight placements. These are estimates. The slice SDC
+carries the values in force, and they are rederived from the placed top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 17 17
+
+   * - Slice ports
+     - Top path and longest wire
+     - Wire
+     - External share
+   * - ``in_valid``, ``in_hdr``, ``in_data``
+     - broadcast stage register to the farthest slice of its column pair
+     - about 250 um
+     - 30% (estimate)
+   * - ``rel_grant``
+     - grant register beside the slice
+     - about 20 um
+     - 10% (estimate)
+   * - ``in_credit``
+     - to the credit counters at the west end, from column 3
+     - about 620 um
+     - 60% (estimate)
+   * - ``rel_request``
+     - to the centre request register, from column 0
+     - about 300 um
+     - 35% (estimate)
+   * - ``eg_valid``, ``eg_data``, ``eg_addr``, ``eg_meta``
+     - through the AND-OR merge into the centre or east merge register
+     - about 260 um
+     - 35% (estimate)
+   * - ``reg_*``, ``core_rst_n``
+     - top registers at the spine centre, from column 0
+     - about 300 um
+     - 40% (estimate)
+
+The grant input feeds the SRAM address path of the grant cycle, so its
+budget is short and its top register sits beside the slice. The credit
+output has the longest wire but leaves the slice straight from a register.
+
+9.6 Cell counts and CTX_PER_SLICE
+---------------------------------
+
+The cells are counted at the first synthesis. ``CTX_PER_SLICE`` is then set
+to the value in {4, 8, 16} whose slice count comes nearest the estimate of
+23,000 cells. Scan, clock gates, the 5% OCV derate and the uncertainty are in
+every timing figure from the first placement. SLVT cells stay at or under
+35% of the cells at each level.
+
+The flops named in this specification come to about 10,000 at the top, and
+with their selecting logic the top is about 17,000 cells at synthesis
+(estimate), above the 15,000 of the Stayton-ROB requirements, item 3. No
+function is cut to reach that figure. The top's planned size is restated
+from the count of the first synthesis, which is kept in the run records.
+
+10 Throughput and workload
+==========================
+
+The block moves one line a cycle in and out while traffic spreads over four
+or more slices, and one slice alone sustains one line every two cycles. The
+testbench reports ``in_lines_per_kcycle`` and ``out_lines_per_kcycle`` from
+the ``workload`` run and ``one_slice_lines_per_kcycle`` from the
+``one_slice`` run. The bars are 1,000, 1,000 and 500 lines per 1,000 cycles.
+
+The ``workload`` run follows the traffic model below.
+
+* Eight contexts are spread over at least four slices, including the east
+  slices 2, 3, 6 and 7.
+* Lines arrive in runs of five consecutive lines to one slice. This is the
+  pattern that exposed the short credit loop (finding R2).
+* Lines are reordered with a bounded displacement inside the window, and the
+  gaps are filled by repair lines.
+* The steady window of at least 4,000 cycles carries no duplicates, because
+  a duplicate takes a broadcast cycle and produces no host line, so in and
+  out could not both reach one line a cycle.
+* Duplicates and out-of-window segments are sent after the steady window.
+
+One line a cycle out needs at least two slices with a releasable line in
+every cycle, because a slice is never granted twice in a row. A slice that
+takes a quarter of the traffic uses its macros in half of the cycles, one
+write and one read for every line.
+
+11 Protocol models
+==================
+
+The window protocol is model-checked in Murphi before the slice's window
+logic is written. The ``messages`` model covers segments, duplicates,
+retransmits and releases of two contexts in one slice. The ``pipeline``
+model covers the slice cycle by cycle: FIFO pop, test-and-set, write, ready,
+grant, read and head advance, with the only stall that section 2.2 states.
+Both run at a window of two lines. They check that every line is released
+once, in order and with its own data, and that no state deadlocks. What each
+model leaves out and its result are kept with the model and in the run
+records.
