@@ -1,0 +1,962 @@
+.. ===========================================================================
+.. interface.rst  ports, formats, registers and ordering rules
+.. ===========================================================================
+
+==================================
+Stayton-ROB receive reorder buffer
+==================================
+
+------------------------
+Interface specification
+------------------------
+
+1 Ports
+=======
+
+The block ``rob_top`` has two valid/ready ingress streams, one valid/ready
+host write stream, a register ring port and the scan ports. Every port name
+begins with the prefix of its interface. The stream and reset ports are on
+``core_clk`` (909 ps) and the ring ports on ``ring_clk`` (10 ns). The budget
+is the share of the cycle taken outside the block, in ``func`` mode, and
+applies in both directions to every signal of the interface.
+
+The ports are listed in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 7 7 11 14 44
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - core
+     -
+     - core clock, 1.1 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core
+     - 455 ps
+     - synchronous core reset, active low
+   * - ``mc_valid``
+     - in
+     - 1
+     - core
+     - 410 ps
+     - multicast line offered
+   * - ``mc_ready``
+     - out
+     - 1
+     - core
+     - 410 ps
+     - multicast line taken when both are high, driven from a register
+   * - ``mc_data``
+     - in
+     - 512
+     - core
+     - 410 ps
+     - multicast line
+   * - ``mc_hdr``
+     - in
+     - 64
+     - core
+     - 410 ps
+     - segment header (section 2.1)
+   * - ``rp_valid``
+     - in
+     - 1
+     - core
+     - 455 ps
+     - repair beat offered
+   * - ``rp_ready``
+     - out
+     - 1
+     - core
+     - 455 ps
+     - repair beat taken when both are high, driven from a register
+   * - ``rp_data``
+     - in
+     - 256
+     - core
+     - 455 ps
+     - one half of a repair line
+   * - ``rp_hdr``
+     - in
+     - 64
+     - core
+     - 455 ps
+     - segment header, the same on both beats of a line
+   * - ``rp_beat``
+     - in
+     - 1
+     - core
+     - 455 ps
+     - 0 for line bits 255:0, 1 for bits 511:256
+   * - ``host_valid``
+     - out
+     - 1
+     - core
+     - 365 ps
+     - host line offered, driven from the output register
+   * - ``host_ready``
+     - in
+     - 1
+     - core
+     - 365 ps
+     - host line taken when both are high
+   * - ``host_data``
+     - out
+     - 512
+     - core
+     - 365 ps
+     - released line
+   * - ``host_addr``
+     - out
+     - 64
+     - core
+     - 365 ps
+     - host byte address of the line
+   * - ``host_meta``
+     - out
+     - 32
+     - core
+     - 365 ps
+     - metadata word (section 4)
+   * - ``ring_clk``
+     - in
+     - 1
+     - ring
+     -
+     - register ring clock, 100 MHz, asynchronous to ``core_clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - ring
+     - 5 ns
+     - synchronous ring reset, active low
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ring
+     - 5 ns
+     - a frame is present in this ring cycle
+   * - ``ring_in_frame``
+     - in
+     - 64
+     - ring
+     - 5 ns
+     - incoming frame (section 5)
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ring
+     - 5 ns
+     - a frame is sent in this ring cycle
+   * - ``ring_out_frame``
+     - out
+     - 64
+     - ring
+     - 5 ns
+     - outgoing frame
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - 20%
+     - scan shift enable, held at 0 in ``func``
+   * - ``scan_in``
+     - in
+     - 36
+     - see text
+     - 20%
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 36
+     - see text
+     - 20%
+     - chain outputs
+
+Scan chains 4i+3 to 4i belong to slice i. Chains 35 to 33 are the top's own
+chains on ``core_clk`` and chain 32 is the top's chain on ``ring_clk``. The
+scan budget is 20% of the period of the chain's clock in ``func`` and 50% of
+the 10 ns period in ``shift``, where every port carries 50%. The RTL ties
+``scan_out`` low, and the chains are stitched in layout.
+
+A transfer takes place on a stream in every cycle in which its valid and
+ready are both high. ``host_data``, ``host_addr`` and ``host_meta`` are
+meaningful only while ``host_valid`` is high, and they stay unchanged while
+``host_valid`` is high and ``host_ready`` is low.
+
+2 Ingress streams
+=================
+
+2.1 Segment header
+------------------
+
+Both streams carry the 64-bit header below with every beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Bits
+     - Field
+     - Use
+   * - 63:48
+     - group
+     - selects the slice by hash and the context by match
+   * - 47:24
+     - seq
+     - segment sequence number, modulo 2^24
+   * - 23:16
+     - path
+     - fabric tree, stored
+   * - 15
+     - last
+     - last segment of a message, stored
+   * - 14
+     - err
+     - upstream error flag, stored
+   * - 13:7
+     - len
+     - valid bytes, 1 to 64, stored
+   * - 6:0
+     - reserved
+     - ignored
+
+The block stores path, last, err and len as received and checks none of
+them. The group g selects the slice by an XOR fold.
+
+::
+
+   slice = g[2:0] ^ g[5:3] ^ g[8:6] ^ g[11:9] ^ g[14:12] ^ {2'b00, g[15]}
+
+A segment is seen only by that slice, so a context receives segments only
+when it is bound in the slice that its group hashes to. Inside the slice the lowest-numbered enabled context whose ``GROUP``
+register equals the group takes the segment.
+
+2.2 Multicast stream
+--------------------
+
+A multicast beat is one whole line, ``mc_data`` bits 511:0. The stream holds
+while the line at its head waits for a credit of its slice.
+
+2.3 Repair stream
+-----------------
+
+A repair line is sent as two beats with the same header, ``rp_beat`` 0
+carrying line bits 255:0 and then ``rp_beat`` 1 carrying bits 511:256. The
+gather stage holds at most one beat 0. The table gives its response to each
+beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Held
+     - Beat taken
+     - Outcome
+   * - nothing
+     - beat 0
+     - the beat is held
+   * - beat 0
+     - beat 0
+     - the held beat is dropped and ``REPAIR_BEAT0_DROPS`` counts it, the new
+       beat is held
+   * - beat 0, header H
+     - beat 1, header H
+     - a line is formed, nothing is held
+   * - beat 0, header H
+     - beat 1, other header
+     - the beat 1 is dropped and ``REPAIR_BEAT1_DROPS`` counts it, the beat 0
+       stays held
+   * - nothing
+     - beat 1
+     - the beat 1 is dropped and ``REPAIR_BEAT1_DROPS`` counts it
+
+Headers are compared in all 64 bits, reserved bits included. A formed line
+is then offered to the ingress arbiter, and ``rp_ready`` stays low while it
+waits for a credit of its slice.
+
+2.4 Arbitration between the streams
+-----------------------------------
+
+The broadcast bus carries one line a cycle. A formed repair line goes first
+when its slice has a credit, otherwise the multicast line at the head of its
+stream goes when its slice has a credit. A repair line that waits for a
+credit does not block multicast lines for other slices.
+
+3 Window test
+=============
+
+Every context has a head, the sequence number of the next line to release,
+and a window of W = 256 / ``CTX_PER_SLICE`` lines (32 at the planned value
+of 8). A segment is tested with
+
+::
+
+   d = (seq - head) mod 2^24
+
+and the table gives the outcomes. Each outcome increases the slice counter
+named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Difference
+     - Outcome
+   * - d < W, seen bit clear
+     - accepted, ``ACCEPTED`` + 1, the seen bit is set and the line is
+       stored
+   * - d < W, seen bit set
+     - duplicate, ``DUPLICATES`` + 1
+   * - W <= d < 2^23
+     - out of window, ``OUT_OF_WINDOW`` + 1
+   * - d >= 2^23
+     - late duplicate, ``LATE`` + 1
+   * - no enabled context matches the group
+     - unbound, ``UNBOUND`` + 1
+
+The boundaries are shown for W = 32 and a head of 0x000100.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - d
+     - seq
+     - Outcome
+   * - 0
+     - 0x000100
+     - seen bit tested (the head line)
+   * - W − 1 = 31
+     - 0x00011F
+     - seen bit tested
+   * - W = 32
+     - 0x000120
+     - out of window
+   * - 2^23 − 1
+     - 0x8000FF
+     - out of window
+   * - 2^23
+     - 0x800100
+     - late
+   * - 2^24 − 1
+     - 0x0000FF
+     - late (the line just released)
+
+The same test holds across the wrap of the sequence number. With W = 32 and
+a head of 0xFFFFF0 the outcomes are as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - seq
+     - d
+     - Outcome
+   * - 0xFFFFF0
+     - 0
+     - seen bit tested
+   * - 0xFFFFF5
+     - 5
+     - seen bit tested
+   * - 0x00000F
+     - 31
+     - seen bit tested
+   * - 0x000010
+     - 32
+     - out of window
+   * - 0x7FFFEF
+     - 2^23 − 1
+     - out of window
+   * - 0x7FFFF0
+     - 2^23
+     - late
+   * - 0xFFFFEF
+     - 2^24 − 1
+     - late
+
+A segment 2^24 away from one inside the window cannot be told from it. The
+fabric must keep every segment of a context within 2^23 of its head.
+
+4 Host write stream
+===================
+
+Every context's lines leave in sequence order, one line per transfer, with
+``host_data`` carrying line bits 511:0. Repair lines carry beat 0 in bits
+255:0. The address of a line is
+
+::
+
+   host_addr = BASE + 64 * RELEASED   (mod 2^64)
+
+where ``BASE`` is the context's 64-bit base (``BASE_HI``, ``BASE_LO``) and
+``RELEASED`` is the number of the context's lines released before this one
+since the context was enabled. The first line of a binding, sequence number ``START``, is
+written to ``BASE``. The address keeps rising when the sequence number
+wraps.
+
+The metadata word on ``host_meta`` is the header's bits 23:7 with zeros
+above, as the table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Header bits
+   * - 31:17
+     - zero
+     -
+   * - 16:9
+     - path
+     - 23:16
+   * - 8
+     - last
+     - 15
+   * - 7
+     - err
+     - 14
+   * - 6:0
+     - len
+     - 13:7
+
+From the pick of a line for release to its appearance at the host output
+register takes six cycles. With traffic over four or more slices the block
+takes and delivers one line a cycle. One slice alone delivers one line every
+two cycles.
+
+5 Register ring
+===============
+
+5.1 Frame format
+----------------
+
+The ring carries 64-bit frames, one per ring cycle, qualified by
+``ring_in_valid`` and ``ring_out_valid``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Bits
+     - Field
+     - Values
+   * - 63:62
+     - kind
+     - 01 read request, 10 write request, 11 response, 00 reserved
+   * - 61:56
+     - node id
+     - destination of a request, or the responding node of a response
+   * - 55:54
+     - status
+     - in a response: 00 OK, 01 ERROR (core domain in reset), 10 BUSY,
+       11 DECODE (unmapped address)
+   * - 53:48
+     - tag
+     - copied from the request into its response
+   * - 47:32
+     - address
+     - register address (section 6), copied into the response
+   * - 31:0
+     - data
+     - write data in a write request, read data in an OK read response,
+       otherwise 0
+
+The node id of this block is 0x05 (``rob_pkg::RING_NODE_ID``). A response
+carries kind 11, node id 0x05, its status, and the request's tag and
+address.
+
+5.2 Node behaviour
+------------------
+
+The node registers its output, so every frame spends one ring cycle in it.
+The node is busy from the ring cycle in which it accepts a request until the
+response has been sent and the acknowledge of its crossing has fallen. The
+table gives the output for every input in a ring cycle outside ring reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 22 46
+
+   * - Input
+     - Node
+     - Output in the next ring cycle
+   * - a frame that is not a request for 0x05 (another node id, any
+       response, kind 00)
+     - any
+     - the same frame, unchanged
+   * - a request for 0x05
+     - idle, core domain not in reset
+     - empty slot, and the access starts
+   * - a request for 0x05
+     - idle, core domain in reset
+     - ERROR response in the request's slot, the access is not started
+   * - a request for 0x05
+     - busy
+     - BUSY response in the request's slot, data 0, the access is not
+       started
+   * - empty slot
+     - response waiting
+     - the response
+   * - empty slot
+     - no response waiting
+     - empty slot
+
+The core domain counts as in reset for the node while a synchronized copy of
+its reset state shows reset. The core side decides the outcome of every
+access that the node starts. A top register answers at once, a slice
+register after a register bus access, and an unmapped address with DECODE.
+
+Every request for 0x05 receives exactly one response outside ring reset.
+Software sends the next request to this node after the response to the
+previous one, and a BUSY answer is repeated later.
+
+6 Register map
+==============
+
+6.1 Address decode
+------------------
+
+The ring address is 16 bits wide and is decoded as the table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Address
+     - Target
+   * - 0x0000 to 0x7FFF
+     - slice registers, slice = addr[14:12], local address addr[11:0]
+   * - 0x8000 to 0x8005
+     - top registers (section 6.4)
+   * - any other
+     - DECODE
+
+Within a slice the local address selects the register as below. Every local
+address that the table does not list answers DECODE.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Local address
+     - Register
+   * - 0x000 + 16 c + n
+     - context register n (0 to 6) of context c, c < ``CTX_PER_SLICE``
+   * - 0x100 + n
+     - slice counter n (0 to 6)
+   * - 0xF00
+     - ``CONFIG``
+
+For example, ``BASE_LO`` of context 5 in slice 3 is at 0x3053, and
+``UNBOUND`` of slice 6 at 0x6104.
+
+6.2 Context registers
+---------------------
+
+Every context has the registers in the table. All reset to 0 on core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 10 10 58
+
+   * - n
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x0
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 enable. A write of 1 while 0 binds the context, a write of 0
+       while 1 disables it, a write of the current value does nothing.
+       Other bits read 0.
+   * - 0x1
+     - ``GROUP``
+     - RW*
+     - 0
+     - 15:0 group
+   * - 0x2
+     - ``START``
+     - RW*
+     - 0
+     - 23:0 first sequence number of the binding
+   * - 0x3
+     - ``BASE_LO``
+     - RW*
+     - 0
+     - 31:0 host base address, low half
+   * - 0x4
+     - ``BASE_HI``
+     - RW*
+     - 0
+     - 31:0 host base address, high half
+   * - 0x5
+     - ``HEAD``
+     - RO
+     - 0
+     - 23:0 current head sequence number
+   * - 0x6
+     - ``RELEASED``
+     - RO
+     - 0
+     - 31:0 lines released since the last enable
+
+RW* registers ignore a write while the context is enabled, and the write
+still answers OK. A write to an RO register is ignored and answers OK. Reads
+return the value of every RW, RW* and RO register. ``HEAD`` and
+``RELEASED`` keep their values after a disable until the next enable.
+
+Binding loads ``HEAD`` from ``START``, clears ``RELEASED``, and clears the
+context's seen and ready bits. Disabling drops every unreleased line of the
+context. A disabled context offers no line for release.
+
+6.3 Slice counters and CONFIG
+-----------------------------
+
+The slice counters are 32-bit, read-only, wrap at 2^32 and are cleared by
+core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 66
+
+   * - n
+     - Name
+     - Counts
+   * - 0x0
+     - ``ACCEPTED``
+     - segments accepted by the window test
+   * - 0x1
+     - ``DUPLICATES``
+     - segments dropped on a set seen bit
+   * - 0x2
+     - ``LATE``
+     - segments dropped with d >= 2^23
+   * - 0x3
+     - ``OUT_OF_WINDOW``
+     - segments dropped with W <= d < 2^23
+   * - 0x4
+     - ``UNBOUND``
+     - segments dropped with no matching enabled context, and accepts
+       suppressed by an enable or disable (section 8.4)
+   * - 0x5
+     - ``RELEASED_TOTAL``
+     - lines released by the slice
+   * - 0x6
+     - ``EMPTY_GRANTS``
+     - grants that found no line to release
+
+``CONFIG`` (local 0xF00) is read-only and holds ``CTX_PER_SLICE`` in bits
+15:8 and W in bits 7:0, zero above. It reads 0x00000820 at the planned 8
+contexts, 0x00000440 at 4 and 0x00001010 at 16.
+
+6.4 Top registers
+-----------------
+
+The top registers are listed in the table. All but ``ID`` are reset by core
+reset, and the counters wrap at 2^32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 9 13 42
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x8000
+     - ``ID``
+     - RO
+     - 0x524F4201
+     - constant
+   * - 0x8001
+     - ``SCRATCH``
+     - RW
+     - 0
+     - 31:0
+   * - 0x8002
+     - ``REPAIR_BEAT0_DROPS``
+     - RO
+     - 0
+     - 31:0 repair beats 0 dropped
+   * - 0x8003
+     - ``REPAIR_BEAT1_DROPS``
+     - RO
+     - 0
+     - 31:0 repair beats 1 dropped
+   * - 0x8004
+     - ``DRAIN``
+     - RO
+     - 0
+     - bit 0 set while a line granted before the last disable is still in
+       flight
+   * - 0x8005
+     - ``HOST_LINES``
+     - RO
+     - 0
+     - 31:0 lines accepted at the host port
+
+7 Software sequences
+====================
+
+To bind a context, software writes ``GROUP``, ``START``, ``BASE_LO`` and
+``BASE_HI`` while ``CTRL`` is 0, in the slice that the group hashes to, and
+then writes 1 to ``CTRL``. The context then accepts segments from ``START``
+on and writes line ``START`` to ``BASE``.
+
+To end a binding, software writes 0 to ``CTRL`` and waits for the OK
+response. Lines granted before the disable still reach the host. Software
+must read ``DRAIN`` until it reads 0 before it reuses the context's host
+buffer. The lines written are then exactly those at ``BASE`` to
+``BASE + 64 * (RELEASED - 1)``. ``DRAIN`` covers every line in flight when a
+disable completes, whatever its context, and stays set while
+``host_ready`` holds those lines back.
+
+A grant in flight that finds its line removed by the disable becomes an
+empty grant. It sends no line and returns its host credit, so any number of
+disables leaves the release rate unchanged.
+
+8 Requests that meet
+====================
+
+This section gives the outcome wherever two requests can meet on one
+address or resource. Cycle k is the cycle between edge k and edge k+1 of
+``core_clk`` in the slice.
+
+8.1 One sequence number twice
+-----------------------------
+
+The table gives the outcome for the second copy of a segment of one
+context, by the time it is tested.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Second copy tested
+     - Outcome
+   * - offered on both streams in one cycle
+     - the broadcast bus sends one of them first, and that one is tested
+       first. Which copy is stored is free.
+   * - in the cycle after the first copy's test
+     - duplicate, because the seen bit is set at the edge that ends the
+       first test
+   * - later, before the line is released
+     - duplicate
+   * - in the grant cycle that releases the line
+     - duplicate, tested against the old head
+   * - after the edge that ends that grant cycle
+     - late, while the segment is within 2^23 behind the head
+   * - after the first copy was dropped as out of window or unbound
+     - tested afresh, the first copy left no trace
+
+8.2 A release and an arrival on one slot
+----------------------------------------
+
+Only the head line h and line h + W map to the head's slot inside the
+window. When line h is released in grant cycle k, a segment h + W tested in
+cycle k has d = W and is out of window. Tested in cycle k+1 or later it has
+d = W − 1, finds the seen bit cleared at edge k+1 and is accepted. Its write
+takes place in cycle k+2 at the earliest, after the read of cycle k, so the
+released line leaves with its own data.
+
+8.3 A test in a grant cycle
+---------------------------
+
+A segment tested in a grant cycle sees the head and bits from before the
+release. The table gives the cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case in grant cycle k
+     - Outcome
+   * - write stage empty
+     - the test proceeds, and an accepted line is written in cycle k+1
+   * - write stage holds a line
+     - the test stage stalls for cycle k, and the segment is tested in
+       cycle k+1 against the new head
+   * - segment for the line being released
+     - duplicate
+   * - segment h + W of the released context
+     - out of window
+
+No grant reaches one slice in two consecutive cycles, so the stall lasts one
+cycle.
+
+8.4 Enable and disable with traffic in flight
+---------------------------------------------
+
+A ``CTRL`` write takes effect at the edge that ends its register cycle in the
+slice. The table gives the outcome for a segment or line of the context at
+each place when that edge comes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Place
+     - Disable
+     - Enable
+   * - in the skid buffers, the broadcast stages or the FIFO
+     - tested later, unbound unless another enabled context has its group
+     - tested later against the new head
+   * - accepted by the test in the cycle that ends at that edge
+     - the accept is suppressed, no seen bit is set, the line is not stored,
+       ``UNBOUND`` + 1
+     - the same as for a disable
+   * - in the write stage
+     - discarded, no ready bit is set
+     - discarded, no ready bit is set
+   * - stored and ready, not granted
+     - dropped, never released
+     - not possible, dropped at the disable
+   * - held in the release candidate
+     - candidate cleared
+     - none held, cleared at the disable
+   * - granted, grant cycle before or in the cycle of the disable
+     - released to the host, counted in ``RELEASED``, covered by ``DRAIN``
+     - not possible
+   * - picked, grant cycle after the change
+     - the grant takes another context's candidate or is empty
+       (``EMPTY_GRANTS`` + 1, host credit returned)
+     - not possible
+   * - in the top's merge chain or host FIFO
+     - delivered, covered by ``DRAIN``
+     - delivered
+
+A discarded write-stage line stays counted in ``ACCEPTED``. A drop other
+than an accept in the cycle of the change is counted as usual.
+
+8.5 Register accesses
+---------------------
+
+Only one register access is in progress at a time, so two accesses never
+meet at a register. The table gives the outcome of an access that meets
+traffic or state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Access
+     - Outcome
+   * - write to ``GROUP``, ``START``, ``BASE_LO`` or ``BASE_HI`` while the
+       context is enabled
+     - ignored, answers OK
+   * - write of the current value to ``CTRL``
+     - no action, answers OK
+   * - write to an RO register
+     - ignored, answers OK
+   * - read of ``HEAD``, ``RELEASED`` or a counter during traffic
+     - returns the value of the cycle in which the slice takes the access
+   * - disable in the grant cycle of one of the context's lines
+     - the grant completes (section 8.4)
+
+8.6 Two ring frames at the node
+-------------------------------
+
+Passing frames always move on, one ring cycle through the node. The table
+gives the cases in which a frame meets the node's own work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - request for 0x05 while an access crosses
+     - BUSY response in the request's slot, the request is not performed
+   * - request for 0x05 while a response waits
+     - BUSY response in the request's slot, the response keeps waiting
+   * - a passing frame while a response waits
+     - the frame is forwarded, the response keeps waiting
+   * - empty slot while a response waits
+     - the response is sent
+
+A response leaves only in an empty slot, so the ring must carry empty slots
+for the node to answer. Frames that pass keep their order, and only this
+node's responses move relative to them.
+
+8.7 A ring access during core reset
+-----------------------------------
+
+The core-side endpoint of the crossing is kept out of core reset, and every
+access receives an answer whatever the length of the reset. The table gives
+the outcome by where the access is when core reset takes place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Access
+     - Outcome
+   * - finished at the core side before the reset began
+     - OK, and the reset then clears the register as usual
+   * - waiting on a slice when the reset begins
+     - ERROR
+   * - reaching the core side while the reset is in progress
+     - ERROR at once, not performed
+   * - reaching the node while its copy of the reset state shows reset
+     - ERROR in the request's own slot, nothing crosses
+   * - reaching the node just after the reset ends, before its copy shows
+       the end
+     - ERROR in the request's own slot, not performed
+
+An access answered ERROR leaves no trace after the reset. In a short reset
+of one to four ring periods an access is either answered OK and performed,
+before or after the reset, or answered ERROR. In a long reset every access
+is answered ERROR within a few ring cycles, without waiting for the reset to
+end. An access repeated after an ERROR is carried out normally once the
+reset has ended.
+
+8.8 Free order
+--------------
+
+The order is free in the cases below, and verification must accept any of
+them.
+
+* Lines of different contexts leave the host port in any interleaving.
+  Within one context the order is the sequence order.
+* The two ingress streams are not ordered with respect to each other, and
+  which copy of a segment offered on both is stored is free.
+* Lines for different slices are not ordered.
+* A response of this node may leave after frames that arrived later.
+* A register read during traffic returns the state of a cycle within the
+  access latency.
+
+9 Reset at the ports
+====================
+
+Each clock domain can be reset alone.
+
+Core reset is in progress from the cycle in which ``core_rst_n`` is sampled
+low until the two reset register stages behind it have risen again. During
+that time ``mc_ready``, ``rp_ready`` and ``host_valid`` are low and no
+stream transfer takes place. After it every context is disabled and every
+register holds its reset value, so segments are unbound until software binds
+a context. A stream transfer in the first cycle after the reset ends is
+taken as in normal operation. The ring keeps running through a core reset,
+with accesses to this node answered as section 8.7 gives.
+
+During ring reset ``ring_out_valid`` is low and no frame is accepted. Only
+the access in progress is lost. Its response is not sent, and a write that
+had already reached the core side may have been performed. The stream ports
+are not affected. A request in the first ring cycle after the reset ends is
+accepted, and its access starts once the acknowledge of the lost access has
+fallen.
