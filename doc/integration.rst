@@ -47,8 +47,8 @@ The chip needs no phase relation between the two clocks. The crossing inside
 the block is a four-phase handshake through two-flop synchronizers, and its
 paths are bounded to one core period in the block's SDC. The top's clock tree
 balances the slices' clock pins against the top's own registers, using the
-insertion delay of the slice timing model. Clock gates sit behind ``rob_clock_gate`` and
-are opened in ``shift`` by ``scan_en``.
+insertion delay of the slice timing model. Clock gates sit behind
+``rob_clock_gate`` and are opened in ``shift`` by ``scan_en``.
 
 3 Resets
 ========
@@ -60,11 +60,11 @@ of its clock. Either domain can be reset alone.
 
 A core reset disables every context, clears the windows, FIFOs, credits and
 counters, and holds ``mc_ready``, ``rp_ready`` and ``host_valid`` low until
-the two reset register stages behind ``core_rst_n`` have risen. The ring keeps running, and accesses
-to the block during the reset are answered ERROR. A ring reset holds
-``ring_out_valid`` low and loses only the register access in progress. The
-full rules are in the Stayton-ROB interface specification, sections 8.7
-and 9.
+the two reset register stages behind ``core_rst_n`` have risen. The ring keeps
+running, and accesses to the block during the reset are answered ERROR. A ring
+reset holds ``ring_out_valid`` low and loses only the register access in
+progress. The full rules are in the Stayton-ROB interface specification,
+sections 8.7 and 9.
 
 4 Power
 =======

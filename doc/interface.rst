@@ -238,9 +238,10 @@ them. The group g selects the slice by an XOR fold.
 
    slice = g[2:0] ^ g[5:3] ^ g[8:6] ^ g[11:9] ^ g[14:12] ^ {2'b00, g[15]}
 
-A segment is seen only by that slice, so a context receives segments only
-when it is bound in the slice that its group hashes to. Inside the slice the lowest-numbered enabled context whose ``GROUP``
-register equals the group takes the segment.
+A segment is seen only by that slice, so a context receives segments only when
+it is bound in the slice that its group hashes to. Inside the slice the
+lowest-numbered enabled context whose ``GROUP`` register equals the group
+takes the segment.
 
 2.2 Multicast stream
 --------------------
@@ -401,9 +402,9 @@ Every context's lines leave in sequence order, one line per transfer, with
 
 where ``BASE`` is the context's 64-bit base (``BASE_HI``, ``BASE_LO``) and
 ``RELEASED`` is the number of the context's lines released before this one
-since the context was enabled. The first line of a binding, sequence number ``START``, is
-written to ``BASE``. The address keeps rising when the sequence number
-wraps.
+since the context was enabled. The first line of a binding, sequence number
+``START``, is written to ``BASE``. The address keeps rising when the sequence
+number wraps.
 
 The metadata word on ``host_meta`` is the header's bits 23:7 with zeros
 above, as the table shows.
@@ -721,7 +722,7 @@ on and writes line ``START`` to ``BASE``.
 To end a binding, software writes 0 to ``CTRL`` and waits for the OK
 response. Lines granted before the disable still reach the host. Software
 must read ``DRAIN`` until it reads 0 before it reuses the context's host
-buffer. The lines written are then exactly those at ``BASE`` to
+buffer. The lines written are then those at ``BASE`` to
 ``BASE + 64 * (RELEASED - 1)``. ``DRAIN`` covers every line in flight when a
 disable completes, whatever its context, and stays set while
 ``host_ready`` holds those lines back.
@@ -846,9 +847,9 @@ than an accept in the cycle of the change is counted as usual.
 8.5 Register accesses
 ---------------------
 
-Only one register access is in progress at a time, so two accesses never
-meet at a register. The table gives the outcome of an access that meets
-traffic or state.
+Only one register access is in progress at a time, so two accesses cannot meet
+at a register. The table gives the outcome of an access that meets traffic or
+state.
 
 .. list-table::
    :header-rows: 1

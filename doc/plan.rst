@@ -29,7 +29,7 @@ one host write stream, the register ring node and the clock and reset roots.
 
 The size parameter ``CTX_PER_SLICE`` sets the number of contexts in a slice.
 It is 4, 8 or 16, planned at 8, and is defined once in the shared package
-(``rob_pkg::CTX_PER_SLICE``). The top never overrides it. Each context owns
+(``rob_pkg::CTX_PER_SLICE``). The top does not override it. Each context owns
 ``W = 256 / CTX_PER_SLICE`` lines of the slice's buffer, so W is 32 at the
 planned value. Section 9.6 gives the rule that fixes the final value.
 
@@ -103,13 +103,13 @@ cycle, and both ingress streams share that bus.
 2.1 Ingress and broadcast
 -------------------------
 
-Each slice has an eight-entry FIFO, and the top holds eight credits for it.
-A credit is taken when a line is sent and returned by the slice's
-``in_credit`` pulse when the line leaves the FIFO. The FIFO therefore never
-overflows and the slice never pushes back. A repair line waits while its
-slice has no credit, and the multicast head may then go to another slice
-ahead of it. A multicast line whose slice has no credit holds the multicast
-stream until a credit returns.
+Each slice has an eight-entry FIFO, and the top holds eight credits for it. A
+credit is taken when a line is sent and returned by the slice's ``in_credit``
+pulse when the line leaves the FIFO. The FIFO therefore cannot overflow, and
+the slice does not push back. A repair line waits while its slice has no
+credit, and the multicast head may then go to another slice ahead of it. A
+multicast line whose slice has no credit holds the multicast stream until a
+credit returns.
 
 The broadcast bus carries 576 shared bits (512 data and 64 header) and one
 valid per slice. Stage 2 is a copy of stage 1, so an east slice sees every
@@ -148,8 +148,8 @@ The release candidate register is reloaded at every edge from registered
 state. Among the enabled contexts whose head line is ready it picks one
 round-robin and holds the context, the slot, the host address (base plus 64
 times the context's release count) and a valid bit. A line becomes
-releasable only through its ready bit, never through its seen bit, so a
-release never reads a slot whose write is still pending.
+releasable only through its ready bit, not through its seen bit, so a release
+cannot read a slot whose write is still pending.
 
 2.3 Release and merge
 ---------------------
@@ -164,12 +164,12 @@ valid the grant is empty. The egress register is then loaded with
 increases. Only a disable applied after the slice counted the line can leave
 a granted slice without a candidate (section 5.2).
 
-The egress register drives zeros while ``eg_valid`` is low, so the merge is
-a plain OR of the slice outputs. The west slices merge into a register at
-the spine centre, that result and the east slices merge into a register at
-the east end, and the host output register follows. Since every pick
-reaches the host port after exactly six edges (section 3.1), two picks never
-meet in the chain.
+The merge gates each slice's egress with its ``eg_valid`` and ORs the
+results, and the egress register also drives zeros while ``eg_valid`` is
+low. The west slices merge into a register at the spine centre, that result
+and the east slices merge into a register at the east end, and the host
+output register follows. Since every pick reaches the host port after
+exactly six edges (section 3.1), two picks cannot meet in the chain.
 
 3 Pipeline timing
 =================
@@ -248,7 +248,7 @@ Back-to-back segments of one context see each other, because the seen bit
 is set at the edge that ends the test. The slot released in cycle k is
 written again no earlier than cycle k+2, after its read. The candidate
 loaded at the edge that ends a grant cycle still shows the old head, and it
-is never used, because no grant follows in the next cycle.
+is not used, because no grant follows in the next cycle.
 
 3.3 Read cycle
 --------------
@@ -295,10 +295,10 @@ data buffer is four banks of 64 lines. Each bank is two macros, half A
 holding line bits 255:0 and half B holding bits 511:256. The metadata macro
 holds one 32-bit word per line. The macros sit behind the wrappers
 ``rob_sram_64x256`` and ``rob_sram_256x32``. The withdrawn shapes
-``fakeram_256x128`` and ``fakeram_256x64`` never appear in a netlist or DEF
-of either level.
+``fakeram_256x128`` and ``fakeram_256x64`` appear in no netlist or DEF of
+either level.
 
-The slot address of context c and sequence number s is:
+The slot address of context c and sequence number s is formed as below.
 
 ::
 
@@ -345,7 +345,7 @@ Every slice registers a three-bit request count at every edge. For each
 enabled context it takes the number of ready lines that run unbroken from
 the head, examined four deep (0 to 4), and it sums these over the contexts
 and saturates the sum at 7. Only lines that can be released in order are
-counted, so a grant never moves a head past a gap.
+counted, so a grant cannot move a head past a gap.
 
 The arbiter at the spine centre registers every slice's count in the centre
 request register. A slice s is eligible in cycle p when all of these hold:
@@ -384,10 +384,9 @@ grant thus returns its credit, and no credit leaks after disables.
 
 At full rate a credit is away from pick to acceptance for seven cycles (six
 edges and the cycle at the port), so seven credits keep one line a cycle
-moving and the two others absorb the return path. Because the arbiter picks
-only against a credit, the output register and FIFO can hold every line in
-flight when ``host_ready`` falls, and no register in the release pipeline
-ever stalls.
+moving and nine leave two in reserve. Because the arbiter picks only
+against a credit, the output register and FIFO can hold every line in flight
+when ``host_ready`` falls, and no register in the release pipeline stalls.
 
 6 Clocks, resets and modes
 ==========================
@@ -460,7 +459,7 @@ as a four-phase handshake.
 
 The ring side also keeps a synchronized copy of the core reset state. It
 uses it only to refuse an access before raising the request, answering
-ERROR at once, so an access never waits on a core domain held in reset. The
+ERROR at once, so an access does not wait on a core domain held in reset. The
 core side decides the outcome of every access that it receives.
 
 The core side decodes the address. A top register answers in one cycle. A
@@ -835,7 +834,7 @@ The ``workload`` run follows the traffic model below.
 * Duplicates and out-of-window segments are sent after the steady window.
 
 One line a cycle out needs at least two slices with a releasable line in
-every cycle, because a slice is never granted twice in a row. A slice that
+every cycle, because no slice is granted twice in a row. A slice that
 takes a quarter of the traffic uses its macros in half of the cycles, one
 write and one read for every line.
 
