@@ -171,6 +171,114 @@ and the east slices merge into a register at the east end, and the host
 output register follows. Since every pick reaches the host port after
 exactly six edges (section 3.1), two picks cannot meet in the chain.
 
+2.4 Slice ports
+---------------
+
+Every slice has the ports in the table. The top connects the broadcast bus
+and the register bus to all eight slices in common and the other ports to
+each slice alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 7 8 67
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - from the top's reset register, registered once more at the slice
+       edge
+   * - ``in_valid``
+     - in
+     - 1
+     - a line for this slice, already hashed by the top
+   * - ``in_hdr``
+     - in
+     - 64
+     - broadcast header
+   * - ``in_data``
+     - in
+     - 512
+     - broadcast line
+   * - ``in_credit``
+     - out
+     - 1
+     - registered pulse, one per FIFO pop
+   * - ``rel_request``
+     - out
+     - 3
+     - registered count of lines releasable in order (section 5.2)
+   * - ``rel_grant``
+     - in
+     - 1
+     - from the grant register beside the slice, high in the grant cycle
+   * - ``eg_valid``
+     - out
+     - 1
+     - egress register holds a released line
+   * - ``eg_data``
+     - out
+     - 512
+     - released line, all zero while ``eg_valid`` is low
+   * - ``eg_addr``
+     - out
+     - 64
+     - host address of the line
+   * - ``eg_meta``
+     - out
+     - 32
+     - metadata word of the line
+   * - ``reg_req``
+     - in
+     - 1
+     - one-cycle register access request for this slice
+   * - ``reg_write``
+     - in
+     - 1
+     - write access
+   * - ``reg_addr``
+     - in
+     - 12
+     - slice-local register address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - registered one-cycle pulse a fixed number of cycles after ``reg_req``
+   * - ``reg_err``
+     - out
+     - 1
+     - with ``reg_ack``, the address is unmapped
+   * - ``reg_rdata``
+     - out
+     - 32
+     - with ``reg_ack``, read data
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, also the test enable of the clock gates
+   * - ``scan_in``
+     - in
+     - 4
+     - chain inputs, connected when the chains are stitched
+   * - ``scan_out``
+     - out
+     - 4
+     - chain outputs, tied low in the RTL
+
+The slice parameter ``CTX_PER_SLICE`` defaults to
+``rob_pkg::CTX_PER_SLICE``.
+
 3 Pipeline timing
 =================
 
@@ -381,6 +489,13 @@ accepted at the host port (``host_valid`` and ``host_ready`` both high), and
 when a pick's slot marker, the pick delayed six edges beside the merge
 chain, reaches the host output stage with the line's valid low. An empty
 grant thus returns its credit, and no credit leaks after disables.
+
+The slot markers also carry the drain status. When the slice acknowledges a
+``CTRL`` write that disables a context and the acknowledge reaches the top,
+every pick still in the pipeline and every line in the host output register
+or FIFO is marked old. Picks made later enter unmarked. ``DRAIN`` bit 0 is
+the OR of the old marks, and it clears when each marked line has been
+accepted at the host port or its slot has retired empty.
 
 At full rate a credit is away from pick to acceptance for seven cycles (six
 edges and the cycle at the port), so seven credits keep one line a cycle
@@ -838,8 +953,8 @@ every cycle, because no slice is granted twice in a row. A slice that
 takes a quarter of the traffic uses its macros in half of the cycles, one
 write and one read for every line.
 
-11 Protocol models
-==================
+11 Verification
+===============
 
 The window protocol is model-checked in Murphi before the slice's window
 logic is written. The ``messages`` model covers segments, duplicates,
@@ -850,3 +965,48 @@ Both run at a window of two lines. They check that every line is released
 once, in order and with its own data, and that no state deadlocks. What each
 model leaves out and its result are kept with the model and in the run
 records.
+
+The RTL asserts that no head advances past a line that is not ready, and
+that ``rel_grant`` is never high in two consecutive cycles.
+
+The top-level testbench compares the host stream with the reference model,
+per context in order, in every run. It has the runs below, each with a
+watchdog.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Traffic and checks
+   * - ``workload``
+     - the traffic model of section 10, rates in and out
+   * - ``one_slice``
+     - all traffic in one slice, rate of one slice
+   * - ``reorder_repair``
+     - reordering and gaps under grants, filled by repair lines
+   * - ``dup_window``
+     - duplicates, late and out-of-window segments
+   * - ``wrap``
+     - sequence numbers crossing 2^24, host addresses rising through it
+   * - ``repair_malformed``
+     - repeated beat 0, orphan beat 1 and mismatched headers, with their
+       counters
+   * - ``backpressure``
+     - ``host_ready`` held low and toggled
+   * - ``contexts``
+     - enable, disable and rebinding in traffic, release rate after at least
+       five disables, drain status
+   * - ``registers``
+     - the register map, ring busy answers, colliding and forwarded frames
+   * - ``core_reset``
+     - core reset in mid-traffic, ring writes in flight at reset widths of
+       one to four ring periods, an access in the first cycle after reset,
+       and a long reset with a ring access answered ERROR at once
+   * - ``ring_reset``
+     - ring reset in mid-traffic, an access right after it
+   * - ``latency``
+     - release latency of an idle block
+
+The Stayton-ROB design review lists the run that covers each finding. The results
+are in the run records.
