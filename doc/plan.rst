@@ -1008,5 +1008,5 @@ watchdog.
    * - ``latency``
      - release latency of an idle block
 
-The Stayton-ROB design review lists the run that covers each finding. The results
-are in the run records.
+The Stayton-ROB design review lists the run that covers each finding. The
+results are in the run records.
