@@ -1,0 +1,88 @@
+// ----------------------------------------------------------------------------
+// rob_slice_fifo.sv  ingress FIFO with credit return
+// ----------------------------------------------------------------------------
+
+module rob_slice_fifo #(
+  parameter int ENTRY_BITS = 569
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  input  logic                  push,
+  input  logic [ENTRY_BITS-1:0] push_entry,
+
+  input  logic                  pop,
+  output logic                  head_valid,
+  output logic [ENTRY_BITS-1:0] head_entry,
+
+  output logic                  credit
+);
+
+  localparam int DEPTH = rob_pkg::FIFO_DEPTH;
+
+  logic [2:0]                        write_index;
+  logic [2:0]                        read_index;
+  logic [3:0]                        count;
+  logic [DEPTH-1:0][ENTRY_BITS-1:0]  entry;
+
+  // ------------------------------------------------------------------------
+  // Entries
+  // ------------------------------------------------------------------------
+
+  // One gate per entry replaces the load multiplexer of every entry flop.
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic                  load;
+    logic                  entry_clk;
+    logic [ENTRY_BITS-1:0] line;
+
+    assign load = push && write_index == 3'(e);
+
+    rob_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (load),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      line <= push_entry;
+    end
+
+    assign entry[e] = line;
+  end
+
+  assign head_valid = count != 4'd0;
+  assign head_entry = entry[read_index];
+
+  // ------------------------------------------------------------------------
+  // Pointers and credit
+  // ------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_index <= 3'd0;
+      read_index  <= 3'd0;
+      count       <= 4'd0;
+      credit      <= 1'b0;
+    end else begin
+      if (push) begin
+        write_index <= write_index + 3'd1;
+      end
+      if (pop) begin
+        read_index <= read_index + 3'd1;
+      end
+      count  <= count + 4'(push) - 4'(pop);
+      credit <= pop;
+    end
+  end
+
+  // The top holds one credit per entry, so a push never meets a full FIFO.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      no_overflow: assert (!(push && count == 4'(DEPTH)));
+      no_underflow: assert (!(pop && count == 4'd0));
+    end
+  end
+
+endmodule
