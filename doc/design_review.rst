@@ -192,3 +192,175 @@ lists its findings, each of which was fixed in the specification.
 
 The findings of the review of this specification and the RTL follow, in the
 form of the tables above.
+
+4 Review of the plan changes
+============================
+
+The changes made for S1 to S4 each fix the case they were made for, and the
+table below lists the failing cases found when they were reviewed in the same
+way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 32 7 27 16
+
+   * - No.
+     - Change
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Ring flow control with BUSY and held responses (S3), the architecture
+       plan, section 7
+     - The master has reads A and B outstanding to this node and sends a
+       request again in the slot in which its BUSY answer came back. A is
+       accepted and its slot emptied, B is answered BUSY, and from then on
+       every slot that reaches the node carries B. The response to A never
+       finds an empty slot, so the node stays busy and B is refused
+       forever. A master that keeps every slot full of requests for a node
+       further along the ring starves the response in the same way.
+     - serious
+     - The interface specification requires the master to send a request to
+       this node only after the response to its previous one, and to leave
+       at least one slot empty in every ring revolution. BUSY then arises
+       only from a second master, and a waiting response leaves within one
+       revolution.
+     - ``registers``, two outstanding reads with BUSY retried at once, and
+       full ring traffic to another node
+   * - C2
+     - Ring flow control with BUSY and held responses (S3)
+     - The node holds a read response. The next three slots carry a START
+       write to context 2, an empty slot and a CTRL write that enables
+       context 2. START is answered BUSY, the empty slot takes the response,
+       and CTRL finds the node idle, so the context is bound with its old
+       start. The START retry then arrives while the context is enabled and
+       is ignored with status OK. A disable followed by a ``DRAIN`` read is
+       reordered in the same way, and ``DRAIN`` reads 0 before the disable.
+     - serious
+     - The rule of C1. The specification also states that the node keeps no
+       order between requests that are outstanding together.
+     - ``registers``, START and CTRL writes with a response between them
+   * - C3
+     - Ring node idle state and the crossing (S3), the architecture plan,
+       section 7
+     - An access has been answered and the core-side acknowledge is still
+       high when ``ring_rst_n`` is low for one ring cycle, so edge R0 resets
+       the node. The core side sees the request fall and drops the
+       acknowledge about 4 ns later, but the ring-side synchronizer has no
+       reset and still shows it high in cycle R0+1. A request arriving in
+       cycle R0 finds the node idle and raises the crossing at edge R0+1. In
+       cycle R0+1 the node takes the old acknowledge as its answer and
+       samples response registers that the core side no longer holds. A
+       read returns the earlier access's data, or a mix, with status OK,
+       and the core side still carries the access out.
+     - serious
+     - The node counts a high synchronized acknowledge as busy. It raises a
+       request only while the acknowledge reads low and answers BUSY until
+       then, after a ring reset too.
+     - ``ring_reset``, one-cycle reset during an answered access, read in
+       the first ring cycle after
+   * - C4
+     - Slot-marker credit return (S2) and drain marks (S1) under the core
+       reset pipeline
+     - ``core_rst_n`` is low for the one core cycle t. The top's stage
+       resets the top at edge t+2 and the slice stage resets the slices at
+       edge t+3, so the slices' outputs of cycle t+2 reach a top that is
+       already out of reset. A line granted in cycle t leaves a west slice's
+       egress register in cycle t+2, enters the merge chain at edge t+3 with
+       no credit, slot marker or old mark, and is written to the host at
+       edge t+5 for a binding that the reset has cleared. Its acceptance
+       raises the host credit to 10 against 9 places. A pop in cycle t+1
+       sends an ``in_credit`` pulse in cycle t+2 that raises that slice's
+       ingress credit to 9 against 8 entries. The next back-pressure
+       overflows a FIFO and loses a line.
+     - serious
+     - The top's logic is held in reset while its own stage or its copy of
+       the slice stage is low, so it leaves reset together with the slices
+       and drops their last outputs. Otherwise the specification must
+       require ``core_rst_n`` low for at least two core cycles.
+     - ``core_reset``, one-cycle reset in mid-traffic followed by more than
+       nine lines of host back-pressure
+   * - C5
+     - Slot-marker credit return (S2), the architecture plan, section 5
+     - An empty grant's marker reaches the host output stage in the cycle in
+       which the host accepts an older line. Two credits are due in one
+       cycle, and a return path that carries one pulse loses one. After nine
+       such cycles the arbiter never picks again.
+     - minor
+     - The specification states that the credit counter takes up to two
+       returns and one pick in a cycle, and the return path carries both.
+     - ``contexts``, disables timed so that an empty grant retires while
+       the host FIFO drains
+   * - C6
+     - Core reset in progress, as used by the port rule and the ERROR
+       answer
+     - ``core_rst_n`` falls in cycle t while the host output register holds
+       a line. The rule asks for ``host_valid`` low in cycle t, but
+       ``host_valid`` comes from a register loaded at edge t. Gating it with
+       the pin leaves 909 − 455 − 365 − 27 = 62 ps from the south edge to
+       the east edge, and 17 ps for ``mc_ready`` on the west edge, against
+       the budgets of the Stayton-ROB requirements, item 7.
+     - minor
+     - The ports follow the two registered stages only. They go low from
+       the cycle after the pin is first sampled low, which is the first
+       cycle in which logic behind them is reset. The endpoint keeps the
+       pin in its ERROR decision, which has 427 ps to the centre.
+     - ``core_reset``, port values in the cycle in which the pin falls
+   * - C7
+     - Register map
+     - A read of 0x8006, of slice address 0x200, or of a slice counter with
+       a nonzero context field has no stated outcome, so the testbench
+       cannot check it.
+     - minor
+     - Every address of a mapped block that names no register answers
+       DECODE, and slice counters require the context field to be 0.
+     - ``registers``, unmapped addresses in each block
+   * - C8
+     - ``DRAIN`` status (S1)
+     - None found. Cases worked: a disable applied at the end of a grant
+       cycle on a west and on an east slice, with the line in the egress
+       register when the acknowledge reaches the top two edges later. Nine
+       lines held under host back-pressure. A second disable while
+       ``DRAIN`` reads 1. Continuous traffic after a disable, in which only
+       lines present at the mark are marked, so the bit clears.
+     - none
+     - None. C4 covers the line that a short reset leaves unmarked.
+     - ``contexts``, drain status
+   * - C9
+     - Core-side endpoint kept out of core reset (S4), the architecture
+       plan, section 7
+     - None found. Cases worked: a long reset with a request already up,
+       answered ERROR in the first cycle of the reset. A reset that begins while a
+       slice write waits, in which the write applied at the slice is cleared
+       by the slice stage, so ERROR matches the state. A reset during an
+       answered access, in which the held acknowledge gives no second
+       answer.
+     - none
+     - None
+     - ``core_reset``, long reset with a ring access
+   * - C10
+     - Enable and disable rules and the one stall, the architecture plan,
+       section 4
+     - None found. Cases worked: a disable at the end of a grant cycle with
+       the write stage full and stalled. A test-and-set accept for the
+       context in the disable cycle, suppressed and counted UNBOUND with its
+       pop. A disable one cycle before a grant, giving an empty grant. A
+       write-stage write in the disable cycle, which writes the macro and
+       sets no ready bit. The discard and suppression on enable never act,
+       because a disabled context matches no segment.
+     - none
+     - None
+     - ``contexts``
+   * - C11
+     - The node no longer refuses from its copy of the core reset state, and
+       the core side alone decides
+     - None found. A request raised in the ring cycle in which
+       ``core_rst_n`` rises passes two synchronizer flops and reaches the
+       endpoint no earlier than the edge at which the second reset stage
+       rises, so it is carried out. A request seen one core cycle earlier
+       gets ERROR, and a metastable first flop only delays it by one cycle.
+     - none
+     - None. The top's copy of the slice stage must stay exactly as deep as
+       the slices' own reset pipeline.
+     - ``core_reset``, access in the first ring cycle after the reset
