@@ -1,0 +1,71 @@
+# ----------------------------------------------------------------------------
+# bench.mk  testbench cases, build and runs
+# ----------------------------------------------------------------------------
+
+BENCH_DIR     := $(BUILD)/bench
+BENCH_THREADS := 3
+BENCH_PERIOD  := 0.909
+BENCH_TIMEOUT := 120
+BENCH_TESTS   := workload one_slice reorder_repair dup_window wrap repair_malformed \
+                 backpressure contexts registers core_reset ring_reset latency
+BENCH_RTL     := rtl/rob_pkg.sv $(filter-out rtl/rob_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+                 $(sort $(wildcard sim/*.sv))
+BENCH_TB      := tb/rob_tb.sv
+BENCH_BIN     := $(BENCH_DIR)/obj/rob_tb
+
+# ============================================================================
+# Cases
+# ============================================================================
+
+# The committed cases must equal what the generator makes from the checkout.
+.PHONY: cases
+cases:
+	@rm -rf $(BENCH_DIR)/cases
+	@mkdir -p $(BENCH_DIR)/cases
+	@$(PYTHON) model/gen_cases.py --out $(BENCH_DIR)/cases > $(BENCH_DIR)/cases.log
+	@diff -rq tests/cases $(BENCH_DIR)/cases
+	@echo "cases: $(words $(BENCH_TESTS)) regenerated cases equal tests/cases"
+
+.PHONY: cases-update
+cases-update:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+# ============================================================================
+# Build and runs
+# ============================================================================
+
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB)
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -j $(BENCH_THREADS) --top-module rob_tb -Mdir $(BENCH_DIR)/obj -o rob_tb \
+	  $(BENCH_RTL) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
+
+.PHONY: bench-build
+bench-build: $(BENCH_BIN)
+
+# A run passes on a last line of BENCH PASS with no failure before it.
+.PHONY: bench
+bench: cases $(BENCH_BIN)
+	@failed=0; \
+	for test in $(BENCH_TESTS); do \
+	  log=$(BENCH_DIR)/$$test.log; \
+	  start=$$(date +%s.%N); \
+	  timeout $(BENCH_TIMEOUT) $(BENCH_BIN) +test=$$test +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  code=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  if [ $$code -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] \
+	     && ! grep -q -e "BENCH FAIL" -e "%Error" -e "Assertion failed" $$log; then \
+	    result=pass; \
+	  else \
+	    result=FAIL; failed=$$((failed + 1)); \
+	  fi; \
+	  printf "%-18s %-5s %6.2f s  %s\n" $$test $$result $$seconds \
+	    "$$(grep '^FIGURE' $$log | grep -v 'FIGURE cycles' | cut -d' ' -f2- | tr '\n' ' ')"; \
+	  [ $$result = pass ] || grep -m 3 -e "BENCH FAIL" -e "%Error" -e "Assertion failed" $$log; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "bench: $$failed runs failed"; exit 1; }
+
+.PHONY: bench-run
+bench-run: $(BENCH_BIN)
+	$(BENCH_BIN) +test=$(TEST) +period_ns=$(BENCH_PERIOD)
