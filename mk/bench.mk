@@ -44,7 +44,8 @@ $(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB)
 .PHONY: bench-build
 bench-build: $(BENCH_BIN)
 
-# A run passes on a last line of BENCH PASS with no failure before it.
+# A run passes on a last line of BENCH PASS with no failure before it. The
+# lines that Verilator prints after $finish begin with a dash and are skipped.
 .PHONY: bench
 bench: cases $(BENCH_BIN)
 	@failed=0; \
@@ -54,7 +55,7 @@ bench: cases $(BENCH_BIN)
 	  timeout $(BENCH_TIMEOUT) $(BENCH_BIN) +test=$$test +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  code=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  if [ $$code -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] \
+	  if [ $$code -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] \
 	     && ! grep -q -e "BENCH FAIL" -e "%Error" -e "Assertion failed" $$log; then \
 	    result=pass; \
 	  else \

@@ -201,6 +201,7 @@ class Program:
                         merged.append(items.pop(0))
             queues[slice_index] = merged
         order = sorted(queues)
+        first_op = len(self.ops)
         while any(queues[s] for s in order):
             for slice_index in order:
                 for _ in range(run):
@@ -210,6 +211,12 @@ class Program:
                             self.rp(binding, seq, guard, after=self.mc_ops + lag)
                         else:
                             self.mc(binding, seq, guard)
+
+        # A repair waits for later multicast lines, but never for more than this phase holds.
+        for index in range(first_op, len(self.ops)):
+            op, x, y, z, a, b = self.ops[index]
+            if op == OP_RP and b > self.mc_ops:
+                self.ops[index] = (op, x, y, z, a, self.mc_ops)
 
     # -- checks ---------------------------------------------------------------
 
@@ -247,6 +254,20 @@ class Program:
         self.rd(TOP_BEAT1_DROPS)
         self.emit(OP_HOSTLINES)
 
+    def reads_in_traffic(self, bindings):
+        """HEAD, RELEASED and ACCEPTED read while the phase runs lie between its two ends."""
+        pending = {}
+        for segment in self.model.phase:
+            pending[segment.key] = pending.get(segment.key, 0) + 1
+        for binding in bindings:
+            context = self.model.contexts[binding.slice_index][binding.ctx]
+            waiting = pending.get((binding.slice_index, binding.ctx), 0)
+            self.emit(OP_RANGE, y=ctx_reg(binding.slice_index, binding.ctx, RELEASED),
+                      a=context.released, b=context.released + waiting)
+            low, high = self.model.counter_range(binding.slice_index, 0)
+            slice_waiting = sum(n for key, n in pending.items() if key and key[0] == binding.slice_index)
+            self.emit(OP_RANGE, y=counter_reg(binding.slice_index, 0), a=low, b=high + slice_waiting)
+
     def check_binding(self, binding):
         self.rd(ctx_reg(binding.slice_index, binding.ctx, HEAD))
         self.rd(ctx_reg(binding.slice_index, binding.ctx, RELEASED))
@@ -282,7 +303,7 @@ def case_workload(p):
         p.rp(binding, head + 6)
         p.mc(binding, head - 1)
         p.mc(binding, head - 5)
-        p.mc(binding, head + 8 + W + 5)
+        p.mc(binding, head + 8 + W + 5, guard=False)
         binding.next = head + 8
     p.sync()
     p.counters()
@@ -295,6 +316,14 @@ def case_one_slice(p):
     p.emit(OP_WINDOW, 1, z=2400)
     p.sync()
     p.counters([6])
+
+    # a west slice, whose grants come back one cycle sooner
+    bindings = [p.bind(1, ctx) for ctx in (1, 3)]
+    p.traffic(bindings, 700, run=4, block=4, repair=0.02)
+    p.wait(400)
+    p.emit(OP_WINDOW, 2, z=1600)
+    p.sync()
+    p.counters([1])
 
 
 def case_reorder_repair(p):
@@ -541,6 +570,8 @@ def case_backpressure(p):
     p.sync()
     p.host(HOST_STRETCH, 400)
     p.traffic(bindings, 110, run=5, block=4, repair=0.05)
+    p.wait(400)
+    p.reads_in_traffic(bindings[:3])
     p.sync()
     p.host(HOST_RANDOM, 40)
     p.traffic(bindings, 40, run=3, block=3, repair=0.05)
@@ -600,18 +631,18 @@ def case_contexts(p):
         p.unbind(again)
     p.counters()
 
-    # a disable swept against the grant of one line
-    slice_index, ctx = 5, 1
-    group = p.group_for(slice_index)
-    for offset in range(0, 40):
-        trial = p.bind(slice_index, ctx, group=group, start=0x123400)
-        p.wrnb(0, ctx_reg(slice_index, ctx, CTRL), 0)
-        p.wait(offset)
-        p.mc(trial, trial.start)
-        p.waitrsp(0, ALLOW_OK)
-        p.sync(quiet=24)
-    low, high = p.model.counter_range(slice_index, EMPTY_GRANTS)
-    p.emit(OP_RANGE, y=counter_reg(slice_index, EMPTY_GRANTS), a=max(low, 1), b=high)
+    # a disable swept against the grant of one line, in a west and an east slice
+    for slice_index, ctx in ((5, 1), (3, CTX - 1)):
+        group = p.group_for(slice_index)
+        for offset in range(0, 40):
+            trial = p.bind(slice_index, ctx, group=group, start=0x123400)
+            p.wrnb(0, ctx_reg(slice_index, ctx, CTRL), 0)
+            p.wait(offset)
+            p.mc(trial, trial.start)
+            p.waitrsp(0, ALLOW_OK)
+            p.sync(quiet=24)
+        low, high = p.model.counter_range(slice_index, EMPTY_GRANTS)
+        p.emit(OP_RANGE, y=counter_reg(slice_index, EMPTY_GRANTS), a=max(low, 1), b=high)
 
     # writes ignored while enabled
     f = p.bind(0, 2)
@@ -765,12 +796,13 @@ def core_reset(p, width, probes=True):
 def case_core_reset(p):
     pairs = ((0, 1), (2, 3), (5, 0), (7, CTX - 1))
     targets = (ctx_reg(3, 2, GROUP), TOP_SCRATCH, ctx_reg(6, 0, BASE_LO), ctx_reg(0, CTX - 1, START))
-    for number, ring_periods in enumerate((1, 2, 3, 4)):
-        restart_traffic(p, pairs, 60)
-        p.wait(150 + 40 * number)
-        target = targets[number]
+    trials = [(periods, offset) for periods in (1, 2, 3, 4) for offset in (0, 4 + 5 * periods)]
+    for number, (ring_periods, offset) in enumerate(trials):
+        restart_traffic(p, pairs, 50)
+        p.wait(150 + 20 * number)
+        target = targets[number % len(targets)]
         p.wrnb(0, target, 0x5A5A0000 + number)
-        p.wait(6 * number + 3)
+        p.wait(offset)
         core_reset(p, 11 * ring_periods + 1)
         p.emit(OP_WAITRSP, 0, a=ALLOW_OK | ALLOW_ERROR)
         p.emit(OP_READBACK, 0, target, 0x5A5A0000 + number, 0, 0)
@@ -806,6 +838,7 @@ def case_core_reset(p):
     p.wait(800)
     p.emit(OP_RD, STATUS_ERROR, TOP_SCRATCH, 0, 0, 6)
     p.emit(OP_CRESET, 4, z=0)
+    p.emit(OP_RINGWAIT, z=8)
     p.rd(ctx_reg(2, 1, GROUP), value=0)
     p.emit(OP_WAITQ)
     p.sync()

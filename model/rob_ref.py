@@ -439,6 +439,10 @@ class RobModel:
         while end in accepted:
             end += 1
 
+        for segment, (kind, seq, low) in zip(segments, kinds):
+            if low > end and not cut and not racy:
+                raise ModelError("guard of 0x%016x waits for lines that never leave" % segment.hdr)
+
         streams = {}
         for segment, (kind, seq, low) in zip(segments, kinds):
             streams.setdefault(seq, set()).add(segment.stream)

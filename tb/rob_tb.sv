@@ -873,8 +873,9 @@ module rob_tb;
 
         OP_RANGE: begin
           reg_read(y, value);
+          $display("note: register %h reads %0d, allowed %0d to %0d", y, value, a, b);
           if (longint'(value) < longint'(a) || longint'(value) > longint'(b))
-            fail($sformatf("counter %h reads %0d, expected %0d to %0d", y, value, a, b));
+            fail($sformatf("register %h reads %0d, expected %0d to %0d", y, value, a, b));
         end
 
         OP_SUM: begin
@@ -946,6 +947,10 @@ module rob_tb;
         OP_RRESET: begin
           ring_reset_request = int'(z);
           while (ring_reset_request != 0 || !ring_reset_on) tick();
+
+          // The access in flight is lost, so the next one can meet the first ring cycle after the reset.
+          if (ring_outstanding) deliver(out_tag, STATUS_LOST, 32'h0);
+          ring_outstanding = 1'b0;
         end
 
         OP_WINDOW: begin
@@ -964,10 +969,14 @@ module rob_tb;
             $display("FIGURE out_lines_per_kcycle %0d", out_rate);
             if (in_rate < 1000 || out_rate < 1000)
               fail($sformatf("sustained rate %0d in, %0d out, below 1000 lines per 1000 cycles", in_rate, out_rate));
-          end else begin
+          end else if (x == 1) begin
             $display("FIGURE one_slice_lines_per_kcycle %0d", out_rate);
             if (out_rate < 500)
               fail($sformatf("one slice moved %0d lines per 1000 cycles, below 500", out_rate));
+          end else begin
+            $display("note: one west slice moved %0d lines per 1000 cycles", out_rate);
+            if (out_rate < 500)
+              fail($sformatf("one west slice moved %0d lines per 1000 cycles, below 500", out_rate));
           end
         end
 
