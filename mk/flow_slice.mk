@@ -1,0 +1,155 @@
+# ----------------------------------------------------------------------------
+# flow_slice.mk  platform copy and slice layout flow
+# ----------------------------------------------------------------------------
+
+FLOW_HOME      ?= /opt/orfs/flow
+SLICE_DIR      := $(BUILD)/flow_slice
+SLICE_STAMP    := $(SLICE_DIR)/stamp
+SLICE_CONFIG   := flow/slice/config.mk
+SLICE_PLATFORM := $(BUILD)/platform/asap7
+SLICE_RESULTS  := $(SLICE_DIR)/results/asap7/rob_slice/base
+SLICE_LOGS     := $(SLICE_DIR)/logs/asap7/rob_slice/base
+SLICE_REPORTS  := $(SLICE_DIR)/reports/asap7/rob_slice/base
+
+# Runs repeat exactly only at a fixed thread count.
+SLICE_CORES    := 6
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on the command
+# line. DFFHQx4 has no scan twin: without it yosys maps to DFFHQN.
+SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(abspath $(SLICE_CONFIG)) \
+               WORK_HOME=$(abspath $(SLICE_DIR)) \
+               PLATFORM_DIR=$(abspath $(SLICE_PLATFORM)) \
+               NUM_CORES=$(SLICE_CORES) \
+               DONT_USE_CELLS='$(SLICE_DONT_USE)'
+
+SLICE_OPENROAD = PLATFORM_DIR=$(abspath $(SLICE_PLATFORM)) \
+                 openroad -no_init -no_splash -exit -threads $(SLICE_CORES)
+
+.PHONY: FORCE
+FORCE:
+
+# ============================================================================
+# Platform copy
+# ============================================================================
+
+.PHONY: platform
+platform: $(SLICE_PLATFORM).stamp
+
+$(SLICE_PLATFORM).stamp: FORCE
+	@$(PYTHON) scripts/make_platform.py --target $(SLICE_PLATFORM)
+
+# ============================================================================
+# Content keys
+# ============================================================================
+
+# Each stage reruns when its key changes. A key hashes the previous stage's
+# key, the stage's own files and the flow settings, and is rewritten only
+# when its content changes, so make's date test follows content.
+SLICE_SETTINGS = $(SLICE_CORES) $(SLICE_DONT_USE) $(FLOW_HOME)
+
+define slice_key
+$(SLICE_STAMP)/$(1).key: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ cat $(2) /dev/null; echo '$$(SLICE_SETTINGS)'; sha256sum $(3); } \
+	  | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+SLICE_RTL = rtl/rob_pkg.sv rtl/rob_slice.sv $(sort $(wildcard rtl/rob_slice_*.sv)) \
+            rtl/rob_sram_64x256.sv rtl/rob_sram_256x32.sv rtl/rob_clock_gate.sv
+
+$(eval $(call slice_key,synth,$(SLICE_PLATFORM).stamp,\
+  $(SLICE_CONFIG) $(SLICE_RTL) constraints/rob_slice.func.sdc))
+$(eval $(call slice_key,floorplan,$(SLICE_STAMP)/synth.key,\
+  flow/slice/outline.tcl flow/slice/scan_swap.tcl flow/slice/pins.tcl \
+  flow/slice/macros.tcl flow/slice/pdn.tcl))
+$(eval $(call slice_key,gplace,$(SLICE_STAMP)/floorplan.key,flow/slice/scan_stitch.tcl))
+$(eval $(call slice_key,place,$(SLICE_STAMP)/gplace.key,))
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+.PHONY: slice-synth slice-floorplan slice-gplace slice-place
+
+slice-synth:     $(SLICE_STAMP)/synth.done
+slice-floorplan: $(SLICE_STAMP)/floorplan.done
+slice-gplace:    $(SLICE_STAMP)/gplace.done
+slice-place:     $(SLICE_STAMP)/place.done
+
+$(SLICE_STAMP)/synth.done: $(SLICE_STAMP)/synth.key
+	rm -f $@
+	$(SLICE_ORFS) clean_synth
+	$(SLICE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+$(SLICE_STAMP)/floorplan.done: $(SLICE_STAMP)/floorplan.key $(SLICE_STAMP)/synth.done
+	rm -f $@
+	$(SLICE_ORFS) do-floorplan
+	touch $@
+
+$(SLICE_STAMP)/gplace.done: $(SLICE_STAMP)/gplace.key $(SLICE_STAMP)/floorplan.done
+	rm -f $@
+	$(SLICE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+# Timing repair runs after detailed placement, and its result becomes the
+# placed database that the later stages read.
+$(SLICE_STAMP)/place.done: $(SLICE_STAMP)/place.key $(SLICE_STAMP)/gplace.done
+	rm -f $@
+	$(SLICE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(SLICE_ORFS) do-3_6_place_repair_timing
+	cp $(SLICE_RESULTS)/3_6_place_repair_timing.odb $(SLICE_RESULTS)/3_place.odb
+	touch $@
+
+# ============================================================================
+# Withdrawn SRAM shapes
+# ============================================================================
+
+# Netlists and DEFs of both levels, as far as they have been built
+WITHDRAWN_FILES ?= $(sort $(wildcard $(BUILD)/flow_*/results/asap7/*/*/*.v \
+                                     $(BUILD)/flow_*/results/asap7/*/*/*.def))
+WITHDRAWN_CASES := tests/cases/withdrawn
+
+.PHONY: check-withdrawn check-withdrawn-negative
+check-withdrawn:
+	$(PYTHON) scripts/check_withdrawn.py $(WITHDRAWN_FILES)
+
+# Each of these must fail: a withdrawn name in a netlist and in a DEF, no file
+# at all, and a file that cannot be read. A clean netlist must pass.
+check-withdrawn-negative:
+	$(PYTHON) scripts/check_withdrawn.py $(WITHDRAWN_CASES)/good_netlist.v
+	! $(PYTHON) scripts/check_withdrawn.py $(WITHDRAWN_CASES)/bad_netlist.v
+	! $(PYTHON) scripts/check_withdrawn.py $(WITHDRAWN_CASES)/bad_layout.def
+	! $(PYTHON) scripts/check_withdrawn.py
+	! $(PYTHON) scripts/check_withdrawn.py $(WITHDRAWN_CASES)/missing.v
+	@echo "check-withdrawn-negative: every bad input failed as expected"
+
+# ============================================================================
+# Cell counts against CTX_PER_SLICE
+# ============================================================================
+
+# Synthesis only, one flow variant for each value. The repository's default
+# stays as committed: the value is passed to the top module here.
+SLICE_CONTEXTS := 4 8 16
+
+define slice_count
+$(eval $(call slice_key,count$(1),$(SLICE_STAMP)/synth.key,))
+$(SLICE_STAMP)/count$(1).done: $(SLICE_STAMP)/count$(1).key
+	rm -f $$@
+	$$(SLICE_ORFS) FLOW_VARIANT=ctx$(1) VERILOG_TOP_PARAMS='CTX_PER_SLICE $(1)' clean_synth
+	$$(SLICE_ORFS) FLOW_VARIANT=ctx$(1) VERILOG_TOP_PARAMS='CTX_PER_SLICE $(1)' \
+	  do-yosys-canonicalize do-yosys
+	touch $$@
+endef
+$(foreach count,$(SLICE_CONTEXTS),$(eval $(call slice_count,$(count))))
+
+.PHONY: slice-counts
+slice-counts: $(foreach count,$(SLICE_CONTEXTS),$(SLICE_STAMP)/count$(count).done)
+	@for count in $(SLICE_CONTEXTS); do \
+	  $(PYTHON) flow/slice/cell_count.py $(SLICE_DIR)/reports/asap7/rob_slice/ctx$$count/synth_stat.txt \
+	    --label "CTX_PER_SLICE $$count" || exit 1; \
+	done
