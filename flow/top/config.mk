@@ -1,0 +1,82 @@
+# ----------------------------------------------------------------------------
+# config.mk  ORFS settings for rob_top
+# ----------------------------------------------------------------------------
+
+TOP_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export DESIGN_NAME     = rob_top
+export DESIGN_NICKNAME = rob_top
+export PLATFORM        = asap7
+export PLATFORM_DIR   ?= $(TOP_ROOT)/build/platform/asap7
+
+export TOP_FLOW_DIR    = $(TOP_ROOT)/flow/top
+
+# Slice views: the abstract of the placed slice, LEF and Liberty at SS and FF
+TOP_VIEWS             ?= $(TOP_ROOT)/build/flow_slice/abstract
+export TOP_SLICE_LEF   = $(TOP_VIEWS)/rob_slice.lef
+TOP_SLICE_SLOW         = $(TOP_VIEWS)/rob_slice_SS.lib
+TOP_SLICE_FAST         = $(TOP_VIEWS)/rob_slice_FF.lib
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# Everything in rtl/ but the slice, which stays a black box from its views
+export VERILOG_FILES      = $(TOP_ROOT)/rtl/rob_pkg.sv \
+                            $(filter-out %/rob_pkg.sv %/rob_slice.sv %/rob_slice_%.sv %/rob_sram_%.sv, \
+                                         $(sort $(wildcard $(TOP_ROOT)/rtl/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(TOP_ROOT)/constraints/rob_top.func.sdc
+export CORNER             = WC
+export ASAP7_USE_VT       = LVT RVT SLVT
+
+# Same as the slice: no stock adder map and no ABC pass inside yosys's synth
+export ADDER_MAP_FILE     =
+export SYNTH_ARGS         = -noabc
+
+# ============================================================================
+# Slices and corners
+# ============================================================================
+
+export ADDITIONAL_LEFS    = $(TOP_SLICE_LEF)
+export ADDITIONAL_LIBS    = $(TOP_SLICE_SLOW)
+
+export CORNERS            = slow fast
+export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(TOP_SLICE_SLOW)
+export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(TOP_SLICE_FAST)
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Die and slice positions follow from the slice outline (outline.py)
+export DIE_AREA           := $(shell python3 $(TOP_FLOW_DIR)/outline.py $(TOP_SLICE_LEF) die)
+export CORE_AREA          := $(shell python3 $(TOP_FLOW_DIR)/outline.py $(TOP_SLICE_LEF) core)
+
+export FOOTPRINT_TCL       = $(TOP_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(TOP_ROOT)/flow/slice/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
+
+# Half the 10 um channel, so no row survives between two slices
+export MACRO_ROWS_HALO_X   = 5
+export MACRO_ROWS_HALO_Y   = 2
+
+export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY      = 0.60
+export HOLD_SLACK_MARGIN  = 10
+export TNS_END_PERCENT    = 100
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl

@@ -1,0 +1,107 @@
+# ----------------------------------------------------------------------------
+# pins.tcl  top pins by interface and edge
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die_x [expr {double([[$block getDieArea] dx]) / $dbu}]
+set die_y [expr {double([[$block getDieArea] dy]) / $dbu}]
+
+# Port names matching a pattern, highest bit first
+proc ports {pattern} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName] }
+    }
+    return [lreverse [lsort -dictionary $names]]
+}
+
+proc bits {bus high low} {
+    set names {}
+    for {set bit $high} {$bit >= $low} {incr bit -1} { lappend names "$bus\[$bit\]" }
+    return $names
+}
+
+# Spread pins evenly from one end of a span to the other, each on a track.
+# Edges west and east take a horizontal layer and spans in y, north and south
+# a vertical layer and spans in x.
+proc spread {names edge layer first last offset pitch} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set die_x [expr {double([[$block getDieArea] dx]) / $dbu}]
+    set die_y [expr {double([[$block getDieArea] dy]) / $dbu}]
+    set width [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double($dbu)}]
+    set count [llength $names]
+    set step  [expr {($last - $first) / max($count - 1, 1)}]
+    set along 0.2
+    set index 0
+    foreach name $names {
+        set place [expr {$first + $index * $step}]
+        set place [expr {$offset + round(($place - $offset) / $pitch) * $pitch}]
+        switch $edge {
+            west  { set location [list 0 $place];      set size [list $along $width] }
+            east  { set location [list $die_x $place]; set size [list $along $width] }
+            north { set location [list $place $die_y]; set size [list $width $along] }
+            south { set location [list $place 0];      set size [list $width $along] }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+        incr index
+    }
+}
+
+set margin 2.0
+
+# ----------------------------------------------------------------------------
+# West edge: multicast and repair ingress
+# ----------------------------------------------------------------------------
+
+# Headers and handshakes face the spine, data runs north and south of them
+set west [concat \
+    [bits mc_data 511 128] \
+    [ports mc_hdr*] mc_valid mc_ready rp_ready rp_valid rp_beat [ports rp_hdr*] \
+    [bits mc_data 127 0] [ports rp_data*]]
+spread $west west M4 [expr {$die_y - $margin}] $margin 0.012 0.048
+
+# ----------------------------------------------------------------------------
+# East edge: host write stream
+# ----------------------------------------------------------------------------
+
+set east [concat \
+    [bits host_data 511 256] \
+    host_valid host_ready [ports host_addr*] [ports host_meta*] \
+    [bits host_data 255 0]]
+spread $east east M4 [expr {$die_y - $margin}] $margin 0.012 0.048
+
+# ----------------------------------------------------------------------------
+# North edge: register ring over the two centre columns
+# ----------------------------------------------------------------------------
+
+set span 60.0
+set ring [concat \
+    ring_in_valid [ports ring_in_frame*] ring_clk ring_rst_n \
+    ring_out_valid [ports ring_out_frame*]]
+spread $ring north M7 [expr {($die_x - $span) / 2}] [expr {($die_x + $span) / 2}] 0.016 0.064
+
+# ----------------------------------------------------------------------------
+# South edge: clock, reset and scan under the two centre columns
+# ----------------------------------------------------------------------------
+
+set chains_west {}
+set chains_east {}
+for {set chain 0} {$chain < 36} {incr chain} {
+    set pair [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+    if {$chain < 18} { lappend chains_west {*}$pair } else { lappend chains_east {*}$pair }
+}
+set south [concat $chains_west core_rst_n core_clk scan_en $chains_east]
+spread $south south M7 [expr {($die_x - $span) / 2}] [expr {($die_x + $span) / 2}] 0.016 0.064
+
+# ----------------------------------------------------------------------------
+# Every port placed
+# ----------------------------------------------------------------------------
+
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+        error "port [$bterm getName] has no edge in pins.tcl"
+    }
+}

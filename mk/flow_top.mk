@@ -1,0 +1,149 @@
+# ----------------------------------------------------------------------------
+# flow_top.mk  top layout flow and floorplan checks
+# ----------------------------------------------------------------------------
+
+TOP_DIR      := $(BUILD)/flow_top
+TOP_STAMP    := $(TOP_DIR)/stamp
+TOP_CONFIG   := flow/top/config.mk
+TOP_RESULTS  := $(TOP_DIR)/results/asap7/rob_top/base
+TOP_REPORTS  := $(TOP_DIR)/reports/asap7/rob_top/base
+TOP_LOGS     := $(TOP_DIR)/logs/asap7/rob_top/base
+
+# Slice views; an estimate folder can stand in while the abstract is missing
+TOP_VIEWS    ?= $(BUILD)/flow_slice/abstract
+
+# Runs repeat exactly only at a fixed thread count.
+TOP_CORES    := 4
+
+# Same list as the slice's, on the command line because the platform
+# overwrites DONT_USE_CELLS
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+             DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
+             WORK_HOME=$(abspath $(TOP_DIR)) \
+             PLATFORM_DIR=$(abspath $(BUILD)/platform/asap7) \
+             TOP_VIEWS=$(abspath $(TOP_VIEWS)) \
+             NUM_CORES=$(TOP_CORES) \
+             DONT_USE_CELLS='$(TOP_DONT_USE)'
+
+TOP_OPENROAD = PLATFORM_DIR=$(abspath $(BUILD)/platform/asap7) \
+               openroad -no_init -no_splash -exit -threads $(TOP_CORES)
+
+.PHONY: FORCE
+FORCE:
+
+# ============================================================================
+# Content keys
+# ============================================================================
+
+# A stage reruns when its key changes. The key hashes the previous key, the
+# stage's own files and the settings, and is rewritten only when its content
+# changes, so make's date test follows content.
+TOP_SETTINGS = $(TOP_CORES) $(TOP_DONT_USE) $(FLOW_HOME) $(abspath $(TOP_VIEWS))
+
+TOP_RTL   = rtl/rob_pkg.sv $(filter-out rtl/rob_pkg.sv rtl/rob_slice.sv rtl/rob_slice_%.sv rtl/rob_sram_%.sv, \
+                                        $(sort $(wildcard rtl/*.sv)))
+TOP_SLICE = $(addprefix $(TOP_VIEWS)/,rob_slice.lef rob_slice_SS.lib rob_slice_FF.lib)
+
+define top_key
+$(TOP_STAMP)/$(1).key: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ cat $(2) /dev/null; echo '$$(TOP_SETTINGS)'; sha256sum $(3); } \
+	  | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call top_key,synth,$(BUILD)/platform/asap7.stamp,\
+  $(TOP_CONFIG) $(TOP_RTL) $(TOP_SLICE) constraints/rob_top.func.sdc))
+$(eval $(call top_key,floorplan,$(TOP_STAMP)/synth.key,\
+  flow/top/outline.py flow/top/pins.tcl flow/top/macro_place.tcl flow/top/pdn.tcl \
+  flow/slice/scan_swap.tcl))
+$(eval $(call top_key,place,$(TOP_STAMP)/floorplan.key,))
+$(eval $(call top_key,grt,$(TOP_STAMP)/place.key,))
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+.PHONY: top-synth top-floorplan top-place top-grt
+
+top-synth:     $(TOP_STAMP)/synth.done
+top-floorplan: $(TOP_STAMP)/floorplan.done
+top-place:     $(TOP_STAMP)/place.done
+top-grt:       $(TOP_STAMP)/grt.done
+
+$(TOP_STAMP)/synth.done: $(TOP_STAMP)/synth.key
+	rm -f $@
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(PYTHON) flow/slice/cell_count.py $(TOP_REPORTS)/synth_stat.txt --label rob_top
+	touch $@
+
+$(TOP_STAMP)/floorplan.done: $(TOP_STAMP)/floorplan.key $(TOP_STAMP)/synth.done
+	rm -f $@
+	$(TOP_ORFS) do-floorplan
+	touch $@
+
+# Timing repair runs after detailed placement, and its result becomes the
+# placed database that the later stages read.
+$(TOP_STAMP)/place.done: $(TOP_STAMP)/place.key $(TOP_STAMP)/floorplan.done
+	rm -f $@
+	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(TOP_ORFS) do-3_6_place_repair_timing
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+	touch $@
+
+$(TOP_STAMP)/grt.done: $(TOP_STAMP)/grt.key $(TOP_STAMP)/place.done
+	rm -f $@
+	$(TOP_ORFS) do-cts do-5_1_grt
+	touch $@
+
+# ============================================================================
+# Floorplan check
+# ============================================================================
+
+TOP_CHECK := $(TOP_DIR)/check
+
+$(TOP_CHECK)/rob_top_place.def: $(TOP_STAMP)/place.done
+	@mkdir -p $(@D)
+	TOP_ODB=$(TOP_RESULTS)/3_place.odb TOP_DEF=$@ $(TOP_OPENROAD) flow/top/write_def.tcl > $(TOP_CHECK)/write_def.log
+
+TOP_CHECK_ARGS = --lef $(TOP_VIEWS)/rob_slice.lef --config $(TOP_CONFIG)
+
+.PHONY: top-floorplan-check top-floorplan-check-negative
+top-floorplan-check: $(TOP_CHECK)/rob_top_place.def
+	$(PYTHON) scripts/check_top_floorplan.py $< $(TOP_CHECK_ARGS)
+
+# Each fault is made from the placed DEF and must fail: slice 4 turned to R0
+# in the south row, and slice 3 moved 5 um east so its channel is 15 um wide.
+top-floorplan-check-negative: $(TOP_CHECK)/rob_top_place.def
+	sed -E '/^ *- u_slice4 /s/\) FS ;/) N ;/' $< > $(TOP_CHECK)/bad_orient.def
+	! $(PYTHON) scripts/check_top_floorplan.py $(TOP_CHECK)/bad_orient.def $(TOP_CHECK_ARGS)
+	awk '/^ *- u_slice3 / { $$7 += 5000 } { print }' $< > $(TOP_CHECK)/bad_channel.def
+	! $(PYTHON) scripts/check_top_floorplan.py $(TOP_CHECK)/bad_channel.def $(TOP_CHECK_ARGS)
+	@echo "top-floorplan-check-negative: every bad input failed as expected"
+
+# ============================================================================
+# Power sources and pictures
+# ============================================================================
+
+# The bump feed points follow the M9 straps of the floorplan grid.
+.PHONY: top-power-sources
+top-power-sources: $(TOP_STAMP)/floorplan.done
+	TOP_ODB=$(TOP_RESULTS)/2_floorplan.odb TOP_SOURCES=flow/top/power_sources.toml \
+	  $(TOP_OPENROAD) flow/top/power_sources.tcl
+
+TOP_LEFS = $(addprefix $(abspath $(BUILD)/platform/asap7)/lef/,asap7_tech_1x_201209.lef \
+             asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef) \
+           $(abspath $(TOP_VIEWS)/rob_slice.lef)
+
+# The klayout module comes with the EDA Python
+TOP_KLAYOUT_PYTHON = $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+.PHONY: top-images
+top-images: $(TOP_CHECK)/rob_top_place.def
+	@mkdir -p $(TOP_DIR)/img
+	$(TOP_KLAYOUT_PYTHON) flow/top/layout_image.py $< $(TOP_DIR)/img/place.png \
+	  $(addprefix --lef ,$(TOP_LEFS)) --show OUTLINE --show M4.PIN --show M7.PIN --show PLACEMENT_BLK
