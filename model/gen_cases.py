@@ -122,7 +122,7 @@ class Program:
         low = (0xFFFFF000 + ident * 0x1C4) & MASK32
         return (ident << 48) | (0x00AB << 32) | low
 
-    def bind(self, slice_index, ctx, group=None, start=None):
+    def bind(self, slice_index, ctx, group=None, start=None, enable=True):
         if group is None:
             group = self.group_for(slice_index)
         if start is None:
@@ -141,8 +141,12 @@ class Program:
             addr = ctx_reg(slice_index, ctx, offset)
             if context.regs[offset] != value or addr in self.model.unknown_regs:
                 self.wr(addr, value)
-        self.wr(ctx_reg(slice_index, ctx, CTRL), 1)
+        if enable:
+            self.enable(binding)
         return binding
+
+    def enable(self, binding):
+        self.wr(ctx_reg(binding.slice_index, binding.ctx, CTRL), 1)
 
     def unbind(self, binding):
         self.wr(ctx_reg(binding.slice_index, binding.ctx, CTRL), 0)
@@ -163,11 +167,11 @@ class Program:
             return 0, 0
         return binding.ident, max(0, seq - binding.start - W + 1)
 
-    def mc(self, binding, seq, guard=True, corrupt=False, timed=False, hdr=None):
+    def mc(self, binding, seq, guard=True, corrupt=False, timed=False, hdr=None, race=False, count=None):
         if hdr is None:
             hdr = self.hdr(binding.group, seq)
-        ident, count = self.guard(binding, seq, guard)
-        self.model.mc(hdr, guard=(ident, count) if count else None, corrupt=corrupt)
+        ident, count = (binding.ident, count) if count is not None else self.guard(binding, seq, guard)
+        self.model.mc(hdr, guard=(ident, count) if count else None, corrupt=corrupt, race=race)
         self.emit(OP_MC, int(corrupt) | (int(timed) << 1), ident if count else 0, count, hdr)
         self.mc_ops += 1
 
@@ -374,8 +378,12 @@ def case_reorder_repair(p):
 
     # sustained reordering with repair
     a.next, c.next, d.next, e.next = a.start + 5, c.start + W, d.start + 13, e.start + W + 1
+    p.emit(OP_GAP, 0, z=48)
+    p.emit(OP_GAP, 1, z=96)
     p.traffic([a, b, c, d, e], 120, run=3, block=8, repair=0.15, lag=4)
     p.sync()
+    p.emit(OP_GAP, 0, z=0)
+    p.emit(OP_GAP, 1, z=0)
     p.counters()
 
 
@@ -434,6 +442,27 @@ def case_dup_window(p):
         binding.next += 6
     p.sync()
     for binding in bindings:
+        p.check_binding(binding)
+    p.counters()
+
+    # Early copies of lines h + W and h, sent as line h leaves: a slot written
+    # again before its read, or a copy tested against a stale head, shows in the data.
+    racers = [p.bind(0, 2), p.bind(7, 3)]
+    lines = 400
+    for number in range(lines):
+        for binding in racers:
+            seq = binding.start + number
+            lead = seq - W + 1
+            shift = 16 + ((lead - binding.start) // 9) % 16
+            head = lead + shift
+            if (lead - binding.start) % 9 == 4 and lead - binding.start > 8 and head + W < binding.start + lines:
+                p.mc(binding, head + W, race=True, count=head - binding.start - shift)
+                p.mc(binding, head, race=True, count=head - binding.start - shift)
+            p.mc(binding, seq)
+    for binding in racers:
+        binding.next = binding.start + lines
+    p.sync()
+    for binding in racers:
         p.check_binding(binding)
     p.counters()
 
@@ -603,12 +632,24 @@ def credit_probe(p, slice_index, ctx):
 def case_contexts(p):
     credit_probe(p, 0, 4)
 
-    # enable in traffic
+    # enable in traffic, with lines of the new binding racing the enable
     back = [p.bind(1, 0), p.bind(6, 1)]
     p.traffic(back, 40, run=5)
-    x = p.bind(6, 3)
+    x = p.bind(6, 3, enable=False)
+    p.emit(OP_GAP, 0, z=128)
+    for number in range(24):
+        p.mc(back[number % 2], back[number % 2].next)
+        back[number % 2].next += 1
+        p.mc(None, x.start + number, hdr=p.hdr(x.group, x.start + number))
+    p.emit(OP_WAIT, z=30)
+    p.enable(x)
+    for seq in range(x.start, x.start + 24):
+        p.mc(x, seq)
+    x.next = x.start + 24
     p.traffic([x] + back, 30, run=5)
     p.sync()
+    p.emit(OP_GAP, 0, z=0)
+    p.check_binding(x)
     p.counters([1, 6])
 
     # disables with lines in flight, then a rebind on the same slot

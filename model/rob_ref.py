@@ -171,6 +171,8 @@ class Segment:
         self.position = position
         self.key = key              # (slice, context) it was matched to
         self.racy = racy
+        self.uncertain = False      # may meet more than one head or state
+        self.unbound_possible = False
 
 
 class ModelError(Exception):
@@ -200,8 +202,7 @@ class RobModel:
         self.held_beat0 = None
         self.unknown_regs = set()
         self.phase = []
-        self.phase_groups = set()
-        self.events = []            # [slice, ctx, position, settled position or None]
+        self.events = []            # [slice, ctx, position, settled position or None, enable]
         self.position = 0
 
     # -- register access ------------------------------------------------------
@@ -230,7 +231,7 @@ class RobModel:
             else:
                 return STATUS_OK
             context.regs[CTRL] = enable
-            self.events.append([slice_index, ctx, self.position, self.position if blocking else None])
+            self.events.append([slice_index, ctx, self.position, self.position if blocking else None, enable])
             return STATUS_OK
         if offset in (GROUP, START, BASE_LO, BASE_HI) and not context.enabled:
             context.regs[offset] = data & CTX_REG_MASK[offset]
@@ -252,9 +253,17 @@ class RobModel:
         context = self.contexts[slice_index][ctx]
         if getattr(context, "pending_disable", False):
             raise ModelError("rebind of slice %d context %d in the phase of its disable" % (slice_index, ctx))
+        # Segments of the group pushed before the enable may be tested before or after it.
         group = context.regs[GROUP]
-        if group in self.phase_groups:
-            raise ModelError("segment of group 0x%04x pushed before its enable in one phase" % group)
+        for segment in self.phase:
+            if hdr_group(segment.hdr) != group or slice_of(group) != slice_index:
+                continue
+            if segment.key is None:
+                segment.key = (slice_index, ctx)
+                segment.uncertain = True
+                segment.unbound_possible = True
+            elif segment.key[1] > ctx:
+                raise ModelError("enable takes a group from a higher context within one phase")
         base = (context.regs[BASE_HI] << 32) | context.regs[BASE_LO]
         binding = self.bindings.get((base >> 48) & 0xFFFF)
         if binding is None or binding.slice_index != slice_index or binding.ctx != ctx \
@@ -324,19 +333,16 @@ class RobModel:
                 return (slice_index, ctx), True
         return None, False
 
-    def push(self, hdr, stream, guard, corrupt):
-        self.phase_groups.add(hdr_group(hdr))
+    def push(self, hdr, stream, guard, corrupt, race=False):
         key, racy = self.attach(hdr)
         segment = Segment(hdr, stream, guard, corrupt, self.position, key, racy)
-        if key is None:
-            self.count(slice_of(hdr_group(hdr)), {UNBOUND})
-            self.tested[slice_of(hdr_group(hdr))] += 1
-        else:
-            self.phase.append(segment)
+        segment.uncertain = race
+        self.phase.append(segment)
 
-    def mc(self, hdr, guard=None, corrupt=False):
+    def mc(self, hdr, guard=None, corrupt=False, race=False):
+        """A segment flagged as a race may meet any head its guard allows."""
         self.position += 1
-        self.push(hdr, "mc", guard, corrupt)
+        self.push(hdr, "mc", guard, corrupt, race)
 
     def rp(self, hdr, beat, guard=None, corrupt=False):
         """A beat 0 always starts a line, and a beat 1 joins only an identical header."""
@@ -368,12 +374,17 @@ class RobModel:
     def resolve(self, cut=False):
         by_context = {}
         for segment in self.phase:
+            if segment.key is None:
+                if not cut:
+                    self.count(slice_of(hdr_group(segment.hdr)), {UNBOUND})
+                    self.tested[slice_of(hdr_group(segment.hdr))] += 1
+                continue
             by_context.setdefault(segment.key, []).append(segment)
 
         for key, segments in by_context.items():
             racy = cut or any(segment.racy for segment in segments)
             for event in self.events:
-                if (event[0], event[1]) != key:
+                if (event[0], event[1]) != key or event[4]:
                     continue
                 settled = event[3] if event[3] is not None else self.position + 1
                 if any(segment.position < settled for segment in segments):
@@ -391,7 +402,6 @@ class RobModel:
                 context.seen = {}
                 context.binding = None
         self.phase = []
-        self.phase_groups = set()
         self.events = []
 
     def resolve_context(self, key, segments, racy, cut):
@@ -413,8 +423,10 @@ class RobModel:
         # The order of arrival between the two streams is free, so the first
         # copy of a sequence number in program order stands for whichever wins.
         fresh = {}
-        kinds = []
+        kinds = {}
         for segment in segments:
+            if segment.uncertain:
+                continue
             low = low_head(segment)
             seq = absolute(hdr_seq(segment.hdr), low)
             distance = (seq - low) % SEQ_MOD
@@ -422,49 +434,87 @@ class RobModel:
                 if segment.corrupt and not cut:
                     raise ModelError("corrupt line 0x%016x could be accepted" % segment.hdr)
                 fresh[seq] = segment
-                kinds.append(("fresh", seq, low))
+                kinds[id(segment)] = ("fresh", seq, low)
             elif distance < W and seq >= head0:
-                kinds.append(("copy", seq, low))
+                kinds[id(segment)] = ("copy", seq, low)
             elif distance >= HALF:
-                kinds.append(("late", seq, low))
+                kinds[id(segment)] = ("late", seq, low)
             else:
-                kinds.append(("far", seq, low))
+                kinds[id(segment)] = ("far", seq, low)
 
         accepted = dict(context.seen)
         for seq, segment in fresh.items():
-            if seq in accepted:
-                continue
             accepted[seq] = segment.hdr
         end = head0
         while end in accepted:
             end += 1
 
-        for segment, (kind, seq, low) in zip(segments, kinds):
-            if low > end and not cut and not racy:
+        for segment in segments:
+            if not segment.uncertain and kinds[id(segment)][2] > end and not cut and not racy:
                 raise ModelError("guard of 0x%016x waits for lines that never leave" % segment.hdr)
 
+        # Uncertain segments may be tested against any head in their range,
+        # before or after the copies that are certain.
+        maybe = set()
+        uncertain_outcomes = {}
+        for segment in segments:
+            if not segment.uncertain:
+                continue
+            low = low_head(segment)
+            outcomes = set()
+            for head in range(low, max(low, end) + 1):
+                seq = absolute(hdr_seq(segment.hdr), head)
+                distance = (seq - head) % SEQ_MOD
+                if distance >= HALF:
+                    outcomes.add(LATE)
+                elif distance >= W:
+                    outcomes.add(OUT_OF_WINDOW)
+                elif seq in context.seen:
+                    outcomes.add(DUPLICATES)
+                else:
+                    outcomes |= {ACCEPTED, DUPLICATES}
+                    maybe.add(seq)
+                    if segment.corrupt and not cut:
+                        raise ModelError("corrupt line 0x%016x could be accepted" % segment.hdr)
+                    if seq not in accepted and not cut:
+                        raise ModelError("line 0x%016x may be accepted and has no certain copy" % segment.hdr)
+                    if meta_of(accepted[seq]) != meta_of(segment.hdr):
+                        raise ModelError("copies of one line with different metadata 0x%016x" % segment.hdr)
+            if segment.unbound_possible:
+                outcomes.add(UNBOUND)
+            uncertain_outcomes[id(segment)] = outcomes
+
         streams = {}
-        for segment, (kind, seq, low) in zip(segments, kinds):
+        for segment in segments:
+            if segment.uncertain:
+                continue
+            kind, seq, low = kinds[id(segment)]
             streams.setdefault(seq, set()).add(segment.stream)
-            fresh_hdr = fresh[seq].hdr if seq in fresh else context.seen.get(seq)
-            if kind == "copy" and fresh_hdr is not None and meta_of(fresh_hdr) != meta_of(segment.hdr):
+            first = fresh[seq].hdr if seq in fresh else context.seen.get(seq)
+            if kind == "copy" and first is not None and meta_of(first) != meta_of(segment.hdr):
                 raise ModelError("copies of one line with different metadata 0x%016x" % segment.hdr)
 
-        for segment, (kind, seq, low) in zip(segments, kinds):
-            if kind == "fresh":
-                outcomes = {ACCEPTED}
-            elif kind == "copy":
-                outcomes = {DUPLICATES} if seq >= end else {DUPLICATES, LATE}
-                if racy and len(streams[seq]) > 1:
-                    outcomes = outcomes | {ACCEPTED}
-            elif kind == "late":
-                outcomes = {LATE}
+        for segment in segments:
+            if segment.uncertain:
+                outcomes = set(uncertain_outcomes[id(segment)])
             else:
-                for head in range(low, end + 1):
-                    distance = (seq - head) % SEQ_MOD
-                    if distance < W or distance >= HALF:
-                        raise ModelError("segment 0x%016x may or may not be in the window" % segment.hdr)
-                outcomes = {OUT_OF_WINDOW}
+                kind, seq, low = kinds[id(segment)]
+                if kind == "fresh":
+                    outcomes = {ACCEPTED}
+                    if seq in maybe:
+                        outcomes = {ACCEPTED, DUPLICATES, LATE}
+                elif kind == "copy":
+                    outcomes = {DUPLICATES} if seq >= end else {DUPLICATES, LATE}
+                    if racy and len(streams[seq]) > 1:
+                        outcomes = outcomes | {ACCEPTED}
+                elif kind == "late":
+                    outcomes = {LATE}
+                else:
+                    for head in range(low, end + 1):
+                        distance = (seq - head) % SEQ_MOD
+                        if distance < W or distance >= HALF:
+                            raise ModelError("segment 0x%016x may or may not be in the window" % segment.hdr)
+                    outcomes = {OUT_OF_WINDOW}
             if racy:
                 outcomes = outcomes | {UNBOUND}
             if not cut:

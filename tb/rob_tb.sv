@@ -232,11 +232,12 @@ module rob_tb;
   logic [31:0] rng_host = 32'h0DDB_A115;
   logic [31:0] rng_ring = 32'h7E57_0001;
 
-  function automatic logic [31:0] xorshift(inout logic [31:0] state);
-    state = state ^ (state << 13);
-    state = state ^ (state >> 17);
-    state = state ^ (state << 5);
-    return state;
+  function automatic logic [31:0] next_random(input logic [31:0] state);
+    logic [31:0] value;
+    value = state ^ (state << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
   endfunction
 
   function automatic logic [31:0] mix32(input logic [31:0] value);
@@ -302,6 +303,7 @@ module rob_tb;
     logic [63:0]  info;
     logic [607:0] line;
     logic [63:0]  want_addr;
+    logic [511:0] want_data;
     longint       latency;
     int           figure;
     while (matched[ident] < exp_q[ident].size() && matched[ident] < rcv_q[ident].size()) begin
@@ -315,9 +317,12 @@ module rob_tb;
       if (line[543:512] != meta_of(hdr))
         fail($sformatf("binding %0d line %0d: host_meta %h, expected %h (seq %h)",
                        ident, matched[ident], line[543:512], meta_of(hdr), hdr[47:24]));
-      if (line[511:0] != line_data(hdr))
-        fail($sformatf("binding %0d line %0d: host_data differs (seq %h, lead_tag word %h, expected %h)",
-                       ident, matched[ident], hdr[47:24], line[31:0], line_data(hdr) >> 0));
+      want_data = line_data(hdr);
+      for (int i = 0; i < 16; i++) begin
+        if (line[32*i +: 32] != want_data[32*i +: 32])
+          fail($sformatf("binding %0d line %0d: host_data word %0d is %h, expected %h (seq %h)",
+                         ident, matched[ident], i, line[32*i +: 32], want_data[32*i +: 32], hdr[47:24]));
+      end
       if (info[1]) begin
         figure = int'(info[15:8]);
         latency = rcv_time[ident][matched[ident]] - (info[2] ? timed_last : timed_in);
@@ -402,7 +407,8 @@ module rob_tb;
       mc_busy = 1'b0;
     end
     if (!mc_busy && mc_queue.size() > 0 && guard_met(mc_queue[0])) begin
-      if (mc_gap == 0 || int'(xorshift(rng_mc) % 256) >= mc_gap) begin
+      rng_mc = next_random(rng_mc);
+      if (mc_gap == 0 || int'(rng_mc % 256) >= mc_gap) begin
         mc_current = mc_queue.pop_front();
         mc_is_probe = 1'b0;
         mc_busy = 1'b1;
@@ -419,7 +425,8 @@ module rob_tb;
       rp_busy = 1'b0;
     end
     if (!rp_busy && rp_queue.size() > 0 && guard_met(rp_queue[0])) begin
-      if (rp_gap == 0 || int'(xorshift(rng_rp) % 256) >= rp_gap) begin
+      rng_rp = next_random(rng_rp);
+      if (rp_gap == 0 || int'(rng_rp % 256) >= rp_gap) begin
         rp_current = rp_queue.pop_front();
         rp_is_probe = 1'b0;
         rp_busy = 1'b1;
@@ -454,11 +461,15 @@ module rob_tb;
     case (host_mode)
       0: host_ready = 1'b1;
       1: host_ready = 1'b0;
-      2: host_ready = int'(xorshift(rng_host) % 256) < host_param;
+      2: begin
+        rng_host = next_random(rng_host);
+        host_ready = int'(rng_host % 256) < host_param;
+      end
       default: begin
         if (host_stretch == 0) begin
           host_ready = !host_ready;
-          host_stretch = 1 + int'(xorshift(rng_host) % host_param);
+          rng_host = next_random(rng_host);
+          host_stretch = 1 + int'(rng_host % host_param);
         end
         host_stretch--;
       end
@@ -565,8 +576,9 @@ module rob_tb;
       ring_rst_n = 1'b0;
       ring_reset_request--;
       ring_reset_on = 1'b1;
-      slot_valid = xorshift(rng_ring) % 2 == 0;
-      slot = {2'b01, NODE_ID, 8'h00, 16'h8001, xorshift(rng_ring)};
+      rng_ring = next_random(rng_ring);
+      slot_valid = rng_ring[7];
+      slot = {2'b01, NODE_ID, 8'h00, 16'h8001, rng_ring};
     end else begin
       ring_rst_n = 1'b1;
       ring_reset_on = 1'b0;
@@ -644,7 +656,10 @@ module rob_tb;
 
   function automatic logic [63:0] foreign_frame();
     logic [63:0] frame;
-    frame = {xorshift(rng_ring), xorshift(rng_ring)};
+    rng_ring = next_random(rng_ring);
+    frame[63:32] = rng_ring;
+    rng_ring = next_random(rng_ring);
+    frame[31:0] = rng_ring;
     case (frame[63:62])
       2'b01, 2'b10: if (frame[61:56] == NODE_ID) frame[61:56] = 6'h2A;
       default: ;
@@ -668,7 +683,8 @@ module rob_tb;
       frame = foreign_frame();
       if (i % 7 == 3) frame[63:56] = {2'b11, NODE_ID};
       if (i % 11 == 5) frame[63:56] = {2'b00, NODE_ID};
-      if (xorshift(rng_ring) % 4 != 0) begin
+      rng_ring = next_random(rng_ring);
+      if (rng_ring[9:8] != 2'b00) begin
         ring_tx_q.push_back({2'b01, frame});
         sent++;
       end else begin
@@ -724,7 +740,7 @@ module rob_tb;
     if (rsp_status[lead_tag] != STATUS_OK || rsp_data[lead_tag] != 32'h524F4201)
       fail($sformatf("waiting response status %0d data %h", rsp_status[lead_tag], rsp_data[lead_tag]));
     if (rsp_at[lead_tag] != ring_mark_at + 1)
-      fail($sformatf("waiting response left %0d cycles after the lead_tag empty slot", rsp_at[lead_tag] - ring_mark_at));
+      fail($sformatf("waiting response left %0d cycles after the first empty slot", rsp_at[lead_tag] - ring_mark_at));
   endtask
 
   // ==========================================================================
@@ -769,8 +785,13 @@ module rob_tb;
     waited = 0;
     while (!ingress_idle()) begin
       tick();
-      if (++waited > WAIT_LIMIT) fail($sformatf("ingress stalled: %0d multicast and %0d repair words left",
-                                                mc_queue.size(), rp_queue.size()));
+      if (++waited > WAIT_LIMIT) begin
+        $display("note: multicast busy %b ready %b, repair busy %b ready %b, head guards %h %h",
+                 mc_busy, mc_ready, rp_busy, rp_ready, mc_queue.size() ? mc_queue[0][175:128] : 48'h0,
+                 rp_queue.size() ? {rp_queue[0][175:128], rp_queue[0][15:0]} : 64'h0);
+        report_short();
+        fail($sformatf("ingress stalled: %0d multicast and %0d repair words left", mc_queue.size(), rp_queue.size()));
+      end
     end
   endtask
 
