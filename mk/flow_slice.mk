@@ -153,3 +153,58 @@ slice-counts: $(foreach count,$(SLICE_CONTEXTS),$(SLICE_STAMP)/count$(count).don
 	  $(PYTHON) flow/slice/cell_count.py $(SLICE_DIR)/reports/asap7/rob_slice/ctx$$count/synth_stat.txt \
 	    --label "CTX_PER_SLICE $$count" || exit 1; \
 	done
+
+# ============================================================================
+# CI through global placement
+# ============================================================================
+
+SLICE_CHECK := $(SLICE_DIR)/check
+
+# Fails on an unconstrained endpoint, an SDC name that matches nothing, an
+# illegal macro or an unconnected supply, in both modes.
+.PHONY: slice-ci
+slice-ci: $(SLICE_STAMP)/gplace.done
+	@mkdir -p $(SLICE_CHECK)
+	@for mode in func shift; do \
+	  echo "slice-ci: $$mode"; \
+	  PLATFORM_DIR=$(abspath $(SLICE_PLATFORM)) CHECK_DIR=$(SLICE_CHECK) \
+	  CHECK_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb CHECK_SDC=constraints/rob_slice.$$mode.sdc \
+	    openroad -no_init -no_splash -exit -threads $(SLICE_CORES) flow/slice/ci_check.tcl \
+	    > $(SLICE_CHECK)/ci_$$mode.log 2>&1; status=$$?; \
+	  grep -E '^CHECK|not found|matches nothing|STA-0(3|4)[0-9][0-9]' $(SLICE_CHECK)/ci_$$mode.log; \
+	  if [ $$status -ne 0 ]; then exit 1; fi; \
+	  if grep -qE 'not found|matches nothing' $(SLICE_CHECK)/ci_$$mode.log; then \
+	    echo "CHECK FAIL an SDC name matches nothing"; exit 1; fi; \
+	done
+
+# ============================================================================
+# Floorplan and scan targets
+# ============================================================================
+
+SLICE_PLACED := $(SLICE_RESULTS)/3_place.odb
+
+.PHONY: slice-check-floorplan slice-check-floorplan-negative
+slice-check-floorplan: $(SLICE_STAMP)/place.done
+	openroad -python -no_splash scripts/check_floorplan.py $(SLICE_PLACED) $(SLICE_CONFIG)
+
+# A copy of the placed slice with one macro turned away from its channel and
+# one port moved to the north edge must fail.
+slice-check-floorplan-negative: $(SLICE_STAMP)/place.done
+	@mkdir -p $(SLICE_CHECK)
+	BAD_IN=$(SLICE_PLACED) BAD_OUT=$(SLICE_CHECK)/bad_floorplan.odb \
+	  openroad -no_init -no_splash -exit tests/cases/floorplan/bad_floorplan.tcl
+	! openroad -python -no_splash scripts/check_floorplan.py $(SLICE_CHECK)/bad_floorplan.odb $(SLICE_CONFIG)
+	@echo "slice-check-floorplan-negative: the bad floorplan failed as expected"
+
+# ============================================================================
+# Pictures
+# ============================================================================
+
+SLICE_PICTURES := $(SLICE_DIR)/pictures
+
+$(SLICE_PICTURES)/%.png: $(SLICE_RESULTS)/%.odb flow/slice/picture.tcl flow/slice/picture.py
+	@mkdir -p $(@D)
+	PICTURE_ODB=$< PICTURE_BOXES=$(@:.png=.boxes) \
+	  openroad -no_init -no_splash -exit flow/slice/picture.tcl > $(@:.png=.log) 2>&1
+	klayout -zz -rd boxes_file=$(@:.png=.boxes) -rd png_file=$@ -rd width=450 -rd height=500 \
+	  -r flow/slice/picture.py

@@ -55,7 +55,9 @@ export SLICE_DIE_MARGIN   = 1.08
 
 export PRE_FLOORPLAN_TCL   = $(SLICE_FLOW)/outline.tcl
 export POST_FLOORPLAN_TCL  = $(SLICE_FLOW)/scan_swap.tcl
-export IO_CONSTRAINTS      = $(SLICE_FLOW)/pins.tcl
+# The pin script stands in the footprint hook, which ORFS sources after the
+# tracks are made and which keeps its own pin placer from moving the pins.
+export FOOTPRINT_TCL       = $(SLICE_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
