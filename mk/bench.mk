@@ -23,12 +23,15 @@ cases:
 	@rm -rf $(BENCH_DIR)/cases
 	@mkdir -p $(BENCH_DIR)/cases
 	@$(PYTHON) model/gen_cases.py --out $(BENCH_DIR)/cases > $(BENCH_DIR)/cases.log
-	@diff -rq tests/cases $(BENCH_DIR)/cases
+	@for name in $(BENCH_TESTS); do \
+	  cmp -s $(BENCH_DIR)/cases/$$name.hex tests/cases/$$name.hex \
+	    || { echo "cases: tests/cases/$$name.hex differs from what model/gen_cases.py makes"; exit 1; }; \
+	done
 	@echo "cases: $(words $(BENCH_TESTS)) regenerated cases equal tests/cases"
 
 .PHONY: cases-update
 cases-update:
-	$(PYTHON) model/gen_cases.py --out tests/cases
+	$(PYTHON) model/gen_cases.py --out tests/cases $(BENCH_TESTS)
 
 # ============================================================================
 # Build and runs

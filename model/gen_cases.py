@@ -662,6 +662,7 @@ def case_contexts(p):
         p.unbind(victim)
         p.traffic(back, 10, run=5)
         p.sync()
+        p.rd(TOP_DRAIN, value=0)
         start = victim.start + 27 + W * (1 + number)
         again = p.bind(slice_index, ctx, group=victim.group, start=start)
         for seq in range(start, start + 24):
@@ -684,6 +685,7 @@ def case_contexts(p):
             p.sync(quiet=24)
         low, high = p.model.counter_range(slice_index, EMPTY_GRANTS)
         p.emit(OP_RANGE, y=counter_reg(slice_index, EMPTY_GRANTS), a=max(low, 1), b=high)
+        p.rd(TOP_DRAIN, value=0)
 
     # writes ignored while enabled
     f = p.bind(0, 2)
