@@ -109,7 +109,8 @@ module rob_slice #(
 
   // reserved header bits 6:0 are not stored
   rob_slice_fifo #(
-    .ENTRY_BITS (ENTRY_BITS)
+    .ENTRY_BITS  (ENTRY_BITS),
+    .HEADER_BITS (HEADER_BITS)
   ) u_fifo (
     .clk        (core_clk),
     .rst_n      (rst_n),

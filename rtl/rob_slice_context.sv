@@ -129,8 +129,8 @@ module rob_slice_context #(
   // Context registers
   // ------------------------------------------------------------------------
 
-  assign change = ctrl_write & (enabled ^ {CTX_PER_SLICE{write_data[0]}});
-  assign binding   = change & {CTX_PER_SLICE{write_data[0]}};
+  assign change  = ctrl_write & (enabled ^ {CTX_PER_SLICE{write_data[0]}});
+  assign binding = change & {CTX_PER_SLICE{write_data[0]}};
 
   assign head_next = head[release_slot[7:LW]] + 24'd1;
 

@@ -3,7 +3,8 @@
 // ----------------------------------------------------------------------------
 
 module rob_slice_fifo #(
-  parameter int ENTRY_BITS = 569
+  parameter int ENTRY_BITS  = 569,
+  parameter int HEADER_BITS = 57
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -23,6 +24,7 @@ module rob_slice_fifo #(
 
   logic [2:0]                        write_index;
   logic [2:0]                        read_index;
+  logic [2:0]                        header_index;
   logic [3:0]                        count;
   logic [DEPTH-1:0][ENTRY_BITS-1:0]  entry;
 
@@ -52,8 +54,14 @@ module rob_slice_fifo #(
     assign entry[e] = line;
   end
 
+  // The header bits lead into the window test, so their multiplexer has its
+  // own copy of the read index and does not wait for the data bits' buffers.
+  always_comb begin
+    head_entry = entry[read_index];
+    head_entry[ENTRY_BITS-1 -: HEADER_BITS] = entry[header_index][ENTRY_BITS-1 -: HEADER_BITS];
+  end
+
   assign head_valid = count != 4'd0;
-  assign head_entry = entry[read_index];
 
   // ------------------------------------------------------------------------
   // Pointers and credit
@@ -61,19 +69,21 @@ module rob_slice_fifo #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_index <= 3'd0;
-      read_index  <= 3'd0;
-      count       <= 4'd0;
-      credit      <= 1'b0;
+      write_index  <= 3'd0;
+      read_index   <= 3'd0;
+      header_index <= 3'd0;
+      count        <= 4'd0;
+      credit       <= 1'b0;
     end else begin
       if (push) begin
         write_index <= write_index + 3'd1;
       end
       if (pop) begin
-        read_index <= read_index + 3'd1;
+        read_index   <= read_index + 3'd1;
+        header_index <= header_index + 3'd1;
       end
-      count  <= count + 4'(push) - 4'(pop);
-      credit <= pop;
+      count        <= count + 4'(push) - 4'(pop);
+      credit       <= pop;
     end
   end
 

@@ -73,6 +73,7 @@ module rob_slice_regs #(
   logic [31:0]                 context_value;
   logic [31:0]                 read_value;
   logic [COUNTERS-1:0]         count_event;
+  logic [COUNTERS-1:0]         count_pending;
   logic [COUNTERS-1:0][31:0]   counter;
 
   // ------------------------------------------------------------------------
@@ -163,12 +164,16 @@ module rob_slice_regs #(
 
   assign count_event = {count_empty_grant, count_released, count_unbound, count_out_of_window, count_late, count_duplicate, count_accepted};
 
+  // Events are registered before they count, which keeps the incrementers off
+  // the end of the window test. A counter lags its event by one cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      counter <= '0;
+      count_pending <= '0;
+      counter       <= '0;
     end else begin
+      count_pending <= count_event;
       for (int i = 0; i < COUNTERS; i++) begin
-        if (count_event[i]) begin
+        if (count_pending[i]) begin
           counter[i] <= counter[i] + 32'd1;
         end
       end
