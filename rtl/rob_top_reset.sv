@@ -1,0 +1,36 @@
+// ----------------------------------------------------------------------------
+// rob_top_reset.sv  core reset pipeline and port enable
+// ----------------------------------------------------------------------------
+
+module rob_top_reset (
+  input  logic core_clk,
+  input  logic core_rst_n,
+  output logic slice_rst_n,
+  output logic logic_rst_n,
+  output logic ports_open_next,
+  output logic reset_active
+);
+
+  logic stage1_q;
+  logic stage2_q;
+  logic logic_q;
+
+  // stage 1 feeds the slices, stage 2 copies their own reset register
+  always_ff @(posedge core_clk) begin
+    stage1_q <= core_rst_n;
+    stage2_q <= stage1_q;
+  end
+
+  // The top logic stays in reset until the slices have left theirs, so a
+  // credit or request that a slice drives in its last cycle before reset
+  // never reaches the top's counters.
+  always_ff @(posedge core_clk) begin
+    logic_q <= core_rst_n & stage1_q;
+  end
+
+  assign slice_rst_n     = stage1_q;
+  assign logic_rst_n     = logic_q;
+  assign ports_open_next = core_rst_n & stage1_q;
+  assign reset_active    = ~core_rst_n | ~stage1_q | ~stage2_q;
+
+endmodule
