@@ -27,7 +27,7 @@ module rob_release_arbiter (
   localparam int         DEPTH   = 5;
 
   logic [7:0][2:0]   request_q;
-  logic [7:0][3:0]   recent_q;
+  logic [7:0]        history_q [4];
   logic [7:0]        rotate_q;
   logic [3:0]        credit_q;
   logic [7:0]        grant_centre_q;
@@ -59,8 +59,8 @@ module rob_release_arbiter (
   // three cycles for a west slice and four for an east slice.
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      inflight[s] = 3'(recent_q[s][0]) + 3'(recent_q[s][1]) + 3'(recent_q[s][2]) + 3'(recent_q[s][3] & EAST[s]);
-      eligible[s] = (request_q[s] > inflight[s]) & ~recent_q[s][0];
+      inflight[s] = 3'(history_q[0][s]) + 3'(history_q[1][s]) + 3'(history_q[2][s]) + 3'(history_q[3][s] & EAST[s]);
+      eligible[s] = (request_q[s] > inflight[s]) & ~history_q[0][s];
     end
   end
 
@@ -72,15 +72,19 @@ module rob_release_arbiter (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rotate_q <= 8'hff;
-      recent_q <= '0;
+      rotate_q     <= 8'hff;
+      history_q[0] <= '0;
+      history_q[1] <= '0;
+      history_q[2] <= '0;
+      history_q[3] <= '0;
     end else begin
       if (pick_any) begin
         rotate_q <= ~(pick | (pick - 8'd1));
       end
-      for (int s = 0; s < 8; s++) begin
-        recent_q[s] <= {recent_q[s][2:0], pick[s]};
-      end
+      history_q[0] <= pick;
+      history_q[1] <= history_q[0];
+      history_q[2] <= history_q[1];
+      history_q[3] <= history_q[2];
     end
   end
 
