@@ -26,25 +26,26 @@ module rob_release_arbiter (
   localparam logic [3:0] CREDITS = 4'(rob_pkg::HOST_SLOTS);
   localparam int         DEPTH   = 5;
 
-  logic [7:0][2:0]   request_q;
-  logic [7:0]        history_q [4];
-  logic [7:0]        rotate_q;
-  logic [3:0]        credit_q;
-  logic [7:0]        grant_centre_q;
-  logic [7:0]        grant_q;
-  logic [DEPTH:1]    marker_valid_q;
-  logic [DEPTH:1]    marker_old_q;
-  logic [DEPTH:1]    marker_west_q;
-  logic [7:0]        grant_last_q;
+  logic [7:0][2:0]     request_q;
+  logic [7:0]          rotate_q;
+  logic [3:0]          credit_q;
+  logic [7:0]          grant_centre_q;
+  logic [7:0]          grant_q;
+  logic [DEPTH:1]      marker_valid_q;
+  logic [DEPTH:1][2:0] marker_slice_q;
+  logic [DEPTH:1]      marker_old_q;
+  logic [7:0]          grant_last_q;
 
-  logic [7:0][2:0]   inflight;
-  logic [7:0]        eligible;
-  logic [7:0]        masked;
-  logic [7:0]        candidates;
-  logic [7:0]        pick;
-  logic              pick_any;
-  logic              slot_empty;
-  logic [3:0]        credit_next;
+  logic [7:0]          last;
+  logic [7:0][2:0]     inflight;
+  logic [7:0]          eligible;
+  logic [7:0]          masked;
+  logic [7:0]          candidates;
+  logic [7:0]          pick;
+  logic [2:0]          pick_slice;
+  logic                pick_any;
+  logic                slot_empty;
+  logic [3:0]          credit_next;
 
   // centre request registers
   always_ff @(posedge clk) begin
@@ -56,11 +57,19 @@ module rob_release_arbiter (
   end
 
   // Picks still in flight are those the centre request does not reflect yet:
-  // three cycles for a west slice and four for an east slice.
+  // three cycles for a west slice and four for an east slice. They are read
+  // from the slot markers by slice number, so no arbiter register duplicates
+  // a grant register and synthesis cannot merge the two across the die.
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      inflight[s] = 3'(history_q[0][s]) + 3'(history_q[1][s]) + 3'(history_q[2][s]) + 3'(history_q[3][s] & EAST[s]);
-      eligible[s] = (request_q[s] > inflight[s]) & ~history_q[0][s];
+      last[s]     = marker_valid_q[1] & (marker_slice_q[1] == 3'(s));
+      inflight[s] = 3'(last[s]);
+      for (int k = 2; k <= 4; k++) begin
+        if (k < 4 || EAST[s]) begin
+          inflight[s] = inflight[s] + 3'(marker_valid_q[k] & (marker_slice_q[k] == 3'(s)));
+        end
+      end
+      eligible[s] = (request_q[s] > inflight[s]) & ~last[s];
     end
   end
 
@@ -70,21 +79,18 @@ module rob_release_arbiter (
   assign pick_any   = (candidates != 8'd0) & (credit_q != 4'd0);
   assign pick       = (candidates & (~candidates + 8'd1)) & {8{pick_any}};
 
+  always_comb begin
+    pick_slice = 3'd0;
+    for (int s = 0; s < 8; s++) begin
+      pick_slice = pick_slice | (3'(s) & {3{pick[s]}});
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rotate_q     <= 8'hff;
-      history_q[0] <= '0;
-      history_q[1] <= '0;
-      history_q[2] <= '0;
-      history_q[3] <= '0;
-    end else begin
-      if (pick_any) begin
-        rotate_q <= ~(pick | (pick - 8'd1));
-      end
-      history_q[0] <= pick;
-      history_q[1] <= history_q[0];
-      history_q[2] <= history_q[1];
-      history_q[3] <= history_q[2];
+      rotate_q <= 8'hff;
+    end else if (pick_any) begin
+      rotate_q <= ~(pick | (pick - 8'd1));
     end
   end
 
@@ -114,6 +120,10 @@ module rob_release_arbiter (
     end
   end
 
+  always_ff @(posedge clk) begin
+    marker_slice_q <= {marker_slice_q[DEPTH-1:1], pick_slice};
+  end
+
   assign slot_empty = marker_valid_q[DEPTH] & ~line_arrived;
   assign slot_old   = marker_old_q[DEPTH] | mark_event;
   assign drain_pipe = |marker_old_q;
@@ -132,11 +142,9 @@ module rob_release_arbiter (
   // schedule checks
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      marker_west_q <= '0;
-      grant_last_q  <= '0;
+      grant_last_q <= '0;
     end else begin
-      marker_west_q <= {marker_west_q[DEPTH-1:1], |(pick & ~EAST)};
-      grant_last_q  <= rel_grant;
+      grant_last_q <= rel_grant;
     end
   end
 
@@ -145,7 +153,7 @@ module rob_release_arbiter (
       a_credit_range: assert (credit_q <= CREDITS);
       a_credit_taken: assert (!(pick_any && credit_q == 4'd0));
       a_grant_spaced: assert ((rel_grant & grant_last_q) == 8'd0);
-      a_centre_slot:  assert (!centre_arrived || (marker_valid_q[DEPTH-1] && marker_west_q[DEPTH-1]));
+      a_centre_slot:  assert (!centre_arrived || (marker_valid_q[DEPTH-1] && !EAST[marker_slice_q[DEPTH-1]]));
       a_east_slot:    assert (!line_arrived || marker_valid_q[DEPTH]);
     end
   end
