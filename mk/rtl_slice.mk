@@ -17,6 +17,8 @@ RTL_SLICE_MACROS   := $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_64x256.sv \
 # ============================================================================
 
 # The shared package is waived for unused items, which other levels use.
+# Icarus only elaborates, because the four-state check of the project runs
+# on it and it rejects some selects that Verilator accepts.
 rtl-slice-lint:
 	mkdir -p $(RTL_SLICE_DIR)
 	printf '`verilator_config\nlint_off -rule UNUSEDPARAM -file "*/rob_pkg.sv"\nlint_off -rule UNUSEDSIGNAL -file "*/rob_pkg.sv"\n' \
@@ -24,6 +26,8 @@ rtl-slice-lint:
 	for count in $(RTL_SLICE_CONTEXTS); do \
 	  verilator --lint-only -Wall -GCTX_PER_SLICE=$$count --top-module rob_slice \
 	    $(RTL_SLICE_DIR)/package.vlt $(RTL_SLICE_FILES) $(RTL_SLICE_MODELS) || exit 1; \
+	  iverilog -g2012 -s rob_slice -Prob_slice.CTX_PER_SLICE=$$count -o $(RTL_SLICE_DIR)/icarus_$$count.vvp \
+	    $(RTL_SLICE_FILES) $(RTL_SLICE_MODELS) || exit 1; \
 	done
 
 # ============================================================================

@@ -44,11 +44,10 @@ module rob_slice #(
 );
 
   localparam int HEADER_BITS = rob_pkg::HDR_BITS - rob_pkg::HDR_META_LSB;
-  localparam int ENTRY_BITS  = HEADER_BITS + rob_pkg::LINE_BITS;
 
   logic                                   rst_n;
 
-  logic [ENTRY_BITS-1:0]                  head_entry;
+  logic [HEADER_BITS-1:0]                 seg_header;
   logic                                   seg_valid;
   logic                                   seg_take;
   logic                                   seg_accept;
@@ -109,24 +108,25 @@ module rob_slice #(
 
   // reserved header bits 6:0 are not stored
   rob_slice_fifo #(
-    .ENTRY_BITS  (ENTRY_BITS),
-    .HEADER_BITS (HEADER_BITS)
+    .HEADER_BITS (HEADER_BITS),
+    .DATA_BITS   (rob_pkg::LINE_BITS)
   ) u_fifo (
-    .clk        (core_clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .push       (in_valid),
-    .push_entry ({in_hdr[63:rob_pkg::HDR_META_LSB], in_data}),
-    .pop        (seg_take),
-    .head_valid (seg_valid),
-    .head_entry (head_entry),
-    .credit     (in_credit)
+    .clk         (core_clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .push        (in_valid),
+    .push_header (in_hdr[63:rob_pkg::HDR_META_LSB]),
+    .push_data   (in_data),
+    .pop         (seg_take),
+    .head_valid  (seg_valid),
+    .head_header (seg_header),
+    .head_data   (seg_data),
+    .credit      (in_credit)
   );
 
-  assign seg_group = head_entry[ENTRY_BITS-1 -: 16];
-  assign seg_seq   = head_entry[ENTRY_BITS-17 -: 24];
-  assign seg_meta  = head_entry[rob_pkg::LINE_BITS +: 17];
-  assign seg_data  = head_entry[rob_pkg::LINE_BITS-1:0];
+  assign seg_group = seg_header[HEADER_BITS-1 -: 16];
+  assign seg_seq   = seg_header[HEADER_BITS-17 -: 24];
+  assign seg_meta  = seg_header[16:0];
 
   // ------------------------------------------------------------------------
   // Context table

@@ -49,7 +49,6 @@ module rob_slice_context #(
   localparam int CW = 8 - LW;
 
   logic [CTX_PER_SLICE-1:0][W-1:0]   seen;
-  logic [CTX_PER_SLICE-1:0][23:0]    distance;
   logic [CTX_PER_SLICE-1:0]          match;
   logic [CTX_PER_SLICE-1:0]          first;
   logic [CTX_PER_SLICE-1:0]          in_window;
@@ -70,14 +69,14 @@ module rob_slice_context #(
 
   // Every context is tested in parallel and the first match selected
   // afterwards, so the subtractors start straight from the FIFO head.
-  always_comb begin
-    for (int c = 0; c < CTX_PER_SLICE; c++) begin
-      distance[c]  = seg_seq - head[c];
-      match[c]     = enabled[c] && group[c] == seg_group;
-      in_window[c] = distance[c][23:LW] == '0;
-      late[c]      = distance[c][23];
-      seen_hit[c]  = seen[c][seg_seq[LW-1:0]];
-    end
+  for (genvar c = 0; c < CTX_PER_SLICE; c++) begin : g_test
+    logic [23:0] distance;
+
+    assign distance     = seg_seq - head[c];
+    assign match[c]     = enabled[c] && group[c] == seg_group;
+    assign in_window[c] = distance < 24'(W);
+    assign late[c]      = distance[23];
+    assign seen_hit[c]  = seen[c][seg_seq[LW-1:0]];
   end
 
   // lowest matching context
@@ -115,8 +114,8 @@ module rob_slice_context #(
   assign release_context = {CTX_PER_SLICE{release_fire}} & (CTX_PER_SLICE'(1) << release_slot[7:LW]);
 
   // No reset: a context's bits are cleared when it is enabled.
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CTX_PER_SLICE; c++) begin
+  for (genvar c = 0; c < CTX_PER_SLICE; c++) begin : g_seen
+    always_ff @(posedge clk) begin
       if (change[c]) begin
         seen[c] <= '0;
       end else begin
@@ -134,15 +133,15 @@ module rob_slice_context #(
 
   assign head_next = head[release_slot[7:LW]] + 24'd1;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      enabled <= '0;
-      group   <= '0;
-      start   <= '0;
-      base    <= '0;
-      head    <= '0;
-    end else begin
-      for (int c = 0; c < CTX_PER_SLICE; c++) begin
+  for (genvar c = 0; c < CTX_PER_SLICE; c++) begin : g_context
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        enabled[c] <= 1'b0;
+        group[c]   <= '0;
+        start[c]   <= '0;
+        base[c]    <= '0;
+        head[c]    <= '0;
+      end else begin
         if (ctrl_write[c]) begin
           enabled[c] <= write_data[0];
         end

@@ -3,30 +3,33 @@
 // ----------------------------------------------------------------------------
 
 module rob_slice_fifo #(
-  parameter int ENTRY_BITS  = 569,
-  parameter int HEADER_BITS = 57
+  parameter int HEADER_BITS = 57,
+  parameter int DATA_BITS   = 512
 ) (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  scan_en,
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
 
-  input  logic                  push,
-  input  logic [ENTRY_BITS-1:0] push_entry,
+  input  logic                   push,
+  input  logic [HEADER_BITS-1:0] push_header,
+  input  logic [DATA_BITS-1:0]   push_data,
 
-  input  logic                  pop,
-  output logic                  head_valid,
-  output logic [ENTRY_BITS-1:0] head_entry,
+  input  logic                   pop,
+  output logic                   head_valid,
+  output logic [HEADER_BITS-1:0] head_header,
+  output logic [DATA_BITS-1:0]   head_data,
 
-  output logic                  credit
+  output logic                   credit
 );
 
   localparam int DEPTH = rob_pkg::FIFO_DEPTH;
 
-  logic [2:0]                        write_index;
-  logic [2:0]                        read_index;
-  logic [2:0]                        header_index;
-  logic [3:0]                        count;
-  logic [DEPTH-1:0][ENTRY_BITS-1:0]  entry;
+  logic [2:0]                         write_index;
+  logic [2:0]                         read_index;
+  logic [2:0]                         header_index;
+  logic [3:0]                         count;
+  logic [DEPTH-1:0][HEADER_BITS-1:0]  entry_header;
+  logic [DEPTH-1:0][DATA_BITS-1:0]    entry_data;
 
   // ------------------------------------------------------------------------
   // Entries
@@ -34,9 +37,10 @@ module rob_slice_fifo #(
 
   // One gate per entry replaces the load multiplexer of every entry flop.
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    logic                  load;
-    logic                  entry_clk;
-    logic [ENTRY_BITS-1:0] line;
+    logic                   load;
+    logic                   entry_clk;
+    logic [HEADER_BITS-1:0] header;
+    logic [DATA_BITS-1:0]   data;
 
     assign load = push && write_index == 3'(e);
 
@@ -48,18 +52,18 @@ module rob_slice_fifo #(
     );
 
     always_ff @(posedge entry_clk) begin
-      line <= push_entry;
+      header <= push_header;
+      data   <= push_data;
     end
 
-    assign entry[e] = line;
+    assign entry_header[e] = header;
+    assign entry_data[e]   = data;
   end
 
   // The header bits lead into the window test, so their multiplexer has its
   // own copy of the read index and does not wait for the data bits' buffers.
-  always_comb begin
-    head_entry = entry[read_index];
-    head_entry[ENTRY_BITS-1 -: HEADER_BITS] = entry[header_index][ENTRY_BITS-1 -: HEADER_BITS];
-  end
+  assign head_header = entry_header[header_index];
+  assign head_data   = entry_data[read_index];
 
   assign head_valid = count != 4'd0;
 

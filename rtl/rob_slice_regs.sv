@@ -70,6 +70,7 @@ module rob_slice_regs #(
   logic                        config_hit;
   logic                        mapped;
   logic [CTX_PER_SLICE-1:0]    context_write;
+  logic [63:0]                 base_selected;
   logic [31:0]                 context_value;
   logic [31:0]                 read_value;
   logic [COUNTERS-1:0]         count_event;
@@ -120,13 +121,15 @@ module rob_slice_regs #(
   // Read data
   // ------------------------------------------------------------------------
 
+  assign base_selected = base[context_index];
+
   always_comb begin
     case (offset)
       CTRL:     context_value = {31'd0, enabled[context_index]};
       GROUP:    context_value = {16'd0, group[context_index]};
       START:    context_value = {8'd0, start[context_index]};
-      BASE_LO:  context_value = base[context_index][31:0];
-      BASE_HI:  context_value = base[context_index][63:32];
+      BASE_LO:  context_value = base_selected[31:0];
+      BASE_HI:  context_value = base_selected[63:32];
       HEAD:     context_value = {8'd0, head[context_index]};
       default:  context_value = released[context_index];
     endcase

@@ -45,6 +45,7 @@ module rob_slice_release #(
   logic [CTX_PER_SLICE-1:0]                  pick_pool;
   logic [CTX_PER_SLICE-1:0]                  pick;
   logic [CW-1:0]                             pick_index;
+  logic [LW-1:0]                             pick_row;
   logic                                      lower_pick;
   logic [CW-1:0]                             last_index;
   logic                                      candidate_valid;
@@ -56,21 +57,23 @@ module rob_slice_release #(
   logic [CTX_PER_SLICE-1:0]                  set_context;
   logic [31:0]                               released_selected;
   logic [63:0]                               base_selected;
+  logic [W-1:0]                              candidate_ready;
+  logic [LW-1:0]                             candidate_row;
 
   // ------------------------------------------------------------------------
   // Ready run from each head
   // ------------------------------------------------------------------------
 
-  always_comb begin
-    for (int c = 0; c < CTX_PER_SLICE; c++) begin
-      for (int j = 0; j < RUN_DEPTH; j++) begin
-        run[c][j] = ready[c][LW'(head[c][LW-1:0] + LW'(j))];
-      end
-      run_length[c] = '0;
-      if (enabled[c]) begin
-        run_length[c] = 3'(run[c][0]) + 3'(&run[c][1:0]) + 3'(&run[c][2:0]) + 3'(&run[c][3:0]);
-      end
+  for (genvar c = 0; c < CTX_PER_SLICE; c++) begin : g_run
+    logic [LW-1:0] head_row;
+
+    assign head_row = head[c][LW-1:0];
+
+    for (genvar j = 0; j < RUN_DEPTH; j++) begin : g_depth
+      assign run[c][j] = ready[c][LW'(head_row + LW'(j))];
     end
+
+    assign run_length[c] = enabled[c] ? 3'(run[c][0]) + 3'(&run[c][1:0]) + 3'(&run[c][2:0]) + 3'(&run[c][3:0]) : 3'd0;
   end
 
   always_comb begin
@@ -93,13 +96,11 @@ module rob_slice_release #(
   // ------------------------------------------------------------------------
 
   // round robin, starting after the last released context
-  always_comb begin
-    for (int c = 0; c < CTX_PER_SLICE; c++) begin
-      offer[c]      = enabled[c] && run[c][0];
-      after_last[c] = CW'(c) > last_index;
-    end
+  for (genvar c = 0; c < CTX_PER_SLICE; c++) begin : g_offer
+    assign offer[c] = enabled[c] && run[c][0];
   end
 
+  assign after_last  = {CTX_PER_SLICE{1'b1}} << last_index << 1;
   assign offer_after = offer & after_last;
   assign pick_pool   = (|offer_after) ? offer_after : offer;
 
@@ -125,8 +126,10 @@ module rob_slice_release #(
     end
   end
 
+  assign pick_row = LW'(head[pick_index]);
+
   always_ff @(posedge clk) begin
-    candidate_slot <= {pick_index, head[pick_index][LW-1:0]};
+    candidate_slot <= {pick_index, pick_row};
   end
 
   assign candidate_index = candidate_slot[7:LW];
@@ -174,8 +177,8 @@ module rob_slice_release #(
 
   // The clear by an enable or disable wins over a write finishing at the same
   // edge, which discards a line of the old binding. No reset, as for seen.
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CTX_PER_SLICE; c++) begin
+  for (genvar c = 0; c < CTX_PER_SLICE; c++) begin : g_ready
+    always_ff @(posedge clk) begin
       if (change[c]) begin
         ready[c] <= '0;
       end else begin
@@ -189,9 +192,12 @@ module rob_slice_release #(
   // ------------------------------------------------------------------------
 
   // A head advances only over its own ready line.
+  assign candidate_ready = ready[candidate_index];
+  assign candidate_row   = LW'(head[candidate_index]);
+
   always_ff @(posedge clk) begin
     if (rst_n && release_fire) begin
-      head_line_ready: assert (ready[candidate_index][candidate_slot[LW-1:0]] && head[candidate_index][LW-1:0] == candidate_slot[LW-1:0]);
+      head_line_ready: assert (candidate_ready[candidate_slot[LW-1:0]] && candidate_row == candidate_slot[LW-1:0]);
     end
   end
 
