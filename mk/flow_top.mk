@@ -38,29 +38,34 @@ FORCE:
 # ============================================================================
 
 # A stage reruns when its key changes. The key hashes the previous key, the
-# stage's own files and the settings, and is rewritten only when its content
-# changes, so make's date test follows content.
+# stage's own files, its sections of the config and the settings, and is
+# rewritten only when its content changes, so make's date test follows
+# content and a stage restarts only from what changed.
 TOP_SETTINGS = $(TOP_CORES) $(TOP_DONT_USE) $(FLOW_HOME) $(abspath $(TOP_VIEWS))
 
 TOP_RTL   = rtl/rob_pkg.sv $(filter-out rtl/rob_pkg.sv rtl/rob_slice.sv rtl/rob_slice_%.sv rtl/rob_sram_%.sv, \
                                         $(sort $(wildcard rtl/*.sv)))
-TOP_SLICE = $(addprefix $(TOP_VIEWS)/,rob_slice.lef rob_slice_SS.lib rob_slice_FF.lib)
+TOP_SLICE = $(addprefix $(TOP_VIEWS)/,rob_slice.lef rob_slice_ss.lib rob_slice_ff.lib)
+
+# Lines of the config under the titled sections named in |...|
+top_sections = awk -v want='$(1)' 'BEGIN { title = "preamble" } /^\# [A-Z]/ { title = substr($$0, 3) } index(want, "|" title "|")' $(TOP_CONFIG)
 
 define top_key
 $(TOP_STAMP)/$(1).key: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ cat $(2) /dev/null; echo '$$(TOP_SETTINGS)'; sha256sum $(3); } \
+	@{ cat $(2) /dev/null; echo '$$(TOP_SETTINGS)'; sha256sum $(3); $$(call top_sections,$(4)); } \
 	  | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
 $(eval $(call top_key,synth,$(BUILD)/platform/asap7.stamp,\
-  $(TOP_CONFIG) $(TOP_RTL) $(TOP_SLICE) constraints/rob_top.func.sdc))
+  $(TOP_RTL) $(TOP_SLICE) constraints/rob_top.func.sdc,|preamble|Synthesis|Slices and corners|))
 $(eval $(call top_key,floorplan,$(TOP_STAMP)/synth.key,\
   flow/top/outline.py flow/top/pins.tcl flow/top/macro_place.tcl flow/top/pdn.tcl \
-  flow/slice/scan_swap.tcl))
-$(eval $(call top_key,place,$(TOP_STAMP)/floorplan.key,))
-$(eval $(call top_key,grt,$(TOP_STAMP)/place.key,))
+  flow/slice/scan_swap.tcl,|Floorplan|))
+$(eval $(call top_key,place,$(TOP_STAMP)/floorplan.key,\
+  flow/top/scan_stitch.tcl flow/top/report_place.tcl,|Placement|))
+$(eval $(call top_key,grt,$(TOP_STAMP)/place.key,,|Clock tree and routing|))
 
 # ============================================================================
 # Stages
@@ -93,6 +98,7 @@ $(TOP_STAMP)/place.done: $(TOP_STAMP)/place.key $(TOP_STAMP)/floorplan.done
 	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(TOP_ORFS) do-3_6_place_repair_timing
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) RUN_SCRIPT=$(abspath flow/top/report_place.tcl) RUN_LOG_NAME_STEM=report_place run > /dev/null
 	touch $@
 
 $(TOP_STAMP)/grt.done: $(TOP_STAMP)/grt.key $(TOP_STAMP)/place.done
@@ -147,3 +153,12 @@ top-images: $(TOP_CHECK)/rob_top_place.def
 	@mkdir -p $(TOP_DIR)/img
 	$(TOP_KLAYOUT_PYTHON) flow/top/layout_image.py $< $(TOP_DIR)/img/place.png \
 	  $(addprefix --lef ,$(TOP_LEFS)) --show OUTLINE --show M4.PIN --show M7.PIN --show PLACEMENT_BLK
+
+# ============================================================================
+# Placed timing
+# ============================================================================
+
+# Slack of each stage of the data flow, from the report the place stage writes
+.PHONY: top-place-report
+top-place-report: $(TOP_STAMP)/place.done
+	@sed '/^Startpoint/,$$d' $(TOP_REPORTS)/3_place_paths.rpt

@@ -14,8 +14,8 @@ export TOP_FLOW_DIR    = $(TOP_ROOT)/flow/top
 # Slice views: the abstract of the placed slice, LEF and Liberty at SS and FF
 TOP_VIEWS             ?= $(TOP_ROOT)/build/flow_slice/abstract
 export TOP_SLICE_LEF   = $(TOP_VIEWS)/rob_slice.lef
-TOP_SLICE_SLOW         = $(TOP_VIEWS)/rob_slice_SS.lib
-TOP_SLICE_FAST         = $(TOP_VIEWS)/rob_slice_FF.lib
+TOP_SLICE_SLOW         = $(TOP_VIEWS)/rob_slice_ss.lib
+TOP_SLICE_FAST         = $(TOP_VIEWS)/rob_slice_ff.lib
 
 # ============================================================================
 # Synthesis
@@ -71,9 +71,10 @@ export MAX_ROUTING_LAYER     = M7
 # Placement
 # ============================================================================
 
-export PLACE_DENSITY      = 0.60
-export HOLD_SLACK_MARGIN  = 10
-export TNS_END_PERCENT    = 100
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export HOLD_SLACK_MARGIN     = 10
+export TNS_END_PERCENT       = 100
 
 # ============================================================================
 # Reports

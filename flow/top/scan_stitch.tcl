@@ -1,0 +1,140 @@
+# ----------------------------------------------------------------------------
+# scan_stitch.tcl  top scan chains stitched by placed location
+# ----------------------------------------------------------------------------
+
+# Runs after global placement. Chains 35 to 33 take the core_clk flops in
+# three strips of equal count, west to east, and chain 32 takes the ring_clk
+# flops. Within a strip a chain runs east along the south half and comes
+# back west along the north half.
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ============================================================================
+# Flops by clock
+# ============================================================================
+
+set ring_flops {}
+foreach cell [all_registers -clock ring_clk] {
+    dict set ring_flops [[sta::sta_to_db_inst $cell] getId] 1
+}
+
+set core {}
+set ring {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    if {[dict exists $ring_flops [$inst getId]]} {
+        lappend ring [list $x $y $inst]
+    } else {
+        lappend core [list $x $y $inst]
+    }
+}
+if {[llength $core] < 3 || [llength $ring] < 1} {
+    utl::error FLW 911 "Scan flops: [llength $core] on core_clk, [llength $ring] on ring_clk."
+}
+
+proc serpentine {flops} {
+    set flops [lsort -integer -index 1 $flops]
+    set half  [expr {[llength $flops] / 2}]
+    set south [lsort -integer -index 0 [lrange $flops 0 [expr {$half - 1}]]]
+    set north [lsort -integer -decreasing -index 0 [lrange $flops $half end]]
+    set order {}
+    foreach entry [concat $south $north] { lappend order [lindex $entry 2] }
+
+    # The first stage of a synchronizer may be metastable, so it never ends a chain
+    if {[string match *meta_q* [[lindex $order end] getName]]} {
+        set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+    }
+    return $order
+}
+
+set core  [lsort -integer -index 0 $core]
+set count [llength $core]
+set chains {}
+for {set strip 0} {$strip < 3} {incr strip} {
+    set first [expr {$strip * $count / 3}]
+    set last  [expr {($strip + 1) * $count / 3 - 1}]
+    dict set chains [expr {33 + $strip}] [serpentine [lrange $core $first $last]]
+}
+dict set chains 32 [serpentine $ring]
+
+# ============================================================================
+# Port ends
+# ============================================================================
+
+# Net that a scan input drives: the output of its port buffer if it has one
+proc scan_input_net {block port} {
+    set net [[$block findBTerm $port] getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] == 1} {
+        set buffer [[lindex $loads 0] getInst]
+        if {[string match BUF* [[$buffer getMaster] getName]]} {
+            return [[$buffer findITerm Y] getNet]
+        }
+    }
+    return $net
+}
+
+# Input pin that feeds a scan output: its port buffer's input, or a new
+# buffer. The RTL ties scan_out[35:32] low, and the tie cell is removed once
+# it drives nothing.
+proc scan_output_pin {block port} {
+    set net [[$block findBTerm $port] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+        set pin [$driver findITerm A]
+    } else {
+        if {$driver ne ""} {
+            [$driver findITerm [expr {[string match TIEHI* [[$driver getMaster] getName]] ? "H" : "L"}]] disconnect
+        }
+        set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+        set buffer [odb::dbInst_create $block $master "scan_out_buffer_[regsub -all {\W} $port _]"]
+        [$buffer findITerm Y] connect $net
+        set pin [$buffer findITerm A]
+    }
+
+    set tie_net [$pin getNet]
+    $pin disconnect
+    if {$tie_net ne "NULL"} {
+        foreach iterm [$tie_net getITerms] {
+            set inst [$iterm getInst]
+            if {[string match TIE* [[$inst getMaster] getName]] && [llength [$tie_net getITerms]] == 1} {
+                odb::dbInst_destroy $inst
+            }
+        }
+        if {![llength [$tie_net getITerms]] && ![llength [$tie_net getBTerms]]} {
+            odb::dbNet_destroy $tie_net
+        }
+    }
+    return $pin
+}
+
+# ============================================================================
+# Stitch
+# ============================================================================
+
+dict for {chain order} $chains {
+    set previous [scan_input_net $block "scan_in\[$chain\]"]
+    foreach flop $order {
+        [$flop findITerm SI] connect $previous
+        set previous [[$flop findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "scan_chain_${chain}_[$flop getId]"]
+            [$flop findITerm QN] connect $previous
+        }
+    }
+    set pin [scan_output_pin $block "scan_out\[$chain\]"]
+    $pin connect $previous
+
+    # a new port buffer starts at the last flop and is legalized with the rest
+    set buffer [$pin getInst]
+    if {![$buffer isPlaced]} {
+        $buffer setLocation {*}[[lindex $order end] getLocation]
+        $buffer setPlacementStatus PLACED
+    }
+    utl::report "Scan chain $chain: [llength $order] flops"
+}
