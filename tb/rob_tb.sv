@@ -200,7 +200,6 @@ module rob_tb;
   // ring master
   logic [65:0] ring_tx_q[$];
   logic   ring_prev_valid = 1'b0;
-  logic   ring_prev_mark = 1'b0;
   logic [63:0] ring_prev_frame = '0;
   logic   ring_outstanding = 1'b0;
   logic [5:0]  out_tag = '0;
@@ -208,7 +207,6 @@ module rob_tb;
   logic   out_write = 1'b0;
   logic   out_error_ok = 1'b0;
   longint ring_answered_at = -100;
-  longint ring_reset_at = -100;
   longint ring_mark_at = 0;
   int     ring_forwarded = 0;
   logic [5:0] ring_tag = '0;
@@ -522,7 +520,6 @@ module rob_tb;
         if (ring_out_valid) fail("ring_out_valid high during ring reset");
         if (ring_outstanding) deliver(out_tag, STATUS_LOST, 32'h0);
         ring_outstanding = 1'b0;
-        ring_reset_at = ring_cycle;
       end else if (ring_prev_valid && !own_request) begin
         if (!ring_out_valid || frame != ring_prev_frame)
           fail($sformatf("ring frame %h not forwarded (out %b %h)", ring_prev_frame, ring_out_valid, frame));
@@ -571,7 +568,6 @@ module rob_tb;
     end
 
     // next slot
-    ring_prev_mark = 1'b0;
     if (ring_reset_request > 0) begin
       ring_rst_n = 1'b0;
       ring_reset_request--;
