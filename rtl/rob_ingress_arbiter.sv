@@ -6,7 +6,8 @@ module rob_ingress_arbiter (
   input  logic        clk,
   input  logic        rst_n,
 
-  // formed repair line
+  // repair line: both beats present, and formed with equal headers
+  input  logic        line_ready,
   input  logic        line_valid,
   input  logic [2:0]  line_slice,
   output logic        line_taken,
@@ -28,8 +29,7 @@ module rob_ingress_arbiter (
   logic [7:0][3:0] credit_q;
   logic [7:0]      credit_ok;
   logic [2:0]      mc_slice;
-  logic [2:0]      send_slice;
-  logic            send_any;
+  logic            repair_turn;
 
   // credit available per slice
   always_comb begin
@@ -38,17 +38,19 @@ module rob_ingress_arbiter (
     end
   end
 
-  // repair line first, else multicast head
+  // Repair line first, else multicast head. The bus is given to the repair
+  // stream before its 64-bit header compare is known, which keeps the compare
+  // off the select of the 576-bit stage-1 multiplexer. A stray second beat
+  // therefore costs the multicast stream that cycle.
   assign mc_slice    = rob_pkg::slice_of(mc_group);
-  assign line_taken  = line_valid & credit_ok[line_slice];
-  assign mc_pop      = ~line_taken & mc_valid & credit_ok[mc_slice];
-  assign send_any    = line_taken | mc_pop;
-  assign send_repair = line_taken;
-  assign send_slice  = line_taken ? line_slice : mc_slice;
+  assign repair_turn = line_ready & credit_ok[line_slice];
+  assign line_taken  = repair_turn & line_valid;
+  assign mc_pop      = ~repair_turn & mc_valid & credit_ok[mc_slice];
+  assign send_repair = repair_turn;
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      send_valid[s] = send_any & (send_slice == 3'(s));
+      send_valid[s] = (line_taken & (line_slice == 3'(s))) | (mc_pop & (mc_slice == 3'(s)));
     end
   end
 

@@ -15,6 +15,7 @@ module rob_ingress_gather (
   output logic         beat_pop,
 
   // formed line
+  output logic         line_ready,
   output logic         line_valid,
   output logic [2:0]   line_slice,
   output logic [63:0]  line_hdr,
@@ -73,6 +74,7 @@ module rob_ingress_gather (
   end
 
   // formed line
+  assign line_ready = second_beat & held_valid_q;
   assign line_valid = second_beat & matched;
   assign line_slice = held_slice_q;
   assign line_hdr   = held_hdr_q;

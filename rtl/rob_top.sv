@@ -65,6 +65,7 @@ module rob_top (
   logic         rp_head_valid;
   logic [320:0] rp_head;
   logic         rp_pop;
+  logic         line_ready;
   logic         line_valid;
   logic [2:0]   line_slice;
   logic [63:0]  line_hdr;
@@ -119,6 +120,7 @@ module rob_top (
     .beat_hdr    (rp_head[319:256]),
     .beat_data   (rp_head[255:0]),
     .beat_pop    (rp_pop),
+    .line_ready  (line_ready),
     .line_valid  (line_valid),
     .line_slice  (line_slice),
     .line_hdr    (line_hdr),
@@ -132,6 +134,7 @@ module rob_top (
   rob_ingress_arbiter u_ingress_arbiter (
     .clk         (core_clk),
     .rst_n       (logic_rst_n),
+    .line_ready  (line_ready),
     .line_valid  (line_valid),
     .line_slice  (line_slice),
     .line_taken  (line_taken),
