@@ -38,10 +38,10 @@ module rob_ingress_arbiter (
     end
   end
 
-  // Repair line first, else multicast head. The bus is given to the repair
-  // stream before its 64-bit header compare is known, which keeps the compare
+  // Repair line first, else multicast head. The bus goes to the repair
+  // stream before its 64-bit header compare resolves, which keeps the compare
   // off the select of the 576-bit stage-1 multiplexer. A stray second beat
-  // therefore costs the multicast stream that cycle.
+  // costs the multicast stream that cycle.
   assign mc_slice    = rob_pkg::slice_of(mc_group);
   assign repair_turn = line_ready & credit_ok[line_slice];
   assign line_taken  = repair_turn & line_valid;

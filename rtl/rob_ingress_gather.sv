@@ -45,8 +45,8 @@ module rob_ingress_gather (
   assign matched     = held_valid_q & (beat_hdr == held_hdr_q);
   assign stray       = second_beat & ~matched;
 
-  // A first beat never waits, and a stray second beat is dropped at once.
-  // Only a formed line stays at the skid head until the arbiter takes it.
+  // First beats and stray second beats leave the skid head at once. A formed
+  // line stays there until the arbiter takes it.
   assign beat_pop = first_beat | stray | line_taken;
 
   // held first beat

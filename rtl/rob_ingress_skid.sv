@@ -49,8 +49,8 @@ module rob_ingress_skid #(
     end
   end
 
-  // Ready is low from the first edge that samples core reset, before the
-  // occupancy flops are cleared, so it takes the port enable directly.
+  // Ready takes the port enable directly. It must fall at the first edge
+  // that samples core reset, one cycle before the occupancy flops clear.
   always_ff @(posedge clk) begin
     ready_q <= open_next & ~spare_valid_next;
   end

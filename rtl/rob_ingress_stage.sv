@@ -29,7 +29,7 @@ module rob_ingress_stage #(
     end
   end
 
-  // The shared bus loads every cycle, so it needs no hold multiplexer.
+  // shared bus, loaded every cycle
   always_ff @(posedge clk) begin
     hdr_q  <= in_hdr;
     data_q <= in_data;

@@ -56,10 +56,10 @@ module rob_release_arbiter (
     end
   end
 
-  // Picks still in flight are those the centre request does not reflect yet:
-  // three cycles for a west slice and four for an east slice. They are read
-  // from the slot markers by slice number, so no arbiter register duplicates
-  // a grant register and synthesis cannot merge the two across the die.
+  // Picks still in flight are those that the centre request does not reflect
+  // yet: three cycles for a west slice and four for an east slice. They are
+  // counted from the slot markers by slice number. A one-hot history would
+  // duplicate the grant registers, and synthesis merges duplicates.
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       last[s]     = marker_valid_q[1] & (marker_slice_q[1] == 3'(s));

@@ -33,8 +33,8 @@ module rob_release_merge (
   logic [63:0]  addr_or;
   logic [31:0]  meta_or;
 
-  // A slice drives zero egress data while eg_valid is low, so the data is
-  // ORed as it comes. Address and metadata have no such rule and are gated.
+  // Slices drive zero egress data while eg_valid is low, and the data is
+  // ORed as it comes. Address and metadata carry no such rule and are gated.
   always_comb begin
     data_or = up_data;
     addr_or = up_addr;

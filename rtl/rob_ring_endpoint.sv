@@ -43,7 +43,7 @@ module rob_ring_endpoint (
   logic [31:0] rdata_q;
   logic        resetting_q;
 
-  // core reset
+  // cleared by core reset
   logic        pending_q;
   logic        orphan_q;
   logic        disable_q;
@@ -132,8 +132,8 @@ module rob_ring_endpoint (
   end
 
   // A slice access whose request falls before the slice answers (a ring
-  // reset) is left orphaned. Its late answer is dropped and no new access
-  // starts before it arrives, so it can never answer the next request.
+  // reset) is left orphaned. Its late answer is dropped, and no new access
+  // starts until it has arrived, because it would answer the wrong request.
   always_ff @(posedge core_clk) begin
     if (reset_active) begin
       pending_q <= 1'b0;

@@ -43,7 +43,7 @@ module rob_top_registers (
     end
   end
 
-  // read multiplexer, addresses above HOST_LINES are decoded away
+  // read multiplexer
   always_comb begin
     case (addr)
       ADDR_ID:          rdata = rob_pkg::BLOCK_ID;

@@ -21,9 +21,9 @@ module rob_top_reset (
     stage2_q <= stage1_q;
   end
 
-  // The top logic stays in reset until the slices have left theirs, so a
-  // credit or request that a slice drives in its last cycle before reset
-  // never reaches the top's counters.
+  // The top logic is held in reset until the slices leave theirs. A credit
+  // or request that a slice drives in its last cycle before reset is then
+  // dropped at the top.
   always_ff @(posedge core_clk) begin
     logic_q <= core_rst_n & stage1_q;
   end
