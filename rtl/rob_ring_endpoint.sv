@@ -15,7 +15,6 @@ module rob_ring_endpoint (
   output logic            cross_ack,
   output logic [1:0]      cross_status,
   output logic [31:0]     cross_rdata,
-  output logic            core_resetting,
 
   // top registers
   output logic            local_write,
@@ -41,7 +40,6 @@ module rob_ring_endpoint (
   logic        ack_q;
   logic [1:0]  status_q;
   logic [31:0] rdata_q;
-  logic        resetting_q;
 
   // cleared by core reset
   logic        pending_q;
@@ -127,10 +125,6 @@ module rob_ring_endpoint (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    resetting_q <= reset_active;
-  end
-
   // A slice access whose request falls before the slice answers (a ring
   // reset) is left orphaned. Its late answer is dropped, and no new access
   // starts until it has arrived, because it would answer the wrong request.
@@ -197,7 +191,6 @@ module rob_ring_endpoint (
   assign cross_ack      = ack_q;
   assign cross_status   = status_q;
   assign cross_rdata    = rdata_q;
-  assign core_resetting = resetting_q;
   assign local_write    = local_access & cross_write;
   assign reg_req        = reg_req_q;
   assign reg_write      = reg_write_q;

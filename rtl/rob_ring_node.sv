@@ -18,14 +18,12 @@ module rob_ring_node (
   output logic [31:0] cross_wdata,
   input  logic        cross_ack,
   input  logic [1:0]  cross_status,
-  input  logic [31:0] cross_rdata,
-  input  logic        core_resetting
+  input  logic [31:0] cross_rdata
 );
 
   localparam logic [1:0] KIND_READ     = 2'b01;
   localparam logic [1:0] KIND_WRITE    = 2'b10;
   localparam logic [1:0] KIND_RESPONSE = 2'b11;
-  localparam logic [1:0] STATUS_ERROR  = 2'b01;
   localparam logic [1:0] STATUS_BUSY   = 2'b10;
 
   logic        access_q;
@@ -42,7 +40,6 @@ module rob_ring_node (
   logic [63:0] out_frame_q;
 
   logic        ack_sync;
-  logic        core_reset_sync;
   logic [1:0]  in_kind;
   logic [5:0]  in_node;
   logic [5:0]  in_tag;
@@ -53,19 +50,12 @@ module rob_ring_node (
   logic        capture;
   logic        refuse;
   logic        send_resp;
-  logic [1:0]  refuse_status;
 
   // crossing synchronizers
   rob_sync2 u_ack_sync (
     .clk (ring_clk),
     .d   (cross_ack),
     .q   (ack_sync)
-  );
-
-  rob_sync2 u_reset_sync (
-    .clk (ring_clk),
-    .d   (core_resetting),
-    .q   (core_reset_sync)
   );
 
   // frame decode
@@ -75,11 +65,11 @@ module rob_ring_node (
   assign in_addr  = ring_in_frame[47:32];
   assign for_node = ring_in_valid & (in_kind == KIND_READ || in_kind == KIND_WRITE) & (in_node == rob_pkg::RING_NODE_ID);
 
-  // busy until the response is sent and the acknowledge has fallen
+  // busy until the response is sent and the acknowledge has fallen; the
+  // core side alone answers an access made during core reset
   assign busy          = access_q | resp_valid_q | drop_q;
-  assign take          = for_node & ~busy & ~core_reset_sync;
-  assign refuse        = for_node & (busy | core_reset_sync);
-  assign refuse_status = busy ? STATUS_BUSY : STATUS_ERROR;
+  assign take          = for_node & ~busy;
+  assign refuse        = for_node & busy;
   assign send_resp     = ~ring_in_valid & resp_valid_q;
   assign capture       = req_q & ack_sync;
 
@@ -149,7 +139,7 @@ module rob_ring_node (
 
   always_ff @(posedge ring_clk) begin
     if (refuse) begin
-      out_frame_q <= {KIND_RESPONSE, rob_pkg::RING_NODE_ID, refuse_status, in_tag, in_addr, 32'd0};
+      out_frame_q <= {KIND_RESPONSE, rob_pkg::RING_NODE_ID, STATUS_BUSY, in_tag, in_addr, 32'd0};
     end else if (send_resp) begin
       out_frame_q <= {KIND_RESPONSE, rob_pkg::RING_NODE_ID, resp_status_q, tag_q, addr_q, resp_data_q};
     end else begin

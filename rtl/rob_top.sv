@@ -293,7 +293,6 @@ module rob_top (
   logic              cross_ack;
   logic [1:0]        cross_status;
   logic [31:0]       cross_rdata;
-  logic              core_resetting;
   logic              local_write;
   logic [31:0]       local_rdata;
   logic [7:0]        slice_reg_req;
@@ -317,8 +316,7 @@ module rob_top (
     .cross_wdata    (cross_wdata),
     .cross_ack      (cross_ack),
     .cross_status   (cross_status),
-    .cross_rdata    (cross_rdata),
-    .core_resetting (core_resetting)
+    .cross_rdata    (cross_rdata)
   );
 
   rob_ring_endpoint u_ring_endpoint (
@@ -332,7 +330,6 @@ module rob_top (
     .cross_ack      (cross_ack),
     .cross_status   (cross_status),
     .cross_rdata    (cross_rdata),
-    .core_resetting (core_resetting),
     .local_write    (local_write),
     .local_rdata    (local_rdata),
     .reg_req        (slice_reg_req),
