@@ -67,7 +67,7 @@ $(eval $(call slice_key,floorplan,$(SLICE_STAMP)/synth.key,\
   flow/slice/outline.tcl flow/slice/scan_swap.tcl flow/slice/pins.tcl \
   flow/slice/macros.tcl flow/slice/pdn.tcl))
 $(eval $(call slice_key,gplace,$(SLICE_STAMP)/floorplan.key,flow/slice/scan_stitch.tcl))
-$(eval $(call slice_key,place,$(SLICE_STAMP)/gplace.key,))
+$(eval $(call slice_key,place,$(SLICE_STAMP)/gplace.key,flow/slice/supplies.tcl))
 
 # ============================================================================
 # Stages
@@ -208,3 +208,22 @@ $(SLICE_PICTURES)/%.png: $(SLICE_RESULTS)/%.odb flow/slice/picture.tcl flow/slic
 	  openroad -no_init -no_splash -exit flow/slice/picture.tcl > $(@:.png=.log) 2>&1
 	klayout -zz -rd boxes_file=$(@:.png=.boxes) -rd png_file=$@ -rd width=450 -rd height=500 \
 	  -r flow/slice/picture.py
+
+# ============================================================================
+# Early abstract
+# ============================================================================
+
+SLICE_ABSTRACT := $(SLICE_DIR)/abstract
+
+.PHONY: slice-abstract
+slice-abstract: $(SLICE_STAMP)/place.done
+	@mkdir -p $(SLICE_ABSTRACT)
+	@for corner in ss tt ff; do \
+	  echo "slice-abstract: $$corner"; \
+	  PLATFORM_DIR=$(abspath $(SLICE_PLATFORM)) ABSTRACT_CORNER=$$corner \
+	  ABSTRACT_ODB=$(SLICE_PLACED) ABSTRACT_SDC=constraints/rob_slice.func.sdc \
+	  ABSTRACT_DIR=$(SLICE_ABSTRACT) \
+	    openroad -no_init -no_splash -exit -threads $(SLICE_CORES) flow/slice/abstract.tcl \
+	    > $(SLICE_ABSTRACT)/$$corner.log 2>&1 || { tail -20 $(SLICE_ABSTRACT)/$$corner.log; exit 1; }; \
+	done
+	@ls -l $(SLICE_ABSTRACT)/rob_slice.lef $(SLICE_ABSTRACT)/rob_slice_*.lib

@@ -55,9 +55,7 @@ export SLICE_DIE_MARGIN   = 1.08
 
 export PRE_FLOORPLAN_TCL   = $(SLICE_FLOW)/outline.tcl
 export POST_FLOORPLAN_TCL  = $(SLICE_FLOW)/scan_swap.tcl
-# The pin script stands in the footprint hook, which ORFS sources after the
-# tracks are made and which keeps its own pin placer from moving the pins.
-export FOOTPRINT_TCL       = $(SLICE_FLOW)/pins.tcl
+export IO_CONSTRAINTS      = $(SLICE_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
@@ -72,6 +70,10 @@ export MAX_ROUTING_LAYER  = M6
 
 export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/scan_stitch.tcl
+
+# Cells that the resizer adds get their supplies here, not only at the end.
+export POST_DETAIL_PLACE_TCL              = $(SLICE_FLOW)/supplies.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL  = $(SLICE_FLOW)/supplies.tcl
 export HOLD_SLACK_MARGIN     = 10
 export TNS_END_PERCENT       = 100
 

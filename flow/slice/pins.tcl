@@ -74,6 +74,14 @@ set middle      [expr {($ingress_end + $egress_x) / 2.0}]
 slice_place_group $control [expr {$middle - [llength $control] * $pin_pitch / 2.0}]
 slice_place_group $egress $egress_x
 
+# FIRM keeps the flow's own pin placer, which runs after global placement,
+# from moving them.
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    $pin setPlacementStatus FIRM
+  }
+}
+
 set placed [expr {[llength $ingress] + [llength $control] + [llength $egress]}]
 set ports  0
 foreach bterm [$block getBTerms] {

@@ -124,3 +124,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   utl::report "Scan chain $chain: [llength $order] flops"
 }
+
+# Global placement's buffers and the new port buffers join the supplies.
+global_connect
