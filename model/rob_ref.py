@@ -98,6 +98,14 @@ CTX_REG_MASK = {CTRL: 0x1, GROUP: 0xFFFF, START: 0xFFFFFF, BASE_LO: MASK32, BASE
                 HEAD: 0xFFFFFF, RELEASED: MASK32}
 
 
+def reg_mask(addr):
+    """Bits a write can set in a read-write register."""
+    target = decode(addr)
+    if target is not None and target[0] == "ctx":
+        return CTX_REG_MASK[target[3]]
+    return MASK32
+
+
 def ctx_reg(slice_index, ctx, offset):
     return (slice_index << 12) | (ctx << 4) | offset
 

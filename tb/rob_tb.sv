@@ -739,6 +739,36 @@ module rob_tb;
       fail($sformatf("waiting response left %0d cycles after the first empty slot", rsp_at[lead_tag] - ring_mark_at));
   endtask
 
+  task automatic ring_reset(input int length);
+    ring_reset_request = length;
+    while (ring_reset_request != 0 || !ring_reset_on) tick();
+
+    // The access in flight is lost, so the next one can meet the first ring cycle after the reset.
+    if (ring_outstanding) deliver(out_tag, STATUS_LOST, 32'h0);
+    ring_outstanding = 1'b0;
+  endtask
+
+  // A ring reset while a response waits for an empty slot: the response is lost.
+  task automatic call_reset_waiting(input logic [15:0] addr, input logic [31:0] data, input logic [31:0] old);
+    logic [5:0] lead_tag;
+    logic [31:0] value;
+    ring_idle_wait();
+    lead_tag = ring_tag;
+    ring_tag++;
+    rsp_done[lead_tag] = 1'b0;
+    ring_tx_q.push_back({2'b01, 2'b10, NODE_ID, 2'b00, lead_tag, addr, data});
+    for (int i = 0; i < 40; i++) ring_tx_q.push_back({2'b01, foreign_frame()});
+    while (ring_tx_q.size() > 20) tick();
+    if (rsp_done[lead_tag]) fail("response left while every slot was full");
+    ring_reset(2);
+    while (ring_tx_q.size() != 0) tick();
+    repeat (60) tick();
+    if (rsp_status[lead_tag] != STATUS_LOST) fail("a waiting response survived the ring reset");
+    reg_read(addr, value);
+    if (value != data && value != old)
+      fail($sformatf("register %h reads %h after a ring reset, wrote %h over %h", addr, value, data, old));
+  endtask
+
   // ==========================================================================
   // Resets
   // ==========================================================================
@@ -961,14 +991,7 @@ module rob_tb;
           end
         end
 
-        OP_RRESET: begin
-          ring_reset_request = int'(z);
-          while (ring_reset_request != 0 || !ring_reset_on) tick();
-
-          // The access in flight is lost, so the next one can meet the first ring cycle after the reset.
-          if (ring_outstanding) deliver(out_tag, STATUS_LOST, 32'h0);
-          ring_outstanding = 1'b0;
-        end
+        OP_RRESET: ring_reset(int'(z));
 
         OP_WINDOW: begin
           longint in_rate;
@@ -1002,6 +1025,7 @@ module rob_tb;
             1: call_busy();
             2: call_wait();
             3: call_forward();
+            4: call_reset_waiting(y, z, a[31:0]);
             default: fail($sformatf("unknown scenario %0d", x));
           endcase
         end
