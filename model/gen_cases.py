@@ -987,26 +987,28 @@ def case_ring_reset(p):
 
 
 def case_latency(p):
+    # Limits from the stage count: skid, broadcast stage 1 (and 2 for an east
+    # slice), FIFO, test, write, request, centre request, then six edges from pick.
     west = p.bind(0, 3)
     east = p.bind(7, 5)
     p.wait(50)
-    p.timed[(west.ident, 0)] = (FIG_LATENCY_WEST, 13, False)
+    p.timed[(west.ident, 0)] = (FIG_LATENCY_WEST, 12, False)
     p.mc(west, west.start, timed=True)
     p.sync()
-    p.timed[(east.ident, 0)] = (FIG_LATENCY_EAST, 14, False)
+    p.timed[(east.ident, 0)] = (FIG_LATENCY_EAST, 13, False)
     p.mc(east, east.start, timed=True)
     p.sync()
     p.emit(OP_FIGDIFF, FIG_LATENCY_EAST, FIG_LATENCY_WEST, a=1, b=1)
 
     # a gap filled behind four ready lines: the run leaves one line every two cycles
-    for binding, figure, span in ((west, FIG_GAP_FILL_WEST, FIG_RUN_SPAN_WEST),
-                                  (east, FIG_GAP_FILL_EAST, FIG_RUN_SPAN_EAST)):
+    for binding, figure, span, limit in ((west, FIG_GAP_FILL_WEST, FIG_RUN_SPAN_WEST, 12),
+                                         (east, FIG_GAP_FILL_EAST, FIG_RUN_SPAN_EAST, 13)):
         h = binding.start + 1
         for seq in range(h + 1, h + 5):
             p.mc(binding, seq)
         p.sync()
         p.wait(50)
-        p.timed[(binding.ident, 1)] = (figure, 14, False)
+        p.timed[(binding.ident, 1)] = (figure, limit, False)
         p.timed[(binding.ident, 5)] = (span, 8, True)
         p.mc(binding, h, timed=True)
         binding.next = h + 5
