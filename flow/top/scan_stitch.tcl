@@ -4,8 +4,7 @@
 
 # Runs after global placement. Chains 35 to 33 take the core_clk flops in
 # three strips of equal count, west to east, and chain 32 takes the ring_clk
-# flops. Within a strip a chain runs east along the south half and comes
-# back west along the north half.
+# flops.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -34,11 +33,16 @@ if {[llength $core] < 3 || [llength $ring] < 1} {
     utl::error FLW 911 "Scan flops: [llength $core] on core_clk, [llength $ring] on ring_clk."
 }
 
-proc serpentine {flops} {
+# A chain leaves its strip's end nearest the scan pins along the south half
+# and comes back along the north half, so both its ends stay near the pins.
+proc serpentine {flops pin_x} {
     set flops [lsort -integer -index 1 $flops]
     set half  [expr {[llength $flops] / 2}]
-    set south [lsort -integer -index 0 [lrange $flops 0 [expr {$half - 1}]]]
-    set north [lsort -integer -decreasing -index 0 [lrange $flops $half end]]
+    set xs    [lsort -integer [lmap entry $flops {lindex $entry 0}]]
+    set out   [expr {$pin_x - [lindex $xs 0] < [lindex $xs end] - $pin_x ? "-increasing" : "-decreasing"}]
+    set back  [expr {$out eq "-increasing" ? "-decreasing" : "-increasing"}]
+    set south [lsort -integer $out  -index 0 [lrange $flops 0 [expr {$half - 1}]]]
+    set north [lsort -integer $back -index 0 [lrange $flops $half end]]
     set order {}
     foreach entry [concat $south $north] { lappend order [lindex $entry 2] }
 
@@ -49,15 +53,21 @@ proc serpentine {flops} {
     return $order
 }
 
+proc pin_x {block port} {
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
 set core  [lsort -integer -index 0 $core]
 set count [llength $core]
 set chains {}
 for {set strip 0} {$strip < 3} {incr strip} {
     set first [expr {$strip * $count / 3}]
     set last  [expr {($strip + 1) * $count / 3 - 1}]
-    dict set chains [expr {33 + $strip}] [serpentine [lrange $core $first $last]]
+    set chain [expr {33 + $strip}]
+    dict set chains $chain [serpentine [lrange $core $first $last] [pin_x $block "scan_out\[$chain\]"]]
 }
-dict set chains 32 [serpentine $ring]
+dict set chains 32 [serpentine $ring [pin_x $block "scan_out\[32\]"]]
 
 # ============================================================================
 # Port ends
@@ -130,10 +140,13 @@ dict for {chain order} $chains {
     set pin [scan_output_pin $block "scan_out\[$chain\]"]
     $pin connect $previous
 
-    # a new port buffer starts at the last flop and is legalized with the rest
+    # A new port buffer starts at its pin and is legalized with the rest.
+    # Repair leaves the net between a port buffer and its port alone, so the
+    # long wire back to the chain end must be on the buffer's input.
     set buffer [$pin getInst]
     if {![$buffer isPlaced]} {
-        $buffer setLocation {*}[[lindex $order end] getLocation]
+        set box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+        $buffer setLocation [$box xMin] [$box yMin]
         $buffer setPlacementStatus PLACED
     }
     utl::report "Scan chain $chain: [llength $order] flops"

@@ -1,0 +1,46 @@
+.. top_runs.rst  layout runs of rob_top
+
+Top layout runs
+===============
+
+The top (``rob_top``) is laid out with its eight slices as fixed macros in
+two rows along the spine. The flow runs through the targets of
+``mk/flow_top.mk`` at four threads. Slack is taken at the slow
+corner with placement parasitics, scan flops, 5% OCV and 27 ps of setup
+uncertainty, and hold at the fast corner.
+
+1 Run table
+-----------
+
+The table lists every top run that decided something. Area is the placed
+area of the top's own cells and taps, without the slices. A run marked
+"estimate" used estimated slice views, so its slack rests on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 11 11 11 10 8 21
+
+   * - Run
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um²)
+   * - ``top_place_1`` (estimate)
+     - placement
+     - -121.8
+     - -5,030
+     - +1.4 (ideal clock)
+     - not run
+     - not run
+     - 6,868
+   * - ``top_place_2`` (estimate)
+     - placement
+     - -610.7
+     - -6,716
+     - +1.3 (ideal clock)
+     - not run
+     - not run
+     - 6,915
