@@ -30,8 +30,12 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # Mode
 # ============================================================================
 
-# scan_en is held high while the chains shift.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is held high while the chains shift. OpenSTA passes no clock edge
+# through an ICG whose SE is held at 1, so the layout flow's own checks set
+# ROB_SCAN_EN_FREE and time shift with scan_en free.
+if {![info exists ::env(ROB_SCAN_EN_FREE)]} {
+  set_case_analysis 1 [get_ports scan_en]
+}
 
 # ============================================================================
 # Drivers and loads
