@@ -5,12 +5,14 @@
 
 # Run as: openroad -python -exit scripts/check_floorplan.py DB CONFIG
 
+import os
 import re
 import sys
 
 import odb
 
 VERTICAL = {"M1", "M3", "M5", "M7", "M9"}
+REPEATERS = ("BUF", "HB")
 GROUPS = (("ingress", ("in_",)),
           ("control", ("rel_", "reg_", "core_", "scan_")),
           ("egress", ("eg_",)))
@@ -43,15 +45,21 @@ def area(box):
 # ============================================================================
 
 if len(sys.argv) != 3:
-    sys.exit("usage: check_floorplan.py DB CONFIG")
+    print("check_floorplan: FAIL usage: check_floorplan.py DB CONFIG")
+    sys.stdout.flush()
+    os._exit(1)
 database, config_path = sys.argv[1:]
 try:
+    if not os.path.isfile(database):
+        raise OSError(f"no file {database}")
     config = settings(config_path)
     db = odb.dbDatabase.create()
     odb.read_db(db, database)
     block = db.getChip().getBlock()
 except Exception as error:
-    sys.exit(f"check_floorplan: FAIL cannot read {database} or {config_path}: {error}")
+    print(f"check_floorplan: FAIL cannot read {database} or {config_path}: {error}")
+    sys.stdout.flush()
+    os._exit(1)
 
 dbu = block.getDbUnitsPerMicron()
 core = block.getCoreArea()
@@ -222,7 +230,7 @@ def driver_source(net):
     seen = 0
     while net is not None and seen < 64:
         drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
-        if not drivers or not drivers[0].getInst().getMaster().getName().startswith("BUF"):
+        if not drivers or not drivers[0].getInst().getMaster().getName().startswith(REPEATERS):
             return net
         net = drivers[0].getInst().findITerm("A").getNet()
         seen += 1
@@ -230,14 +238,14 @@ def driver_source(net):
 
 
 def scan_loads(net, depth=0):
-    """SI pins fed by this net, through buffers and inverter pairs."""
+    """SI pins fed by this net, through buffers, hold cells and inverters."""
     found = []
     for iterm in net.getITerms():
         master = iterm.getInst().getMaster().getName()
         pin = iterm.getMTerm().getName()
         if pin == "SI" and master.startswith("SDFH"):
             found.append(iterm.getInst())
-        elif iterm.isInputSignal() and master.startswith(("BUF", "INV")) and depth < 16:
+        elif iterm.isInputSignal() and master.startswith(REPEATERS + ("INV",)) and depth < 16:
             output = iterm.getInst().findITerm("Y").getNet()
             if output is not None:
                 found += scan_loads(output, depth + 1)
@@ -280,4 +288,8 @@ if scan and len(stitched) != len(scan):
     fail(f"{len(scan) - len(stitched)} of {len(scan)} scan flops are on no chain")
 
 print(f"check_floorplan: {'FAIL' if failures else 'PASS'} ({len(failures)} faults)")
-sys.exit(1 if failures else 0)
+
+# openroad's Python turns sys.exit into a traceback and its own status, so
+# the process leaves directly with the verdict.
+sys.stdout.flush()
+os._exit(1 if failures else 0)
