@@ -1,0 +1,60 @@
+.. ===========================================================================
+.. README.rst  layout runs of rob_slice
+.. ===========================================================================
+
+Slice layout runs
+=================
+
+The slice (``rob_slice``) is laid out by ``make slice-place`` and its
+neighbours in ``mk/flow_slice.mk``, at six threads, from a clean export of the
+commit named in each row. Slack is taken at the slow corner with placement
+parasitics, ideal clocks, scan flops and clock gates, 5% OCV (10% on the
+SRAM macros) and 27 ps of setup uncertainty, and hold at the fast corner.
+Every figure rests on the typical-only SRAM views and is an estimate. The
+top's runs are listed in ``top_runs.rst``.
+
+1 Run table
+-----------
+
+The table lists every slice run that decided something. The functional view
+holds ``scan_en`` low, as sign-off's ``func`` mode does. The flow view leaves
+it free, as the layout flow times it. Area is the standard-cell area without
+taps and macros, with the utilization of cells, taps and macros over the
+core after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 14 16 12 9 7 12
+
+   * - Run
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um²)
+   * - ``slice_cell_counts``
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 4,898 (ctx 8)
+   * - ``slice_place_1``, ``eb9da9c``
+     - placement
+     - -12.7 func, -19.8 flow
+     - -150 func, -20,914 flow
+     - +0.6 (ideal clock)
+     - not run
+     - not run
+     - 5,926, 54.4%
+   * - ``slice_place_2``, ``c66ae5d``
+     - placement
+     - -3.1 func, -3.1 flow
+     - -3.1 func, -36.0 flow
+     - +0.1 (ideal clock)
+     - not run
+     - not run
+     - 5,834, 54.8%
