@@ -185,9 +185,14 @@ slice-ci: $(SLICE_STAMP)/gplace.done
 
 SLICE_PLACED := $(SLICE_RESULTS)/3_place.odb
 
-.PHONY: slice-check-floorplan slice-check-floorplan-negative
+.PHONY: slice-check-floorplan slice-check-floorplan-gp slice-check-floorplan-negative
 slice-check-floorplan: $(SLICE_STAMP)/place.done
 	openroad -python -no_splash scripts/check_floorplan.py $(SLICE_PLACED) $(SLICE_CONFIG)
+
+# For CI, which stops at global placement: cells are not legalized there.
+slice-check-floorplan-gp: $(SLICE_STAMP)/gplace.done
+	openroad -python -no_splash scripts/check_floorplan.py \
+	  $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_CONFIG) global
 
 # A copy of the placed slice with one macro turned away from its channel and
 # one port moved to the north edge must fail.

@@ -3,7 +3,9 @@
 # check_floorplan.py  placed slice against its floorplan and scan targets
 # ----------------------------------------------------------------------------
 
-# Run as: openroad -python -exit scripts/check_floorplan.py DB CONFIG
+# Run as: openroad -python scripts/check_floorplan.py DB CONFIG [global]
+# With "global" the database is from global placement, whose cells are not
+# legalized yet, so only the rows are held to the macro keep-outs.
 
 import os
 import re
@@ -44,11 +46,12 @@ def area(box):
 # Inputs
 # ============================================================================
 
-if len(sys.argv) != 3:
-    print("check_floorplan: FAIL usage: check_floorplan.py DB CONFIG")
+if len(sys.argv) not in (3, 4) or sys.argv[3:] not in ([], ["global"]):
+    print("check_floorplan: FAIL usage: check_floorplan.py DB CONFIG [global]")
     sys.stdout.flush()
     os._exit(1)
-database, config_path = sys.argv[1:]
+database, config_path = sys.argv[1:3]
+legalized = sys.argv[3:] != ["global"]
 try:
     if not os.path.isfile(database):
         raise OSError(f"no file {database}")
@@ -141,7 +144,7 @@ for inst in macros:
         if rbox.xMin() < x1 and x0 < rbox.xMax() and rbox.yMin() < y1 and y0 < rbox.yMax():
             fail(f"row {row.getName()} enters the keep-out of {inst.getName()}")
             break
-    for cell in cells:
+    for cell in cells if legalized else []:
         cbox = cell.getBBox()
         if cell.isPlaced() and cbox.xMin() < x1 and x0 < cbox.xMax() and cbox.yMin() < y1 and y0 < cbox.yMax():
             intruders += 1
