@@ -13,7 +13,7 @@ RUMUR_pipeline := --threads $(MODEL_THREADS) --pack-state off \
                   --deadlock-detection off --set-capacity 268435456
 
 # seeded faults: model and fault number, each run must report an error
-MODEL_SEEDED := messages.1 messages.2 pipeline.1 pipeline.2 pipeline.3 pipeline.4 pipeline.5
+MODEL_SEEDED := messages.1 messages.2 pipeline.1 pipeline.2 pipeline.3 pipeline.4 pipeline.5 pipeline.6
 
 .PHONY: model model-seeded model-force
 .SECONDARY:

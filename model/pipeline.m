@@ -329,6 +329,10 @@ ruleset arrival : arrival_t; action : action_t; pick : boolean do
     if next_req > 7 then
       next_req := 7;
     end;
+    if SEEDED_FAULT = 6 & next_req = 1 then
+      -- seeded fault: a single ready line is not requested
+      next_req := 0;
+    end;
 
     sent := arrival != 0;
 
