@@ -15,8 +15,12 @@ create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup 27 [get_clocks {core_clk ring_clk}]
 set_clock_uncertainty -hold  8  [get_clocks {core_clk ring_clk}]
 
-# Scan shift is off in this mode, so the scan enable is held low
-set_case_analysis 0 [get_ports scan_en]
+# Scan shift is off in this mode, so the scan enable is held low. The layout
+# flow sets ROB_SCAN_EN_FREE and leaves it free, so that the enable net gets
+# buffered and hold repair covers the shift paths into the scan inputs.
+if {![info exists ::env(ROB_SCAN_EN_FREE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------------
 # On-chip variation

@@ -44,3 +44,11 @@ area of the top's own cells and taps, without the slices. A run marked
      - not run
      - not run
      - 6,915
+   * - ``top_place_3`` (estimate)
+     - placement
+     - -117.8
+     - -4,674
+     - +1.0 (ideal clock)
+     - not run
+     - not run
+     - 6,889

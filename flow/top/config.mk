@@ -34,6 +34,9 @@ export ASAP7_USE_VT       = LVT RVT SLVT
 export ADDER_MAP_FILE     =
 export SYNTH_ARGS         = -noabc
 
+# The SDC holds scan_en low unless this is set: the flow leaves it free
+export ROB_SCAN_EN_FREE   = 1
+
 # ============================================================================
 # Slices and corners
 # ============================================================================
