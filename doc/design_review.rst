@@ -190,8 +190,66 @@ lists its findings, each of which was fixed in the specification.
 3 Review of the specification and RTL
 =====================================
 
-The findings of the review of this specification and the RTL follow, in the
-form of the tables above.
+The specification and the RTL were worked through the same classes of cases
+as the plan, and the table lists the faults found, none of which loses data
+or misses a target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 46 9 40
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+   * - P1
+     - A read for node 0x05 arrives deep in a long core reset. The interface
+       specification (sections 5.2 and 8.7) and the plan (section 6.4) give
+       ERROR in the request's own slot from a ring-side copy of the reset
+       state. The node has no such copy, so it empties the slot, the access
+       crosses, and ERROR leaves about four ring cycles later. A request
+       that reaches the node just after the reset ends is carried out with
+       OK, not refused. The ``core_reset`` run fails on the first case.
+     - minor
+     - State that the core side alone decides, that an access during core
+       reset is answered ERROR through the crossing within a few ring
+       cycles, and remove the two rows that rely on the copy.
+   * - P2
+     - The plan (section 6.2) has the top logic reset by the first reset
+       stage. The RTL holds it in reset while either the first stage or its
+       copy of the slice stage is low, so that it leaves reset together with
+       the slices.
+     - minor
+     - Restate section 6.2 with the rule that the RTL uses.
+   * - P3
+     - ``core_rst_n`` is low in cycle t and first sampled at edge t+1. The
+       plan (section 6.2) says the stream ports are low while the input is
+       low, but ``mc_ready`` and ``rp_ready`` come from registers loaded at
+       edge t and are high in cycle t. A line offered in cycle t is taken and
+       then cleared by the reset. The interface specification (section 9)
+       does not give this outcome.
+     - minor
+     - State that the ports go low from the cycle after the input is first
+       sampled low and that a transfer in cycle t is taken and discarded.
+   * - P4
+     - Beats 0 and 1 of a repair line for slice 3 arrive while slice 3 has
+       no credit, and beat 0 of the next line follows. The interface
+       specification (section 2.3) keeps ``rp_ready`` low while the formed
+       line waits, but beat 1 waits at the head of the two-entry skid buffer
+       and the free second entry takes the next beat with ``rp_ready`` high.
+     - minor
+     - Say that ``rp_ready`` falls once the skid buffer is full, after at
+       most one more beat.
+   * - P5
+     - ``ring_rst_n`` is low for one ring cycle while the core-side
+       acknowledge is still high, and a request follows at once. Finding C3
+       answers it BUSY until the acknowledge reads low. The interface
+       specification (section 9) and the node accept it and hold the
+       crossing request back until the acknowledge has fallen. Both are
+       safe, but the testbench cannot check two outcomes.
+     - minor
+     - Keep the behaviour of the node and change the fix of C3 to match
+       section 9.
 
 4 Review of the plan changes
 ============================
