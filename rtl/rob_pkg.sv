@@ -5,7 +5,7 @@
 package rob_pkg;
 
   // sizing
-  parameter int CTX_PER_SLICE = 8;
+  parameter int CTX_PER_SLICE = 4;
   parameter int SLICES        = 8;
   parameter int LINES         = 256;
   parameter int LINE_BITS     = 512;
