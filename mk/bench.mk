@@ -33,6 +33,17 @@ cases:
 cases-update:
 	$(PYTHON) model/gen_cases.py --out tests/cases $(BENCH_TESTS)
 
+# Every case must also generate at the other context counts.
+.PHONY: cases-sizes
+cases-sizes:
+	@for size in 4 8 16; do \
+	  mkdir -p $(BENCH_DIR)/sizes/$$size; \
+	  ROB_CTX_PER_SLICE=$$size $(PYTHON) model/gen_cases.py --out $(BENCH_DIR)/sizes/$$size \
+	    > $(BENCH_DIR)/sizes/$$size.log 2>&1 \
+	    || { tail -5 $(BENCH_DIR)/sizes/$$size.log; echo "cases: generation failed at $$size contexts"; exit 1; }; \
+	done
+	@echo "cases: every case generates at 4, 8 and 16 contexts"
+
 # ============================================================================
 # Build and runs
 # ============================================================================

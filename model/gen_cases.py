@@ -391,7 +391,7 @@ def case_reorder_repair(p):
 
 
 def case_dup_window(p):
-    bindings = [p.bind(s, ctx) for s, ctx in ((0, 1), (3, 0), (5, CTX - 1), (6, 4))]
+    bindings = [p.bind(s, ctx) for s, ctx in ((0, 1), (3, 0), (5, CTX - 1), (6, CTX // 2))]
 
     # head missing, so the window cannot move
     for binding in bindings:
@@ -456,7 +456,7 @@ def case_dup_window(p):
         for binding in racers:
             seq = binding.start + number
             lead = seq - W + 1
-            shift = 16 + ((lead - binding.start) // 9) % 16
+            shift = W // 2 + ((lead - binding.start) // 9) % (W // 2)
             head = lead + shift
             if (lead - binding.start) % 9 == 4 and lead - binding.start > 8 and head + W < binding.start + lines:
                 p.mc(binding, head + W, race=True, count=head - binding.start - shift)
@@ -477,16 +477,16 @@ def case_wrap(p):
 
     # window across the wrap with its head missing
     h = e.start
-    for seq in (h + 5, h + 21, h + 31):
+    for seq in (h + 5, h + 2 * W // 3, h + W - 1):
         p.mc(e, seq)
-    p.mc(e, h + 21)
-    p.rp(e, h + 21)
+    p.mc(e, h + 2 * W // 3)
+    p.rp(e, h + 2 * W // 3)
     p.mc(e, h + W, guard=False)
     p.mc(e, h + HALF - 1, guard=False)
     p.mc(e, h + HALF, guard=False)
     p.mc(e, h - 1, guard=False)
     h = f.start
-    for seq in range(h + 1, h + 20):
+    for seq in range(h + 1, h + 5 * W // 8):
         p.mc(f, seq)
     p.mc(f, h + 10)
     p.mc(f, h + W, guard=False)
@@ -499,10 +499,10 @@ def case_wrap(p):
     # fill, releasing across the wrap
     p.mc(e, e.start)
     for seq in range(e.start + 1, e.start + W):
-        if seq not in (e.start + 5, e.start + 21, e.start + 31):
+        if seq not in (e.start + 5, e.start + 2 * W // 3, e.start + W - 1):
             p.mc(e, seq)
     p.rp(f, f.start)
-    for seq in range(f.start + 20, f.start + W):
+    for seq in range(f.start + 5 * W // 8, f.start + W):
         p.mc(f, seq)
     e.next, f.next = e.start + W, f.start + W
     p.sync()
@@ -530,7 +530,7 @@ def case_wrap(p):
 
 def case_repair_malformed(p):
     r = p.bind(3, 2)
-    s = p.bind(4, 5)
+    s = p.bind(4, CTX // 2 + 1)
     m = p.bind(7, 0)
     p.traffic([m], 60, run=2)
     h = r.start
@@ -596,7 +596,7 @@ def case_repair_malformed(p):
 
 
 def case_backpressure(p):
-    bindings = [p.bind(s, ctx) for s, ctx in ((0, 0), (2, 1), (3, 6), (4, 2), (6, 3), (7, CTX - 1))]
+    bindings = [p.bind(s, ctx) for s, ctx in ((0, 0), (2, 1), (3, CTX - 2), (4, 2), (6, 3), (7, CTX - 1))]
     p.host(HOST_RANDOM, 128)
     p.traffic(bindings, 70, run=4, block=4, repair=0.05)
     p.sync()
@@ -647,7 +647,7 @@ def credit_probe(p, slice_index, ctx):
 
 
 def case_contexts(p):
-    credit_probe(p, 0, 4)
+    credit_probe(p, 0, CTX // 2)
 
     # enable in traffic, with lines of the new binding racing the enable
     back = [p.bind(1, 0), p.bind(6, 1)]
@@ -671,9 +671,10 @@ def case_contexts(p):
 
     # Disables with lines in flight, then a rebind on the same slot. Another
     # context of the slice has lines in the write stage around each change.
-    neighbour = {1: back[0], 2: p.bind(2, 6), 3: p.bind(3, 4), 4: p.bind(4, 3), 5: p.bind(5, 6),
-                 7: p.bind(7, 5)}
-    for number, (slice_index, ctx) in enumerate(((2, 5), (4, 0), (7, 2), (1, 6), (3, 1), (5, 4))):
+    neighbour = {1: back[0], 2: p.bind(2, CTX - 2), 3: p.bind(3, CTX // 2), 4: p.bind(4, CTX // 2 - 1),
+                 5: p.bind(5, CTX - 2), 7: p.bind(7, CTX // 2 + 1)}
+    victims = ((2, CTX - 3), (4, 0), (7, 2), (1, CTX - 2), (3, 1), (5, CTX - 4))
+    for number, (slice_index, ctx) in enumerate(victims):
         victim = p.bind(slice_index, ctx)
         for seq in range(victim.start, victim.start + 30):
             p.mc(victim, seq)
@@ -720,10 +721,10 @@ def case_contexts(p):
     p.unbind(f)
 
     # the lowest-numbered context takes a shared group
-    high_ctx = p.bind(2, CTX - 3)
+    high_ctx = p.bind(2, CTX - 1)
     p.traffic([high_ctx], 10)
     p.sync()
-    low_ctx = p.bind(2, 2, group=high_ctx.group, start=high_ctx.next)
+    low_ctx = p.bind(2, 1, group=high_ctx.group, start=high_ctx.next)
     for seq in range(high_ctx.next, high_ctx.next + 12):
         p.mc(low_ctx, seq)
     low_ctx.next = high_ctx.next + 12
@@ -967,7 +968,7 @@ def case_ring_reset(p):
         p.check_binding(binding)
 
     # a ring reset at each point of a write, the next access in the first cycle after it
-    targets = (TOP_SCRATCH, ctx_reg(2, 4, START), ctx_reg(7, 1, BASE_LO), ctx_reg(0, 6, GROUP))
+    targets = (TOP_SCRATCH, ctx_reg(2, CTX // 2, START), ctx_reg(7, 1, BASE_LO), ctx_reg(0, CTX - 2, GROUP))
     for delay in range(12):
         target = targets[delay % len(targets)]
         value = 0x3C000000 + delay
@@ -990,7 +991,7 @@ def case_latency(p):
     # Limits from the stage count: skid, broadcast stage 1 (and 2 for an east
     # slice), FIFO, test, write, request, centre request, then six edges from pick.
     west = p.bind(0, 3)
-    east = p.bind(7, 5)
+    east = p.bind(7, CTX // 2 + 1)
     p.wait(50)
     p.timed[(west.ident, 0)] = (FIG_LATENCY_WEST, 12, False)
     p.mc(west, west.start, timed=True)

@@ -15,7 +15,10 @@ RING_NODE_ID = 0x05
 BLOCK_ID = 0x524F4201
 
 
+# ROB_CTX_PER_SLICE overrides the package value, to try the other sizes.
 def read_ctx_per_slice():
+    if os.environ.get("ROB_CTX_PER_SLICE"):
+        return int(os.environ["ROB_CTX_PER_SLICE"])
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     with open(os.path.join(root, "rtl", "rob_pkg.sv")) as handle:
         text = handle.read()
