@@ -232,7 +232,9 @@ Both streams carry the 64-bit header below with every beat.
      - ignored
 
 The block stores path, last, err and len as received and checks none of
-them. The group g selects the slice by an XOR fold.
+them. The reserved bits are not stored, and they take part only in the
+repair header compare of section 2.3. The group g selects the slice by an
+XOR fold.
 
 ::
 
@@ -283,8 +285,10 @@ beat.
      - the beat 1 is dropped and ``REPAIR_BEAT1_DROPS`` counts it
 
 Headers are compared in all 64 bits, reserved bits included. A formed line
-is then offered to the ingress arbiter, and ``rp_ready`` stays low while it
-waits for a credit of its slice.
+is then offered to the ingress arbiter. While it waits for a credit of its
+slice, beat 1 stays at the head of the two-entry skid buffer, the second
+entry can still take one more beat, and ``rp_ready`` falls once the buffer
+is full.
 
 2.4 Arbitration between the streams
 -----------------------------------
@@ -294,12 +298,17 @@ when its slice has a credit, otherwise the multicast line at the head of its
 stream goes when its slice has a credit. A repair line that waits for a
 credit does not block multicast lines for other slices.
 
+The bus is given to the repair stream before its header compare resolves. A
+beat 1 whose header differs from the held beat 0 therefore takes the bus for
+one cycle with no line on it, whenever the held beat's slice has a credit.
+The multicast stream then waits that cycle. This costs throughput only.
+
 3 Window test
 =============
 
 Every context has a head, the sequence number of the next line to release,
-and a window of W = 256 / ``CTX_PER_SLICE`` lines (32 at the planned value
-of 8). A segment is tested with
+and a window of W = 256 / ``CTX_PER_SLICE`` lines. The block is built with
+``CTX_PER_SLICE`` = 4, so W is 64. A segment is tested with
 
 ::
 
@@ -326,7 +335,7 @@ named.
    * - no enabled context matches the group
      - unbound, ``UNBOUND`` + 1
 
-The boundaries are shown for W = 32 and a head of 0x000100.
+The boundaries are shown for W = 64 and a head of 0x000100.
 
 .. list-table::
    :header-rows: 1
@@ -338,11 +347,11 @@ The boundaries are shown for W = 32 and a head of 0x000100.
    * - 0
      - 0x000100
      - seen bit tested (the head line)
-   * - W − 1 = 31
-     - 0x00011F
+   * - W − 1 = 63
+     - 0x00013F
      - seen bit tested
-   * - W = 32
-     - 0x000120
+   * - W = 64
+     - 0x000140
      - out of window
    * - 2^23 − 1
      - 0x8000FF
@@ -354,7 +363,7 @@ The boundaries are shown for W = 32 and a head of 0x000100.
      - 0x0000FF
      - late (the line just released)
 
-The same test holds across the wrap of the sequence number. With W = 32 and
+The same test holds across the wrap of the sequence number. With W = 64 and
 a head of 0xFFFFF0 the outcomes are as below.
 
 .. list-table::
@@ -370,11 +379,11 @@ a head of 0xFFFFF0 the outcomes are as below.
    * - 0xFFFFF5
      - 5
      - seen bit tested
-   * - 0x00000F
-     - 31
+   * - 0x00002F
+     - 63
      - seen bit tested
-   * - 0x000010
-     - 32
+   * - 0x000030
+     - 64
      - out of window
    * - 0x7FFFEF
      - 2^23 − 1
@@ -386,8 +395,44 @@ a head of 0xFFFFF0 the outcomes are as below.
      - 2^24 − 1
      - late
 
-A segment 2^24 away from one inside the window cannot be told from it. The
-fabric must keep every segment of a context within 2^23 of its head.
+3.1 Age of a segment
+--------------------
+
+The sequence number is taken modulo 2^24, so the slice sees only the
+distance d and not how far a segment really lies from the head. The table
+gives the outcome by the true distance of a segment, counted in lines at
+the cycle of its test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Segment
+     - Outcome
+   * - less than W ahead of the head
+     - tested in the window
+   * - W to 2^23 − 1 ahead
+     - out of window
+   * - 2^23 or more ahead
+     - late
+   * - 1 to 2^23 behind
+     - late
+   * - more than 2^23 and up to 2^24 − W behind
+     - out of window
+   * - more than 2^24 − W behind
+     - tested in the window and accepted as a new line if its seen bit is
+       clear
+
+The sender must deliver every segment no more than 2^24 − W lines behind
+the head of its context, because an older one is stored as a new line. For
+the drop to be counted as ``LATE``, a copy must arrive at most 2^23 lines
+behind the head.
+
+The head moves while a segment waits in the skid buffers, the broadcast
+stages or the FIFO. Whether a segment is dropped as ``LATE`` or
+``OUT_OF_WINDOW``, or tested in the window, depends on the head in the cycle
+of its test and not on the head when it arrived. Both drops discard the
+segment.
 
 4 Host write stream
 ===================
@@ -498,11 +543,8 @@ table gives the output for every input in a ring cycle outside ring reset.
      - any
      - the same frame, unchanged
    * - a request for 0x05
-     - idle, core domain not in reset
+     - idle
      - empty slot, and the access starts
-   * - a request for 0x05
-     - idle, core domain in reset
-     - ERROR response in the request's slot, the access is not started
    * - a request for 0x05
      - busy
      - BUSY response in the request's slot, data 0, the access is not
@@ -514,14 +556,31 @@ table gives the output for every input in a ring cycle outside ring reset.
      - no response waiting
      - empty slot
 
-The core domain counts as in reset for the node while a synchronized copy of
-its reset state shows reset. The core side decides the outcome of every
-access that the node starts. A top register answers at once, a slice
-register after a register bus access, and an unmapped address with DECODE.
+The core side decides the outcome of every access that the node starts. A
+top register answers at once, a slice register after a register bus access,
+and an unmapped address with DECODE. While any stage of core reset is in
+progress the core side answers ERROR (section 8.7). The node itself answers
+only BUSY, and it has no view of the core reset.
 
-Every request for 0x05 receives exactly one response outside ring reset.
-Software sends the next request to this node after the response to the
-previous one, and a BUSY answer is repeated later.
+Every request for 0x05 receives exactly one response outside ring reset. An
+accepted access is answered in the first empty slot after its crossing has
+completed, a few ring cycles after the request.
+
+5.3 Ring master
+---------------
+
+The node keeps no queue and no order between requests. The ring master
+must follow the rules below, or a response can be held back for good and
+two writes can take effect in another order than they were sent.
+
+* At most one request to this node is outstanding. The master sends the
+  next request to 0x05 only after the response to the previous one has
+  arrived, and it repeats a request answered BUSY in the same way.
+* At least one slot in every ring revolution is left empty, so that a
+  waiting response can leave.
+
+No order is kept between requests that are outstanding together, for
+example from two masters. A request answered BUSY has not been performed.
 
 6 Register map
 ==============
@@ -544,8 +603,7 @@ The ring address is 16 bits wide and is decoded as the table shows.
    * - any other
      - DECODE
 
-Within a slice the local address selects the register as below. Every local
-address that the table does not list answers DECODE.
+Within a slice the local address selects the register as below.
 
 .. list-table::
    :header-rows: 1
@@ -555,13 +613,20 @@ address that the table does not list answers DECODE.
      - Register
    * - 0x000 + 16 c + n
      - context register n (0 to 6) of context c, c < ``CTX_PER_SLICE``
+       (0 to 3)
    * - 0x100 + n
-     - slice counter n (0 to 6)
+     - slice counter n (0 to 6), with address bits 7:4 at 0
    * - 0xF00
      - ``CONFIG``
 
-For example, ``BASE_LO`` of context 5 in slice 3 is at 0x3053, and
+For example, ``BASE_LO`` of context 2 in slice 3 is at 0x3023, and
 ``UNBOUND`` of slice 6 at 0x6104.
+
+Every address that names no register answers DECODE, also inside a mapped
+block. Examples are 0x8006, a context offset of 7 to 15 (0x0007), a context
+number of 4 or more (0x0040), a counter address with a context field
+(0x0110) and any other slice local address (0x0200). An access answered
+DECODE has no effect and returns data 0.
 
 6.2 Context registers
 ---------------------
@@ -617,8 +682,10 @@ Every context has the registers in the table. All reset to 0 on core reset.
 
 RW* registers ignore a write while the context is enabled, and the write
 still answers OK. A write to an RO register is ignored and answers OK. Reads
-return the value of every RW, RW* and RO register. ``HEAD`` and
-``RELEASED`` keep their values after a disable until the next enable.
+return the value of every RW, RW* and RO register, with unused upper bits
+at 0 (``CTRL`` reads 0 or 1). ``HEAD`` and ``RELEASED`` are changed only by
+an enable and by releases. They keep their values after a disable until the
+next enable, which loads ``HEAD`` from ``START`` and clears ``RELEASED``.
 
 Binding loads ``HEAD`` from ``START``, clears ``RELEASED``, and clears the
 context's seen and ready bits. Disabling drops every unreleased line of the
@@ -652,7 +719,7 @@ core reset.
    * - 0x4
      - ``UNBOUND``
      - segments dropped with no matching enabled context, and accepts
-       suppressed by an enable or disable (section 8.4)
+       suppressed by a disable (section 8.4)
    * - 0x5
      - ``RELEASED_TOTAL``
      - lines released by the slice
@@ -660,15 +727,19 @@ core reset.
      - ``EMPTY_GRANTS``
      - grants that found no line to release
 
+A counter changes one edge after the event that it counts takes effect,
+so a counter read lags a read of ``HEAD`` or ``RELEASED`` by one cycle.
+
 ``CONFIG`` (local 0xF00) is read-only and holds ``CTX_PER_SLICE`` in bits
-15:8 and W in bits 7:0, zero above. It reads 0x00000820 at the planned 8
-contexts, 0x00000440 at 4 and 0x00001010 at 16.
+15:8 and W in bits 7:0, zero above. It reads 0x00000440 in this block
+(4 contexts, W = 64).
 
 6.4 Top registers
 -----------------
 
 The top registers are listed in the table. All but ``ID`` are reset by core
-reset, and the counters wrap at 2^32.
+reset, and the counters wrap at 2^32. A write to an RO top register is
+ignored and answers OK.
 
 .. list-table::
    :header-rows: 1
@@ -725,7 +796,17 @@ must read ``DRAIN`` until it reads 0 before it reuses the context's host
 buffer. The lines written are then those at ``BASE`` to
 ``BASE + 64 * (RELEASED - 1)``. ``DRAIN`` covers every line in flight when a
 disable completes, whatever its context, and stays set while
-``host_ready`` holds those lines back.
+``host_ready`` holds those lines back. The top does not track which
+contexts are enabled, so it marks the lines in flight at the OK answer of
+every ``CTRL`` write with bit 0 clear, also one to a context that is already
+disabled.
+
+A context must not be bound to a group that an earlier binding used while
+segments of that binding can still arrive. The slice cannot tell them from
+new lines, and any that fall inside the new window are accepted and
+released to the new base. Segments still in the block when the disable
+completes are dropped as unbound within a few tens of cycles, so the rule
+concerns segments still in the network.
 
 A grant in flight that finds its line removed by the disable becomes an
 empty grant. It sends no line and returns its host credit, so any number of
@@ -820,10 +901,10 @@ each place when that edge comes.
    * - accepted by the test in the cycle that ends at that edge
      - the accept is suppressed, no seen bit is set, the line is not stored,
        ``UNBOUND`` + 1
-     - the same as for a disable
+     - not possible, a disabled context matches no segment
    * - in the write stage
      - discarded, no ready bit is set
-     - discarded, no ready bit is set
+     - not possible, discarded at the disable
    * - stored and ready, not granted
      - dropped, never released
      - not possible, dropped at the disable
@@ -864,8 +945,11 @@ state.
      - no action, answers OK
    * - write to an RO register
      - ignored, answers OK
-   * - read of ``HEAD``, ``RELEASED`` or a counter during traffic
-     - returns the value of the cycle in which the slice takes the access
+   * - read of ``HEAD`` or ``RELEASED`` during traffic
+     - returns the value of the cycle in which the slice decodes the access
+   * - read of a slice counter during traffic
+     - returns the value of that cycle, which lags the events by one cycle
+       (section 6.3)
    * - disable in the grant cycle of one of the context's lines
      - the grant completes (section 8.4)
 
@@ -885,21 +969,26 @@ gives the cases in which a frame meets the node's own work.
      - BUSY response in the request's slot, the request is not performed
    * - request for 0x05 while a response waits
      - BUSY response in the request's slot, the response keeps waiting
+   * - request for 0x05 after the response was sent, while the acknowledge
+       of the crossing is still high
+     - BUSY response in the request's slot
    * - a passing frame while a response waits
      - the frame is forwarded, the response keeps waiting
    * - empty slot while a response waits
      - the response is sent
 
 A response leaves only in an empty slot, so the ring must carry empty slots
-for the node to answer. Frames that pass keep their order, and only this
-node's responses move relative to them.
+for the node to answer (section 5.3). Frames that pass keep their order, and
+only this node's responses move relative to them.
 
 8.7 A ring access during core reset
 -----------------------------------
 
 The core-side endpoint of the crossing is kept out of core reset, and every
-access receives an answer whatever the length of the reset. The table gives
-the outcome by where the access is when core reset takes place.
+access receives an answer whatever the length of the reset. Core reset is in
+progress for the endpoint while ``core_rst_n`` or either of the two reset
+register stages behind it is low. The table gives the outcome by where the
+access is when core reset takes place.
 
 .. list-table::
    :header-rows: 1
@@ -912,19 +1001,21 @@ the outcome by where the access is when core reset takes place.
    * - waiting on a slice when the reset begins
      - ERROR
    * - reaching the core side while the reset is in progress
-     - ERROR at once, not performed
-   * - reaching the node while its copy of the reset state shows reset
-     - ERROR in the request's own slot, nothing crosses
-   * - reaching the node just after the reset ends, before its copy shows
-       the end
-     - ERROR in the request's own slot, not performed
+     - ERROR, not performed
+   * - raised by the node in the first core cycle in which ``core_rst_n``
+       is high again, or later
+     - carried out, because the two synchronizer flops take as long as the
+       two reset stages
+   * - raised by the node one core cycle earlier
+     - ERROR, or carried out if the first synchronizer flop resolves late
 
-An access answered ERROR leaves no trace after the reset. In a short reset
-of one to four ring periods an access is either answered OK and performed,
-before or after the reset, or answered ERROR. In a long reset every access
-is answered ERROR within a few ring cycles, without waiting for the reset to
-end. An access repeated after an ERROR is carried out normally once the
-reset has ended.
+The ERROR answer crosses back like any other, so it leaves in the first
+empty slot a few ring cycles after the request. An access answered ERROR
+leaves no trace after the reset. In a short reset of one to four ring
+periods an access is either answered OK and performed, before or after the
+reset, or answered ERROR. In a long reset every access is answered ERROR
+within a few ring cycles, without waiting for the reset to end. An access
+repeated after an ERROR is carried out normally once the reset has ended.
 
 8.8 Free order
 --------------
@@ -938,6 +1029,7 @@ them.
   which copy of a segment offered on both is stored is free.
 * Lines for different slices are not ordered.
 * A response of this node may leave after frames that arrived later.
+* Requests to this node that are outstanding together are not ordered.
 * A register read during traffic returns the state of a cycle within the
   access latency.
 
@@ -946,18 +1038,39 @@ them.
 
 Each clock domain can be reset alone.
 
-Core reset is in progress from the cycle in which ``core_rst_n`` is sampled
-low until the two reset register stages behind it have risen again. During
-that time ``mc_ready``, ``rp_ready`` and ``host_valid`` are low and no
-stream transfer takes place. After it every context is disabled and every
-register holds its reset value, so segments are unbound until software binds
-a context. A stream transfer in the first cycle after the reset ends is
-taken as in normal operation. The ring keeps running through a core reset,
-with accesses to this node answered as section 8.7 gives.
+In the table below ``core_rst_n`` is low from cycle t to cycle u − 1 and
+high again from cycle u. It is first sampled low at edge t + 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Cycles
+     - Ports and logic
+   * - t
+     - ``mc_ready``, ``rp_ready`` and ``host_valid`` as in normal operation.
+       A multicast or repair beat taken in this cycle is discarded by the
+       reset. A host transfer in this cycle completes.
+   * - t + 1 to u + 1
+     - ``mc_ready``, ``rp_ready`` and ``host_valid`` low, no stream transfer
+   * - from u + 2
+     - every port in normal operation, with every context disabled and
+       every register at its reset value
+
+The ports follow the registered reset stages and not the pin, so the ports
+are low from the cycle after the first low sample. Segments are unbound
+after the reset until software binds a context. A stream transfer in cycle
+u + 2, the first cycle after the reset, is taken as in normal operation. The
+ring keeps running through a core reset, with accesses to this node answered
+as section 8.7 gives.
 
 During ring reset ``ring_out_valid`` is low and no frame is accepted. Only
 the access in progress is lost. Its response is not sent, and a write that
 had already reached the core side may have been performed. The stream ports
 are not affected. A request in the first ring cycle after the reset ends is
-accepted, and its access starts once the acknowledge of the lost access has
-fallen.
+accepted. The node raises its crossing request once the acknowledge of the
+lost access has fallen, and the response follows as usual. If the lost
+access was waiting on a slice, the core side waits for that slice's answer
+and drops it before it starts the next access. A lost ``CTRL`` write with
+bit 0 clear that reached its slice still marks the lines in flight for
+``DRAIN``.
