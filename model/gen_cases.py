@@ -59,6 +59,16 @@ FIG_LATENCY_WEST, FIG_LATENCY_EAST, FIG_GAP_FILL_WEST, FIG_GAP_FILL_EAST, FIG_RU
 
 ALLOW_OK, ALLOW_ERROR, ALLOW_LOST = 1, 2, 16
 
+# OP_RD and OP_WR: b[31:0] limits the answer time in ring cycles, and b[32]
+# fails a BUSY answer instead of retrying it.
+FIRST_TRY = 1 << 32
+
+# An access taken during core reset: its own slot, two cycles of the
+# acknowledge synchronizer, the capture and the empty slot that carries ERROR.
+ERROR_RING_CYCLES = 5
+
+CRESET_PROBES, CRESET_HOLD, CRESET_RELEASE, CRESET_FINISHED = 1, 2, 4, 8
+
 WEST = (0, 1, 4, 5)
 EAST = (2, 3, 6, 7)
 
@@ -88,17 +98,17 @@ class Program:
 
     # -- registers ------------------------------------------------------------
 
-    def wr(self, addr, data):
+    def wr(self, addr, data, first=False):
         status = self.model.write(addr, data)
-        self.emit(OP_WR, status, addr, data)
+        self.emit(OP_WR, status, addr, data, b=FIRST_TRY if first else 0)
 
-    def rd(self, addr, value=None, status=None):
+    def rd(self, addr, value=None, status=None, first=False):
         expect_status, expect_value, mask = self.model.read(addr)
         if value is not None:
             expect_value, mask = value, MASK32
         if status is not None:
             expect_status = status
-        self.emit(OP_RD, expect_status, addr, expect_value, mask)
+        self.emit(OP_RD, expect_status, addr, expect_value, mask, FIRST_TRY if first else 0)
 
     def wrnb(self, slot, addr, data):
         self.model.write(addr, data, blocking=False)
@@ -858,7 +868,7 @@ def restart_traffic(p, pairs, lines, host=HOST_RANDOM):
 def core_reset(p, width, probes=True):
     mc_probe = p.hdr(p.group_for(1), 7)
     rp_probe = p.hdr(p.group_for(2), 9)
-    p.emit(OP_CRESET, int(probes), z=width, a=mc_probe, b=rp_probe)
+    p.emit(OP_CRESET, CRESET_PROBES if probes else 0, z=width, a=mc_probe, b=rp_probe)
     p.model.core_reset()
     p.flush_expected()
     if probes:
@@ -885,7 +895,8 @@ def case_core_reset(p):
         p.sync()
         p.counters()
 
-    # an access and a transfer in the first cycle after the reset
+    # an access and a transfer in the first cycle after core_rst_n rises,
+    # while the reset pipeline still runs
     restart_traffic(p, pairs, 40)
     p.wait(100)
     core_reset(p, 30)
@@ -898,19 +909,32 @@ def case_core_reset(p):
     p.sync()
     p.counters()
 
+    # an access in the first ring cycle after every reset stage has ended is carried out
+    for number, target in enumerate((TOP_SCRATCH, ctx_reg(5, CTX - 1, BASE_HI))):
+        restart_traffic(p, pairs, 30)
+        p.wait(60)
+        core_reset(p, 20 + 7 * number, probes=False)
+        p.emit(OP_CRESET, CRESET_FINISHED)
+        p.wrnb(2, target, 0x0C0FFEE0 + number)
+        p.waitrsp(2, ALLOW_OK)
+        p.emit(OP_READBACK, 2, target, 0x0C0FFEE0 + number, 0, 1)
+        p.emit(OP_WAITQ)
+        p.sync()
+        p.counters()
+
     # a long reset answers ring accesses with ERROR at once
     restart_traffic(p, pairs, 40)
     p.wait(100)
-    p.emit(OP_CRESET, 2, z=0)
+    p.emit(OP_CRESET, CRESET_HOLD, z=0)
     p.model.core_reset()
     p.flush_expected()
     p.wait(400)
-    p.emit(OP_RD, STATUS_ERROR, TOP_ID, 0, 0, 6)
-    p.emit(OP_WR, STATUS_ERROR, ctx_reg(2, 1, GROUP), 0x1234, 0, 6)
-    p.emit(OP_RD, STATUS_ERROR, ctx_reg(4, 0, CTRL), 0, 0, 6)
+    p.emit(OP_RD, STATUS_ERROR, TOP_ID, 0, 0, ERROR_RING_CYCLES | FIRST_TRY)
+    p.emit(OP_WR, STATUS_ERROR, ctx_reg(2, 1, GROUP), 0x1234, 0, ERROR_RING_CYCLES | FIRST_TRY)
+    p.emit(OP_RD, STATUS_ERROR, ctx_reg(4, 0, CTRL), 0, 0, ERROR_RING_CYCLES | FIRST_TRY)
     p.wait(800)
-    p.emit(OP_RD, STATUS_ERROR, TOP_SCRATCH, 0, 0, 6)
-    p.emit(OP_CRESET, 4, z=0)
+    p.emit(OP_RD, STATUS_ERROR, TOP_SCRATCH, 0, 0, ERROR_RING_CYCLES | FIRST_TRY)
+    p.emit(OP_CRESET, CRESET_RELEASE, z=0)
     p.emit(OP_RINGWAIT, z=8)
     p.rd(ctx_reg(2, 1, GROUP), value=0)
     p.emit(OP_WAITQ)
@@ -924,15 +948,15 @@ def case_core_reset(p):
     for binding in bindings:
         p.check_binding(binding)
 
-    # Deep in a long reset the node's copy of the reset state shows reset, so
-    # the node answers ERROR in the request's own slot and nothing crosses.
-    p.emit(OP_CRESET, 2, z=0)
+    # Deep in a long reset the node still takes the request, and the core
+    # side answers ERROR through the crossing.
+    p.emit(OP_CRESET, CRESET_HOLD, z=0)
     p.model.core_reset()
     p.flush_expected()
     p.wait(400)
-    p.emit(OP_RD, STATUS_ERROR, TOP_ID, 0, 0, 1)
-    p.emit(OP_WR, STATUS_ERROR, TOP_SCRATCH, 0x1234, 0, 1)
-    p.emit(OP_CRESET, 4, z=0)
+    p.emit(OP_RD, STATUS_ERROR, TOP_ID, 0, 0, ERROR_RING_CYCLES | FIRST_TRY)
+    p.emit(OP_WR, STATUS_ERROR, TOP_SCRATCH, 0x1234, 0, ERROR_RING_CYCLES | FIRST_TRY)
+    p.emit(OP_CRESET, CRESET_RELEASE, z=0)
     p.emit(OP_RINGWAIT, z=8)
     p.rd(TOP_SCRATCH, value=0)
 
@@ -952,7 +976,7 @@ def case_ring_reset(p):
     p.rd(TOP_SCRATCH)
     p.wait(200)
     p.emit(OP_RRESET, z=5)
-    p.rd(TOP_ID)
+    p.rd(TOP_ID, first=True)
     p.traffic(bindings, 60, run=5, block=4, repair=0.05)
     p.wait(150)
     p.wrnb(0, ctx_reg(5, 3, BASE_HI), 0x77777777)
@@ -967,7 +991,9 @@ def case_ring_reset(p):
     for binding in bindings:
         p.check_binding(binding)
 
-    # a ring reset at each point of a write, the next access in the first cycle after it
+    # A ring reset at each point of a write, the next access in the first cycle
+    # after it. A short reset leaves the acknowledge of the lost write high, and
+    # the next access must still be taken and carried out, never answered BUSY.
     targets = (TOP_SCRATCH, ctx_reg(2, CTX // 2, START), ctx_reg(7, 1, BASE_LO), ctx_reg(0, CTX - 2, GROUP))
     for delay in range(12):
         target = targets[delay % len(targets)]
@@ -976,7 +1002,7 @@ def case_ring_reset(p):
         p.wrnb(1, target, value)
         p.emit(OP_RINGWAIT, z=delay)
         p.emit(OP_RRESET, z=1 + delay % 3)
-        p.rd(TOP_ID)
+        p.rd(TOP_ID, first=True)
         p.emit(OP_READBACK, 1, target, value & reg_mask(target), old, 0)
         p.model.settle()
         p.model.forget(target)

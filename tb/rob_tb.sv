@@ -83,24 +83,31 @@ module rob_tb;
   logic [35:0]  scan_in = '0;
   logic [35:0]  scan_out;
 
+  // The ring period is a whole number of core periods (11, or 9.999 ns, at
+  // 0.909 ns) and the ring rises a quarter core period after a core edge. No
+  // ring edge then meets a core edge, which a gate netlist with clock gates
+  // could order differently from the RTL. Ring edges are placed at absolute
+  // times so that rounding to 1 ps never accumulates.
+  real ring_period_ns;
+  real ring_high_ns;
+  real ring_first_ns;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
     high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
-    forever begin
-      #(period_ns - high_ns) core_clk = 1'b1;
-      #(high_ns) core_clk = 1'b0;
-    end
-  end
-
-  // The ring clock starts at an offset so that its edges never meet the core edges.
-  initial begin
-    #3.3;
-    forever begin
-      ring_clk = 1'b1;
-      #5.0;
-      ring_clk = 1'b0;
-      #5.0;
-    end
+    ring_period_ns = period_ns * ((10.0 / period_ns < 1.5) ? 1.0 : $floor(10.0 / period_ns + 0.5));
+    ring_high_ns = $floor(ring_period_ns * 500.0 + 0.5) / 1000.0;
+    ring_first_ns = (period_ns - high_ns) + 3.0 * period_ns + $floor(period_ns * 250.0 + 0.5) / 1000.0;
+    fork
+      forever begin
+        #(period_ns - high_ns) core_clk = 1'b1;
+        #(high_ns) core_clk = 1'b0;
+      end
+      for (longint edge_index = 0; ; edge_index++) begin
+        #(ring_first_ns + real'(edge_index) * ring_period_ns - $realtime) ring_clk = 1'b1;
+        #(ring_first_ns + real'(edge_index) * ring_period_ns + ring_high_ns - $realtime) ring_clk = 1'b0;
+      end
+    join
   end
 
   rob_top dut (
@@ -533,9 +540,6 @@ module rob_tb;
           if (status == STATUS_BUSY) begin
             if (!ring_outstanding && ring_cycle - ring_answered_at > 8)
               fail($sformatf("request %h answered BUSY by an idle node", ring_prev_frame));
-          end else if (status == STATUS_ERROR) begin
-            if (!core_reset_near())
-              fail($sformatf("request %h answered ERROR in its own slot without a core reset", ring_prev_frame));
           end else begin
             fail($sformatf("request %h answered with status %0d in its own slot", ring_prev_frame, status));
           end
@@ -624,7 +628,8 @@ module rob_tb;
   endtask
 
   task automatic ring_access(input logic write, input logic [15:0] addr, input logic [31:0] data,
-                             output int status, output logic [31:0] rdata, output longint latency);
+                             output int status, output logic [31:0] rdata, output longint latency,
+                             input logic once = 1'b0);
     logic [5:0] tag;
     int tries;
     tries = 0;
@@ -632,6 +637,7 @@ module rob_tb;
       ring_send(write, addr, data, tag);
       ring_wait(tag);
       if (rsp_status[tag] != STATUS_BUSY) break;
+      if (once) fail($sformatf("ring access to %h answered BUSY by an idle node", addr));
       if (++tries > 20) fail($sformatf("ring access to %h answered BUSY %0d times", addr, tries));
     end
     status = rsp_status[tag];
@@ -879,13 +885,13 @@ module rob_tb;
         OP_SYNC: sync(int'(z));
 
         OP_WR: begin
-          ring_access(1'b1, y, z, status, value, latency);
-          check_status(status, int'(x), y, latency, b);
+          ring_access(1'b1, y, z, status, value, latency, b[32]);
+          check_status(status, int'(x), y, latency, b[31:0]);
         end
 
         OP_RD: begin
-          ring_access(1'b0, y, 32'h0, status, value, latency);
-          check_status(status, int'(x), y, latency, b);
+          ring_access(1'b0, y, 32'h0, status, value, latency, b[32]);
+          check_status(status, int'(x), y, latency, b[31:0]);
           if ((value & a[31:0]) != (z & a[31:0]))
             fail($sformatf("register %h reads %h, expected %h", y, value, z));
         end
@@ -984,6 +990,8 @@ module rob_tb;
             core_reset_assert(1'b0, 64'h0, 64'h0);
           end else if (x[2]) begin
             core_reset_release();
+          end else if (x[3]) begin
+            while (!core_rst_n || core_rst_seen != 2'b11) tick();
           end else begin
             core_reset_assert(x[0], a, b);
             ticks(longint'(z) - 1);
