@@ -28,10 +28,10 @@ broadcast to the slices, the release arbiter, the merge of slice output into
 one host write stream, the register ring node and the clock and reset roots.
 
 The size parameter ``CTX_PER_SLICE`` sets the number of contexts in a slice.
-It is 4, 8 or 16, planned at 8, and is defined once in the shared package
+It may be 4, 8 or 16, and it is defined once in the shared package
 (``rob_pkg::CTX_PER_SLICE``). The top does not override it. Each context owns
-``W = 256 / CTX_PER_SLICE`` lines of the slice's buffer, so W is 32 at the
-planned value. Section 9.6 gives the rule that fixes the final value.
+``W = 256 / CTX_PER_SLICE`` lines of the slice's buffer. The block is built
+with 4 contexts a slice, so W is 64, by the rule of section 9.6.
 
 The ports, header and register formats, and the outcome of every request
 that can meet another, are given in the Stayton-ROB interface
@@ -83,14 +83,16 @@ cycle, and both ingress streams share that bus.
        and then sets the line's ready bit.
    * - Release candidate
      - slice
-     - Picks one enabled context whose head line is ready, round-robin, and
-       holds its slot and host address.
+     - Picks one enabled context whose head line is ready, round-robin from
+       the context after the last one released, and holds its slot and host
+       address.
    * - Release arbiter
      - top, centre
      - Registers every slice's request count and grants one slice a cycle.
    * - Merge chain
      - top, spine
-     - A 609-bit AND-OR chain (data, address, metadata, valid) running east.
+     - A 609-bit OR chain (data, address, metadata, valid) running east.
+       Address and metadata are gated with each slice's valid.
    * - Host port
      - top, east
      - Output register and an eight-entry skid FIFO that is bypassed when
@@ -111,9 +113,20 @@ credit, and the multicast head may then go to another slice ahead of it. A
 multicast line whose slice has no credit holds the multicast stream until a
 credit returns.
 
+To keep the 64-bit header compare of the repair gather off the select of the
+576-bit stage-1 multiplexer, the bus is given to the repair stream as soon as
+a beat 1 meets a held beat 0 whose slice has a credit. When the headers
+differ, the beat is dropped and the bus carries no line in that cycle. Only
+throughput is lost, and only on malformed repair traffic.
+
+The repair skid buffer keeps a formed line's beat 1 at its head while the
+line waits for a credit. Its second entry can take one more beat, and
+``rp_ready`` falls once both entries are full.
+
 The broadcast bus carries 576 shared bits (512 data and 64 header) and one
 valid per slice. Stage 2 is a copy of stage 1, so an east slice sees every
-line one cycle after a west slice.
+line one cycle after a west slice. The slice FIFO stores header bits 63:7
+with the line, 569 bits an entry, and drops the reserved bits.
 
 2.2 Slice pipeline
 ------------------
@@ -146,10 +159,15 @@ stall in the slice.
 
 The release candidate register is reloaded at every edge from registered
 state. Among the enabled contexts whose head line is ready it picks one
-round-robin and holds the context, the slot, the host address (base plus 64
-times the context's release count) and a valid bit. A line becomes
-releasable only through its ready bit, not through its seen bit, so a release
-cannot read a slot whose write is still pending.
+round-robin, starting from the context after the one released last. It
+holds the context, the slot, the host address (base plus 64 times the
+context's release count) and a valid bit. A line becomes releasable only
+through its ready bit, not through its seen bit, so a release cannot read a
+slot whose write is still pending.
+
+The seen and ready bitmaps have no reset. An enable or a disable of a
+context clears its bits, and a context's bits are read only while it is
+enabled, so the bits left after a core reset are never used.
 
 2.3 Release and merge
 ---------------------
@@ -164,12 +182,14 @@ valid the grant is empty. The egress register is then loaded with
 increases. Only a disable applied after the slice counted the line can leave
 a granted slice without a candidate (section 5.2).
 
-The merge gates each slice's egress with its ``eg_valid`` and ORs the
-results, and the egress register also drives zeros while ``eg_valid`` is
-low. The west slices merge into a register at the spine centre, that result
-and the east slices merge into a register at the east end, and the host
-output register follows. Since every pick reaches the host port after
-exactly six edges (section 3.1), two picks cannot meet in the chain.
+The slice's egress register drives all of ``eg_data``, ``eg_addr`` and
+``eg_meta`` at zero while ``eg_valid`` is low. The merge ORs the egress data
+of its slices without gating and relies on that rule. Address and metadata
+are gated with ``eg_valid``. The west slices merge into a register at the
+spine centre, that result and the east slices merge into a register at the
+east end, and the host output register follows. Since every pick reaches the
+host port after exactly six edges (section 3.1), two picks cannot meet in
+the chain.
 
 2.4 Slice ports
 ---------------
@@ -254,7 +274,7 @@ each slice alone.
    * - ``reg_ack``
      - out
      - 1
-     - registered one-cycle pulse a fixed number of cycles after ``reg_req``
+     - registered one-cycle pulse two cycles after ``reg_req``
    * - ``reg_err``
      - out
      - 1
@@ -262,7 +282,8 @@ each slice alone.
    * - ``reg_rdata``
      - out
      - 32
-     - with ``reg_ack``, read data
+     - read data with the ``reg_ack`` of a read of a mapped register, zero
+       in every other cycle
    * - ``scan_en``
      - in
      - 1
@@ -278,6 +299,27 @@ each slice alone.
 
 The slice parameter ``CTX_PER_SLICE`` defaults to
 ``rob_pkg::CTX_PER_SLICE``.
+
+2.5 Slice registers
+-------------------
+
+The slice registers the register bus at its edge. With ``reg_req`` high in
+cycle k, the access is decoded in cycle k+1, and ``reg_ack``, ``reg_err``
+and ``reg_rdata`` are loaded at edge k+2. A write takes effect at edge k+2,
+the edge that raises ``reg_ack``. A read returns the state of cycle k+1.
+``CTRL`` reads as bit 0 enable with zeros above.
+
+The slice counters count registered copies of their events, which keeps the
+incrementers off the end of the test-and-set path. A counter therefore
+changes one edge after the event takes effect.
+
+An enable loads the head from ``START``, clears the release count and the
+context's seen and ready bits. A disable clears the seen and ready bits and
+leaves the head and release count as they are, so ``HEAD`` and ``RELEASED``
+can be read after a disable. Only a test-stage accept of the context at the
+edge of a disable is turned into an unbound drop. A duplicate, late or
+out-of-window drop at that edge is counted as usual, and an enable cannot
+meet an accept of its own context, which is disabled.
 
 3 Pipeline timing
 =================
@@ -412,7 +454,9 @@ The slot address of context c and sequence number s is formed as below.
 
    slot = c * W + (s mod W)
 
-Slot bits 7:6 select the bank and bits 5:0 the row. All nine macros are
+Slot bits 7:6 select the bank and bits 5:0 the row. With W = 64 the slot is
+the context number in bits 7:6 and seq bits 5:0 below it, so every context
+has a bank of its own. All nine macros are
 single-port with a registered read, in which the address is captured at an
 edge and ``rd_out`` is valid after it. Only the addressed bank's two macros
 are enabled by ``ce_in``, and the metadata macro takes part in every access.
@@ -488,14 +532,18 @@ for the skid FIFO. Each pick takes one. A credit returns when a line is
 accepted at the host port (``host_valid`` and ``host_ready`` both high), and
 when a pick's slot marker, the pick delayed six edges beside the merge
 chain, reaches the host output stage with the line's valid low. An empty
-grant thus returns its credit, and no credit leaks after disables.
+grant thus returns its credit, and no credit leaks after disables. An empty
+slot can retire in the cycle in which the host accepts an older line, so the
+credit counter takes up to two returns and one pick in the same cycle.
 
 The slot markers also carry the drain status. When the slice acknowledges a
-``CTRL`` write that disables a context and the acknowledge reaches the top,
+``CTRL`` write with bit 0 clear and the OK acknowledge reaches the top,
 every pick still in the pipeline and every line in the host output register
-or FIFO is marked old. Picks made later enter unmarked. ``DRAIN`` bit 0 is
-the OR of the old marks, and it clears when each marked line has been
-accepted at the host port or its slot has retired empty.
+or FIFO is marked old. The top does not track which contexts are enabled, so
+a write of 0 to a context that is already disabled marks the lines as well.
+Picks made later enter unmarked. ``DRAIN`` bit 0 is the OR of the old marks,
+and it clears when each marked line has been accepted at the host port or
+its slot has retired empty.
 
 At full rate a credit is away from pick to acceptance for seven cycles (six
 edges and the cycle at the port), so seven credits keep one line a cycle
@@ -517,8 +565,8 @@ crossing. Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the wrapper
 ``rob_clock_gate``, with the test enable driven by ``scan_en``.
 
 Signals between the two clocks pass only the crossing of section 6.4. Its
-request, acknowledge and the core reset state pass through two-flop
-synchronizers (``rob_sync2``, no reset). Address, data and status are held
+request and acknowledge pass through two-flop synchronizers (``rob_sync2``,
+no reset). Address, data and status are held
 stable while the handshake that qualifies them is up, and the constraints
 bound every crossing path to one core period so that the held bus has
 settled before the synchronized edge samples it.
@@ -527,24 +575,42 @@ settled before the synchronized edge samples it.
 --------------
 
 Resets are synchronous and active low. ``core_rst_n`` is registered once at
-the top, which resets the top logic, and passed to every slice, which
-registers it once more at its edge. The top keeps its own copy of the second
-stage. Core reset is in progress while any of the three is low: the
-``core_rst_n`` input, the top's reset register, or the second stage.
+the top (stage 1) and passed to every slice, which registers it once more at
+its edge (stage 2). The top keeps its own copy of stage 2 beside stage 1.
+The top's logic is held in reset while stage 1 or the copy of stage 2 is
+low, so it leaves reset at the same edge as the slices. Otherwise a credit,
+request or line that a slice drives in its last cycle before its reset would
+reach a top already out of reset (finding C4 of the design review). The top
+register that resets the top's logic is loaded from the input and stage 1
+and equals stage 1 AND stage 2.
+
+Core reset is in progress while any of the three is low: the ``core_rst_n``
+input, stage 1, or the copy of stage 2. With ``core_rst_n`` low from cycle t
+to cycle u − 1, the top's logic is reset at edges t + 2 to u + 2, the
+slices at edges t + 3 to u + 2, and core reset is in progress in cycles t to
+u + 1.
+
+The ready registers of ``mc_ready`` and ``rp_ready`` and the valid of the
+host output register are loaded with the port enable, which is the
+``core_rst_n`` input AND stage 1. The three ports are therefore low from
+cycle t + 1 to cycle u + 1 and follow only registers. A beat taken on either
+ingress stream in cycle t enters a skid buffer that is cleared at edge
+t + 2, so it is discarded. No port takes or offers a transfer while the
+logic behind it is in reset.
 
 A core reset alone clears the contexts, windows, FIFOs, credits, host
-credits, drain marks and every counter, and sets ``SCRATCH`` to zero. While
-it is in progress, ``mc_ready``, ``rp_ready`` and ``host_valid`` are low, so
-no stream port takes or offers a transfer while the logic behind it is in
-reset. A line held in the skid buffers, the slices or the host FIFO is lost.
-The ingress credits return to eight per slice and the host credits to nine.
+credits, drain marks and every counter, and sets ``SCRATCH`` to zero. A line
+held in the skid buffers, the slices or the host FIFO is lost. The ingress
+credits return to eight per slice and the host credits to nine.
 
 The ring node and the core-side endpoint of the crossing are kept out of
-core reset. The endpoint answers every unanswered access with ERROR at once
-while core reset is in progress, and an access that waits on a slice when
-the reset begins is answered ERROR as well. An access answered ERROR leaves
-no trace after the reset, because the reset clears every register it could
-have reached.
+core reset. The endpoint answers every unanswered access with ERROR while
+core reset is in progress, and an access that waits on a slice when the
+reset begins is answered ERROR as well. The endpoint also takes the
+``core_rst_n`` input into that decision. An access answered ERROR leaves no
+trace after the reset, because the reset clears every register it could have
+reached. The node has no view of the core reset, and the ERROR answer
+crosses back like any other.
 
 6.3 Ring reset
 --------------
@@ -556,6 +622,18 @@ progress. The core side sees the request fall, completes the four-phase
 handshake and returns to idle. A write that had already reached the core
 side may have been performed, so software reads the register back after a
 ring reset. Core traffic is not affected.
+
+A short ring reset can end while the core side still holds the acknowledge
+of the lost access. The node then accepts a new request at once, but raises
+its crossing request only once its synchronized acknowledge reads low.
+Otherwise it would take the old acknowledge and response as the answer to
+the new request.
+
+If the lost access was waiting on a slice, the endpoint marks it orphaned
+when the request falls. It drops the slice's late answer and starts no new
+access before that answer has arrived, because the answer would otherwise
+be taken for the next access. A ``CTRL`` write with bit 0 clear that is
+orphaned in this way still marks the drain status.
 
 6.4 Ring crossing
 -----------------
@@ -572,16 +650,17 @@ as a four-phase handshake.
 4. The core side sees the request fall and lowers the acknowledge. The ring
    side raises no new request until it has seen the acknowledge fall.
 
-The ring side also keeps a synchronized copy of the core reset state. It
-uses it only to refuse an access before raising the request, answering
-ERROR at once, so an access does not wait on a core domain held in reset. The
-core side decides the outcome of every access that it receives.
+The ring side takes the status only from the acknowledge, so the core side
+decides the outcome of every access.
 
 The core side decodes the address. A top register answers in one cycle. A
 slice register is reached over the register bus: a one-cycle ``reg_req`` to
 the slice selected by address bits 14:12, with shared ``reg_write``,
 ``reg_addr`` and ``reg_wdata``, registered in the top on the way out and on
-the way back. The slice answers with ``reg_ack`` after a fixed latency.
+the way back. The slice answers with ``reg_ack`` two cycles after
+``reg_req`` (section 2.5). Every address that names no register answers
+DECODE, both at the top and in the slice. A write to a read-only top
+register is ignored and answers OK.
 
 6.5 Modes and scan
 ------------------
@@ -607,12 +686,13 @@ metastable in functional mode.
 
 The outlines below are estimates from section 9.1. At RTL freeze the slice
 outline is set so that cells, taps and macros fill 56% of its core, and the
-top outline follows from it.
+top outline follows from it. The flow places the top from the slice's own
+abstract.
 
 7.1 Slice
 ---------
 
-The slice core is about 175 x 171 um. Every port is on the south edge, and
+The slice core is about 175 x 185 um. Every port is on the south edge, and
 the pins are grouped by interface.
 
 The eight data macros fill the north part in two rows of four. In each row
@@ -630,8 +710,12 @@ and the release and register logic between them.
 7.2 Top
 -------
 
-The top is a rectangle of about 790 x 402 um, close to 2:1. The slices form
-two rows of four along a horizontal spine of 60 um that holds the top logic.
+The top is a rectangle of two 30 um strips, four slice columns and three
+10 um channels across (about 790 um), and two slice rows and the 60 um
+spine up (about 430 um with the slice of section 9.1), close to 2:1. The
+first top placements used an estimated slice of 175 x 171 um and a die of
+789.696 x 402.120 um (run ``top_place_1``). The slices form two rows of four
+along the horizontal spine that holds the top logic.
 The north row is placed R0 and the south row MX, so every slice faces the
 spine with its ports. Plain channels between slices are at most 10 um wide.
 A west strip of 30 um holds the ingress logic and an east strip of 30 um the
@@ -683,8 +767,8 @@ carry the current of all eight slices and of its own logic.
 Power enters from the chip's bump array. The specification takes one bump
 per rail every 50 um in x and y, with the VSS array offset from the VDD array
 by half a pitch in both directions, and each bump feeding the M9 straps under
-its pad. Those bumps are the top's power sources. Over the 790 x 402 um
-outline that gives about 16 x 8 bumps per rail (estimate). The slice is
+its pad. Those bumps are the top's power sources. Over the top outline
+that gives about 16 x 8 bumps per rail (estimate). The slice is
 analysed with its M6 supply pins as sources.
 
 Macro power for IR analysis is 1.6 mW per ``fakeram7_64x256`` and 0.8 mW per
@@ -696,14 +780,16 @@ the run records.
 9 Budgets
 =========
 
-Every figure in this section that is not a kit dimension is an estimate. The
-measured counterparts come from the flow and are kept in the run records.
+A figure in this section is an estimate unless it is a kit dimension, a
+constraint value or names the run that measured it. The measured
+counterparts of the estimates are kept in the run records.
 
 9.1 Slice outline
 -----------------
 
 The slice's utilization is 56% (the Stayton-ROB requirements, item 4). The
-table derives the outline from it.
+table derives the outline from it, with the cell area of the first
+synthesis at 4 contexts (run ``slice_cell_counts``).
 
 .. list-table::
    :header-rows: 1
@@ -717,21 +803,26 @@ table derives the outline from it.
      - 351 um²
    * - macro area
      - 12,800 um²
-   * - cells after scan and repair, 23,000 cells (estimate)
-     - about 4,000 um²
+   * - cells at synthesis, 33,673 cells (``slice_cell_counts``)
+     - 4,100 um²
+   * - cells after scan swap, repair allowance and row rounding, x 1.30
+       (estimate)
+     - about 5,330 um²
    * - filled area
-     - about 16,800 um²
+     - about 18,130 um²
    * - core at 56%
-     - about 30,000 um²
+     - about 32,400 um²
    * - core outline
-     - about 175 x 171 um
+     - about 175 x 185 um (estimate)
 
 The width is set by the macro rows, four macros of 33.25 um and two channels
-of about 20 um (173 um). The height holds two macro rows of 46.8 um and a
-logic band of about 77 um. The cell area is an estimate that the first
-synthesis replaces. The core area is then (12,800 um² + cell area) / 0.56,
-and each 1,000 um² of cells moves the height by about 10 um at the fixed
-width.
+of about 20 um (173 um). The height holds two macro rows of 46.8 um and the
+logic band. The outline step of the flow counts every flop at the area of
+its scan twin and adds 10% for repair. At 8 contexts it turned 4,898 um² of
+synthesized cells into a core of 175.014 x 195.480 um (run
+``slice_place_2``), a factor of 1.30 on the cell area, and the same factor
+is taken above. Each 1,000 um² of cells moves the height by about 10 um at
+the fixed width. The first placement at 4 contexts replaces this estimate.
 
 9.2 Macro channels
 ------------------
@@ -867,64 +958,131 @@ because the chains of the far slices cross half the die to reach them (the
 design review, finding R12). In ``shift`` every port carries 50% of the
 10 ns period.
 
-The slice's partition budgets follow from the wire lengths of the top
-floorplan. The rate used is about 85 ps per 100 um of buffered wire at SS,
-the rate that the scan-port case of finding R12 implies (508 um in about
-430 ps). The table gives the external share of each slice interface, taken
-at the worst of the eight placements. These are estimates. The slice SDC
-carries the values in force, and they are rederived from the placed top.
+The slice's partition budgets are fixed in the slice constraints for
+``func``. Each is the delay outside the slice on the longest of the eight
+slice placements in the 789.696 x 402.120 um top of the first top placement
+(run ``top_place_1``). Repeated wire is taken at 0.75 ps/um on M4 to M6 at
+SS, a top register's clock to output at 50 ps and its setup at 15 ps. The
+remaining terms are the top's own logic at the end of the wire, and the
+sums are rounded up. The table gives the result.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 40 17 17
+   :widths: 20 8 28 10 20 14
 
    * - Slice ports
-     - Top path and longest wire
-     - Wire
-     - External share
+     - Dir
+     - Longest case
+     - Wire (um)
+     - Outside (ps)
+     - Budget (ps)
    * - ``in_valid``, ``in_hdr``, ``in_data``
-     - broadcast stage register to the farthest slice of its column pair
-     - about 250 um
-     - 30% (estimate)
-   * - ``rel_grant``
-     - grant register beside the slice
-     - about 20 um
-     - 10% (estimate)
+     - in
+     - stage 1 to column 1
+     - 262
+     - 50 + 197 + 20
+     - 270
    * - ``in_credit``
-     - to the credit counters at the west end, from column 3
-     - about 620 um
-     - 60% (estimate)
+     - out
+     - column 3 to the west end
+     - 688
+     - 516 + 15
+     - 540
    * - ``rel_request``
-     - to the centre request register, from column 0
-     - about 300 um
-     - 35% (estimate)
+     - out
+     - column 0 to the centre
+     - 308
+     - 231 + 15
+     - 250
+   * - ``rel_grant``
+     - in
+     - grant register beside the slice
+     - 30
+     - 50 + 23
+     - 80
    * - ``eg_valid``, ``eg_data``, ``eg_addr``, ``eg_meta``
-     - through the AND-OR merge into the centre or east merge register
-     - about 260 um
-     - 35% (estimate)
-   * - ``reg_*``, ``core_rst_n``
-     - top registers at the spine centre, from column 0
-     - about 300 um
-     - 40% (estimate)
+     - out
+     - column 2 to the east end
+     - 262
+     - 197 + 40 + 15
+     - 260
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - in
+     - centre to column 0
+     - 308
+     - 50 + 231 + 20
+     - 310
+   * - ``reg_ack``, ``reg_err``, ``reg_rdata``
+     - out
+     - column 0 to the centre
+     - 308
+     - 231 + 50 + 15
+     - 300
+   * - ``core_rst_n``
+     - in
+     - centre to column 0
+     - 308
+     - 50 + 231 + 40
+     - 330
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - both
+     - top scan pin to the north row
+     - 508
+     - 182 + 381
+     - 570
 
-The grant input feeds the SRAM address path of the grant cycle, so its
-budget is short and its top register sits beside the slice. The credit
+The scan budget adds the wire to the top's own port budget of 20% of the
+period (182 ps). In ``shift`` every slice port carries 50% of the 10 ns
+period. The grant input feeds the SRAM address path of the grant cycle, so
+its budget is short and its top register sits beside the slice. The credit
 output has the longest wire but leaves the slice straight from a register.
 
 9.6 Cell counts and CTX_PER_SLICE
 ---------------------------------
 
-The cells are counted at the first synthesis. ``CTX_PER_SLICE`` is then set
-to the value in {4, 8, 16} whose slice count comes nearest the estimate of
-23,000 cells. Scan, clock gates, the 5% OCV derate and the uncertainty are in
+The slice was synthesized once for each value of ``CTX_PER_SLICE``, and the
+value whose count came nearest the estimate of 23,000 cells was chosen. The
+table gives the counts at synthesis, macros included (run
+``slice_cell_counts``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 20 20 20
+
+   * - ``CTX_PER_SLICE``
+     - W
+     - Cells
+     - Flops
+     - Area (um²)
+   * - 4
+     - 64
+     - 33,673
+     - 7,237
+     - 16,900
+   * - 8
+     - 32
+     - 40,845
+     - 7,882
+     - 17,698
+   * - 16
+     - 16
+     - 53,918
+     - 9,171
+     - 19,196
+
+``CTX_PER_SLICE`` is therefore 4. The planned size of the slice is restated
+as 33,673 cells at synthesis. Most of it does not depend on the number of
+contexts. The ingress FIFO alone holds 4,552 flops and its 569-bit read
+multiplexer. Scan, clock gates, the 5% OCV derate and the uncertainty are in
 every timing figure from the first placement. SLVT cells stay at or under
 35% of the cells at each level.
 
-The flops named in this specification come to about 10,000 at the top, and
-with their selecting logic the top is about 17,000 cells at synthesis
-(estimate), above the 15,000 of the Stayton-ROB requirements, item 3. No
-function is cut to reach that figure. The top's planned size is restated
-from the count of the first synthesis, which is kept in the run records.
+The flops named in this specification come to about 10,000 at the top. The
+first synthesis of the top counted 31,846 cells of its own, 10,528 of them
+flops (run ``top_place_1``), and this is the top's planned size. It is above
+the 15,000 of the Stayton-ROB requirements, item 3, and above the ceiling of
+30,000 cells that the design review (finding R11) keeps. No function is cut
+to reach a lower figure. Later counts are kept in the run records.
 
 10 Throughput and workload
 ==========================
@@ -956,57 +1114,120 @@ write and one read for every line.
 11 Verification
 ===============
 
-The window protocol is model-checked in Murphi before the slice's window
-logic is written. The ``messages`` model covers segments, duplicates,
-retransmits and releases of two contexts in one slice. The ``pipeline``
-model covers the slice cycle by cycle: FIFO pop, test-and-set, write, ready,
-grant, read and head advance, with the only stall that section 2.2 states.
-Both run at a window of two lines. They check that every line is released
-once, in order and with its own data, and that no state deadlocks. What each
-model leaves out and its result are kept with the model and in the run
-records.
+11.1 Protocol models
+--------------------
 
-The RTL asserts that no head advances past a line that is not ready, and
-that ``rel_grant`` is never high in two consecutive cycles.
+The window protocol was model-checked in Murphi before the slice's window
+logic was written. Both models run at a window of two lines with sequence
+numbers modulo 8, and both check that every line is released once, in
+order, with its own data, and that no state deadlocks. The Stayton-ROB
+protocol models give their states, checks, results and seeded faults.
+
+The ``messages`` model treats two contexts of one slice as atomic actions
+on the network, the retransmit engine and the host. It covers copies from
+four lines behind to three ahead of the head in any order and number, and
+multicast stopping for good so that every line must come from repair. It
+leaves out enable and disable and the timing of writes and reads.
+
+The ``pipeline`` model follows an east slice cycle by cycle: FIFO pop,
+test-and-set, write, ready, candidate, request, centre request, pick, grant,
+read and head advance, with the one stall of section 2.2 and enable,
+disable and rebind of one context. It leaves out the credit loop, the
+broadcast stages and all but one FIFO entry, the west slice timing, the
+four-deep run cap, the merge chain, the host port and its credits,
+``DRAIN``, the counters, register reads and resets. The testbench covers
+these.
+
+Three rules came out of the models and are rules for the sender and for
+software in the interface specification: the age limits of a segment and
+the dependence of the drop counted on the head at the test (section 3.1),
+and the ban on rebinding a group while segments of its old binding can
+still arrive (section 7).
+
+11.2 RTL assertions
+-------------------
+
+The RTL asserts that no head advances past a line that is not ready, that
+``rel_grant`` is never high in two consecutive cycles, that no FIFO
+overflows or underflows, that no ingress or host credit count leaves its
+range, and that at most one line enters a merge register in a cycle.
+
+11.3 Testbench runs
+-------------------
 
 The top-level testbench compares the host stream with the reference model,
-per context in order, in every run. It has the runs below, each with a
-watchdog.
+per context in order, and the counters with the model's at the end of every
+part of a run. A reset monitor checks that ``mc_ready``, ``rp_ready`` and
+``host_valid`` are low while core reset is in progress, and every run has a
+watchdog. The runs are listed in the table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 20 80
 
    * - Run
      - Traffic and checks
    * - ``workload``
-     - the traffic model of section 10, rates in and out
+     - The traffic model of section 10 on eight contexts, two in each east
+       slice, with one line in twelve sent as repair. It measures the rates
+       in and out over 4,000 cycles, then sends duplicates, late and
+       out-of-window copies.
    * - ``one_slice``
-     - all traffic in one slice, rate of one slice
+     - Every context of slice 6 from one slot offset, so that lines of all
+       contexts share rows in flight, then the same in west slice 1. The
+       rate of each slice is measured and held to 500 lines per 1,000
+       cycles.
    * - ``reorder_repair``
-     - reordering and gaps under grants, filled by repair lines
+     - A gap at the head while another context of the slice is granted, a
+       gap with the rest of the window ready, two gaps and a gap at the far
+       end of the window, filled by repair and multicast lines, then
+       sustained reordering with repair.
    * - ``dup_window``
-     - duplicates, late and out-of-window segments
+     - Duplicates on both streams while the head is missing, the window
+       edges at W − 1, W, 2^23 − 1 and 2^23, copies behind the head, copies
+       racing a release, and copies of lines h + W and h sent as line h
+       leaves.
    * - ``wrap``
-     - sequence numbers crossing 2^24, host addresses rising through it
+     - Three contexts starting just below 2^24, a window across the wrap
+       with its head missing, releases across the wrap, late and
+       out-of-window copies on each side of it, and sustained traffic with
+       host addresses rising through it.
    * - ``repair_malformed``
-     - repeated beat 0, orphan beat 1 and mismatched headers, with their
-       counters
+     - Orphan beats 1, repeated beats 0, a beat 1 differing in path,
+       reserved bit or sequence number, another group's beat between two
+       beats, and random malformed beats in repair traffic, with both drop
+       counters.
    * - ``backpressure``
-     - ``host_ready`` held low and toggled
+     - ``host_ready`` high in half of the cycles at random, in stretches of
+       up to 400 cycles, and in one cycle of six, with register reads in
+       traffic, then every context of every slice at once.
    * - ``contexts``
-     - enable, disable and rebinding in traffic, release rate after at least
-       five disables, drain status
+     - A disable with ``host_ready`` held low, in which exactly nine lines
+       leave and ``DRAIN`` reads 1 until the host resumes. An enable with
+       lines racing it. Six disables with lines in flight, each followed by
+       a rebind on the same slot beside another context's traffic, with
+       ``DRAIN`` read after each. A disable swept over 40 offsets against
+       one line's grant in a west and an east slice. Writes ignored while
+       enabled, and a group shared by two contexts.
    * - ``registers``
-     - the register map, ring busy answers, colliding and forwarded frames
+     - Reset values of every register, DECODE at unnamed addresses of every
+       block, read-write and read-only registers, writes ignored while
+       enabled, and the ring node: passing frames forwarded, BUSY for a
+       request right behind an accepted one, and a response waiting through
+       30 passing frames for the first empty slot.
    * - ``core_reset``
-     - core reset in mid-traffic, ring writes in flight at reset widths of
-       one to four ring periods, an access in the first cycle after reset,
-       and a long reset with a ring access answered ERROR at once
+     - Core resets of one to four ring periods in mid-traffic with a ring
+       write in flight and read back, lines offered at the ports through
+       each reset, an access and a transfer just after the reset, and a
+       long reset in which ring accesses are answered ERROR within a few
+       ring cycles.
    * - ``ring_reset``
-     - ring reset in mid-traffic, an access right after it
+     - Ring resets in mid-traffic, a ring reset at each of twelve points of
+       a write with the next access in the first ring cycle after it, and a
+       ring reset while a response waits for an empty slot.
    * - ``latency``
-     - release latency of an idle block
+     - Release latency of an idle west and east slice (at most 12 and 13
+       cycles from the ingress port, the east one cycle longer), and a gap
+       filled behind four ready lines.
 
-The Stayton-ROB design review lists the run that covers each finding. The
-results are in the run records.
+The Stayton-ROB design review lists the run that covers each finding.
