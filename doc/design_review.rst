@@ -17,9 +17,11 @@ was shown with its failing case and fixed in the plan, and no requirement was
 eased. A serious finding loses or corrupts data, deadlocks, or misses a
 target. A minor finding has a bounded effect or a plain fix.
 
-The runs named are the testbench runs, the Murphi models ``messages`` and
-``pipeline``, and the flow's placement and global-route runs. Their results
-are in the run records.
+The runs named are the testbench runs listed in the Stayton-ROB
+specification, section 11.3, the Murphi models ``messages`` and
+``pipeline``, and the flow's placement and global-route runs. The plan then
+had 8 contexts a slice, and the cases of sections 1 and 2 use its window of
+32 lines. The block is built with 4 contexts a slice and a window of 64.
 
 1 Review of the plan
 ====================
@@ -158,7 +160,9 @@ lists its findings, each of which was fixed in the specification.
      - The ``DRAIN`` status marks every line in flight when a disable
        completes and reads 1 until the last of them has left. Software reads
        0 before it reuses the buffer.
-     - ``contexts``, drain status
+     - ``contexts``, ``DRAIN`` read as 1 while a held host keeps lines
+       granted before a disable, and as 0 once they have left and after
+       every later disable
    * - S2
      - A grant finds no line after a disable. It takes a host credit, and no
        line reaches the host port to return it. After nine such grants the
@@ -167,7 +171,9 @@ lists its findings, each of which was fixed in the specification.
      - Every pick carries a slot marker beside the merge chain. A marker
        that reaches the host output stage without a valid line returns the
        credit.
-     - ``contexts``, release rate after at least five disables
+     - ``contexts``, six disables with lines in flight and a disable swept
+       against a grant, each followed by traffic that must be released, and
+       exactly nine lines leaving against a held host after them
    * - S3
      - The ring has no flow control and no rule for frames that collide. A
        request arriving while an access crosses, or a response ready while
@@ -176,7 +182,9 @@ lists its findings, each of which was fixed in the specification.
      - Passing frames are always forwarded. A request that finds the node
        busy is answered BUSY in its own slot. A response waits for an empty
        slot.
-     - ``registers``, ring busy, collision and forwarding
+     - ``registers``, passing frames forwarded, BUSY for a request right
+       behind an accepted one, and a response waiting through passing
+       frames for the first empty slot
    * - S4
      - A ring access is raised just before a long core reset. The core-side
        endpoint is held in reset, so the access and the node wait for the
@@ -185,7 +193,8 @@ lists its findings, each of which was fixed in the specification.
      - The core-side endpoint is kept out of core reset. While the reset is
        in progress it answers every access with ERROR at once, and an
        access waiting on a slice when the reset begins is answered ERROR.
-     - ``core_reset``, long reset with a ring access answered ERROR at once
+     - ``core_reset``, a long reset in which every ring access is answered
+       ERROR within a few ring cycles
 
 3 Review of the specification and RTL
 =====================================
@@ -251,6 +260,50 @@ or misses a target.
      - Keep the behaviour of the node and change the fix of C3 to match
        section 9.
 
+The table below gives what was done for each finding and the run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 50 45
+
+   * - No.
+     - Done
+     - Covered by
+   * - P1
+     - Specification. The interface specification (sections 5.2 and 8.7)
+       and the plan (sections 6.2 and 6.4) give the ERROR answer through
+       the crossing, and the rows that relied on a ring-side copy of the
+       reset state are gone. The RTL is unchanged.
+     - ``core_reset``, a long reset in which every ring access is answered
+       ERROR within a few ring cycles
+   * - P2
+     - RTL and specification. The top's logic is reset while stage 1 or the
+       copy of stage 2 is low (finding C4), as the plan, section 6.2, now
+       states.
+     - ``core_reset``, resets in mid-traffic, with the RTL's credit range
+       assertions
+   * - P3
+     - Specification. The interface specification, section 9, and the
+       plan, section 6.2, give the ports low from the cycle after the first
+       low sample and the beat taken in the first cycle discarded.
+     - ``core_reset``, the reset monitor from the cycle after the first low
+       sample, with lines offered at the ports through every reset
+   * - P4
+     - Specification. The interface specification, section 2.3, and the
+       plan, section 2.1, let ``rp_ready`` fall once the skid buffer is
+       full.
+     - None. The testbench takes a beat whenever ``rp_ready`` is high, and
+       no run counts the beats taken while a formed line waits.
+   * - P5
+     - RTL unchanged and specification. The node accepts the request and
+       raises its crossing request once the acknowledge has fallen, as the
+       interface specification, section 9, and the plan, section 6.3,
+       state. The fix of C3 now says the same.
+     - ``ring_reset``, ring resets of one to three ring cycles at twelve
+       points of a write, each with an access in the first ring cycle after
+       it
+
 4 Review of the plan changes
 ============================
 
@@ -284,8 +337,8 @@ way.
        at least one slot empty in every ring revolution. BUSY then arises
        only from a second master, and a waiting response leaves within one
        revolution.
-     - ``registers``, two outstanding reads with BUSY retried at once, and
-       full ring traffic to another node
+     - ``registers``, BUSY for a request right behind an accepted one, and
+       a response waiting through passing frames for the first empty slot
    * - C2
      - Ring flow control with BUSY and held responses (S3)
      - The node holds a read response. The next three slots carry a START
@@ -298,7 +351,7 @@ way.
      - serious
      - The rule of C1. The specification also states that the node keeps no
        order between requests that are outstanding together.
-     - ``registers``, START and CTRL writes with a response between them
+     - ``registers``, a write answered BUSY is not performed
    * - C3
      - Ring node idle state and the crossing (S3), the architecture plan,
        section 7
@@ -313,11 +366,14 @@ way.
        read returns the earlier access's data, or a mix, with status OK,
        and the core side still carries the access out.
      - serious
-     - The node counts a high synchronized acknowledge as busy. It raises a
-       request only while the acknowledge reads low and answers BUSY until
-       then, after a ring reset too.
-     - ``ring_reset``, one-cycle reset during an answered access, read in
-       the first ring cycle after
+     - The node raises a crossing request only while its synchronized
+       acknowledge reads low. In operation it stays busy, and answers BUSY,
+       until the acknowledge has fallen. After a ring reset it accepts a
+       request at once and holds the crossing request back until the
+       acknowledge has fallen (finding P5).
+     - ``ring_reset``, ring resets of one to three ring cycles at twelve
+       points of a write, each with an access in the first ring cycle after
+       it
    * - C4
      - Slot-marker credit return (S2) and drain marks (S1) under the core
        reset pipeline
@@ -337,8 +393,8 @@ way.
        the slice stage is low, so it leaves reset together with the slices
        and drops their last outputs. Otherwise the specification must
        require ``core_rst_n`` low for at least two core cycles.
-     - ``core_reset``, one-cycle reset in mid-traffic followed by more than
-       nine lines of host back-pressure
+     - ``core_reset``, resets of 12 to 45 core cycles in mid-traffic under
+       random host back-pressure
    * - C5
      - Slot-marker credit return (S2), the architecture plan, section 5
      - An empty grant's marker reaches the host output stage in the cycle in
@@ -348,8 +404,9 @@ way.
      - minor
      - The specification states that the credit counter takes up to two
        returns and one pick in a cycle, and the return path carries both.
-     - ``contexts``, disables timed so that an empty grant retires while
-       the host FIFO drains
+     - ``contexts``, a disable swept against a grant beside another
+       context's traffic, and exactly nine lines leaving against a held
+       host
    * - C6
      - Core reset in progress, as used by the port rule and the ERROR
        answer
@@ -364,7 +421,8 @@ way.
        the cycle after the pin is first sampled low, which is the first
        cycle in which logic behind them is reset. The endpoint keeps the
        pin in its ERROR decision, which has 427 ps to the centre.
-     - ``core_reset``, port values in the cycle in which the pin falls
+     - ``core_reset``, the reset monitor from the cycle after the first low
+       sample, with lines offered at the ports through every reset
    * - C7
      - Register map
      - A read of 0x8006, of slice address 0x200, or of a slice counter with
@@ -373,7 +431,8 @@ way.
      - minor
      - Every address of a mapped block that names no register answers
        DECODE, and slice counters require the context field to be 0.
-     - ``registers``, unmapped addresses in each block
+     - ``registers``, unnamed addresses in the top and in three slices,
+       read and written
    * - C8
      - ``DRAIN`` status (S1)
      - None found. Cases worked: a disable applied at the end of a grant
@@ -389,8 +448,8 @@ way.
      - Core-side endpoint kept out of core reset (S4), the architecture
        plan, section 7
      - None found. Cases worked: a long reset with a request already up,
-       answered ERROR in the first cycle of the reset. A reset that begins while a
-       slice write waits, in which the write applied at the slice is cleared
+       answered ERROR in the first cycle of the reset. A reset that begins
+       while a slice write waits, in which the write applied at the slice is cleared
        by the slice stage, so ERROR matches the state. A reset during an
        answered access, in which the held acknowledge gives no second
        answer.
@@ -422,3 +481,49 @@ way.
      - None. The top's copy of the slice stage must stay exactly as deep as
        the slices' own reset pipeline.
      - ``core_reset``, access in the first ring cycle after the reset
+
+Each fix of this section now stands in the RTL or the specification, as the
+table below gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 95
+
+   * - No.
+     - Done
+   * - C1
+     - Specification only. The interface specification, section 5.3, gives
+       the ring master's rules of one outstanding request to this node and
+       an empty slot in every revolution.
+   * - C2
+     - Specification only. The interface specification, sections 5.3 and
+       8.8, states that no order is kept between requests that are
+       outstanding together.
+   * - C3
+     - RTL and specification. The node raises its crossing request only
+       while the synchronized acknowledge reads low, and stays busy until it
+       has fallen. The interface specification, sections 8.6 and 9, and the
+       plan, section 6.3, give both cases.
+   * - C4
+     - RTL and specification. The register that resets the top's logic
+       equals stage 1 AND the top's copy of stage 2, as the plan, section
+       6.2, states.
+   * - C5
+     - RTL and specification. The host credit counter adds a host
+       acceptance and an empty-slot return and takes a pick in one cycle,
+       as the plan, section 5.3, states.
+   * - C6
+     - RTL and specification. The ready registers and the host valid are
+       loaded with the ``core_rst_n`` input AND stage 1, and the endpoint
+       keeps the input in its ERROR decision. The interface specification,
+       section 9, and the plan, section 6.2, give the port timing.
+   * - C7
+     - RTL and specification. The top and slice decoders answer DECODE for
+       every address that names no register, and a counter address needs
+       bits 7:4 at 0, as the interface specification, section 6.1, states.
+
+Three of the cases are not run as worked above. The testbench's ring master
+keeps the rules of C1, so the starvation and reordering of C1 and C2 are not
+simulated. No core reset shorter than 12 core cycles is run for C4. The
+unnamed addresses of C7 include no counter address with a nonzero context
+field.
