@@ -15,9 +15,9 @@ Integration notes
 
 Stayton-ROB is delivered as the hardened top ``rob_top`` with eight
 instances of the hardened slice ``rob_slice`` inside it. The chip sees only
-the top. Its outline is about 790 x 402 um (estimate, see the Stayton-ROB
-specification, section 9), and it uses M1 to M7 for signals and M8 and M9
-for power. Ports, formats and registers are given in the Stayton-ROB
+the top. Its outline is about 790 x 430 um (estimate, see the Stayton-ROB
+specification, sections 7.2 and 9.1), and it uses M1 to M7 for signals and
+M8 and M9 for power. Ports, formats and registers are given in the Stayton-ROB
 interface specification.
 
 2 Clocks
@@ -59,9 +59,12 @@ a budget of 5 ns, so the chip must drive each from a register in the domain
 of its clock. Either domain can be reset alone.
 
 A core reset disables every context, clears the windows, FIFOs, credits and
-counters, and holds ``mc_ready``, ``rp_ready`` and ``host_valid`` low until
-the two reset register stages behind ``core_rst_n`` have risen. The ring keeps
-running, and accesses to the block during the reset are answered ERROR. A ring
+counters, and holds ``mc_ready``, ``rp_ready`` and ``host_valid`` low from
+the cycle after ``core_rst_n`` is first sampled low until the two reset
+register stages behind it have risen. A beat taken on an ingress stream in
+the cycle in which ``core_rst_n`` falls is discarded by the reset. The ring
+keeps running, and accesses to the block during the reset are answered
+ERROR. A ring
 reset holds ``ring_out_valid`` low and loses only the register access in
 progress. The full rules are in the Stayton-ROB interface specification,
 sections 8.7 and 9.
@@ -85,10 +88,13 @@ coarser than 50 um raises the top's drop and must be analysed again.
 
 The block is ring node 0x05 (``rob_pkg::RING_NODE_ID``). Every frame spends
 one ring cycle in the node, and frames for other nodes pass unchanged. The
-node answers a request for itself either in the request's own slot (BUSY,
-or ERROR while the core domain is in reset) or later in an empty slot, so the
-ring master must leave empty slots for the block's responses. The register
-map is in the Stayton-ROB interface specification, section 6.
+node answers a request for itself either with BUSY in the request's own
+slot, or with OK, DECODE or ERROR in the first empty slot after its access
+has crossed to the core domain. The ring master must keep at most one
+request to the block outstanding and leave at least one empty slot in every
+ring revolution, and the block keeps no order between requests outstanding
+together. The rules and the register map are in the Stayton-ROB interface
+specification, sections 5 and 6.
 
 6 Pins
 ======
