@@ -250,11 +250,11 @@ each slice alone.
    * - ``eg_addr``
      - out
      - 64
-     - host address of the line
+     - host address of the line, zero while ``eg_valid`` is low
    * - ``eg_meta``
      - out
      - 32
-     - metadata word of the line
+     - metadata word of the line, zero while ``eg_valid`` is low
    * - ``reg_req``
      - in
      - 1
