@@ -47,8 +47,10 @@ TOP_RTL   = rtl/rob_pkg.sv $(filter-out rtl/rob_pkg.sv rtl/rob_slice.sv rtl/rob_
                                         $(sort $(wildcard rtl/*.sv)))
 TOP_SLICE = $(addprefix $(TOP_VIEWS)/,rob_slice.lef rob_slice_ss.lib rob_slice_ff.lib)
 
-# Lines of the config under the titled sections named in |...|
-top_sections = awk -v want='$(1)' 'BEGIN { title = "preamble" } /^\# [A-Z]/ { title = substr($$0, 3) } index(want, "|" title "|")' $(TOP_CONFIG)
+# Lines of the config under the titled sections named in |...|. A title is
+# the line that follows a ruled line.
+top_sections = awk -v want='$(1)' 'BEGIN { title = "preamble" } /^\# ==/ { ruled = NR; next } \
+                 NR == ruled + 1 && /^\# [A-Z]/ { title = substr($$0, 3) } index(want, "|" title "|")' $(TOP_CONFIG)
 
 define top_key
 $(TOP_STAMP)/$(1).key: $(2) FORCE

@@ -75,6 +75,11 @@ export MAX_ROUTING_LAYER     = M7
 # ============================================================================
 
 export PLACE_DENSITY         = 0.60
+
+# The placer's routability mode counts every tile over the slices, which have
+# no track below M7, as overflowed (53% of tiles) and never settles. The
+# spine's congestion is judged at global route instead.
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export HOLD_SLACK_MARGIN     = 10
 export TNS_END_PERCENT       = 100
