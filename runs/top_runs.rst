@@ -52,3 +52,11 @@ area of the top's own cells and taps, without the slices. A run marked
      - not run
      - not run
      - 6,889
+   * - ``top_place_4`` (abstract)
+     - global placement, stopped
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not reached
