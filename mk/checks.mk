@@ -25,8 +25,11 @@ TOP_PLACED_ODB       ?= $(CHECKS_TOP_RESULTS)/3_place.odb
 
 .PHONY: slvt-share slvt-share-negative
 slvt-share:
-	$(PYTHON) scripts/slvt_share.py $(SLICE_NETLIST)
-	$(PYTHON) scripts/slvt_share.py $(TOP_NETLIST)
+	@status=0; \
+	for netlist in $(SLICE_NETLIST) $(TOP_NETLIST); do \
+	  $(PYTHON) scripts/slvt_share.py $$netlist || status=1; \
+	done; \
+	exit $$status
 
 # The heavy cases hide 40% SLVT behind taps and fill, which must not count.
 slvt-share-negative:
@@ -45,8 +48,11 @@ XCHECK_DIR := $(CHECKS_DIR)/xcheck
 
 .PHONY: xcheck xcheck-negative
 xcheck:
-	$(PYTHON) scripts/xcheck rob_slice --out $(XCHECK_DIR)
-	$(PYTHON) scripts/xcheck rob_top --out $(XCHECK_DIR)
+	@status=0; \
+	for level in rob_slice rob_top; do \
+	  $(PYTHON) scripts/xcheck $$level --out $(XCHECK_DIR) || status=1; \
+	done; \
+	exit $$status
 
 # A slice whose reset stage never follows core_rst_n must fail at both levels.
 xcheck-negative:
@@ -67,9 +73,13 @@ SCAN_DIR   := $(CHECKS_DIR)/scan
 SCAN_FLUSH  = $(PYTHON) scripts/scan_flush.py --lib-dir $(CHECKS_LIBS) --threads $(CHECKS_THREADS)
 
 .PHONY: scan-flush scan-flush-placed scan-flush-negative
+# The top's run links the slice netlist and takes about eight minutes, most
+# of it in the Verilator build.
 scan-flush:
-	$(SCAN_FLUSH) $(SLICE_NETLIST) --chains 4 --out $(SCAN_DIR)/slice
-	$(SCAN_FLUSH) $(TOP_NETLIST) --link $(SLICE_NETLIST) --chains 36 --out $(SCAN_DIR)/top
+	@status=0; \
+	$(SCAN_FLUSH) $(SLICE_NETLIST) --chains 4 --out $(SCAN_DIR)/slice || status=1; \
+	$(SCAN_FLUSH) $(TOP_NETLIST) --link $(SLICE_NETLIST) --chains 36 --out $(SCAN_DIR)/top || status=1; \
+	exit $$status
 
 # The placed databases have their chains stitched, but no clock tree yet.
 $(SCAN_DIR)/placed/%.v: FORCE
