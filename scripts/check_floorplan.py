@@ -15,6 +15,7 @@ import odb
 
 VERTICAL = {"M1", "M3", "M5", "M7", "M9"}
 REPEATERS = ("BUF", "HB")
+LOCKUPS = ("DLL",)
 GROUPS = (("ingress", ("in_",)),
           ("control", ("rel_", "reg_", "core_", "scan_")),
           ("egress", ("eg_",)))
@@ -240,19 +241,30 @@ def driver_source(net):
     return net
 
 
-def scan_loads(net, depth=0):
-    """SI pins fed by this net, through buffers, hold cells and inverters."""
+def scan_loads(net, depth=0, latched=False):
+    """SI pins fed by this net, through buffers, hold cells, inverters and
+    lockup latches, each with whether a latch lies on the way."""
     found = []
     for iterm in net.getITerms():
         master = iterm.getInst().getMaster().getName()
         pin = iterm.getMTerm().getName()
         if pin == "SI" and master.startswith("SDFH"):
-            found.append(iterm.getInst())
+            found.append((iterm.getInst(), latched))
+        elif pin == "D" and master.startswith(LOCKUPS) and depth < 16:
+            output = iterm.getInst().findITerm("Q").getNet()
+            if output is not None:
+                found += scan_loads(output, depth + 1, True)
         elif iterm.isInputSignal() and master.startswith(REPEATERS + ("INV",)) and depth < 16:
             output = iterm.getInst().findITerm("Y").getNet()
             if output is not None:
-                found += scan_loads(output, depth + 1)
+                found += scan_loads(output, depth + 1, latched)
     return found
+
+
+def clock_branch(inst):
+    """Net at the head of the clock tree buffers that clock this cell."""
+    net = driver_source(inst.findITerm("CLK").getNet())
+    return net.getName() if net is not None else None
 
 
 scan_port = block.findBTerm("scan_en")
@@ -263,10 +275,13 @@ if off_enable:
     fail(f"{len(off_enable)} scan flops have SE off scan_en, e.g. {off_enable[0]}")
 
 stitched = set()
+unlatched = []
 chains = sorted(bterm.getName() for bterm in block.getBTerms() if bterm.getName().startswith("scan_in["))
 for port in chains:
     net = block.findBTerm(port).getNet()
     length = 0
+    branch = None
+    latches = 0
     while True:
         loads = scan_loads(net)
         if not loads:
@@ -274,19 +289,26 @@ for port in chains:
         if len(loads) > 1:
             fail(f"chain from {port} forks after {length} flops")
             break
-        flop = loads[0]
+        flop, latched = loads[0]
         if flop.getName() in stitched:
             fail(f"chain from {port} loops at {flop.getName()}")
             break
+        if branch is not None and clock_branch(flop) != branch and not latched:
+            unlatched.append(flop.getName())
+        latches += latched
+        branch = clock_branch(flop)
         stitched.add(flop.getName())
         length += 1
         net = flop.findITerm("QN").getNet()
     end = port.replace("scan_in", "scan_out")
     end_net = block.findBTerm(end).getNet() if block.findBTerm(end) else None
     reaches = end_net is not None and driver_source(end_net) == net
-    print(f"check_floorplan: chain {port} has {length} flops, ends on {end}: {'yes' if reaches else 'no'}")
+    print(f"check_floorplan: chain {port} has {length} flops and {latches} lockup latches, "
+          f"ends on {end}: {'yes' if reaches else 'no'}")
     if not reaches:
         fail(f"chain from {port} does not end on {end}")
+if unlatched:
+    fail(f"{len(unlatched)} chain steps change clock branch without a lockup latch, e.g. into {unlatched[0]}")
 if scan and len(stitched) != len(scan):
     fail(f"{len(scan) - len(stitched)} of {len(scan)} scan flops are on no chain")
 

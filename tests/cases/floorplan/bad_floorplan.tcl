@@ -25,4 +25,15 @@ odb::dbBox_create $pin [[ord::get_db_tech] findLayer M5] 80000 [expr {$die_top -
   [expr {80000 + $width}] $die_top
 $pin setPlacementStatus "FIRM"
 
+# first lockup latch bypassed, so that its chain changes branch without one
+set latch [$block findInst scan_lockup_1_0]
+set input  [[$latch findITerm D] getNet]
+set output [[$latch findITerm Q] getNet]
+foreach iterm [$output getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm connect $input
+  }
+}
+odb::dbInst_destroy $latch
+
 write_db $::env(BAD_OUT)
