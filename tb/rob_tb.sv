@@ -34,6 +34,7 @@ module rob_tb;
   localparam logic [7:0] OP_WAITQ     = 8'h17;
   localparam logic [7:0] OP_RINGWAIT  = 8'h18;
   localparam logic [7:0] OP_FIGDIFF   = 8'h19;
+  localparam logic [7:0] OP_ORDER     = 8'h1A;
 
   localparam int PROGRAM_WORDS = 32768;
   localparam int BINDINGS      = 1024;
@@ -745,6 +746,31 @@ module rob_tb;
       fail($sformatf("waiting response left %0d cycles after the first empty slot", rsp_at[lead_tag] - ring_mark_at));
   endtask
 
+  // A request in the slot right after an answer finds the acknowledge still
+  // high on the ring side and is answered BUSY. A local read answers in five
+  // ring cycles, which places the answer in the slot before the request.
+  task automatic call_after_answer();
+    logic [5:0] lead_tag;
+    logic [5:0] next_tag;
+    ring_idle_wait();
+    lead_tag = ring_tag;
+    next_tag = ring_tag + 1;
+    ring_tag += 2;
+    rsp_done[lead_tag] = 1'b0;
+    rsp_done[next_tag] = 1'b0;
+    ring_tx_q.push_back({2'b01, 2'b01, NODE_ID, 2'b00, lead_tag, 16'h8000, 32'h0});
+    repeat (4) ring_tx_q.push_back({2'b00, 64'h0});
+    ring_tx_q.push_back({2'b01, 2'b01, NODE_ID, 2'b00, next_tag, 16'h8001, 32'h0});
+    ring_wait(lead_tag);
+    ring_wait(next_tag);
+    if (rsp_status[lead_tag] != STATUS_OK || rsp_at[lead_tag] != sent_at[next_tag])
+      fail($sformatf("lead read answered %0d in ring cycle %0d, next request sent in %0d",
+                     rsp_status[lead_tag], rsp_at[lead_tag], sent_at[next_tag]));
+    if (rsp_status[next_tag] != STATUS_BUSY || rsp_at[next_tag] != sent_at[next_tag] + 1)
+      fail($sformatf("request in the slot after an answer answered %0d after %0d ring cycles, expected BUSY",
+                     rsp_status[next_tag], rsp_at[next_tag] - sent_at[next_tag]));
+  endtask
+
   task automatic ring_reset(input int length);
     ring_reset_request = length;
     while (ring_reset_request != 0 || !ring_reset_on) tick();
@@ -1034,6 +1060,7 @@ module rob_tb;
             2: call_wait();
             3: call_forward();
             4: call_reset_waiting(y, z, a[31:0]);
+            5: call_after_answer();
             default: fail($sformatf("unknown scenario %0d", x));
           endcase
         end
@@ -1057,6 +1084,20 @@ module rob_tb;
           if (latency < longint'(a) || latency > longint'(b))
             fail($sformatf("%s minus %s is %0d cycles, expected %0d to %0d",
                            figure_name[3'(x)], figure_name[3'(y)], latency, a, b));
+        end
+
+        OP_ORDER: begin
+          int     turns;
+          longint first_at;
+          longint other_at;
+          turns = int'(a);
+          if (rcv_count[10'(z)] == 0) fail($sformatf("binding %0d released nothing", z));
+          if (rcv_count[10'(y)] > turns) begin
+            first_at = rcv_time[10'(z)][0];
+            other_at = rcv_time[10'(y)][turns];
+            if (first_at > other_at)
+              fail($sformatf("binding %0d released its first line after line %0d of binding %0d", z, turns, y));
+          end
         end
 
         default: fail($sformatf("unknown program word %h", word));
