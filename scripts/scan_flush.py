@@ -191,6 +191,8 @@ class Level:
             elif re.match(r"INV\w*_ASAP7", master) and pin == "Y":
                 inversions += 1
                 net = self.loads.get((instance, "A", 0))
+            elif re.match(r"DLL\w*_ASAP7", master) and pin == "Q":
+                net = self.loads.get((instance, "D", 0))
             elif re.match(r"SDFH\w*_ASAP7", master) and pin == "QN":
                 flops += 1
                 inversions += 1
