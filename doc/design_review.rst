@@ -527,3 +527,98 @@ keeps the rules of C1, so the starvation and reordering of C1 and C2 are not
 simulated. No core reset shorter than 12 core cycles is run for C4. The
 unnamed addresses of C7 include no counter address with a nonzero context
 field.
+
+5 Review of the reset input register and the registered host acceptance
+=======================================================================
+
+A later change registers ``core_rst_n`` once beside its pin, so every reset
+stage, the port enable and the endpoint's reset state move one cycle later,
+and registers the host acceptance at the east end, so the host credit and
+``HOST_LINES`` count it one cycle later. The table lists what its review
+found, with ``core_rst_n`` low from cycle t to cycle u − 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 46 9 40
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+   * - D1
+     - The port enable is low in cycles t + 1 to u + 1, so ``mc_ready``,
+       ``rp_ready`` and ``host_valid`` are still high in cycle t + 1, low
+       from t + 2 to u + 2, and the first transfer after the reset is in
+       cycle u + 3. The interface specification, section 9, and the plan,
+       section 6.2, give t + 1 to u + 1 and u + 2. The ``core_reset`` run
+       fails at its reset monitor in the first such cycle (mc_ready,
+       rp_ready and host_valid all 1). With the monitor one cycle later it
+       fails twice more. The multicast beat taken in cycle t + 1 retires the
+       probe, so ``UNBOUND`` of slice 1 reads 0 against 1. A host line
+       accepted in cycle t + 1 is counted after a short reset, and
+       ``HOST_LINES`` reads 0 against 1. The logic itself is sound. A beat
+       taken in cycle t reaches a west slice FIFO at edge t + 3 and is
+       cleared at edge t + 4, a beat taken in cycle t + 1 is cleared in the
+       skid buffer at edge t + 3, and a host transfer in cycle t or t + 1
+       completes with its credit return falling into the reset.
+     - minor
+     - Restate both sections with the top logic reset at edges t + 3 to
+       u + 3, the slices at t + 4 to u + 3, the ports low from t + 2 to
+       u + 2, and beats taken in cycles t and t + 1 discarded. Start the
+       testbench's reset monitor, probe offer, host line count and prefix
+       check one cycle later. With these changes ``core_reset`` passes on
+       the changed RTL.
+   * - D2
+     - The node raises the crossing request in cycle u, the first cycle with
+       ``core_rst_n`` high. The request is synchronized by edge u + 2, and
+       the endpoint's reset state in cycle u + 2 still holds the second
+       stage of the sample of cycle u − 1, so the access is answered ERROR.
+       The interface specification, section 8.7, says it is carried out,
+       because the two synchronizer flops take as long as the two reset
+       stages. The pipeline behind the pin is now three deep. At the other
+       end an access that reaches the core side in cycle t, with the pin
+       already low, is now performed and answered OK, where section 8.7
+       gives ERROR. Both outcomes are safe. A top write of cycle t is
+       cleared at edge t + 3, and a slice write issued in cycle t lands at
+       edge t + 3 and is cleared by the slice reset at edge t + 4.
+       ``core_reset`` does not see the difference, because its accesses
+       follow the reset by most of a ring cycle.
+     - minor
+     - Define core reset in progress as the input register or either stage
+       low, which is cycles t + 1 to u + 2. In section 8.7 an access raised
+       in cycle u + 1 or later is carried out, one raised in cycle u is
+       answered ERROR unless the first synchronizer flop resolves late, and
+       one raised earlier is answered ERROR. The note of C11 then reads
+       that the pipeline behind the pin is one stage deeper than the
+       synchronizer.
+   * - D3
+     - None found. Cases worked: resets of 1, 2 and 3 core cycles at four
+       points of traffic on all eight slices under random host
+       back-pressure, run on the changed RTL with its credit range and FIFO
+       assertions. The top is reset at edges t + 3 to u + 3 and the slices
+       at t + 4 to u + 3, which keeps the alignment of C4. In a one-cycle
+       reset the slices' last outputs (cycle t + 3) reach a top that is in
+       reset at edge t + 4. Ingress credits stay at most 8, the host credit
+       at most 9, and no line leaves for a cleared binding. Slot markers,
+       drain marks and the registered acceptance are cleared at the same
+       edge as the credit counter. A slice access answered ERROR leaves no
+       register changed, and no slice acknowledge reaches the endpoint
+       after the reset, because the endpoint's acknowledge register is
+       reset until edge u + 3.
+     - none
+     - None
+   * - D4
+     - None found. Cases worked: a pick in cycle p loads the host output
+       register at edge p + 6, is accepted in cycle p + 6 and returns its
+       credit at edge p + 8. Eight credits are in the loop and one is in
+       reserve, so sustained ``host_ready`` gives one line a cycle, and the
+       ``workload`` run measures 1,000 lines per 1,000 cycles in and out. A
+       credit still returns only for a line that was picked, so it never
+       exceeds 9 and the nine places of the host output register and FIFO
+       cannot receive a tenth line. After a host stall of any length the
+       nine held lines cover the eight cycles until the first new line
+       arrives. ``HOST_LINES`` lags an acceptance by two edges, which no
+       rule limits.
+     - none
+     - None. The plan, section 5.3, then gives eight credits in the loop
+       and one in reserve.
