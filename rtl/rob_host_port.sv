@@ -23,7 +23,7 @@ module rob_host_port (
   output logic [63:0]  host_addr,
   output logic [31:0]  host_meta,
 
-  output logic         accept,
+  output logic         accepted,
   output logic         drain_host
 );
 
@@ -31,6 +31,7 @@ module rob_host_port (
   localparam int LINE    = 512 + 64 + 32;
 
   logic                       out_valid_q;
+  logic                       accepted_q;
   logic                       out_old_q;
   logic [LINE-1:0]            out_line_q;
   logic [ENTRIES-1:0]         fifo_valid_q;
@@ -40,6 +41,7 @@ module rob_host_port (
   logic [2:0]                 write_q;
 
   logic [LINE-1:0]            in_line;
+  logic                       accept;
   logic                       out_free;
   logic                       fifo_empty;
   logic                       fifo_full;
@@ -59,6 +61,16 @@ module rob_host_port (
   assign take_fifo  = out_free & ~fifo_empty;
   assign take_in    = out_free & fifo_empty & in_valid;
   assign push       = in_valid & ~(out_free & fifo_empty);
+
+  // Acceptance is registered before it leaves the east end. host_ready
+  // arrives late, and the credit counter and HOST_LINES sit at the centre.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accepted_q <= 1'b0;
+    end else begin
+      accepted_q <= accept;
+    end
+  end
 
   // output register state
   always_ff @(posedge clk) begin
@@ -159,5 +171,7 @@ module rob_host_port (
       a_bypass:        assert (!bypass_q || out_valid_q);
     end
   end
+
+  assign accepted = accepted_q;
 
 endmodule

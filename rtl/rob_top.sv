@@ -278,7 +278,7 @@ module rob_top (
     .host_data  (host_data),
     .host_addr  (host_addr),
     .host_meta  (host_meta),
-    .accept     (host_accept),
+    .accepted   (host_accept),
     .drain_host (drain_host)
   );
 

@@ -11,13 +11,20 @@ module rob_top_reset (
   output logic reset_active
 );
 
+  logic input_q;
   logic stage1_q;
   logic stage2_q;
   logic logic_q;
 
+  // The pin feeds one register beside it. The ports and the top logic sit at
+  // both ends of the die, further from the pin than its budget allows.
+  always_ff @(posedge core_clk) begin
+    input_q <= core_rst_n;
+  end
+
   // stage 1 feeds the slices, stage 2 copies their own reset register
   always_ff @(posedge core_clk) begin
-    stage1_q <= core_rst_n;
+    stage1_q <= input_q;
     stage2_q <= stage1_q;
   end
 
@@ -25,12 +32,12 @@ module rob_top_reset (
   // or request that a slice drives in its last cycle before reset is then
   // dropped at the top.
   always_ff @(posedge core_clk) begin
-    logic_q <= core_rst_n & stage1_q;
+    logic_q <= input_q & stage1_q;
   end
 
   assign slice_rst_n     = stage1_q;
   assign logic_rst_n     = logic_q;
-  assign ports_open_next = core_rst_n & stage1_q;
-  assign reset_active    = ~core_rst_n | ~stage1_q | ~stage2_q;
+  assign ports_open_next = input_q & stage1_q;
+  assign reset_active    = ~input_q | ~stage1_q | ~stage2_q;
 
 endmodule
