@@ -30,3 +30,76 @@ sdc  = ["constraints/rob_slice.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/rob_slice.shift.sdc"]
+
+# ------------------------------------------------------------------
+# Partition port budgets, functional mode
+# ------------------------------------------------------------------
+# From the top floorplan's wire lengths: the longest of the eight
+# placements of each interface, 0.75 ps/um of repeated wire at SS.
+[[timing.port]]
+name       = ["in_credit"]
+modes      = ["func"]
+output_ns  = [0.0, 0.540]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 10.0
+
+[[timing.port]]
+name       = ["in_*"]
+modes      = ["func"]
+input_ns   = [0.0, 0.270]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 10.0
+
+[[timing.port]]
+name       = ["rel_request*"]
+modes      = ["func"]
+output_ns  = [0.0, 0.250]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 10.0
+
+[[timing.port]]
+name       = ["rel_grant"]
+modes      = ["func"]
+input_ns   = [0.0, 0.080]             # grant register beside the slice
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 10.0
+
+[[timing.port]]
+name       = ["eg_*"]
+modes      = ["func"]
+output_ns  = [0.0, 0.260]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 10.0
+
+[[timing.port]]
+name       = ["reg_*"]
+modes      = ["func"]
+input_ns   = [0.0, 0.310]
+output_ns  = [0.0, 0.300]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 10.0
+
+[[timing.port]]
+name       = ["core_rst_n"]
+modes      = ["func"]
+input_ns   = [0.0, 0.330]
+driver     = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name       = ["scan_*"]
+modes      = ["func"]
+input_ns   = [0.0, 0.570]
+output_ns  = [0.0, 0.570]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 10.0
+
+# ------------------------------------------------------------------
+# Partition port budgets, scan shift mode
+# ------------------------------------------------------------------
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 10.0
