@@ -47,4 +47,4 @@ ci-layout-top: slice-abstract
 .PHONY: ci
 ci:
 	$(MAKE) cases check-withdrawn-negative
-	$(MAKE) -j 4 --output-sync=target ci-function-slice ci-function-top ci-layout-slice ci-layout-top
+	$(MAKE) -k -j 4 --output-sync=target ci-function-slice ci-function-top ci-layout-slice ci-layout-top
