@@ -66,7 +66,7 @@ $(eval $(call top_key,floorplan,$(TOP_STAMP)/synth.key,\
   flow/top/outline.py flow/top/pins.tcl flow/top/macro_place.tcl flow/top/pdn.tcl \
   flow/slice/scan_swap.tcl,|Floorplan|))
 $(eval $(call top_key,place,$(TOP_STAMP)/floorplan.key,\
-  flow/top/scan_stitch.tcl flow/top/report_place.tcl,|Placement|))
+  flow/top/scan_stitch.tcl flow/top/into_spine.tcl flow/top/report_place.tcl,|Placement|))
 $(eval $(call top_key,grt,$(TOP_STAMP)/place.key,,|Clock tree and routing|))
 
 # ============================================================================

@@ -84,8 +84,12 @@ minutes, and then detailed placement failed:
 Repair had buffered five ``ring_in_frame`` port nets at their pins, on the
 north edge over the slices (y = 455 um), where no row exists. The nearest
 rows are in the spine, about 200 um south, beyond the legalizer's default
-reach. The top now passes ``-max_displacement {100 300}`` to detailed
-placement, so such buffers move into the spine.
+reach. A rerun with ``-max_displacement {100 300}`` was still legalizing
+after 13 minutes and was stopped. A hook before detailed placement
+(``into_spine.tcl``) now moves every cell over a slice row straight to the
+spine edge of that row. On the same database it moved 1,188 cells, and the
+legalizer then finished in 15 s with a largest move of 7.7 um and no
+violation.
 
 Before detailed placement, with the abstract's timing, the stages of the
 data flow read as below (flow view, ``scan_en`` free, ps):

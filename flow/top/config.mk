@@ -82,9 +82,7 @@ export PLACE_DENSITY         = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 
-# Repair buffers the ring and scan port nets from their pins, which stand over
-# the slices, and only the spine 200 um away has rows for those buffers
-export DETAIL_PLACEMENT_ARGS = -max_displacement {100 300}
+export PRE_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/into_spine.tcl
 export HOLD_SLACK_MARGIN     = 10
 export TNS_END_PERCENT       = 100
 
