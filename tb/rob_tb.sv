@@ -200,7 +200,7 @@ module rob_tb;
   logic   monitors_on = 1'b0;
   logic   core_reset_active = 1'b1;
   longint core_reset_ring_cycle = 0;
-  logic [1:0] core_rst_seen = 2'b00;
+  logic [2:0] core_rst_seen = 3'b000;
   logic   ring_rst_seen = 1'b0;
   int     ring_reset_request = 0;
   logic   ring_reset_on = 1'b0;
@@ -393,14 +393,15 @@ module rob_tb;
 
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
-    core_rst_seen <= {core_rst_seen[0], core_rst_n};
+    core_rst_seen <= {core_rst_seen[1:0], core_rst_n};
   end
 
   always @(negedge core_clk) begin
     logic in_reset;
 
-    // reset monitor
-    in_reset = !core_rst_seen[0] || !core_rst_seen[1];
+    // Reset monitor. The pin is registered once before the two reset stages,
+    // so the ports close in the second cycle after the first low sample.
+    in_reset = !core_rst_seen[1] || !core_rst_seen[2];
     if (monitors_on && in_reset && (mc_ready || rp_ready || host_valid))
       fail($sformatf("core reset in progress: mc_ready %b rp_ready %b host_valid %b",
                      mc_ready, rp_ready, host_valid));
@@ -810,7 +811,11 @@ module rob_tb;
     core_reset_active = 1'b1;
     tick();
 
-    // What was queued is dropped. The probes wait at the ports through the reset.
+    // What was queued is dropped. The probes wait at the ports through the
+    // reset. A transfer at the edge ahead is the old line's, since the ports
+    // close only in the second cycle of the reset, and it must not take a probe.
+    mc_will = 1'b0;
+    rp_will = 1'b0;
     mc_retired += longint'(mc_queue.size());
     mc_queue.delete();
     rp_queue.delete();
@@ -825,13 +830,14 @@ module rob_tb;
       rp_is_probe = 1'b1;
       rp_busy = 1'b1;
     end
-    host_total = 0;
-    foreach (bound_list[i]) prefix[bound_list[i]] = 1'b1;
   endtask
 
+  // HOST_LINES restarts at zero, and a host transfer may still complete in
+  // the second cycle of the reset.
   task automatic core_reset_release();
     core_rst_n = 1'b1;
     core_reset_active = 1'b0;
+    host_total = 0;
   endtask
 
   // ==========================================================================
@@ -1017,7 +1023,7 @@ module rob_tb;
           end else if (x[2]) begin
             core_reset_release();
           end else if (x[3]) begin
-            while (!core_rst_n || core_rst_seen != 2'b11) tick();
+            while (!core_rst_n || core_rst_seen != 3'b111) tick();
           end else begin
             core_reset_assert(x[0], a, b);
             ticks(longint'(z) - 1);
