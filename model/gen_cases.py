@@ -100,9 +100,9 @@ class Program:
 
     # -- registers ------------------------------------------------------------
 
-    def wr(self, addr, data, first=False):
+    def wr(self, addr, data):
         status = self.model.write(addr, data)
-        self.emit(OP_WR, status, addr, data, b=FIRST_TRY if first else 0)
+        self.emit(OP_WR, status, addr, data)
 
     def rd(self, addr, value=None, status=None, first=False):
         expect_status, expect_value, mask = self.model.read(addr)
