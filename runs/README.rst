@@ -58,3 +58,11 @@ core after it.
      - not run
      - not run
      - 5,834, 54.8%
+   * - ``slice_place_3``, ``5e21e8e``
+     - placement (4 contexts)
+     - +9.4 func, +5.6 flow
+     - 0 func, 0 flow
+     - +0.1 (ideal clock)
+     - not run
+     - not run
+     - 5,085, 55.0%
