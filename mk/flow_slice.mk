@@ -46,14 +46,18 @@ $(SLICE_PLATFORM).stamp: FORCE
 # ============================================================================
 
 # Each stage reruns when its key changes. A key hashes the previous stage's
-# key, the stage's own files and the flow settings, and is rewritten only
-# when its content changes, so make's date test follows content.
+# key, the stage's own files, its sections of the config and the flow
+# settings, and is rewritten only when its content changes, so make's date
+# test follows content and a stage restarts only from what changed.
 SLICE_SETTINGS = $(SLICE_CORES) $(SLICE_DONT_USE) $(FLOW_HOME)
+
+# Lines of the config under the ruled titles named in |...|
+slice_sections = awk -v want='$(1)' 'BEGIN { title = "preamble" } /^\# =+$$/ { ruler = 1; next } ruler && /^\# / { title = substr($$0, 3) } { ruler = 0 } index(want, "|" title "|")' $(SLICE_CONFIG)
 
 define slice_key
 $(SLICE_STAMP)/$(1).key: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ cat $(2) /dev/null; echo '$$(SLICE_SETTINGS)'; sha256sum $(3); } \
+	@{ cat $(2) /dev/null; echo '$$(SLICE_SETTINGS)'; sha256sum $(3) /dev/null; $$(call slice_sections,$(4)); } \
 	  | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
@@ -62,23 +66,35 @@ SLICE_RTL = rtl/rob_pkg.sv rtl/rob_slice.sv $(sort $(wildcard rtl/rob_slice_*.sv
             rtl/rob_sram_64x256.sv rtl/rob_sram_256x32.sv rtl/rob_clock_gate.sv
 
 $(eval $(call slice_key,synth,$(SLICE_PLATFORM).stamp,\
-  $(SLICE_CONFIG) $(SLICE_RTL) constraints/rob_slice.func.sdc))
+  $(SLICE_RTL) constraints/rob_slice.func.sdc,|preamble|Synthesis|Macros and corners|))
 $(eval $(call slice_key,floorplan,$(SLICE_STAMP)/synth.key,\
   flow/slice/outline.tcl flow/slice/scan_swap.tcl flow/slice/pins.tcl \
-  flow/slice/macros.tcl flow/slice/pdn.tcl))
-$(eval $(call slice_key,gplace,$(SLICE_STAMP)/floorplan.key,flow/slice/scan_stitch.tcl))
-$(eval $(call slice_key,place,$(SLICE_STAMP)/gplace.key,flow/slice/supplies.tcl))
+  flow/slice/macros.tcl flow/slice/pdn.tcl,|Floorplan|))
+$(eval $(call slice_key,gplace,$(SLICE_STAMP)/floorplan.key,flow/slice/scan_stitch.tcl,|Placement|))
+$(eval $(call slice_key,place,$(SLICE_STAMP)/gplace.key,flow/slice/supplies.tcl,))
+$(eval $(call slice_key,cts,$(SLICE_STAMP)/place.key,\
+  flow/slice/cts_pre.tcl flow/slice/cts_post.tcl,|Clock tree|))
+$(eval $(call slice_key,grt,$(SLICE_STAMP)/cts.key,,|Routing|))
+$(eval $(call slice_key,route,$(SLICE_STAMP)/grt.key,,|Detailed routing|))
+$(eval $(call slice_key,final,$(SLICE_STAMP)/route.key,,))
+$(eval $(call slice_key,views,$(SLICE_STAMP)/final.key,\
+  flow/slice/views.tcl flow/slice/extract.tcl constraints/rob_slice.func.sdc,))
 
 # ============================================================================
 # Stages
 # ============================================================================
 
-.PHONY: slice-synth slice-floorplan slice-gplace slice-place
+.PHONY: slice-synth slice-floorplan slice-gplace slice-place slice-cts slice-grt \
+        slice-route slice-final
 
 slice-synth:     $(SLICE_STAMP)/synth.done
 slice-floorplan: $(SLICE_STAMP)/floorplan.done
 slice-gplace:    $(SLICE_STAMP)/gplace.done
 slice-place:     $(SLICE_STAMP)/place.done
+slice-cts:       $(SLICE_STAMP)/cts.done
+slice-grt:       $(SLICE_STAMP)/grt.done
+slice-route:     $(SLICE_STAMP)/route.done
+slice-final:     $(SLICE_STAMP)/final.done
 
 $(SLICE_STAMP)/synth.done: $(SLICE_STAMP)/synth.key
 	rm -f $@
@@ -104,6 +120,102 @@ $(SLICE_STAMP)/place.done: $(SLICE_STAMP)/place.key $(SLICE_STAMP)/gplace.done
 	$(SLICE_ORFS) do-3_6_place_repair_timing
 	cp $(SLICE_RESULTS)/3_6_place_repair_timing.odb $(SLICE_RESULTS)/3_place.odb
 	touch $@
+
+$(SLICE_STAMP)/cts.done: $(SLICE_STAMP)/cts.key $(SLICE_STAMP)/place.done
+	rm -f $@
+	$(SLICE_ORFS) do-cts
+	touch $@
+
+$(SLICE_STAMP)/grt.done: $(SLICE_STAMP)/grt.key $(SLICE_STAMP)/cts.done
+	rm -f $@
+	$(SLICE_ORFS) do-5_1_grt
+	touch $@
+
+$(SLICE_STAMP)/route.done: $(SLICE_STAMP)/route.key $(SLICE_STAMP)/grt.done
+	rm -f $@
+	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# Fill, the final database, netlist and report, then the GDS
+$(SLICE_STAMP)/final.done: $(SLICE_STAMP)/final.key $(SLICE_STAMP)/route.done
+	rm -f $@
+	$(SLICE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(SLICE_ORFS) do-gds
+	touch $@
+
+# ============================================================================
+# Views
+# ============================================================================
+
+SLICE_VIEWS   := $(BUILD)/views
+SLICE_FINAL   := $(SLICE_RESULTS)/6_final.odb
+SLICE_CORNERS := ss tt ff
+
+# The kit has one set of extraction rules, so every corner's SPEF is the
+# same extraction. Each timing model is written in a session of its own with
+# one corner loaded, from the SDC without its driving cell.
+$(SLICE_STAMP)/views.done: $(SLICE_STAMP)/views.key $(SLICE_STAMP)/final.done
+	rm -f $@
+	@mkdir -p $(SLICE_VIEWS) $(SLICE_DIR)/views
+	EXTRACT_ODB=$(SLICE_FINAL) EXTRACT_SPEF=$(SLICE_DIR)/views/rob_slice.spef \
+	  $(SLICE_OPENROAD) flow/slice/extract.tcl > $(SLICE_DIR)/views/extract.log 2>&1 \
+	  || { tail -20 $(SLICE_DIR)/views/extract.log; exit 1; }
+	for corner in $(SLICE_CORNERS); do \
+	  cp $(SLICE_DIR)/views/rob_slice.spef $(SLICE_VIEWS)/rob_slice_$$corner.spef; \
+	  VIEW_CORNER=$$corner VIEW_ODB=$(SLICE_FINAL) VIEW_SPEF=$(SLICE_VIEWS)/rob_slice_$$corner.spef \
+	  VIEW_SDC=constraints/rob_slice.func.sdc VIEW_DIR=$(SLICE_VIEWS) \
+	    $(SLICE_OPENROAD) flow/slice/views.tcl > $(SLICE_DIR)/views/$$corner.log 2>&1 \
+	    || { tail -20 $(SLICE_DIR)/views/$$corner.log; exit 1; }; \
+	done
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/rob_slice.gds
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE_VIEWS)/rob_slice.v
+	cp constraints/rob_slice.func.sdc $(SLICE_VIEWS)/rob_slice.sdc
+	touch $@
+
+.PHONY: slice-views
+slice-views: $(SLICE_STAMP)/views.done
+	@ls -l $(addprefix $(SLICE_VIEWS)/rob_slice,.lef .gds .v .sdc \
+	  $(foreach corner,$(SLICE_CORNERS),_$(corner).lib _$(corner).spef))
+
+all: slice-views
+
+# ============================================================================
+# Placed slack
+# ============================================================================
+
+# Functional view at SS and FF, and the flow's view (scan_en free) at SS
+.PHONY: slice-report-place
+slice-report-place: $(SLICE_STAMP)/place.done
+	@mkdir -p $(SLICE_DIR)/place
+	@for run in ss:func ff:func ss:flow; do \
+	  corner=$${run%:*}; view=$${run#*:}; \
+	  REPORT_CORNER=$$corner REPORT_VIEW=$$view REPORT_ODB=$(SLICE_PLACED) \
+	  REPORT_SDC=constraints/rob_slice.func.sdc \
+	    $(SLICE_OPENROAD) flow/slice/report_place.tcl > $(SLICE_DIR)/place/$${corner}_$$view.log 2>&1 \
+	    || { tail -20 $(SLICE_DIR)/place/$${corner}_$$view.log; exit 1; }; \
+	  grep -E '^(corner|worst slack|tns|cells)' $(SLICE_DIR)/place/$${corner}_$$view.log; \
+	done
+
+# ============================================================================
+# Clock tree report
+# ============================================================================
+
+# Latency at the registers' and the SRAMs' clock pins, one session a corner.
+# After routing the final SPEF is read, before it the placement estimate.
+SLICE_CLOCK_ODB ?= $(SLICE_FINAL)
+
+.PHONY: slice-clock-report
+slice-clock-report:
+	@mkdir -p $(SLICE_DIR)/clock
+	@for corner in $(SLICE_CORNERS); do \
+	  spef=$(SLICE_VIEWS)/rob_slice_$$corner.spef; \
+	  [ "$(SLICE_CLOCK_ODB)" = "$(SLICE_FINAL)" ] && [ -f $$spef ] || spef=; \
+	  CLOCK_CORNER=$$corner CLOCK_ODB=$(SLICE_CLOCK_ODB) CLOCK_SPEF=$$spef \
+	  CLOCK_SDC=constraints/rob_slice.func.sdc \
+	    $(SLICE_OPENROAD) flow/slice/clock_report.tcl > $(SLICE_DIR)/clock/$$corner.log 2>&1 \
+	    || { tail -20 $(SLICE_DIR)/clock/$$corner.log; exit 1; }; \
+	  grep -E '^(clock|branch)' $(SLICE_DIR)/clock/$$corner.log; \
+	done
 
 # ============================================================================
 # Withdrawn SRAM shapes

@@ -80,3 +80,22 @@ export TNS_END_PERCENT       = 100
 # The SDC leaves scan_en free for the flow, so that hold repair sees the
 # shift paths. Sign-off's functional mode holds it low.
 export ROB_SCAN_EN_FREE      = 1
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Timing repair after the tree runs in cts_post.tcl, once the SDC has been
+# read again against the propagated clock.
+export PRE_CTS_TCL            = $(SLICE_FLOW)/cts_pre.tcl
+export POST_CTS_TCL           = $(SLICE_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SLICE_SDC              = $(SLICE_ROOT)/constraints/rob_slice.func.sdc
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export MIN_CLK_ROUTING_LAYER    = M4
+export POST_GLOBAL_ROUTE_TCL    = $(SLICE_FLOW)/supplies.tcl
+export POST_DETAIL_ROUTE_TCL    = $(SLICE_FLOW)/supplies.tcl
