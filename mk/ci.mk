@@ -47,4 +47,9 @@ ci-layout-top: slice-abstract
 .PHONY: ci
 ci:
 	$(MAKE) cases check-withdrawn-negative
-	$(MAKE) -k -j 4 --output-sync=target ci-function-slice ci-function-top ci-layout-slice ci-layout-top
+	$(MAKE) -k -j 3 --output-sync=target ci-function-slice ci-function-top ci-layout
+
+# The flow's own make steps must run in order, so the layout runs serially.
+.PHONY: ci-layout
+ci-layout:
+	$(MAKE) -j1 -k ci-layout-slice ci-layout-top
