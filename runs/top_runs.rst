@@ -60,3 +60,11 @@ area of the top's own cells and taps, without the slices. A run marked
      - not run
      - not run
      - not reached
+   * - ``top_place_5`` (abstract)
+     - placement
+     - -68.2 func, -70.6 flow
+     - -981 func, -285,823 flow
+     - +1.2 (ideal clock)
+     - not run
+     - not run
+     - 7,210
