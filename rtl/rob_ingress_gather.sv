@@ -32,6 +32,8 @@ module rob_ingress_gather (
   logic [2:0]   held_slice_q;
   logic [31:0]  beat0_drops_q;
   logic [31:0]  beat1_drops_q;
+  logic         beat0_drop_q;
+  logic         beat1_drop_q;
 
   logic         first_beat;
   logic         second_beat;
@@ -80,16 +82,28 @@ module rob_ingress_gather (
   assign line_hdr   = held_hdr_q;
   assign line_data  = {beat_data, held_data_q};
 
+  // Drops are registered before they are counted, which keeps the header
+  // compare and the 32-bit increment out of one cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat0_drop_q <= 1'b0;
+      beat1_drop_q <= 1'b0;
+    end else begin
+      beat0_drop_q <= first_beat & held_valid_q;
+      beat1_drop_q <= stray;
+    end
+  end
+
   // drop counters
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat0_drops_q <= 32'd0;
       beat1_drops_q <= 32'd0;
     end else begin
-      if (first_beat && held_valid_q) begin
+      if (beat0_drop_q) begin
         beat0_drops_q <= beat0_drops_q + 32'd1;
       end
-      if (stray) begin
+      if (beat1_drop_q) begin
         beat1_drops_q <= beat1_drops_q + 32'd1;
       end
     end
