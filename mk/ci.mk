@@ -22,7 +22,7 @@ ci-function-top:
 # Layout: slice through global placement, early sign-off at both levels
 # ============================================================================
 
-SLICE_GP_ODB := $(SLICE_RESULTS)/3_3_place_gp.odb
+SLICE_GP_ODB = $(SLICE_RESULTS)/3_3_place_gp.odb
 
 .PHONY: ci-layout-slice
 ci-layout-slice: slice-ci slice-check-floorplan-gp
@@ -31,7 +31,7 @@ ci-layout-slice: slice-ci slice-check-floorplan-gp
 	  --out $(CI_DIR)/signoff_slice_early
 
 # The top is synthesized on the abstract of the placed slice.
-TOP_SYNTH_NETLIST := $(TOP_RESULTS)/1_2_yosys.v
+TOP_SYNTH_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
 
 .PHONY: ci-layout-top
 ci-layout-top: slice-abstract
