@@ -80,6 +80,11 @@ driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 10.0
 
 [[timing.port]]
+name       = ["core_clk"]
+modes      = ["func"]
+driver     = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
 name       = ["core_rst_n"]
 modes      = ["func"]
 input_ns   = [0.0, 0.330]
