@@ -782,6 +782,12 @@ ignored and answers OK.
      - 0
      - 31:0 lines accepted at the host port
 
+The top counters count registered copies of their events.
+``REPAIR_BEAT0_DROPS`` and ``REPAIR_BEAT1_DROPS`` change at the second edge
+after the cycle in which the gather stage drops the beat, and
+``HOST_LINES`` changes at the second edge after the cycle of the host
+transfer.
+
 7 Software sequences
 ====================
 
@@ -969,8 +975,8 @@ gives the cases in which a frame meets the node's own work.
      - BUSY response in the request's slot, the request is not performed
    * - request for 0x05 while a response waits
      - BUSY response in the request's slot, the response keeps waiting
-   * - request for 0x05 after the response was sent, while the acknowledge
-       of the crossing is still high
+   * - request for 0x05 in the slot right after the response, while the
+       acknowledge of the crossing is still high
      - BUSY response in the request's slot
    * - a passing frame while a response waits
      - the frame is forwarded, the response keeps waiting
@@ -981,14 +987,23 @@ A response leaves only in an empty slot, so the ring must carry empty slots
 for the node to answer (section 5.3). Frames that pass keep their order, and
 only this node's responses move relative to them.
 
+A ring reset leaves the node idle even when the acknowledge of the lost
+access is still high. A request for 0x05 after the reset is then accepted,
+and the node raises its crossing request only once the acknowledge has
+fallen, so the access waits for the old handshake to end instead of being
+answered BUSY.
+
 8.7 A ring access during core reset
 -----------------------------------
 
 The core-side endpoint of the crossing is kept out of core reset, and every
-access receives an answer whatever the length of the reset. Core reset is in
-progress for the endpoint while ``core_rst_n`` or either of the two reset
-register stages behind it is low. The table gives the outcome by where the
-access is when core reset takes place.
+access receives an answer whatever the length of the reset. ``core_rst_n``
+is registered once beside its pin and then passes the two reset stages, and
+core reset is in progress for the endpoint while that register or either
+stage is low. With ``core_rst_n`` low from cycle t to cycle u − 1, this is
+cycles t + 1 to u + 2. A request raised by the node reaches the core side
+through two synchronizer flops. The table gives the outcome by the cycle in
+which the access reaches the core side, or in which the node raises it.
 
 .. list-table::
    :header-rows: 1
@@ -996,26 +1011,27 @@ access is when core reset takes place.
 
    * - Access
      - Outcome
-   * - finished at the core side before the reset began
-     - OK, and the reset then clears the register as usual
-   * - waiting on a slice when the reset begins
-     - ERROR
-   * - reaching the core side while the reset is in progress
+   * - reaches the core side in cycle t or earlier
+     - started as usual. A top register access is answered at once, and a
+       slice access is answered as usual if the slice answers by cycle t,
+       otherwise ERROR. The reset then clears whatever the access wrote.
+   * - reaches the core side in cycles t + 1 to u + 2
      - ERROR, not performed
-   * - raised by the node in the first core cycle in which ``core_rst_n``
-       is high again, or later
-     - carried out, because the two synchronizer flops take as long as the
-       two reset stages
-   * - raised by the node one core cycle earlier
+   * - raised by the node in cycle u
      - ERROR, or carried out if the first synchronizer flop resolves late
+   * - raised by the node in cycle u + 1 or later
+     - carried out
 
-The ERROR answer crosses back like any other, so it leaves in the first
-empty slot a few ring cycles after the request. An access answered ERROR
-leaves no trace after the reset. In a short reset of one to four ring
-periods an access is either answered OK and performed, before or after the
-reset, or answered ERROR. In a long reset every access is answered ERROR
-within a few ring cycles, without waiting for the reset to end. An access
-repeated after an ERROR is carried out normally once the reset has ended.
+A request raised in cycle u is synchronized at edge u + 2, while core reset
+is still in progress, because the pipeline behind the pin is one stage
+deeper than the synchronizer. The ERROR answer crosses back like any other,
+so it leaves in the first empty slot a few ring cycles after the request.
+An access answered ERROR leaves no trace after the reset. In a short reset
+of one to four ring periods an access is either answered OK and performed,
+before or after the reset, or answered ERROR. In a long reset every access
+is answered ERROR within a few ring cycles, without waiting for the reset to
+end. An access repeated after an ERROR is carried out normally once the
+reset has ended.
 
 8.8 Free order
 --------------
@@ -1038,39 +1054,46 @@ them.
 
 Each clock domain can be reset alone.
 
-In the table below ``core_rst_n`` is low from cycle t to cycle u − 1 and
-high again from cycle u. It is first sampled low at edge t + 1.
+``core_rst_n`` is registered once beside its pin, and the ports follow the
+registers behind it and not the pin. In the table below ``core_rst_n`` is
+low from cycle t to cycle u − 1 and high again from cycle u. It is first
+sampled low at edge t + 1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 16 48 36
 
    * - Cycles
-     - Ports and logic
+     - ``mc_ready``, ``rp_ready``, ``host_valid``
+     - Ring access reaching the core side
    * - t
-     - ``mc_ready``, ``rp_ready`` and ``host_valid`` as in normal operation.
-       A multicast or repair beat taken in this cycle is discarded by the
-       reset. A host transfer in this cycle completes.
-   * - t + 1 to u + 1
-     - ``mc_ready``, ``rp_ready`` and ``host_valid`` low, no stream transfer
-   * - from u + 2
-     - every port in normal operation, with every context disabled and
-       every register at its reset value
+     - as in normal operation. A multicast or repair beat taken is
+       discarded by the reset, and a host transfer completes.
+     - started as usual (section 8.7)
+   * - t + 1
+     - as in cycle t
+     - ERROR
+   * - t + 2 to u + 2
+     - low, no stream transfer
+     - ERROR
+   * - from u + 3
+     - normal operation, with every context disabled and every register at
+       its reset value
+     - carried out
 
-The ports follow the registered reset stages and not the pin, so the ports
-are low from the cycle after the first low sample. Segments are unbound
-after the reset until software binds a context. A stream transfer in cycle
-u + 2, the first cycle after the reset, is taken as in normal operation. The
-ring keeps running through a core reset, with accesses to this node answered
-as section 8.7 gives.
+The top logic is reset at edges t + 3 to u + 3 and the slices at edges
+t + 4 to u + 3, so no port takes or offers a transfer while the logic behind
+it is in reset. A stream transfer in cycle u + 3 is the first after the
+reset and is taken as in normal operation. Segments are unbound after the
+reset until software binds a context. The ring keeps running through a core
+reset, with accesses to this node answered as section 8.7 gives.
 
 During ring reset ``ring_out_valid`` is low and no frame is accepted. Only
 the access in progress is lost. Its response is not sent, and a write that
 had already reached the core side may have been performed. The stream ports
 are not affected. A request in the first ring cycle after the reset ends is
-accepted. The node raises its crossing request once the acknowledge of the
-lost access has fallen, and the response follows as usual. If the lost
-access was waiting on a slice, the core side waits for that slice's answer
-and drops it before it starts the next access. A lost ``CTRL`` write with
-bit 0 clear that reached its slice still marks the lines in flight for
-``DRAIN``.
+accepted, and its crossing waits for the acknowledge of the lost access to
+fall (section 8.6). If the lost access was waiting on a slice, the core side
+waits for that slice's answer and drops it before it starts the next access.
+A lost ``CTRL`` write with bit 0 clear that reached its slice still marks
+the lines in flight for ``DRAIN``.
