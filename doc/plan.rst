@@ -533,8 +533,9 @@ accepted at the host port (``host_valid`` and ``host_ready`` both high), and
 when a pick's slot marker, the pick delayed six edges beside the merge
 chain, reaches the host output stage with the line's valid low. An empty
 grant thus returns its credit, and no credit leaks after disables. An empty
-slot can retire in the cycle in which the host accepts an older line, so the
-credit counter takes up to two returns and one pick in the same cycle.
+slot can retire in the cycle in which the registered acceptance of an older
+line arrives, so the credit counter takes up to two returns and one pick in
+the same cycle.
 
 The slot markers also carry the drain status. When the slice acknowledges a
 ``CTRL`` write with bit 0 clear and the OK acknowledge reaches the top,
@@ -545,11 +546,15 @@ Picks made later enter unmarked. ``DRAIN`` bit 0 is the OR of the old marks,
 and it clears when each marked line has been accepted at the host port or
 its slot has retired empty.
 
-At full rate a credit is away from pick to acceptance for seven cycles (six
-edges and the cycle at the port), so seven credits keep one line a cycle
-moving and nine leave two in reserve. Because the arbiter picks only
-against a credit, the output register and FIFO can hold every line in flight
-when ``host_ready`` falls, and no register in the release pipeline stalls.
+The acceptance is registered at the east end before it travels to the
+credit counter and ``HOST_LINES`` at the centre, because ``host_ready``
+arrives too late to cross the die in the same cycle. A pick in cycle p
+loads the host output register at edge p + 6, is accepted in cycle p + 6 at
+full rate and returns its credit at edge p + 8. Eight credits are therefore
+in the loop at one line a cycle, and the ninth is in reserve. Because the
+arbiter picks only against a credit, the output register and FIFO can hold
+every line in flight when ``host_ready`` falls, and no register in the
+release pipeline stalls.
 
 6 Clocks, resets and modes
 ==========================
@@ -574,29 +579,53 @@ settled before the synchronized edge samples it.
 6.2 Core reset
 --------------
 
-Resets are synchronous and active low. ``core_rst_n`` is registered once at
-the top (stage 1) and passed to every slice, which registers it once more at
-its edge (stage 2). The top keeps its own copy of stage 2 beside stage 1.
-The top's logic is held in reset while stage 1 or the copy of stage 2 is
-low, so it leaves reset at the same edge as the slices. Otherwise a credit,
-request or line that a slice drives in its last cycle before its reset would
-reach a top already out of reset (finding C4 of the design review). The top
-register that resets the top's logic is loaded from the input and stage 1
-and equals stage 1 AND stage 2.
+Resets are synchronous and active low. ``core_rst_n`` feeds one register
+beside its pin (the input register), because the ports and the top logic at
+both ends of the die are further from the pin than its budget allows. The
+input register loads stage 1, which is passed to every slice, and each
+slice registers it once more at its edge (stage 2). The top keeps its own
+copy of stage 2 beside stage 1. The top's logic is held in reset while
+stage 1 or the copy of stage 2 is low, so it leaves reset at the same edge
+as the slices. Otherwise a credit, request or line that a slice drives in
+its last cycle before its reset would reach a top already out of reset
+(finding C4 of the design review). The register that resets the top's logic
+is loaded from the input register AND stage 1, and so equals stage 1 AND
+stage 2.
 
-Core reset is in progress while any of the three is low: the ``core_rst_n``
-input, stage 1, or the copy of stage 2. With ``core_rst_n`` low from cycle t
-to cycle u − 1, the top's logic is reset at edges t + 2 to u + 2, the
-slices at edges t + 3 to u + 2, and core reset is in progress in cycles t to
-u + 1.
+Core reset is in progress while the input register, stage 1 or the copy of
+stage 2 is low. The ready registers of ``mc_ready`` and ``rp_ready`` and the
+valid of the host output register are loaded with the port enable, which is
+the input register AND stage 1, so the three ports follow only registers.
+The table gives the timing with ``core_rst_n`` low from cycle t to cycle
+u − 1.
 
-The ready registers of ``mc_ready`` and ``rp_ready`` and the valid of the
-host output register are loaded with the port enable, which is the
-``core_rst_n`` input AND stage 1. The three ports are therefore low from
-cycle t + 1 to cycle u + 1 and follow only registers. A beat taken on either
-ingress stream in cycle t enters a skid buffer that is cleared at edge
-t + 2, so it is discarded. No port takes or offers a transfer while the
-logic behind it is in reset.
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event
+     - Cycles or edges
+   * - input register low
+     - cycles t + 1 to u
+   * - core reset in progress
+     - cycles t + 1 to u + 2
+   * - port enable low
+     - cycles t + 1 to u + 1
+   * - ``mc_ready``, ``rp_ready`` and ``host_valid`` low
+     - cycles t + 2 to u + 2
+   * - top logic reset
+     - edges t + 3 to u + 3
+   * - slices reset
+     - edges t + 4 to u + 3
+   * - first stream transfer after the reset
+     - cycle u + 3
+
+A beat taken on either ingress stream in cycle t + 1 is cleared by the
+reset of the top logic at edge t + 3. One taken in cycle t reaches at most
+the FIFO of a west slice, which the slice reset clears at edge t + 4. A host transfer in cycle t or t + 1
+completes, and its credit return is lost in the reset of the credit
+counter, which restores nine credits. No port takes or offers a transfer
+while the logic behind it is in reset.
 
 A core reset alone clears the contexts, windows, FIFOs, credits, host
 credits, drain marks and every counter, and sets ``SCRATCH`` to zero. A line
@@ -606,11 +635,15 @@ credits return to eight per slice and the host credits to nine.
 The ring node and the core-side endpoint of the crossing are kept out of
 core reset. The endpoint answers every unanswered access with ERROR while
 core reset is in progress, and an access that waits on a slice when the
-reset begins is answered ERROR as well. The endpoint also takes the
-``core_rst_n`` input into that decision. An access answered ERROR leaves no
-trace after the reset, because the reset clears every register it could have
-reached. The node has no view of the core reset, and the ERROR answer
-crosses back like any other.
+reset begins is answered ERROR as well. The endpoint takes the input
+register into that decision, so it sees the reset from cycle t + 1. An
+access answered ERROR leaves no trace after the reset, because the reset
+clears every register it could have reached. The node has no view of the
+core reset, and the ERROR answer crosses back like any other. The pipeline
+behind the pin is one stage deeper than the synchronizer of the crossing
+request, so a request that the node raises in cycle u still meets the
+reset. The interface specification, section 8.7, gives the outcome of an
+access at either end of the reset.
 
 6.3 Ring reset
 --------------
@@ -623,11 +656,13 @@ handshake and returns to idle. A write that had already reached the core
 side may have been performed, so software reads the register back after a
 ring reset. Core traffic is not affected.
 
-A short ring reset can end while the core side still holds the acknowledge
-of the lost access. The node then accepts a new request at once, but raises
-its crossing request only once its synchronized acknowledge reads low.
-Otherwise it would take the old acknowledge and response as the answer to
-the new request.
+In normal operation the node stays busy until its synchronized acknowledge
+has fallen, so a request in the slot right after an answer is answered
+BUSY. A short ring reset can end while the core side still holds the
+acknowledge of the lost access. The node then accepts a new request at
+once, but raises its crossing request only once its synchronized
+acknowledge reads low. Otherwise it would take the old acknowledge and
+response as the answer to the new request.
 
 If the lost access was waiting on a slice, the endpoint marks it orphaned
 when the request falls. It drops the slice's late answer and starts no new
@@ -1158,8 +1193,11 @@ range, and that at most one line enters a merge register in a cycle.
 The top-level testbench compares the host stream with the reference model,
 per context in order, and the counters with the model's at the end of every
 part of a run. A reset monitor checks that ``mc_ready``, ``rp_ready`` and
-``host_valid`` are low while core reset is in progress, and every run has a
-watchdog. The runs are listed in the table.
+``host_valid`` are low in cycles t + 2 to u + 2 of every core reset
+(section 6.2), and every run has a watchdog. The testbench runs
+``ring_clk`` at 9.999 ns, 11 core periods, and raises it a quarter core
+period after a core edge, so the edges of the two clocks never coincide in
+simulation. The runs are listed in the table.
 
 .. list-table::
    :header-rows: 1
@@ -1213,8 +1251,9 @@ watchdog. The runs are listed in the table.
      - Reset values of every register, DECODE at unnamed addresses of every
        block, read-write and read-only registers, writes ignored while
        enabled, and the ring node: passing frames forwarded, BUSY for a
-       request right behind an accepted one, and a response waiting through
-       30 passing frames for the first empty slot.
+       request right behind an accepted one and for a request in the slot
+       right after an answer, and a response waiting through 30 passing
+       frames for the first empty slot.
    * - ``core_reset``
      - Core resets of one to four ring periods in mid-traffic with a ring
        write in flight and read back, lines offered at the ports through
@@ -1229,5 +1268,10 @@ watchdog. The runs are listed in the table.
      - Release latency of an idle west and east slice (at most 12 and 13
        cycles from the ingress port, the east one cycle longer), and a gap
        filled behind four ready lines.
+
+The request count of a slice examines each context four lines deep and
+saturates at 7, although with at most two picks in flight only the values
+0, 1 and 2 or more change a grant (section 5.2). For that reason mutants
+that change the count at depths 3 and 4 survive the testbench.
 
 The Stayton-ROB design review lists the run that covers each finding.
