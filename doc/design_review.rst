@@ -286,9 +286,10 @@ covers it.
    * - P3
      - Specification. The interface specification, section 9, and the
        plan, section 6.2, give the ports low from the cycle after the first
-       low sample and the beat taken in the first cycle discarded.
-     - ``core_reset``, the reset monitor from the cycle after the first low
-       sample, with lines offered at the ports through every reset
+       low sample and the beat taken in the first cycle discarded. Finding
+       D1 later moved both one cycle on.
+     - ``core_reset``, the reset monitor from the second cycle of every
+       reset, with lines offered at the ports through every reset
    * - P4
      - Specification. The interface specification, section 2.3, and the
        plan, section 2.1, let ``rp_ready`` fall once the skid buffer is
@@ -298,8 +299,8 @@ covers it.
    * - P5
      - RTL unchanged and specification. The node accepts the request and
        raises its crossing request once the acknowledge has fallen, as the
-       interface specification, section 9, and the plan, section 6.3,
-       state. The fix of C3 now says the same.
+       interface specification, sections 8.6 and 9, and the plan, section
+       6.3, state. The fix of C3 now says the same.
      - ``ring_reset``, ring resets of one to three ring cycles at twelve
        points of a write, each with an access in the first ring cycle after
        it
@@ -367,13 +368,14 @@ way.
        and the core side still carries the access out.
      - serious
      - The node raises a crossing request only while its synchronized
-       acknowledge reads low. In operation it stays busy, and answers BUSY,
-       until the acknowledge has fallen. After a ring reset it accepts a
-       request at once and holds the crossing request back until the
-       acknowledge has fallen (finding P5).
+       acknowledge reads low. In normal operation it stays busy until the
+       acknowledge has fallen, so a request in the slot right after an
+       answer is answered BUSY. After a ring reset it accepts a request at
+       once and raises the crossing request only once the acknowledge has
+       fallen (finding P5).
      - ``ring_reset``, ring resets of one to three ring cycles at twelve
        points of a write, each with an access in the first ring cycle after
-       it
+       it, and ``registers``, BUSY in the slot right after an answer
    * - C4
      - Slot-marker credit return (S2) and drain marks (S1) under the core
        reset pipeline
@@ -421,8 +423,8 @@ way.
        the cycle after the pin is first sampled low, which is the first
        cycle in which logic behind them is reset. The endpoint keeps the
        pin in its ERROR decision, which has 427 ps to the centre.
-     - ``core_reset``, the reset monitor from the cycle after the first low
-       sample, with lines offered at the ports through every reset
+     - ``core_reset``, the reset monitor from the second cycle of every
+       reset, with lines offered at the ports through every reset
    * - C7
      - Register map
      - A read of 0x8006, of slice address 0x200, or of a slice counter with
@@ -479,7 +481,11 @@ way.
        gets ERROR, and a metastable first flop only delays it by one cycle.
      - none
      - None. The top's copy of the slice stage must stay exactly as deep as
-       the slices' own reset pipeline.
+       the slices' own reset pipeline. Since the input register of finding
+       D2, the pipeline behind the pin is one stage deeper than the
+       synchronizer, and a request raised in the cycle in which
+       ``core_rst_n`` rises is answered ERROR unless the first synchronizer
+       flop resolves late.
      - ``core_reset``, access in the first ring cycle after the reset
 
 Each fix of this section now stands in the RTL or the specification, as the
@@ -501,9 +507,10 @@ table below gives.
        outstanding together.
    * - C3
      - RTL and specification. The node raises its crossing request only
-       while the synchronized acknowledge reads low, and stays busy until it
-       has fallen. The interface specification, sections 8.6 and 9, and the
-       plan, section 6.3, give both cases.
+       while the synchronized acknowledge reads low. It answers BUSY in the
+       slot right after an answer, and after a ring reset it accepts the
+       request and holds the crossing back. The interface specification,
+       section 8.6, and the plan, section 6.3, give both cases.
    * - C4
      - RTL and specification. The register that resets the top's logic
        equals stage 1 AND the top's copy of stage 2, as the plan, section
@@ -514,9 +521,11 @@ table below gives.
        as the plan, section 5.3, states.
    * - C6
      - RTL and specification. The ready registers and the host valid are
-       loaded with the ``core_rst_n`` input AND stage 1, and the endpoint
-       keeps the input in its ERROR decision. The interface specification,
-       section 9, and the plan, section 6.2, give the port timing.
+       loaded with the port enable, and the endpoint first took the
+       ``core_rst_n`` pin itself into its ERROR decision. Both now take the
+       register beside the pin instead (section 5), the port enable being
+       that register AND stage 1. The interface specification, section 9,
+       and the plan, section 6.2, give the port timing.
    * - C7
      - RTL and specification. The top and slice decoders answer DECODE for
        every address that names no register, and a counter address needs
@@ -622,3 +631,29 @@ found, with ``core_rst_n`` low from cycle t to cycle u − 1.
      - none
      - None. The plan, section 5.3, then gives eight credits in the loop
        and one in reserve.
+
+Each fix of this section now stands in the specification and the
+testbench, as the table below gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 95
+
+   * - No.
+     - Done
+   * - D1
+     - Specification and testbench. The interface specification, section 9,
+       and the plan, section 6.2, give the top logic reset at edges t + 3 to
+       u + 3, the slices at t + 4 to u + 3, the ports low from t + 2 to
+       u + 2 and the beats taken in cycles t and t + 1 discarded. The
+       testbench's reset monitor, probe offer, host line count and prefix
+       check start one cycle later, and ``core_reset`` passes.
+   * - D2
+     - Specification. The interface specification, section 8.7, and the
+       plan, section 6.2, give core reset in progress in cycles t + 1 to
+       u + 2 and the outcome of an access at either end of the reset. The
+       note of C11 states the deeper pipeline.
+   * - D4
+     - Specification. The plan, section 5.3, gives eight credits in the loop
+       and one in reserve, and the interface specification, section 6.4,
+       gives the lag of ``HOST_LINES``.
