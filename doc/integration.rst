@@ -58,16 +58,17 @@ Both resets are synchronous and active low. ``core_rst_n`` is sampled on
 a budget of 5 ns, so the chip must drive each from a register in the domain
 of its clock. Either domain can be reset alone.
 
-A core reset disables every context, clears the windows, FIFOs, credits and
-counters, and holds ``mc_ready``, ``rp_ready`` and ``host_valid`` low from
-the cycle after ``core_rst_n`` is first sampled low until the two reset
-register stages behind it have risen. A beat taken on an ingress stream in
-the cycle in which ``core_rst_n`` falls is discarded by the reset. The ring
-keeps running, and accesses to the block during the reset are answered
-ERROR. A ring
-reset holds ``ring_out_valid`` low and loses only the register access in
-progress. The full rules are in the Stayton-ROB interface specification,
-sections 8.7 and 9.
+``core_rst_n`` is registered once beside its pin. A core reset disables
+every context and clears the windows, FIFOs, credits and counters. With
+``core_rst_n`` low from cycle t to cycle u − 1, ``mc_ready``, ``rp_ready``
+and ``host_valid`` are low from cycle t + 2 to cycle u + 2, and the first
+transfer after the reset can take place in cycle u + 3. A beat taken on an
+ingress stream in cycle t or t + 1 is discarded by the reset, and a host
+transfer in those cycles completes. The ring keeps running, and accesses to
+the block that reach its core side in cycles t + 1 to u + 2 are answered
+ERROR. A ring reset holds ``ring_out_valid`` low and loses only the register
+access in progress. The full rules are in the Stayton-ROB interface
+specification, sections 8.7 and 9.
 
 4 Power
 =======
