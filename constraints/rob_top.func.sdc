@@ -20,6 +20,10 @@ set_clock_uncertainty -hold  8  [get_clocks {core_clk ring_clk}]
 # buffered and hold repair covers the shift paths into the scan inputs.
 if {![info exists ::env(ROB_SCAN_EN_FREE)]} {
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # Flow only: the enable switches at the 10 ns shift clock, so setup from
+    # it is left to the shift mode. Its hold stays timed here.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------

@@ -11,6 +11,15 @@ TOP_LOGS     := $(TOP_DIR)/logs/asap7/rob_top/base
 
 # Slice views; an estimate folder can stand in while the abstract is missing
 TOP_VIEWS    ?= $(BUILD)/flow_slice/abstract
+TOP_LIBS     := $(TOP_DIR)/views
+
+# The early abstract has no clock tree inside. Its Liberty is read with the
+# slice tree's mean latency per corner (slice run slice_cts_1), which the
+# top's tree then balances. Final views carry their own and are copied.
+ifeq ($(notdir $(TOP_VIEWS)),abstract)
+TOP_LATENCY_ss := 283.9
+TOP_LATENCY_ff := 170.9
+endif
 
 # Runs repeat exactly only at a fixed thread count.
 TOP_CORES    := 4
@@ -24,6 +33,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              WORK_HOME=$(abspath $(TOP_DIR)) \
              PLATFORM_DIR=$(abspath $(BUILD)/platform/asap7) \
              TOP_VIEWS=$(abspath $(TOP_VIEWS)) \
+             TOP_SLICE_LIBS=$(abspath $(TOP_LIBS)) \
              NUM_CORES=$(TOP_CORES) \
              DONT_USE_CELLS='$(TOP_DONT_USE)'
 
@@ -41,11 +51,12 @@ FORCE:
 # stage's own files, its sections of the config and the settings, and is
 # rewritten only when its content changes, so make's date test follows
 # content and a stage restarts only from what changed.
-TOP_SETTINGS = $(TOP_CORES) $(TOP_DONT_USE) $(FLOW_HOME) $(abspath $(TOP_VIEWS))
+TOP_SETTINGS = $(TOP_CORES) $(TOP_DONT_USE) $(FLOW_HOME) $(abspath $(TOP_VIEWS)) \
+               $(TOP_LATENCY_ss) $(TOP_LATENCY_ff)
 
 TOP_RTL   = rtl/rob_pkg.sv $(filter-out rtl/rob_pkg.sv rtl/rob_slice.sv rtl/rob_slice_%.sv rtl/rob_sram_%.sv, \
                                         $(sort $(wildcard rtl/*.sv)))
-TOP_SLICE = $(addprefix $(TOP_VIEWS)/,rob_slice.lef rob_slice_ss.lib rob_slice_ff.lib)
+TOP_SLICE = $(TOP_VIEWS)/rob_slice.lef $(addprefix $(TOP_LIBS)/,rob_slice_ss.lib rob_slice_ff.lib)
 
 # Lines of the config under the titled sections named in |...|. A title is
 # the line that follows a ruled line.
@@ -62,22 +73,37 @@ endef
 
 $(eval $(call top_key,synth,$(BUILD)/platform/asap7.stamp,\
   $(TOP_RTL) $(TOP_SLICE) constraints/rob_top.func.sdc,|preamble|Synthesis|Slices and corners|))
+$(TOP_STAMP)/synth.key: $(TOP_SLICE)
+
 $(eval $(call top_key,floorplan,$(TOP_STAMP)/synth.key,\
   flow/top/outline.py flow/top/pins.tcl flow/top/macro_place.tcl flow/top/pdn.tcl \
   flow/slice/scan_swap.tcl,|Floorplan|))
 $(eval $(call top_key,place,$(TOP_STAMP)/floorplan.key,\
-  flow/top/scan_stitch.tcl flow/top/into_spine.tcl flow/top/report_place.tcl,|Placement|))
-$(eval $(call top_key,grt,$(TOP_STAMP)/place.key,,|Clock tree and routing|))
+  flow/top/global_place_post.tcl flow/top/grant_place.tcl flow/top/scan_stitch.tcl \
+  flow/top/into_spine.tcl,|Placement|))
+$(eval $(call top_key,cts,$(TOP_STAMP)/place.key,\
+  flow/top/cts_pre.tcl flow/top/cts_post.tcl,|Clock tree|))
+$(eval $(call top_key,grt,$(TOP_STAMP)/cts.key,\
+  flow/top/grt_pre.tcl,|Global route|))
+
+# ============================================================================
+# Slice Liberty
+# ============================================================================
+
+$(TOP_LIBS)/rob_slice_%.lib: $(TOP_VIEWS)/rob_slice_%.lib flow/top/slice_views.py
+	@mkdir -p $(@D)
+	$(if $(TOP_LATENCY_$*),$(PYTHON) flow/top/slice_views.py $< $@ --latency $(TOP_LATENCY_$*),cp $< $@)
 
 # ============================================================================
 # Stages
 # ============================================================================
 
-.PHONY: top-synth top-floorplan top-place top-grt
+.PHONY: top-synth top-floorplan top-place top-cts top-grt
 
 top-synth:     $(TOP_STAMP)/synth.done
 top-floorplan: $(TOP_STAMP)/floorplan.done
 top-place:     $(TOP_STAMP)/place.done
+top-cts:       $(TOP_STAMP)/cts.done
 top-grt:       $(TOP_STAMP)/grt.done
 
 $(TOP_STAMP)/synth.done: $(TOP_STAMP)/synth.key
@@ -100,13 +126,33 @@ $(TOP_STAMP)/place.done: $(TOP_STAMP)/place.key $(TOP_STAMP)/floorplan.done
 	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(TOP_ORFS) do-3_6_place_repair_timing
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
-	$(TOP_ORFS) RUN_SCRIPT=$(abspath flow/top/report_place.tcl) RUN_LOG_NAME_STEM=report_place run > /dev/null
 	touch $@
 
-$(TOP_STAMP)/grt.done: $(TOP_STAMP)/grt.key $(TOP_STAMP)/place.done
+$(TOP_REPORTS)/3_place_paths.rpt: $(TOP_STAMP)/place.done flow/top/report_place.tcl
+	$(TOP_ORFS) RUN_SCRIPT=$(abspath flow/top/report_place.tcl) RUN_LOG_NAME_STEM=report_place run > /dev/null
+
+$(TOP_STAMP)/cts.done: $(TOP_STAMP)/cts.key $(TOP_STAMP)/place.done
 	rm -f $@
-	$(TOP_ORFS) do-cts do-5_1_grt
+	$(TOP_ORFS) do-cts
 	touch $@
+
+$(TOP_STAMP)/grt.done: $(TOP_STAMP)/grt.key $(TOP_STAMP)/cts.done
+	rm -f $@
+	$(TOP_ORFS) do-5_1_grt
+	touch $@
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+
+# Insertion delay and skew at each corner, placement estimate with M5 clock
+# wires as the tree builder took them
+.PHONY: top-clock-report
+top-clock-report: $(TOP_STAMP)/cts.done
+	@for corner in ss ff; do \
+	  CLOCK_CORNER=$$corner CLOCK_ODB=$(TOP_RESULTS)/4_cts.odb CLOCK_SDC=constraints/rob_top.func.sdc \
+	  CLOCK_SLICE_LIBS=$(TOP_LIBS) $(TOP_OPENROAD) flow/top/clock_report.tcl 2>&1 | grep '^clock '; \
+	done
 
 # ============================================================================
 # Floorplan check
@@ -125,12 +171,16 @@ top-floorplan-check: $(TOP_CHECK)/rob_top_place.def
 	$(PYTHON) scripts/check_top_floorplan.py $< $(TOP_CHECK_ARGS)
 
 # Each fault is made from the placed DEF and must fail: slice 4 turned to R0
-# in the south row, and slice 3 moved 5 um east so its channel is 15 um wide.
+# in the south row, slice 3 moved 5 um east so its channel is 15 um wide, and
+# scan_in[0] of slice 0 moved to the centre of the south edge.
 top-floorplan-check-negative: $(TOP_CHECK)/rob_top_place.def
 	sed -E '/^ *- u_slice4 /s/\) FS ;/) N ;/' $< > $(TOP_CHECK)/bad_orient.def
 	! $(PYTHON) scripts/check_top_floorplan.py $(TOP_CHECK)/bad_orient.def $(TOP_CHECK_ARGS)
 	awk '/^ *- u_slice3 / { $$7 += 5000 } { print }' $< > $(TOP_CHECK)/bad_channel.def
 	! $(PYTHON) scripts/check_top_floorplan.py $(TOP_CHECK)/bad_channel.def $(TOP_CHECK_ARGS)
+	awk '$$2 == "scan_in[0]" && $$3 == "+" { pin = 1 } pin && $$1 == "+" && $$2 == "FIXED" { $$4 = 408000; pin = 0 } { print }' \
+	  $< > $(TOP_CHECK)/bad_scan_pin.def
+	! $(PYTHON) scripts/check_top_floorplan.py $(TOP_CHECK)/bad_scan_pin.def $(TOP_CHECK_ARGS)
 	@echo "top-floorplan-check-negative: every bad input failed as expected"
 
 # ============================================================================
@@ -160,7 +210,7 @@ top-images: $(TOP_CHECK)/rob_top_place.def
 # Placed timing
 # ============================================================================
 
-# Slack of each stage of the data flow, from the report the place stage writes
+# Slack of each stage of the data flow
 .PHONY: top-place-report
-top-place-report: $(TOP_STAMP)/place.done
+top-place-report: $(TOP_REPORTS)/3_place_paths.rpt
 	@sed '/^Startpoint/,$$d' $(TOP_REPORTS)/3_place_paths.rpt

@@ -157,7 +157,14 @@ def main():
         failures.check(found == side, f"pin {name} is on the {found} edge, expected {side}")
         failures.check(layer_number(LAYERS[0]) <= layer_number(layer) <= layer_number(LAYERS[1]),
                        f"pin {name} on {layer}, outside M2-M7")
-        if side in ("north", "south"):
+        chain = re.fullmatch(r"scan_(?:in|out)\[(\d+)\]", name)
+        if chain and int(chain.group(1)) < 32:
+            index = int(chain.group(1)) // 4
+            column = slices.get(index % 4)
+            if column:
+                failures.check(column[2] <= x <= column[2] + width,
+                               f"pin {name} at x {x:.1f} is not under the column of slice {index}")
+        elif side in ("north", "south"):
             failures.check(abs(x - centre) <= RING_SPAN / 2,
                            f"pin {name} at x {x:.1f} is not over the two centre columns")
 

@@ -11,11 +11,12 @@ export PLATFORM_DIR   ?= $(TOP_ROOT)/build/platform/asap7
 
 export TOP_FLOW_DIR    = $(TOP_ROOT)/flow/top
 
-# Slice views: the abstract of the placed slice, LEF and Liberty at SS and FF
+# Slice views: LEF of the slice, Liberty at SS and FF as the top reads it
 TOP_VIEWS             ?= $(TOP_ROOT)/build/flow_slice/abstract
+TOP_SLICE_LIBS        ?= $(TOP_ROOT)/build/flow_top/views
 export TOP_SLICE_LEF   = $(TOP_VIEWS)/rob_slice.lef
-TOP_SLICE_SLOW         = $(TOP_VIEWS)/rob_slice_ss.lib
-TOP_SLICE_FAST         = $(TOP_VIEWS)/rob_slice_ff.lib
+TOP_SLICE_SLOW         = $(TOP_SLICE_LIBS)/rob_slice_ss.lib
+TOP_SLICE_FAST         = $(TOP_SLICE_LIBS)/rob_slice_ff.lib
 
 # ============================================================================
 # Synthesis
@@ -80,11 +81,30 @@ export PLACE_DENSITY         = 0.60
 # no track below M7, as overflowed (53% of tiles) and never settles. The
 # spine's congestion is judged at global route instead.
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place_post.tcl
 
 export PRE_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/into_spine.tcl
 export HOLD_SLACK_MARGIN     = 10
 export TNS_END_PERCENT       = 100
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# One tree for core_clk over the top's registers and the slices' clock pins,
+# which the builder balances with the slice tree's latency from their
+# Liberty, and a small one for ring_clk. Timing repair runs in cts_post.tcl,
+# once the SDC has been read again against the built tree.
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC                = $(TOP_ROOT)/constraints/rob_top.func.sdc
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL   = $(TOP_FLOW_DIR)/grt_pre.tcl
 
 # ============================================================================
 # Reports

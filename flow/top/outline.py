@@ -11,7 +11,7 @@ import re
 X_GRID = 1.728
 Y_GRID = 0.270
 
-STRIP   = 30.0
+STRIP   = 40.0
 CHANNEL = 10.0
 SPINE   = 60.0
 
@@ -25,6 +25,17 @@ def slice_size(lef):
     if not found:
         raise SystemExit(f"{lef}: no SIZE for MACRO rob_slice")
     return float(found.group(1)), float(found.group(2))
+
+
+def scan_x(lef):
+    """Mean x of the slice's scan pins, from its west edge."""
+    text = open(lef).read()
+    xs = []
+    for found in re.finditer(r"PIN\s+(scan_(?:in|out)\[\d+\])\s.*?RECT\s+([\d.]+)\s+[\d.]+\s+([\d.]+)", text, re.S):
+        xs.append((float(found.group(2)) + float(found.group(3))) / 2)
+    if not xs:
+        raise SystemExit(f"{lef}: no scan pins")
+    return sum(xs) / len(xs)
 
 
 def snap_down(value, grid):
@@ -57,7 +68,7 @@ def outline(lef):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("lef")
-    parser.add_argument("what", choices=["die", "core", "slices", "summary"])
+    parser.add_argument("what", choices=["die", "core", "slices", "scan_x", "summary"])
     args = parser.parse_args()
     plan = outline(args.lef)
     if args.what == "die":
@@ -65,6 +76,8 @@ def main():
     elif args.what == "core":
         die_x, die_y = plan["die"]
         print("%.3f %.3f %.3f %.3f" % (CORE_MARGIN, CORE_MARGIN, die_x - CORE_MARGIN, die_y - CORE_MARGIN))
+    elif args.what == "scan_x":
+        print("%.3f" % scan_x(args.lef))
     elif args.what == "slices":
         for index, x, y, orient in plan["slices"]:
             print("%d %.3f %.3f %s" % (index, x, y, orient))

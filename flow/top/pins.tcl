@@ -83,17 +83,30 @@ set ring [concat \
 spread $ring north M7 [expr {($die_x - $span) / 2}] [expr {($die_x + $span) / 2}] 0.016 0.064
 
 # ----------------------------------------------------------------------------
-# South edge: clock, reset and scan under the two centre columns
+# South edge: clock, reset and scan
 # ----------------------------------------------------------------------------
 
-set chains_west {}
-set chains_east {}
-for {set chain 0} {$chain < 36} {incr chain} {
-    set pair [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
-    if {$chain < 18} { lappend chains_west {*}$pair } else { lappend chains_east {*}$pair }
+# Clock, reset, enable and the top's own chains under the two centre columns
+set centre [concat \
+    [bits scan_in 35 34] [bits scan_out 35 34] core_rst_n core_clk scan_en \
+    [bits scan_in 33 32] [bits scan_out 33 32]]
+spread $centre south M7 [expr {($die_x - 20.0) / 2}] [expr {($die_x + 20.0) / 2}] 0.016 0.064
+
+# Slice chains under their own column, at the x of the slice's scan pins,
+# so that each runs straight north on M7 over the south row and, for the
+# north row, across the spine.
+set slice_pins [exec python3 $::env(TOP_FLOW_DIR)/outline.py $::env(TOP_SLICE_LEF) slices]
+set scan_pin_x [exec python3 $::env(TOP_FLOW_DIR)/outline.py $::env(TOP_SLICE_LEF) scan_x]
+foreach {index x y orient} $slice_pins {
+    if {$index >= 4} continue
+    set names {}
+    foreach slice [list $index [expr {$index + 4}]] {
+        set low [expr {4 * $slice}]
+        lappend names {*}[bits scan_in [expr {$low + 3}] $low] {*}[bits scan_out [expr {$low + 3}] $low]
+    }
+    set middle [expr {$x + $scan_pin_x}]
+    spread $names south M7 [expr {$middle - 5.0}] [expr {$middle + 5.0}] 0.016 0.064
 }
-set south [concat $chains_west core_rst_n core_clk scan_en $chains_east]
-spread $south south M7 [expr {($die_x - $span) / 2}] [expr {($die_x + $span) / 2}] 0.016 0.064
 
 # ----------------------------------------------------------------------------
 # Every port placed

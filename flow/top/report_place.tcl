@@ -39,10 +39,18 @@ proc slice_pins {indices pattern} {
 # Summary
 # ============================================================================
 
+proc summary {out view} {
+    line $out [format "%-5s setup WNS %9.1f  TNS %11.1f  hold WNS %7.1f" $view \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+# The flow leaves scan_en free. Sign-off's func mode holds it low, and the
+# rest of the report is in that view.
 line $out "worst of both corners, ps, placement parasitics"
-line $out [format "setup WNS %9.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-line $out [format "setup TNS %9.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-line $out [format "hold WNS  %9.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+summary $out flow
+set_case_analysis 0 [get_ports scan_en]
+summary $out func
 line $out ""
 
 # ============================================================================
@@ -61,6 +69,12 @@ worst $out "credits from slices"               -from [get_pins u_slice*/in_credi
 worst $out "requests to centre"                -from [get_pins u_slice*/rel_request*]
 worst $out "release arbiter"                   -to [get_cells u_release_arbiter*]
 worst $out "grants to slices"                  -to [get_pins u_slice*/rel_grant]
+foreach index {0 1 2 3 4 5 6 7} {
+    set path  [find_timing_paths -path_delay max -to [get_pins u_slice$index/rel_grant]]
+    set grant [get_cells -of_objects [get_property $path startpoint]]
+    worst $out "  into grant register of slice $index" -to $grant
+    worst $out "  grant to slice $index"             -to [get_pins u_slice$index/rel_grant]
+}
 worst $out "edge 3-4 west egress to centre merge"  -from [slice_pins $west eg_*] -to [get_cells u_merge_centre*]
 worst $out "edge 4-5 centre merge to east merge"   -from [get_cells u_merge_centre*] -to [get_cells u_merge_east*]
 worst $out "edge 4-5 east egress to east merge"    -from [slice_pins $east eg_*] -to [get_cells u_merge_east*]
