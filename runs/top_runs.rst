@@ -68,3 +68,11 @@ area of the top's own cells and taps, without the slices. A run marked
      - not run
      - not run
      - 7,210
+   * - ``top_place_6`` (abstract)
+     - placement
+     - -0.2 func
+     - -0.2 func
+     - +0.0 (ideal clock)
+     - not run
+     - not run
+     - 7,236
