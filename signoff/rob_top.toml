@@ -1,7 +1,7 @@
 # ------------------------------------------------------------------
 # rob_top.toml  top-level sign-off configuration
 # ------------------------------------------------------------------
-include = "signoff/rob_top.limits.toml"
+include = ["signoff/rob_top.limits.toml", "flow/top/power_sources.toml"]
 design  = "designs/rob_top.json"
 
 [files]
