@@ -1,0 +1,45 @@
+# ----------------------------------------------------------------------------
+# views.tcl  Liberty model and abstract of the routed slice, one corner
+# ----------------------------------------------------------------------------
+
+# One corner per session: with several loaded, every view would get the slow
+# corner's clock to output. The SDC is read without its driving cell, which
+# write_timing_model would otherwise count into every arc.
+
+set corner   $::env(VIEW_CORNER)
+set platform $::env(PLATFORM_DIR)
+set out      $::env(VIEW_DIR)
+set kit      [dict get {ss SS tt TT ff FF} $corner]
+
+foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,RVT,SLVT}_${kit}_nldm_*]] {
+  read_liberty $lib
+}
+read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
+read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
+read_db $::env(VIEW_ODB)
+read_spef $::env(VIEW_SPEF)
+
+# Port budgets count from the built tree's mean arrival.
+set ::env(ROB_NO_DRIVER)    1
+set ::env(ROB_SCAN_EN_FREE) 1
+set ::clock_tree_built      1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+
+# ============================================================================
+# Slack the model is written from
+# ============================================================================
+
+puts "corner $corner"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# ============================================================================
+# Views
+# ============================================================================
+
+write_timing_model -library_name rob_slice_$corner -cell_name rob_slice $out/rob_slice_$corner.lib
+if {$corner eq "tt"} {
+  write_abstract_lef -bloat_occupied_layers $out/rob_slice.lef
+}
