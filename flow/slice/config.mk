@@ -77,6 +77,10 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL  = $(SLICE_FLOW)/supplies.tcl
 export HOLD_SLACK_MARGIN     = 10
 export TNS_END_PERCENT       = 100
 
+# Global-route parasitics passed a buffer that drives 144 gates, which
+# extraction put at 0.57 ns of slew against the 0.32 ns limit.
+export SLEW_MARGIN           = 20
+
 # The SDC leaves scan_en free for the flow, so that hold repair sees the
 # shift paths. Sign-off's functional mode holds it low.
 export ROB_SCAN_EN_FREE      = 1

@@ -206,6 +206,27 @@ set_propagated_clock [all_clocks]
 set srams [get_cells -filter "ref_name =~ fakeram7_*"]
 set_clock_uncertainty -hold 18 [get_pins -of_objects $srams -filter "name == clk"]
 
+# Sign-off times the ports against the register nearest the mean latency in
+# its own extraction, which was a line register 30 ps ahead of the FIFO
+# entries, and in_data missed hold by 4.6 ps where the flow had 10 ps left.
+# The flow adds a second minimum input delay against the register with the
+# earliest clock, so that hold repair on port paths does not rest on which
+# register sign-off picks.
+set earliest ""
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"] {
+  set arrival [slice_clock_arrival $pin]
+  if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
+    set earliest [list $arrival $pin]
+  }
+}
+set ports {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ne "scan_en"} {
+    lappend ports $port
+  }
+}
+set_input_delay -min 0 -clock core_clk -reference_pin [lindex $earliest 1] -add_delay $ports
+
 # The flow leaves scan_en free so that hold repair sees the shift paths.
 # Sign-off holds it low in func and times it at 10 ns in shift, so its setup
 # against this period is no requirement. The exception stays in the flow.

@@ -19,6 +19,12 @@ set core_uy [expr {[$core yMax] / double($dbu)}]
 # at the west channel, half B at the east one. Banks 0 and 1 take the north
 # row, and the even bank of a row is the outer macro.
 set channel $::env(SLICE_CHANNEL)
+
+# The rows stand two M4 pitches apart. Stacked flush, the lowest pin of a
+# north macro (rd_out[0], 48 nm above its edge) lay within the 72 nm that M4
+# wants from the wide obstruction of the macro below, which the router
+# cannot repair. Two pitches keep the pins on their tracks.
+set row_gap 0.096
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getName] ne "fakeram7_64x256"} {
@@ -31,7 +37,7 @@ foreach inst [$block getInsts] {
   set width  [expr {[$master getWidth] / double($dbu)}]
   set height [expr {[$master getHeight] / double($dbu)}]
 
-  set y [expr {$core_uy - (1 + $bank / 2) * $height}]
+  set y [expr {$core_uy - (1 + $bank / 2) * $height - ($bank / 2) * $row_gap}]
   set outer [expr {$bank % 2 == 0}]
   if {$half eq "a"} {
     set x [expr {$outer ? $core_lx : $core_lx + $width + $channel}]
@@ -47,7 +53,8 @@ foreach inst [$block getInsts] {
 # Metadata macro
 # ============================================================================
 
-# Flush with the east edge under the data rows, pins facing the logic band.
+# Flush with the east edge under the data rows, a row gap below them, pins
+# facing the logic band.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getName] ne "fakeram7_256x32"} {
@@ -57,7 +64,7 @@ foreach inst [$block getInsts] {
   set height [expr {[$master getHeight] / double($dbu)}]
   set data_height [expr {[[[ord::get_db] findMaster fakeram7_64x256] getHeight] / double($dbu)}]
   set x [expr {$core_ux - $width}]
-  set y [expr {$core_uy - 2 * $data_height - $height}]
+  set y [expr {$core_uy - 2 * $data_height - 2 * $row_gap - $height}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
 }
 
