@@ -66,3 +66,27 @@ core after it.
      - not run
      - not run
      - 5,085, 55.0%
+   * - ``slice_cts_1``, ``bb74c92``
+     - clock tree
+     - +1.2 flow
+     - 0 flow
+     - +7.1
+     - not run
+     - not run
+     - 5,700
+   * - ``slice_route_1``, ``bb74c92``
+     - global route
+     - +1.2 flow
+     - 0 flow
+     - +9.9
+     - 0
+     - not run
+     - 5,769, 57.1%
+   * - ``slice_route_1``, ``bb74c92``
+     - detailed route, final report
+     - +9.4 flow
+     - 0 flow
+     - +0.05
+     - 0
+     - 4
+     - 5,769, 57.1%
