@@ -90,3 +90,11 @@ core after it.
      - 0
      - 4
      - 5,769, 57.1%
+   * - ``slice_signoff_1``, ``bb74c92``
+     - sign-off
+     - +9.4
+     - 0
+     - -4.6
+     - not judged
+     - 4
+     - 5,769, 57.1%
