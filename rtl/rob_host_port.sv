@@ -164,8 +164,25 @@ module rob_host_port (
     end
   end
 
+  // Checks start once reset has been low for four cycles in a row. Gate-level
+  // runs begin from a random state, and the reset pipeline ahead of this
+  // module holds random values for up to three cycles.
+  logic [2:0] reset_run = 3'd0;
+  logic       checking  = 1'b0;
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      reset_run <= 3'd0;
+    end else if (reset_run != 3'd4) begin
+      reset_run <= reset_run + 3'd1;
+    end
+    if (reset_run == 3'd4) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checking) begin
       a_fifo_overflow: assert (!(push && fifo_full && !take_fifo));
       a_valid_held:    assert (!held_q || out_valid_q);
       a_bypass:        assert (!bypass_q || out_valid_q);

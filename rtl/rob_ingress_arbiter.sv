@@ -65,10 +65,27 @@ module rob_ingress_arbiter (
     end
   end
 
+  // Checks start once reset has been low for four cycles in a row. Gate-level
+  // runs begin from a random state, and the reset pipeline ahead of this
+  // module holds random values for up to three cycles.
+  logic [2:0] reset_run = 3'd0;
+  logic       checking  = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_run <= 3'd0;
+    end else if (reset_run != 3'd4) begin
+      reset_run <= reset_run + 3'd1;
+    end
+    if (reset_run == 3'd4) begin
+      checking <= 1'b1;
+    end
+  end
+
   // never more than the FIFO holds
   always_ff @(posedge clk) begin
     for (int s = 0; s < 8; s++) begin
-      if (rst_n) begin
+      if (rst_n && checking) begin
         a_credit_range: assert (credit_q[s] <= CREDITS);
       end
     end

@@ -70,8 +70,25 @@ module rob_release_merge (
 
   assign sources = {up_valid, eg_valid};
 
+  // Checks start once reset has been low for four cycles in a row. Gate-level
+  // runs begin from a random state, and the reset pipeline ahead of this
+  // module holds random values for up to three cycles.
+  logic [2:0] reset_run = 3'd0;
+  logic       checking  = 1'b0;
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      reset_run <= 3'd0;
+    end else if (reset_run != 3'd4) begin
+      reset_run <= reset_run + 3'd1;
+    end
+    if (reset_run == 3'd4) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checking) begin
       a_one_source: assert ((sources & (sources - 5'd1)) == 5'd0);
     end
   end

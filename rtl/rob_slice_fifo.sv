@@ -91,9 +91,26 @@ module rob_slice_fifo #(
     end
   end
 
-  // The top holds one credit per entry, so a push never meets a full FIFO.
+  // Checks start once reset has been low for four cycles in a row. Gate-level
+  // runs begin from a random state, and the reset pipeline ahead of this
+  // module holds random values for up to three cycles.
+  logic [2:0] reset_run = 3'd0;
+  logic       checking  = 1'b0;
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      reset_run <= 3'd0;
+    end else if (reset_run != 3'd4) begin
+      reset_run <= reset_run + 3'd1;
+    end
+    if (reset_run == 3'd4) begin
+      checking <= 1'b1;
+    end
+  end
+
+  // The top holds one credit per entry, so a push never meets a full FIFO.
+  always_ff @(posedge clk) begin
+    if (rst_n && checking) begin
       no_overflow: assert (!(push && count == 4'(DEPTH)));
       no_underflow: assert (!(pop && count == 4'd0));
     end

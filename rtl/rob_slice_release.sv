@@ -195,8 +195,25 @@ module rob_slice_release #(
   assign candidate_ready = ready[candidate_index];
   assign candidate_row   = LW'(head[candidate_index]);
 
+  // Checks start once reset has been low for four cycles in a row. Gate-level
+  // runs begin from a random state, and the reset pipeline ahead of this
+  // module holds random values for up to three cycles.
+  logic [2:0] reset_run = 3'd0;
+  logic       checking  = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && release_fire) begin
+    if (rst_n) begin
+      reset_run <= 3'd0;
+    end else if (reset_run != 3'd4) begin
+      reset_run <= reset_run + 3'd1;
+    end
+    if (reset_run == 3'd4) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checking && release_fire) begin
       head_line_ready: assert (candidate_ready[candidate_slot[LW-1:0]] && candidate_row == candidate_slot[LW-1:0]);
     end
   end
