@@ -108,3 +108,27 @@ input_pct  = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 10.0
+
+# ------------------------------------------------------------------
+# Scan and structure
+# ------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after floorplan and stitched after global placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock branch to the next"
+
+[[allow]]
+what   = "constant_output"
+names  = ["eg_meta[17]", "eg_meta[18]", "eg_meta[19]", "eg_meta[20]", "eg_meta[21]", "eg_meta[22]", "eg_meta[23]", "eg_meta[24]", "eg_meta[25]", "eg_meta[26]", "eg_meta[27]", "eg_meta[28]", "eg_meta[29]", "eg_meta[30]", "eg_meta[31]"]
+reason = "metadata bits above the stored fields are zero by the metadata format"
+
+[[allow]]
+what   = "unread_input"
+names  = ["in_hdr[0]", "in_hdr[1]", "in_hdr[2]", "in_hdr[3]", "in_hdr[4]", "in_hdr[5]", "in_hdr[6]"]
+reason = "reserved header bits, ignored by the slice"
