@@ -21,17 +21,21 @@ the top's own cells in the spine and in the west and east strips.
 
 The design is not signed off. Both levels are synthesized at full size and
 placed within the placement target, and the testbench, coverage and mutant
-checks pass at both levels. The slice has a clock tree; routing, GDS, the
-hand-off views, sign-off's layout, timing and deck checks, IR drop, flat
-timing and RTL freeze are open. The figures below come from the runs named
-in each row, on commits up to `b3ff7b3`.
+checks pass at both levels. The slice is routed to GDS with its hand-off
+views, and its first full sign-off run passed 20 checks and failed 8; the
+fixes for its layout misses are in the flow but not yet routed, and each
+miss stands in `signoff/pending`. The top has a first clock tree and global
+route trial; its routing, GDS and sign-off, flat timing and RTL freeze are
+open. The figures below come from the runs named in each row, on commits up
+to `20b4447`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, placed setup WNS / TNS at SS, slice | 909 ps; WNS no worse than -45 ps at placement | +9.4 ps / 0 ps | `slice_place_3` |
 | Core clock, placed setup WNS / TNS at SS, top | 909 ps; WNS no worse than -45 ps at placement | -0.2 ps / -0.2 ps | `top_place_6` |
 | Hold at FF (ideal clocks), slice / top | not negative | +0.1 ps / +0.0 ps | `slice_place_3`, `top_place_6` |
-| Slice setup / hold after the clock tree | not negative | +1.2 ps / +7.1 ps (placement parasitics) | `slice_cts_1` |
+| Slice routed, sign-off setup / hold | not negative at SS and FF | +9.4 ps at SS / -4.6 ps at FF (11 endpoints) | `slice_signoff_1` |
+| Slice DRC / LVS / router markers | clean | 0 / pass / 4 M4 spacing markers | `slice_signoff_1` |
 | Cells at first synthesis, slice | about 23,000 (at most 69,000 by the size check) | 33,673 at `CTX_PER_SLICE` = 4 | `slice_cell_counts` |
 | Cells at first synthesis, top | about 15,000 (at most 45,000 by the size check) | 31,846 | `top_place_1` |
 | `CTX_PER_SLICE` | the value in {4, 8, 16} nearest 23,000 cells | 4 (33,673 / 40,845 / 53,918 cells at 4 / 8 / 16) | `slice_cell_counts` |
@@ -43,7 +47,7 @@ in each row, on commits up to `b3ff7b3`.
 | Coverage, lines / branches | 90% / 90% | top 99.6% / 99.5%, slice 100% / 100% | `signoff --only coverage` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | top 26 / 19, slice 27 / 19 | `signoff --only mutants` |
 | SLVT share | at most 35% of cells | slice 4.7%, top 4.6% (placed netlists) | `slice_place_3`, `make slvt-share` |
-| Static IR drop | 3% per rail (top 2%, slice 1%) | not run | none |
+| Static IR drop | 3% per rail (top 2%, slice 1%) | slice 0.68% at 48.9 mW; top not run | `slice_signoff_1` |
 | Withdrawn SRAM shapes | none in any netlist or DEF | none in the synthesized netlists of both levels | `make ci` (`check_withdrawn.py`) |
 
 The bench, coverage and mutant figures are signoff's own, from
