@@ -77,6 +77,7 @@ Other targets:
 | `make slice-place`, `slice-cts`, `slice-route`, `slice-views` | the slice's flow stages and its hand-off views |
 | `make top-place`, `top-cts`, `top-grt` | the top's flow stages |
 | `make own-checks` | SLVT share, four-state simulation, scan flush and flat timing on the final netlists |
+| `make signoff` | rebuilds both levels, runs `signoff` with `--record` at both levels and the own checks; the top's flow stops at global route, so its run fails until the top is routed |
 
 Each flow stage reruns when the content of its inputs changes.
 
