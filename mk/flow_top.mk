@@ -15,10 +15,13 @@ TOP_LIBS     := $(TOP_DIR)/views
 
 # The early abstract has no clock tree inside. Its Liberty is read with the
 # slice tree's mean latency per corner (slice run slice_cts_1), which the
-# top's tree then balances. Final views carry their own and are copied.
+# top's tree then balances, and with the load of that tree's root on
+# core_clk (slice 4_cts, placement estimate). Final views carry their own and
+# are copied.
 ifeq ($(notdir $(TOP_VIEWS)),abstract)
 TOP_LATENCY_ss := 283.9
 TOP_LATENCY_ff := 170.9
+TOP_CLOCK_CAP  := 20.3
 endif
 
 # Runs repeat exactly only at a fixed thread count.
@@ -52,7 +55,7 @@ FORCE:
 # rewritten only when its content changes, so make's date test follows
 # content and a stage restarts only from what changed.
 TOP_SETTINGS = $(TOP_CORES) $(TOP_DONT_USE) $(FLOW_HOME) $(abspath $(TOP_VIEWS)) \
-               $(TOP_LATENCY_ss) $(TOP_LATENCY_ff)
+               $(TOP_LATENCY_ss) $(TOP_LATENCY_ff) $(TOP_CLOCK_CAP)
 
 TOP_RTL   = rtl/rob_pkg.sv $(filter-out rtl/rob_pkg.sv rtl/rob_slice.sv rtl/rob_slice_%.sv rtl/rob_sram_%.sv, \
                                         $(sort $(wildcard rtl/*.sv)))
@@ -92,7 +95,8 @@ $(eval $(call top_key,grt,$(TOP_STAMP)/cts.key,\
 
 $(TOP_LIBS)/rob_slice_%.lib: $(TOP_VIEWS)/rob_slice_%.lib flow/top/slice_views.py
 	@mkdir -p $(@D)
-	$(if $(TOP_LATENCY_$*),$(PYTHON) flow/top/slice_views.py $< $@ --latency $(TOP_LATENCY_$*),cp $< $@)
+	$(if $(TOP_LATENCY_$*),$(PYTHON) flow/top/slice_views.py $< $@ --latency $(TOP_LATENCY_$*) \
+	  --clock-cap $(TOP_CLOCK_CAP),cp $< $@)
 
 # ============================================================================
 # Stages

@@ -7,11 +7,11 @@
 # register that drives a slice's rel_grant is moved after global placement to
 # the point on the way from the arbiter to the pin where the two paths share
 # the wire. Detailed placement then finds it a site nearby.
-#   west: pick -> grant register -> rel_grant, reach 200 um
-#   east: centre grant register -> grant register -> rel_grant, reach 20 um
+#   west: pick -> grant register -> rel_grant, 100 to 200 um from the pin
+#   east: centre grant register -> grant register -> rel_grant, 20 um
 
 set grant_block [ord::get_db_block]
-set grant_reach {0 200 1 200 4 200 5 200 2 20 3 20 6 20 7 20}
+set grant_reach {0 160 1 100 4 200 5 100 2 20 3 20 6 20 7 20}
 
 # ============================================================================
 # Arbiter position

@@ -22,22 +22,44 @@ proc bits {bus high low} {
     return $names
 }
 
-# Spread pins evenly from one end of a span to the other, each on a track.
-# Edges west and east take a horizontal layer and spans in y, north and south
-# a vertical layer and spans in x.
+# M7 straps of pdn.tcl, VDD and VSS in turn: 0.544 um wide, every 5.4 um
+# from 2 um inside the core. A pin track under a strap or within 0.2 um of
+# it has no vertical way out over the slices, where M7 is the only free
+# layer, so such tracks are left out.
+proc strap_free {layer place} {
+    if {$layer ne "M7"} { return 1 }
+    set core  [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+    set start [expr {$core + 2.0}]
+    set phase [expr {fmod($place - $start + 1000 * 5.4, 5.4)}]
+    return [expr {$phase > 0.544 + 0.2 && $phase < 5.4 - 0.2}]
+}
+
+# Spread pins evenly from one end of a span to the other, each on a free
+# track. Edges west and east take a horizontal layer and spans in y, north
+# and south a vertical layer and spans in x.
 proc spread {names edge layer first last offset pitch} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set die_x [expr {double([[$block getDieArea] dx]) / $dbu}]
     set die_y [expr {double([[$block getDieArea] dy]) / $dbu}]
     set width [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double($dbu)}]
+    set low   [expr {min($first, $last)}]
+    set high  [expr {max($first, $last)}]
+    set tracks {}
+    for {set track [expr {int(ceil(($low - $offset) / $pitch))}]} {$offset + $track * $pitch <= $high} {incr track} {
+        set place [expr {$offset + $track * $pitch}]
+        if {[strap_free $layer $place]} { lappend tracks $place }
+    }
+    if {$first > $last} { set tracks [lreverse $tracks] }
     set count [llength $names]
-    set step  [expr {($last - $first) / max($count - 1, 1)}]
+    if {[llength $tracks] < $count} {
+        error "[llength $tracks] free tracks for $count pins on the $edge edge"
+    }
+    set step  [expr {double([llength $tracks] - 1) / max($count - 1, 1)}]
     set along 0.2
     set index 0
     foreach name $names {
-        set place [expr {$first + $index * $step}]
-        set place [expr {$offset + round(($place - $offset) / $pitch) * $pitch}]
+        set place [lindex $tracks [expr {round($index * $step)}]]
         switch $edge {
             west  { set location [list 0 $place];      set size [list $along $width] }
             east  { set location [list $die_x $place]; set size [list $along $width] }

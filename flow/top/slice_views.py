@@ -13,7 +13,8 @@ import sys
 # timer takes that path off every late output arc. The copy replaces both
 # paths by the slice tree's latency and adds that latency to the arcs, as a
 # view of a slice with a built tree has it. With ideal clocks at the top the
-# latency cancels.
+# latency cancels. The clock pin's capacitance, that of the unbuffered net
+# as well (1,241 fF), is replaced by the load of the slice tree's root.
 
 VALUES = re.compile(r'values\s*\(([^)]*)\)')
 
@@ -86,20 +87,30 @@ def convert(text, latency):
     return "".join(pieces), counts
 
 
+def set_clock_cap(text, cap):
+    found = re.search(r'(pin\s*\(\s*"?core_clk"?\s*\)\s*\{[^{}]*?capacitance\s*:\s*)([-\d.]+)', text)
+    if not found:
+        sys.exit("no capacitance on pin core_clk")
+    return text[:found.start(2)] + "%.4f" % cap + text[found.end(2):]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--latency", type=float, required=True, help="slice clock insertion, ps")
+    parser.add_argument("--clock-cap", type=float, required=True, help="core_clk pin load, fF")
     args = parser.parse_args()
 
     text, counts = convert(open(args.source).read(), args.latency)
+    text = set_clock_cap(text, args.clock_cap)
     if counts["tree"] != 2 or not counts["output"] or not counts["setup"] or not counts["hold"]:
         sys.exit(f"{args.source}: unexpected timing groups {counts}")
     with open(args.target, "w") as out:
-        out.write(f"/* Made by flow/top/slice_views.py from {args.source}, latency {args.latency} ps */\n")
+        out.write(f"/* Made by flow/top/slice_views.py from {args.source}, latency {args.latency} ps, "
+                  f"clock pin {args.clock_cap} fF */\n")
         out.write(text)
-    print(f"{args.target}: latency {args.latency} ps, {counts['output']} output arcs, "
+    print(f"{args.target}: latency {args.latency} ps, clock pin {args.clock_cap} fF, {counts['output']} output arcs, "
           f"{counts['setup']} setup and {counts['hold']} hold checks")
 
 
