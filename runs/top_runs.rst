@@ -76,3 +76,11 @@ area of the top's own cells and taps, without the slices. A run marked
      - not run
      - not run
      - 7,236
+   * - ``top_grt_1`` (abstract)
+     - clock tree, global route (stopped)
+     - +5.8 placed, -169.0 after the tree
+     - 0 placed, -1,417 after the tree
+     - -128.1 (not repaired)
+     - 868 spine, 10,444 over slices
+     - not run
+     - 7,806
