@@ -24,16 +24,19 @@ placed within the placement target, and the testbench, coverage and mutant
 checks pass at both levels. The slice is routed to GDS with its hand-off
 views, and its first full sign-off run passed 20 checks and failed 8; the
 fixes for its layout misses are in the flow but not yet routed, and each
-miss stands in `signoff/pending`. The top has a first clock tree and global
-route trial; its routing, GDS and sign-off, flat timing and RTL freeze are
-open. The figures below come from the runs named in each row, on commits up
-to `20b4447`.
+miss stands in `signoff/pending`. The top has a first clock tree and a global
+route trial that did not close: after the tree, nine host clock-gate
+enables and one grant miss setup by up to 169 ps, hold is not repaired, and
+global route was stopped with overflow over the slices. The top's routing,
+GDS and sign-off, flat timing and RTL freeze are open. The figures below
+come from the runs named in each row, on commits up to `bda3774`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, placed setup WNS / TNS at SS, slice | 909 ps; WNS no worse than -45 ps at placement | +9.4 ps / 0 ps | `slice_place_3` |
 | Core clock, placed setup WNS / TNS at SS, top | 909 ps; WNS no worse than -45 ps at placement | -0.2 ps / -0.2 ps | `top_place_6` |
 | Hold at FF (ideal clocks), slice / top | not negative | +0.1 ps / +0.0 ps | `slice_place_3`, `top_place_6` |
+| Top after the clock tree, setup / hold (trial) | not negative | -169 ps on 10 endpoints / -128 ps at FF, not repaired | `top_grt_1` |
 | Slice routed, sign-off setup / hold | not negative at SS and FF | +9.4 ps at SS / -4.6 ps at FF (11 endpoints) | `slice_signoff_1` |
 | Slice DRC / LVS / router markers | clean | 0 / pass / 4 M4 spacing markers | `slice_signoff_1` |
 | Cells at first synthesis, slice | about 23,000 (at most 69,000 by the size check) | 33,673 at `CTX_PER_SLICE` = 4 | `slice_cell_counts` |
