@@ -657,3 +657,237 @@ testbench, as the table below gives.
      - Specification. The plan, section 5.3, gives eight credits in the loop
        and one in reserve, and the interface specification, section 6.4,
        gives the lag of ``HOST_LINES``.
+
+6 Review of the host skid entry enables and the top pins in the gaps
+====================================================================
+
+Two changes were reviewed before they were built. In the host port, the
+clock gate of each of the eight skid FIFO entries takes
+``in_valid & (write_q == i)`` instead of ``push & (write_q == i)``, so the
+entry at the write pointer takes every arriving line whether it is pushed
+or not, and no entry enable depends on ``host_ready``. In ``top_grt_1``
+those enables were up to 164.1 ps short. At the top, every pin of the
+north and south edges moves over a gap with no slice under it, on M7 and
+clear of the top's M7 straps, because global route gave M7 over a slice no
+capacity. The table below gives the pins of each gap after the change. The
+free tracks are those of M7 from 1 um inside each end of the gap, with
+every track under a strap or within 0.2 um of one left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 27 27 12
+
+   * - Gap
+     - x (um)
+     - North edge
+     - South edge
+     - Free tracks
+   * - west strip
+     - 0 to 39.744
+     - chains of slice 0 (8)
+     - chains of slice 4 (8)
+     - 487
+   * - channel 1
+     - 216.918 to 226.368
+     - chains of slice 1 (8)
+     - chains of slice 5 (8)
+     - 88
+   * - channel 2 (centre)
+     - 403.542 to 412.992
+     - ``ring_in_valid``, ``ring_in_frame``, ``ring_clk``, ``ring_rst_n``
+       (67)
+     - ``core_clk``, ``core_rst_n``, ``scan_en``, chains 32 to 35 (11)
+     - 102
+   * - channel 3
+     - 590.166 to 599.616
+     - ``ring_out_valid``, ``ring_out_frame`` (65), chains of slice 2 (8)
+     - chains of slice 6 (8)
+     - 88
+   * - east strip
+     - 776.790 to 817.344
+     - chains of slice 3 (8)
+     - chains of slice 7 (8)
+     - 500
+
+The table lists what the review found, E1 to E3 for the host port and E4
+to E9 for the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 46 9 40
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+   * - E1
+     - None found. Cases worked: a line that bypasses the FIFO (``out_free``
+       high, FIFO empty) is written into the entry at ``write_q``, which is
+       not valid because no entry is, and ``write_q`` does not move, so the
+       next push writes the same entry again before any read. Whenever the
+       FIFO holds a line, ``push`` equals ``in_valid``, so the enable is the
+       old one in a push, a pop, a push with a pop, a host stall of any
+       length and a full FIFO. In a full FIFO ``write_q`` equals ``read_q``
+       and a line is taken only with a pop (``a_fifo_overflow``), in which
+       the old head is loaded into the output register at the same edge as
+       before. The output register reads ``fifo_line[read_q]`` only while
+       the FIFO is not empty, and that entry was last written by its own
+       push, so ``out_line_q`` and ``host_data`` equal those of the
+       committed RTL in every cycle, also while ``host_valid`` is low or
+       held. Reset clears the pointers and valid bits but not the entries,
+       and the first line after reset bypasses or is pushed into entry 0
+       before entry 0 is read. With ``open_next`` low the lines leave and
+       are dropped as before. The drain marks ``fifo_old_q`` and
+       ``out_old_q`` follow ``push``, ``take_fifo``, ``take_in`` and
+       ``mark_event`` as before, and the enable feeds neither. A write that
+       is not a push sets no valid bit and no old mark, so ``DRAIN`` is
+       unchanged. The new enable comes from ``write_q`` and ``in_valid``,
+       which is the ``valid_q`` register of the east merge.
+
+       Runs. The twelve testbench runs pass on the changed RTL with its
+       assertions. A simulation of the committed and the changed host port
+       side by side, from the same random inputs, compared every output at
+       every edge. Ten seeds of a million cycles kept within the nine
+       places, ten added resets of one to five cycles and ``open_next`` low
+       for one to seven cycles, and five overran the nine places with the
+       assertions off. No output differed. Each run had 82,000 to 120,000
+       writes that were not pushes, and each run within the nine places
+       about 50,000 pushes into a full FIFO. A k-induction proof
+       (SymbiYosys, Yices) of the two versions with 16-bit lines and the
+       clock gates modelled as enables, assuming that no line is pushed
+       into a full FIFO without a pop, shows equal outputs and equal state,
+       and its cover points are reached. A variant that clocks the entry at
+       ``write_q`` in every cycle fails it at step 11.
+     - none
+     - None
+   * - E2
+     - ``u_out_gate`` keeps the enable ``out_free = ~out_valid_q |
+       host_ready``. In ``top_grt_1`` it was 99.1 ps short (arrival
+       1,430.0 ps against 1,331.0 ps) for the same reason as the entry
+       gates, since it drives the 608 flops of the output register and is
+       clocked about 230 ps before them. The change takes ``host_ready``
+       out of eight of the nine short enables, and the ninth still misses
+       setup at 909 ps. Its path keeps the 365 ps input delay, the wire
+       from the east edge and the early gate clock, and only the fanout of
+       ``host_ready`` becomes smaller.
+     - serious
+     - Let ``host_ready`` meet the output register at the flops' own clock.
+       The register can be 608 ungated flops with a two-input multiplexer
+       that keeps the line unless ``out_free`` is high, which gains the
+       230 ps less the multiplexer and the buffering of ``out_free`` to 608
+       selects. It can also take eight gates of 76 flops each, each clocked
+       nearer to its flops. Both keep ``host_data`` unchanged while
+       ``host_valid`` is high and ``host_ready`` low. The fix is built with
+       the entry enables and measured by the next clock tree run.
+   * - E3
+     - At one line a cycle with ``host_ready`` high, as in the steady window
+       of ``workload``, every line bypasses the FIFO, and the old enables
+       clocked no entry. The new enable clocks the entry at ``write_q`` for
+       every line, 608 flops and the branch below its gate, as many as the
+       output register. The clocked flops of the host port about double in
+       that traffic.
+     - minor
+     - None for function. The logic power of the IR analysis (the plan,
+       section 8) is taken from the ``workload`` activity of the changed
+       RTL. A condition from registers, such as ``out_valid_q`` or a FIFO
+       that is not empty, would spare the entries only at part rate, since
+       ``out_valid_q`` is high in every cycle at full rate.
+   * - E4
+     - The 65 ring outputs and the chains of slice 2 enter the spine from
+       channel 3 at x 591.2 to 598.6 um, and the chains of slice 6 from the
+       south. In ``top_grt_1`` the spine between x 550 and 650 um held 867
+       of its 868 tiles of overflow. The ring node takes the ring inputs
+       from channel 2, so the ring outputs run about 180 um west along the
+       spine, the last 40 um inside that region, unless the placer pulls
+       the node's output registers east into it. The 16 chain nets of
+       slices 2 and 6 cross the same 40 um to their pins at x 501 um.
+       Before the change every ring net stayed within 30 um of the centre.
+     - minor
+     - Put the ring outputs and the chains of slice 1 in channel 1 (73 pins
+       on 88 free tracks, as channel 3 has now), where the rest of the
+       spine had one tile of overflow, and the chains of slices 2 and
+       6 in channel 2 beside their column (75 pins on 102 tracks north, 19
+       south). Channel 3 then carries no pin, and the floorplan check
+       accepts the assignment.
+   * - E5
+     - ``ring_clk`` stands at x 411.856 um, on the track next to
+       ``ring_in_frame[0]`` (411.792 um) and two tracks from ``ring_rst_n``,
+       so the clock starts its 189 um run down channel 2 at 32 nm from a
+       frame bit. The frame bits are launched by the neighbouring node on
+       ``ring_clk``, so they switch just after its edges, which is when
+       coupling disturbs the clock most. Before the change the ring pins
+       stood about six tracks apart. ``core_clk`` has 0.64 um to its nearest
+       neighbour.
+     - minor
+     - Keep two free tracks on each side of ``ring_clk`` in channel 2,
+       which has 35 tracks to spare, or route it with a double-spacing
+       rule.
+   * - E6
+     - The plan, section 9.4, and finding R10 count a pin at two tracks. In
+       channel 2 the 67 north pins share 102 free M7 tracks, with 31 pairs
+       on neighbouring tracks, and in channel 3 the 73 north pins share 88,
+       with 55 such pairs. At two tracks a pin those channels hold 51 and 45
+       pins. The change relies on one M7 track a pin, which no route has
+       tried yet.
+     - minor
+     - Over a gap M5 is free as well. Alternate pins of the crowded
+       channels can go on M5, clear of the top's M5 straps, which gives
+       every pin two tracks of its layer. Otherwise the plan states one M7
+       track a pin and the detailed route of the next run confirms pin
+       access.
+   * - E7
+     - At the last commit the plan (the pin table of section 7.2, the north
+       edge of section 9.4 and the scan row of section 9.5, "top scan pin
+       to the north row"), the fix of R10 and the integration notes
+       (section 6) give the old placement. After the change the north edge
+       carries 164 pins, the 132 ring pins and the 32 scan ports of slices
+       0 to 3, and the south edge 43, so the chip's scan wiring must reach
+       chains 0 to 15 at the north edge.
+     - minor
+     - Restate all of them with the sides and gaps of the change. The
+       plan, section 9.5, can keep its 570 ps scan budget (E9).
+   * - E8
+     - The floorplan check (``scripts/check_top_floorplan.py``) no longer
+       checks where the ring pins, ``core_clk``, ``core_rst_n``,
+       ``scan_en`` and chains 32 to 35 stand beyond "not over a slice",
+       where it held them within 40 um of the centre before, and it does
+       not check that a pin is clear of the M7 straps. With the pins of
+       the change written into the placed DEF of the committed pins the
+       check passes, and it fails that DEF as it stands. It also passes
+       with ``core_clk`` at x 20 um of the south edge, 388 um from its
+       place, with ``ring_out_valid`` and ``ring_out_frame[0]`` in the west
+       strip and ``ring_clk`` in the east strip, and with ``scan_in[8]``
+       under the M7 strap at x 591.68 to 592.22 um.
+     - minor
+     - Check each of these pins against the gap that ``pins.tcl`` gives it,
+       and every M7 pin for 0.2 um of clearance from a strap, with a
+       negative case for each.
+   * - E9
+     - None found. Cases worked: each gap holds its pins (first table). A
+       channel carries only the nets of its pins and the grid, because every
+       slice port faces the spine and the channel blockages keep cells out,
+       and a 9.45 um channel offers 262 M3, 196 M5 and 147 M7 vertical
+       tracks before straps and the 0.15 adjustment, against at most 73
+       nets. The longest scan wire is 318 um, for slices 3 and 7 from the
+       east strip (x up to 816.3 um) along 189 um of strip and the spine to
+       their pins at x 687.6 um. At 0.75 ps/um that is 239 ps, and 421 ps
+       with the port's 182 ps, within the budget of 570 ps planned for
+       508 um. The other slices need 278 to 316 um. ``into_spine.tcl``
+       moves a port buffer placed at a channel pin to the spine edge, so
+       189 um of channel is one unrepeated segment of about 25 ps on M7 or
+       76 ps on M3 with the platform's layer resistance and capacitance,
+       less than the 142 ps that 0.75 ps/um gives that length. The ring
+       outputs need about 375 um and the inputs about 200 um against 5 ns on
+       each side at 100 MHz, and the hold of the ring inputs is set by the
+       ``ring_clk`` tree (369 ps in ``top_grt_1``), not by the pins.
+       ``core_clk`` moves from x 409.168 to 407.760 um and ``ring_clk`` from
+       408.976 to 411.856 um, each within channel 2, so the trees keep their
+       roots. The pins of the strips start 1 um from the die corners, and
+       the west and east edge pins stop 2 um from them.
+     - none
+     - None
+
+No layout stage was run for this review. Global and detailed route of the
+new pins, pin access on neighbouring M7 tracks, and the clock tree with the
+new entry enables are left to the next top run. The side-by-side
+simulation and the proof of E1 are not part of the testbench.
