@@ -23,7 +23,7 @@ interface specification.
 2 Clocks
 ========
 
-The block has two clocks, both driven at the south edge (``core_clk``) and
+The block has two clocks, driven at the south edge (``core_clk``) and the
 north edge (``ring_clk``) of the top.
 
 .. list-table::
@@ -120,12 +120,14 @@ the sides.
      - 610
      - 365 ps
    * - north
-     - ``ring_*``, over about 60 um above the centre
-     - 132
-     - 5 ns
+     - ``ring_*`` and the chains of slices 0 to 3, over the gaps between
+       slices
+     - 164
+     - 5 ns, 20%
    * - south
-     - ``core_clk``, ``core_rst_n``, ``scan_*``
-     - 75
+     - ``core_clk``, ``core_rst_n``, ``scan_en``, the top's chains and the
+       chains of slices 4 to 7, over the gaps between slices
+     - 43
      - 455 ps, 20%
 
 Each budget is the part of the cycle outside the block and applies to every

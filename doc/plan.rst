@@ -775,16 +775,55 @@ The pins are placed by edge as the table shows.
      - 610
      - spread along the whole edge
    * - north
-     - ``ring_*``
-     - 132
-     - about 60 um above the two centre columns, reaching the spine on M7
+     - ``ring_*``, chains of slices 0 to 3
+     - 164
+     - over the gaps between slices, as the second table shows
    * - south
-     - ``core_clk``, ``core_rst_n``, ``scan_*``
-     - 75
-     - spread below the two centre columns
+     - ``core_clk``, ``core_rst_n``, ``scan_en``, top chains, chains of
+       slices 4 to 7
+     - 43
+     - over the gaps between slices, as the second table shows
 
-The ring pins were first placed over the 10 um centre channel, which holds
-too few positions (the design review, finding R10).
+The slice rows reach the north and south die edges, and global route gives
+M7 over a slice no capacity (runs ``top_grt_1`` and ``top_grt_probe_3``). A
+pin of these edges therefore stands over a gap with no slice under it, the
+west strip, one of the three channels or the east strip, and its net runs
+along the gap to the spine. Each slice's four chains leave through the gap
+beside its column on the edge that its row touches. The table gives the
+pins of each gap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Gap
+     - North edge
+     - South edge
+   * - west strip
+     - chains of slice 0
+     - chains of slice 4
+   * - channel 1
+     - ``ring_out_*`` (65), chains of slice 1
+     - chains of slice 5
+   * - channel 2 (centre)
+     - ``ring_in_*``, ``ring_rst_n`` (66), chains of slice 2
+     - ``core_clk``, ``core_rst_n``, ``scan_en``, chains 32 to 35, chains
+       of slice 6
+   * - channel 3
+     - ``ring_clk``
+     - none
+   * - east strip
+     - chains of slice 3
+     - chains of slice 7
+
+Channel 3 meets the spine where the east merge crowds it, so it carries
+only ``ring_clk``, which so also runs apart from the frame bits. Alternate
+pins of a gap are on M7 and M5, two tracks apart on each layer and clear
+of the top's straps. The ring pins were first placed over the centre
+channel alone, which holds too few positions (the design review, finding
+R10), and then over 60 um above the two centre columns, where they could
+not leave the die. They are now split over two channels (findings E4 to
+E6).
 
 8 Power grid
 ============
@@ -979,8 +1018,11 @@ tracks (96 nm) per pin.
      - 123 um
 
 At the top the west edge needs 86.5 um for its 901 pins at two M4 tracks
-each, the east edge 58.6 um for 610, and the north edge 12.7 um for the 132
-ring pins at two M5 tracks. Every group fits with room to spread it.
+each and the east edge 58.6 um for 610. The north and south pins stand over
+the gaps between slices (section 7.2), with alternate pins on M7 and M5 at
+two tracks each. The fullest gap, the centre channel of the north edge,
+takes 74 pins in 7.45 um, where M7 and M5 give about 48 and 67 free
+positions at two tracks. Every group fits with room to spread it.
 
 9.5 Port budgets
 ----------------

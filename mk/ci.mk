@@ -35,7 +35,7 @@ TOP_SYNTH_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
 
 .PHONY: ci-layout-top
 ci-layout-top: slice-abstract
-	$(MAKE) top-synth
+	$(MAKE) top-synth TOP_VIEWS=$(BUILD)/flow_slice/abstract
 	$(PYTHON) scripts/check_withdrawn.py $(TOP_SYNTH_NETLIST)
 	signoff run signoff/rob_top.toml --early $(TOP_SYNTH_NETLIST) -j $(CI_CORES) \
 	  --out $(CI_DIR)/signoff_top_early

@@ -9,8 +9,9 @@ TOP_RESULTS  := $(TOP_DIR)/results/asap7/rob_top/base
 TOP_REPORTS  := $(TOP_DIR)/reports/asap7/rob_top/base
 TOP_LOGS     := $(TOP_DIR)/logs/asap7/rob_top/base
 
-# Slice views; an estimate folder can stand in while the abstract is missing
-TOP_VIEWS    ?= $(BUILD)/flow_slice/abstract
+# Slice views: the routed slice's by default, or the placed slice's abstract
+# (TOP_VIEWS=$(BUILD)/flow_slice/abstract) for an early top
+TOP_VIEWS    ?= $(BUILD)/views
 TOP_LIBS     := $(TOP_DIR)/views
 
 # The early abstract has no clock tree inside. Its Liberty is read with the
@@ -88,10 +89,17 @@ $(eval $(call top_key,cts,$(TOP_STAMP)/place.key,\
   flow/top/cts_pre.tcl flow/top/cts_post.tcl,|Clock tree|))
 $(eval $(call top_key,grt,$(TOP_STAMP)/cts.key,\
   flow/top/grt_pre.tcl,|Global route|))
+$(eval $(call top_key,route,$(TOP_STAMP)/grt.key,,|Detailed route|))
+$(eval $(call top_key,final,$(TOP_STAMP)/route.key,flow/top/layer_rc.tcl,|Reports|))
 
 # ============================================================================
 # Slice Liberty
 # ============================================================================
+
+ifeq ($(abspath $(TOP_VIEWS)),$(abspath $(BUILD)/views))
+$(addprefix $(TOP_VIEWS)/rob_slice,.lef .gds _ss.lib _tt.lib _ff.lib): $(SLICE_STAMP)/views.done
+	@test -f $@
+endif
 
 $(TOP_LIBS)/rob_slice_%.lib: $(TOP_VIEWS)/rob_slice_%.lib flow/top/slice_views.py
 	@mkdir -p $(@D)
@@ -102,13 +110,15 @@ $(TOP_LIBS)/rob_slice_%.lib: $(TOP_VIEWS)/rob_slice_%.lib flow/top/slice_views.p
 # Stages
 # ============================================================================
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
 
 top-synth:     $(TOP_STAMP)/synth.done
 top-floorplan: $(TOP_STAMP)/floorplan.done
 top-place:     $(TOP_STAMP)/place.done
 top-cts:       $(TOP_STAMP)/cts.done
 top-grt:       $(TOP_STAMP)/grt.done
+top-route:     $(TOP_STAMP)/route.done
+top-final:     $(TOP_STAMP)/final.done
 
 $(TOP_STAMP)/synth.done: $(TOP_STAMP)/synth.key
 	rm -f $@
@@ -145,6 +155,19 @@ $(TOP_STAMP)/grt.done: $(TOP_STAMP)/grt.key $(TOP_STAMP)/cts.done
 	$(TOP_ORFS) do-5_1_grt
 	touch $@
 
+$(TOP_STAMP)/route.done: $(TOP_STAMP)/route.key $(TOP_STAMP)/grt.done
+	rm -f $@
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# Fill, the final database, netlist and report, then the GDS with the
+# slice's GDS merged in
+$(TOP_STAMP)/final.done: $(TOP_STAMP)/final.key $(TOP_STAMP)/route.done
+	rm -f $@
+	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(TOP_ORFS) do-gds
+	touch $@
+
 # ============================================================================
 # Clock trees
 # ============================================================================
@@ -175,8 +198,10 @@ top-floorplan-check: $(TOP_CHECK)/rob_top_place.def
 	$(PYTHON) scripts/check_top_floorplan.py $< $(TOP_CHECK_ARGS)
 
 # Each fault is made from the placed DEF and must fail: slice 4 turned to R0
-# in the south row, slice 3 moved 5 um east so its channel is 15 um wide, and
-# scan_in[0] of slice 0 moved to the centre of the south edge.
+# in the south row, slice 3 moved 5 um east so its channel is 15 um wide,
+# scan_in[0] of slice 0 moved to x 408 um (the centre channel),
+# ring_in_frame[0] moved over slice 1 and onto a strap, and core_clk moved
+# to the west strip.
 top-floorplan-check-negative: $(TOP_CHECK)/rob_top_place.def
 	sed -E '/^ *- u_slice4 /s/\) FS ;/) N ;/' $< > $(TOP_CHECK)/bad_orient.def
 	! $(PYTHON) scripts/check_top_floorplan.py $(TOP_CHECK)/bad_orient.def $(TOP_CHECK_ARGS)
@@ -185,6 +210,12 @@ top-floorplan-check-negative: $(TOP_CHECK)/rob_top_place.def
 	awk '$$2 == "scan_in[0]" && $$3 == "+" { pin = 1 } pin && $$1 == "+" && $$2 == "FIXED" { $$4 = 408000; pin = 0 } { print }' \
 	  $< > $(TOP_CHECK)/bad_scan_pin.def
 	! $(PYTHON) scripts/check_top_floorplan.py $(TOP_CHECK)/bad_scan_pin.def $(TOP_CHECK_ARGS)
+	awk '$$2 == "ring_in_frame[0]" && $$3 == "+" { pin = 1 } pin && $$1 == "+" && $$2 == "FIXED" { $$4 = 300000; pin = 0 } { print }' \
+	  $< > $(TOP_CHECK)/bad_ring_pin.def
+	! $(PYTHON) scripts/check_top_floorplan.py $(TOP_CHECK)/bad_ring_pin.def $(TOP_CHECK_ARGS)
+	awk '$$2 == "core_clk" && $$3 == "+" { pin = 1 } pin && $$1 == "+" && $$2 == "FIXED" { $$4 = 20000; pin = 0 } { print }' \
+	  $< > $(TOP_CHECK)/bad_clock_pin.def
+	! $(PYTHON) scripts/check_top_floorplan.py $(TOP_CHECK)/bad_clock_pin.def $(TOP_CHECK_ARGS)
 	@echo "top-floorplan-check-negative: every bad input failed as expected"
 
 # ============================================================================

@@ -15,7 +15,5 @@ signoff-slice: slice-views
 	signoff run signoff/rob_slice.toml --record -j $(SIGNOFF_CORES)
 
 .PHONY: signoff-top
-# The top's flow ends at global route so far, so this run fails on the
-# missing routed database and GDS until the flow reaches them.
-signoff-top: signoff-slice top-grt
+signoff-top: signoff-slice top-final
 	signoff run signoff/rob_top.toml --record -j $(SIGNOFF_CORES)

@@ -48,7 +48,6 @@ module rob_host_port (
   logic                       take_fifo;
   logic                       take_in;
   logic                       push;
-  logic                       out_clk;
   logic [ENTRIES-1:0]         entry_clk;
 
   assign in_line = {in_data, in_addr, in_meta};
@@ -86,16 +85,14 @@ module rob_host_port (
     end
   end
 
-  // output register line, loads whenever it is free
-  rob_clock_gate u_out_gate (
-    .clk       (clk),
-    .enable    (out_free),
-    .scan_en   (scan_en),
-    .gated_clk (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    out_line_q <= fifo_empty ? in_line : fifo_line[read_q];
+  // Output register line, loads whenever it is free. Its enable comes from
+  // host_ready, so the register takes a hold multiplexer on the free-running
+  // clock: a clock gate for it is clocked about 230 ps ahead of its 608
+  // flops, and its enable was 99 ps short in the top clock tree run.
+  always_ff @(posedge clk) begin
+    if (out_free) begin
+      out_line_q <= fifo_empty ? in_line : fifo_line[read_q];
+    end
   end
 
   // skid FIFO state
@@ -126,11 +123,18 @@ module rob_host_port (
     end
   end
 
-  // skid FIFO entries, each clocked only when written
+  // skid FIFO entries. The entry at the write pointer takes every arriving
+  // line, whether or not it is pushed: that entry holds no line unless the
+  // FIFO is full, and a full FIFO takes a line only in a cycle in which its
+  // head leaves (checked by a_fifo_overflow), when the old head is read out
+  // at the same edge. A line that bypasses to the output register leaves
+  // the entry written but not valid. The enable so comes from registers
+  // only, not from host_ready (top clock tree run: the enable was 164 ps
+  // short from host_ready through six levels of logic).
   for (genvar i = 0; i < ENTRIES; i++) begin : gen_entry
     rob_clock_gate u_entry_gate (
       .clk       (clk),
-      .enable    (push & (write_q == 3'(i))),
+      .enable    (in_valid & (write_q == 3'(i))),
       .scan_en   (scan_en),
       .gated_clk (entry_clk[i])
     );

@@ -9,8 +9,8 @@ import sys
 
 ASPECT      = (1.8, 2.2)
 CHANNEL_MAX = 10.0
+STRIP_MAX   = 40.0
 LAYERS      = ("M2", "M7")
-RING_SPAN   = 80.0
 
 SIDES = [
     ("mc_",   "west"),
@@ -20,6 +20,28 @@ SIDES = [
     ("core_", "south"),
     ("scan_", "south"),
 ]
+
+STRAP_CLEAR = 0.15
+
+# Gaps of the north and south pins, numbered west to east from the west
+# strip (0) to the east strip (4). A slice's chains leave through a gap
+# beside its column, on the edge that its row touches.
+GAPS = {
+    "north": [(r"ring_out_.*", 1), (r"ring_in_.*|ring_rst_n", 2), (r"ring_clk", 3)],
+    "south": [(r"core_clk|core_rst_n|scan_en|scan_(in|out)\[3[2-5]\]", 2)],
+}
+SLICE_GAP = {0: 0, 1: 1, 2: 2, 3: 4, 4: 0, 5: 1, 6: 2, 7: 4}
+
+
+def expected_gap(name, edge):
+    chain = re.fullmatch(r"scan_(?:in|out)\[(\d+)\]", name)
+    if chain and int(chain.group(1)) < 32:
+        index = int(chain.group(1)) // 4
+        return SLICE_GAP[index] if edge == ("north" if index < 4 else "south") else None
+    for pattern, gap in GAPS[edge]:
+        if re.fullmatch(pattern, name):
+            return gap
+    return None
 
 ORIENT = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY",
           "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
@@ -61,7 +83,15 @@ def read_def(path):
                      (float(place.group(1)) / units, float(place.group(2)) / units) if place else None))
 
     wires = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", section("NETS")))
-    return die, components, pins, wires
+
+    # upright supply stripes: layer, centre x and width in um
+    stripes = []
+    for layer, width, x1, x2 in re.findall(
+            r"(?:ROUTED|NEW)\s+(M\d+)\s+(\d+)\s+\+\s+SHAPE\s+STRIPE\s+\(\s*(-?\d+)\s+-?\d+\s*\)\s+\(\s*(-?\d+|\*)\s+",
+            section("SPECIALNETS")):
+        if x2 == "*" or x2 == x1:
+            stripes.append((layer, float(x1) / units, float(width) / units))
+    return die, components, pins, wires, stripes
 
 
 def slice_size(lef):
@@ -92,7 +122,7 @@ def main():
     args = parser.parse_args()
 
     failures = Failures()
-    die, components, pins, wires = read_def(args.def_file)
+    die, components, pins, wires, stripes = read_def(args.def_file)
     width, height = slice_size(args.lef)
     die_x, die_y = die[2] - die[0], die[3] - die[1]
 
@@ -141,10 +171,16 @@ def main():
              and any(box[0] <= x < box[2] and box[1] <= y < box[3] for box in blocked)]
     failures.check(not stray, f"{len(stray)} cells over the slice rows, first {stray[:3]}")
 
+    # gaps with no slice under them, west to east: strip, channels, strip
+    gaps = []
+    if len(north) == 4:
+        edges = [die[0]] + [v for _, _, x, _, _ in north for v in (x, x + width)] + [die[2]]
+        gaps = list(zip(edges[0::2], edges[1::2]))
+    failures.check(len(gaps) == 5, "the north row does not give five gaps")
+
     # pin sides and layers
     low, high = config_layers(args.config)
     failures.check((low, high) == LAYERS, f"routing layers {low}-{high} in {args.config}, expected M2-M7")
-    centre = die[0] + die_x / 2
     for name, layer, place in pins:
         side = next((s for prefix, s in SIDES if name.startswith(prefix)), None)
         failures.check(side is not None, f"pin {name} matches no interface prefix")
@@ -154,19 +190,28 @@ def main():
         x, y = place
         distance = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
         found = min(distance, key=distance.get)
-        failures.check(found == side, f"pin {name} is on the {found} edge, expected {side}")
+        chain = re.fullmatch(r"scan_(?:in|out)\[(\d+)\]", name)
+        if not chain or int(chain.group(1)) >= 32:
+            failures.check(found == side, f"pin {name} is on the {found} edge, expected {side}")
         failures.check(layer_number(LAYERS[0]) <= layer_number(layer) <= layer_number(LAYERS[1]),
                        f"pin {name} on {layer}, outside M2-M7")
-        chain = re.fullmatch(r"scan_(?:in|out)\[(\d+)\]", name)
         if chain and int(chain.group(1)) < 32:
             index = int(chain.group(1)) // 4
-            column = slices.get(index % 4)
-            if column:
-                failures.check(column[2] <= x <= column[2] + width,
-                               f"pin {name} at x {x:.1f} is not under the column of slice {index}")
-        elif side in ("north", "south"):
-            failures.check(abs(x - centre) <= RING_SPAN / 2,
-                           f"pin {name} at x {x:.1f} is not over the two centre columns")
+            want = "north" if index < 4 else "south"
+            failures.check(found == want, f"pin {name} of slice {index} is on the {found} edge, expected {want}")
+        if found in ("north", "south"):
+            # The slice rows reach the north and south edges: a pin there
+            # stands over the gap that the plan gives it, never over a slice.
+            over = [i for i, (_, _, sx, _, _) in slices.items() if sx < x < sx + width]
+            failures.check(not over, f"pin {name} at x {x:.1f} stands over slice {over[0] if over else ''}")
+            want = expected_gap(name, found)
+            inside = [i for i, (low, high) in enumerate(gaps) if low < x < high]
+            failures.check(want is not None, f"pin {name} has no gap on the {found} edge in the plan")
+            if want is not None and inside:
+                failures.check(inside[0] == want, f"pin {name} at x {x:.1f} is in gap {inside[0]}, expected gap {want}")
+            # clear of the supply stripes of its layer
+            near = [sx for sl, sx, sw in stripes if sl == layer and abs(x - sx) < sw / 2 + STRAP_CLEAR]
+            failures.check(not near, f"pin {name} on {layer} at x {x:.3f} is within {STRAP_CLEAR} um of a strap")
 
     # no signal wire above the top layer
     above = sorted(w for w in wires if layer_number(w) > layer_number(LAYERS[1]) or layer_number(w) < 1)

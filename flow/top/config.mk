@@ -113,6 +113,14 @@ export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_ite
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # ============================================================================
+# Detailed route
+# ============================================================================
+
+# Signals stay on M2 to M7, as in global route. The slice's GDS is merged
+# into the top's; only the final views carry one.
+export ADDITIONAL_GDS = $(wildcard $(TOP_VIEWS)/rob_slice.gds)
+
+# ============================================================================
 # Reports
 # ============================================================================
 

@@ -13,10 +13,22 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
-# Hold is not repaired here. On this tree the gated branches and the delay
+# Setup first, then hold. On this tree the gated branches and the delay
 # chains that hold the registers behind the slices part by about 100 ps at
-# FF, and hold repair ran out of buffers (RSZ-0060 at 11,520).
+# FF, and hold repair with the platform's buffers ran out of its default
+# limit (RSZ-0060 at 11,520 buffers, run top_grt_1). The HB delay cells,
+# which the platform's *xp* pattern bars, are freed for hold repair alone,
+# and the limit is raised; the top's strips and spine have the room.
 repair_timing_helper -setup
+
+set hold_cells [get_lib_cells -quiet {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+if {[llength $hold_cells] == 0} {
+    utl::error FLW 910 "no HB delay cells loaded for hold repair"
+}
+unset_dont_use $hold_cells
+repair_timing_helper -hold -max_buffer_percent 80
+set_dont_use $hold_cells
+
 detailed_placement
 check_placement -verbose
 

@@ -68,7 +68,7 @@ def outline(lef):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("lef")
-    parser.add_argument("what", choices=["die", "core", "slices", "scan_x", "summary"])
+    parser.add_argument("what", choices=["die", "core", "slices", "gaps", "scan_x", "summary"])
     args = parser.parse_args()
     plan = outline(args.lef)
     if args.what == "die":
@@ -78,6 +78,16 @@ def main():
         print("%.3f %.3f %.3f %.3f" % (CORE_MARGIN, CORE_MARGIN, die_x - CORE_MARGIN, die_y - CORE_MARGIN))
     elif args.what == "scan_x":
         print("%.3f" % scan_x(args.lef))
+    elif args.what == "gaps":
+        # the x spans with no slice under them, west to east: the west strip,
+        # the three channels and the east strip
+        width = plan["slice"][0]
+        edges = [0.0]
+        for index, x, y, orient in plan["slices"][:4]:
+            edges += [x, x + width]
+        edges.append(plan["die"][0])
+        for low, high in zip(edges[0::2], edges[1::2]):
+            print("%.3f %.3f" % (low, high))
     elif args.what == "slices":
         for index, x, y, orient in plan["slices"]:
             print("%d %.3f %.3f %s" % (index, x, y, orient))

@@ -22,16 +22,20 @@ proc bits {bus high low} {
     return $names
 }
 
-# M7 straps of pdn.tcl, VDD and VSS in turn: 0.544 um wide, every 5.4 um
-# from 2 um inside the core. A pin track under a strap or within 0.2 um of
-# it has no vertical way out over the slices, where M7 is the only free
-# layer, so such tracks are left out.
+# Straps of pdn.tcl on the pin layers, VDD and VSS in turn every 5.4 um,
+# offsets to the strap's centre from the core edge: M7 0.544 um wide at
+# 2 um, M5 two of 0.12 um at 0.3 and 0.492 um. A pin track under a strap or
+# within 0.2 um of it has no way out on its layer, so such tracks are left
+# out.
 proc strap_free {layer place} {
-    if {$layer ne "M7"} { return 1 }
+    switch $layer {
+        M7      { set centre 2.0;   set half 0.272 }
+        M5      { set centre 0.396; set half 0.156 }
+        default { return 1 }
+    }
     set core  [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
-    set start [expr {$core + 2.0}]
-    set phase [expr {fmod($place - $start + 1000 * 5.4, 5.4)}]
-    return [expr {$phase > 0.544 + 0.2 && $phase < 5.4 - 0.2}]
+    set phase [expr {fmod($place - $core - $centre + 1000 * 5.4 + 2.7, 5.4) - 2.7}]
+    return [expr {abs($phase) > $half + 0.2}]
 }
 
 # Spread pins evenly from one end of a span to the other, each on a free
@@ -95,39 +99,73 @@ set east [concat \
 spread $east east M4 [expr {$die_y - $margin}] $margin 0.012 0.048
 
 # ----------------------------------------------------------------------------
-# North edge: register ring over the two centre columns
+# North and south edges: only above and below the gaps between slices
 # ----------------------------------------------------------------------------
 
-set span 60.0
-set ring [concat \
-    ring_in_valid [ports ring_in_frame*] ring_clk ring_rst_n \
-    ring_out_valid [ports ring_out_frame*]]
-spread $ring north M7 [expr {($die_x - $span) / 2}] [expr {($die_x + $span) / 2}] 0.016 0.064
+# The slice rows reach the north and south die edges, and global route gives
+# M7 over a slice no capacity (runs top_grt_1 and top_grt_probe_3). A net
+# that leaves the die over a slice cannot get out, so every pin of these
+# edges stands over a gap with no slice under it (the west strip, the three
+# channels, the east strip) and runs along the gap to the spine.
+set gaps [exec python3 $::env(TOP_FLOW_DIR)/outline.py $::env(TOP_SLICE_LEF) gaps]
+set gap_margin 1.0
+proc gap_span {index} {
+    global gaps gap_margin
+    set margin $gap_margin
+    set low  [lindex $gaps [expr {2 * $index}]]
+    set high [lindex $gaps [expr {2 * $index + 1}]]
+    return [list [expr {$low + $margin}] [expr {$high - $margin}]]
+}
 
-# ----------------------------------------------------------------------------
-# South edge: clock, reset and scan
-# ----------------------------------------------------------------------------
+# the four scan chains of a slice, inputs then outputs
+proc slice_chains {slice} {
+    set low [expr {4 * $slice}]
+    return [concat [bits scan_in [expr {$low + 3}] $low] [bits scan_out [expr {$low + 3}] $low]]
+}
 
-# Clock, reset, enable and the top's own chains under the two centre columns
+# Gaps 0 to 4 run west to east. Each slice's chains leave through the gap
+# beside its column on the edge that its row touches. The ring inputs take
+# the centre channel and the ring outputs channel 1, as the centre channel
+# alone holds too few positions, and channel 3 is left to ring_clk, away
+# from the frame bits and the crowded east spine. Alternate pins of a gap
+# go on M7 and M5, two tracks apart on each layer.
+set ring_in  [concat ring_in_valid [ports ring_in_frame*] ring_rst_n]
+set ring_out [concat ring_out_valid [ports ring_out_frame*]]
 set centre [concat \
     [bits scan_in 35 34] [bits scan_out 35 34] core_rst_n core_clk scan_en \
     [bits scan_in 33 32] [bits scan_out 33 32]]
-spread $centre south M7 [expr {($die_x - 20.0) / 2}] [expr {($die_x + 20.0) / 2}] 0.016 0.064
 
-# Slice chains under their own column, at the x of the slice's scan pins,
-# so that each runs straight north on M7 over the south row and, for the
-# north row, across the spine.
-set slice_pins [exec python3 $::env(TOP_FLOW_DIR)/outline.py $::env(TOP_SLICE_LEF) slices]
-set scan_pin_x [exec python3 $::env(TOP_FLOW_DIR)/outline.py $::env(TOP_SLICE_LEF) scan_x]
-foreach {index x y orient} $slice_pins {
-    if {$index >= 4} continue
-    set names {}
-    foreach slice [list $index [expr {$index + 4}]] {
-        set low [expr {4 * $slice}]
-        lappend names {*}[bits scan_in [expr {$low + 3}] $low] {*}[bits scan_out [expr {$low + 3}] $low]
+set north [list \
+    0 [slice_chains 0] \
+    1 [concat $ring_out [slice_chains 1]] \
+    2 [concat $ring_in [slice_chains 2]] \
+    3 ring_clk \
+    4 [slice_chains 3]]
+set south [list \
+    0 [slice_chains 4] \
+    1 [slice_chains 5] \
+    2 [concat $centre [slice_chains 6]] \
+    4 [slice_chains 7]]
+
+proc spread_gap {names edge gap} {
+    lassign [gap_span $gap] low high
+    set upper {}
+    set lower {}
+    foreach {even odd} $names {
+        lappend upper $even
+        if {$odd ne ""} { lappend lower $odd }
     }
-    set middle [expr {$x + $scan_pin_x}]
-    spread $names south M7 [expr {$middle - 5.0}] [expr {$middle + 5.0}] 0.016 0.064
+    spread $upper $edge M7 $low $high 0.016 0.064
+    if {[llength $lower]} {
+        spread $lower $edge M5 $low $high 0.012 0.048
+    }
+}
+
+foreach {gap names} $north {
+    spread_gap $names north $gap
+}
+foreach {gap names} $south {
+    spread_gap $names south $gap
 }
 
 # ----------------------------------------------------------------------------
