@@ -346,3 +346,14 @@ slice-abstract: $(SLICE_STAMP)/place.done
 	    > $(SLICE_ABSTRACT)/$$corner.log 2>&1 || { tail -20 $(SLICE_ABSTRACT)/$$corner.log; exit 1; }; \
 	done
 	@ls -l $(SLICE_ABSTRACT)/rob_slice.lef $(SLICE_ABSTRACT)/rob_slice_*.lib
+
+# ============================================================================
+# Outline figures
+# ============================================================================
+
+# Standard-cell and macro area of the routed slice, the outline that 56%
+# utilization gives, and the top outline that follows with 10 um channels
+.PHONY: slice-outline-figures
+slice-outline-figures: $(SLICE_STAMP)/final.done
+	OUTLINE_ODB=$(SLICE_FINAL) OUTLINE_STRIP=40 OUTLINE_CHANNEL=10 OUTLINE_SPINE=60 \
+	  $(SLICE_OPENROAD) flow/slice/outline_figures.tcl | grep '^figure'

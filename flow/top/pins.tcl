@@ -107,14 +107,13 @@ spread $east east M4 [expr {$die_y - $margin}] $margin 0.012 0.048
 # that leaves the die over a slice cannot get out, so every pin of these
 # edges stands over a gap with no slice under it (the west strip, the three
 # channels, the east strip) and runs along the gap to the spine.
-set gaps [exec python3 $::env(TOP_FLOW_DIR)/outline.py $::env(TOP_SLICE_LEF) gaps]
-set gap_margin 1.0
+# The flow sources this file inside a procedure, so the gaps are global.
+set ::gaps [exec python3 $::env(TOP_FLOW_DIR)/outline.py $::env(TOP_SLICE_LEF) gaps]
+set ::gap_margin 1.0
 proc gap_span {index} {
-    global gaps gap_margin
-    set margin $gap_margin
-    set low  [lindex $gaps [expr {2 * $index}]]
-    set high [lindex $gaps [expr {2 * $index + 1}]]
-    return [list [expr {$low + $margin}] [expr {$high - $margin}]]
+    set low  [lindex $::gaps [expr {2 * $index}]]
+    set high [lindex $::gaps [expr {2 * $index + 1}]]
+    return [list [expr {$low + $::gap_margin}] [expr {$high - $::gap_margin}]]
 }
 
 # the four scan chains of a slice, inputs then outputs
