@@ -6,16 +6,16 @@ CI_DIR   := $(BUILD)/ci
 CI_CORES := 4
 
 # ============================================================================
-# Function: lock, design, bench and mutants at both levels
+# Function: lock, design, bench, coverage and mutants at both levels
 # ============================================================================
 
 .PHONY: ci-function-slice ci-function-top
 ci-function-slice:
-	signoff run signoff/rob_slice.toml --only lock,design,bench,mutants -j $(CI_CORES) \
+	signoff run signoff/rob_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
 	  --out $(CI_DIR)/signoff_slice_function
 
 ci-function-top:
-	signoff run signoff/rob_top.toml --only lock,design,bench,mutants -j $(CI_CORES) \
+	signoff run signoff/rob_top.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
 	  --out $(CI_DIR)/signoff_top_function
 
 # ============================================================================

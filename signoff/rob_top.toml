@@ -36,3 +36,41 @@ sdc  = ["constraints/rob_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/rob_top.shift.sdc"]
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+# Register ring crossing: a four-phase request and acknowledge, each through
+# a two-register synchronizer, with address, write flag and data held by the
+# ring side and status and read data held by the core side while they are
+# sampled (the interface specification, ring crossing).
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.cross_req", "u_ring_endpoint.cross_ack"]
+reason = "request into u_ring_endpoint.u_req_sync, acknowledge into u_ring_node.u_ack_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.cross_addr", "u_ring_node.cross_write", "u_ring_node.cross_wdata"]
+reason = "held by the ring side while the request is up; the core side takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_endpoint.cross_status", "u_ring_endpoint.cross_rdata"]
+reason = "held by the core side while the acknowledge is up; the ring side takes them on the synchronized acknowledge"
+
+# The slice stores metadata bits 16:0, and its egress drives bits 31:17 as
+# constant zero, which its timing model leaves without an arc.
+[[crossing]]
+scheme = "static"
+from   = ["u_slice*.eg_meta"]
+reason = "egress metadata bits 31:17 are constant zero in the slice"

@@ -19,7 +19,21 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 # limit (RSZ-0060 at 11,520 buffers, run top_grt_1). The HB delay cells,
 # which the platform's *xp* pattern bars, are freed for hold repair alone,
 # and the limit is raised; the top's strips and spine have the room.
+# The pins of the north and south edges stand over the channels, where no
+# cell can be placed, and the placement estimate gives their runs of about
+# 200 um along a channel some 500 ps (run top_grt_2). Routed on M5 and M7
+# they take about 100 ps, so setup repair here leaves them to global route
+# and sign-off, and the exceptions are taken out again before the SDC is
+# written.
+set edge_inputs  [get_ports {scan_in[*] core_rst_n}]
+set edge_outputs [get_ports {scan_out[*]}]
+set_false_path -setup -from $edge_inputs
+set_false_path -setup -to $edge_outputs
+
 repair_timing_helper -setup
+
+unset_path_exceptions -setup -from $edge_inputs
+unset_path_exceptions -setup -to $edge_outputs
 
 set hold_cells [get_lib_cells -quiet {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 if {[llength $hold_cells] == 0} {
