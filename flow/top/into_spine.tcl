@@ -40,3 +40,36 @@ foreach inst [$block getInsts] {
     }
 }
 utl::report "Moved $moved cells from over the slice rows to the spine"
+
+# A cell on the net of a north or south pin over a channel goes to the
+# spine at the mouth of that channel. Over the slices no horizontal layer is
+# free, so from the far end of a strip such a net cannot reach its channel
+# (run top_grt_2: 7,207 overflow tiles over the slices from ring and scan
+# port buffers placed at the north end of the west strip).
+set die_box [$block getDieArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set pin [$bterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set north [expr {$pin_y >= [$die_box yMax] - 1000}]
+    set south [expr {$pin_y <= [$die_box yMin] + 1000}]
+    if {!$north && !$south} continue
+    lassign $north_row x_min y_min x_max y_max
+    if {$pin_x <= $x_min || $pin_x >= $x_max} continue
+
+    # port buffers and single loads only, not the scan enable's tree
+    if {[llength [$net getITerms]] > 4} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+        lassign [$inst getLocation] x y
+        set height [[$inst getMaster] getHeight]
+        set y [expr {$north ? $spine_high - $height : $spine_low}]
+        $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $y
+        incr moved
+    }
+}
+utl::report "Moved $moved cells of north and south channel pins to the spine"
