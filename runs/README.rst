@@ -98,3 +98,19 @@ core after it.
      - not judged
      - 4
      - 5,769, 57.1%
+   * - ``slice_route_2``, ``59c9194``
+     - detailed route, final report
+     - -0.6 flow
+     - -0.8 flow
+     - not recorded
+     - 0
+     - 0
+     - 5,765, 57.1%
+   * - ``slice_signoff_2``, ``59c9194``
+     - sign-off
+     - -0.56
+     - -0.84
+     - +4.4
+     - not judged
+     - 0
+     - 5,765, 57.1%
