@@ -84,3 +84,11 @@ area of the top's own cells and taps, without the slices. A run marked
      - 868 spine, 10,444 over slices
      - not run
      - 7,806
+   * - ``top_grt_2`` (routed slice views)
+     - clock tree, global route (stopped)
+     - -99.5 after setup repair, -124.4 after hold repair
+     - -8,951 after hold repair
+     - -44.7 (9,940 hold buffers)
+     - 7,207 over slices (fifth iteration)
+     - not run
+     - not recorded
