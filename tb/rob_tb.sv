@@ -481,7 +481,12 @@ module rob_tb;
         host_stretch--;
       end
     endcase
-    if (host_valid && !host_shown) begin
+    // A line that drops without a transfer (the random state before the
+    // reset reaches the host register, or cycles t and t + 1 of a core
+    // reset) was never delivered, so the next line starts a new time.
+    if (!host_valid) begin
+      host_shown = 1'b0;
+    end else if (!host_shown) begin
       host_shown = 1'b1;
       host_shown_at = cycle;
     end
