@@ -13,6 +13,11 @@ SRAM macros) and 27 ps of setup uncertainty, and hold at the fast corner.
 Every figure rests on the typical-only SRAM views and is an estimate. The
 top's runs are listed in ``top_runs.rst``.
 
+``runs/signoff.csv`` is written by ``signoff run ... --record`` from
+``make signoff`` and its parts (``make signoff-slice``, ``make
+signoff-top``). It holds the figures of the last recorded run of each
+level, here the slice's ``slice_signoff_2``.
+
 1 Run table
 -----------
 
