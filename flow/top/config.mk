@@ -106,10 +106,13 @@ export TOP_SDC                = $(TOP_ROOT)/constraints/rob_top.func.sdc
 
 export PRE_GLOBAL_ROUTE_TCL   = $(TOP_FLOW_DIR)/grt_pre.tcl
 
-# The stage keeps its database when overflow remains, so that the
-# congestion map can be read. Repair at global route is left out until the
-# tree holds hold at FF.
-export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The stage keeps its database when overflow remains, and detailed route
+# takes the rest. The overflow in the east spine stays near 900 from the
+# tenth iteration on, and after its last iteration the router drops the
+# clock nets' rules and starts over (run top_route_1), so five iterations
+# are run. Repair at global route is left out until the tree holds hold at
+# FF.
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # ============================================================================
