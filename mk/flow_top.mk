@@ -25,8 +25,10 @@ TOP_LATENCY_ff := 170.9
 TOP_CLOCK_CAP  := 20.3
 endif
 
-# Runs repeat exactly only at a fixed thread count.
-TOP_CORES    := 4
+# Runs repeat exactly only at a fixed thread count. Detailed route has a
+# count of its own.
+TOP_CORES       := 4
+TOP_ROUTE_CORES := 12
 
 # Same list as the slice's, on the command line because the platform
 # overwrites DONT_USE_CELLS
@@ -88,7 +90,7 @@ $(eval $(call top_key,place,$(TOP_STAMP)/floorplan.key,\
 $(eval $(call top_key,cts,$(TOP_STAMP)/place.key,\
   flow/top/cts_pre.tcl flow/top/cts_post.tcl,|Clock tree|))
 $(eval $(call top_key,grt,$(TOP_STAMP)/cts.key,\
-  flow/top/grt_pre.tcl,|Global route|))
+  flow/top/grt_pre.tcl flow/top/grt_stage.tcl,|Global route|))
 $(eval $(call top_key,route,$(TOP_STAMP)/grt.key,,|Detailed route|))
 $(eval $(call top_key,final,$(TOP_STAMP)/route.key,flow/top/layer_rc.tcl,|Reports|))
 
@@ -152,12 +154,13 @@ $(TOP_STAMP)/cts.done: $(TOP_STAMP)/cts.key $(TOP_STAMP)/place.done
 
 $(TOP_STAMP)/grt.done: $(TOP_STAMP)/grt.key $(TOP_STAMP)/cts.done
 	rm -f $@
-	$(TOP_ORFS) do-5_1_grt
+	$(TOP_ORFS) RUN_SCRIPT=$(abspath flow/top/grt_stage.tcl) RUN_LOG_NAME_STEM=5_1_grt run
+	test -f $(TOP_RESULTS)/5_1_grt.odb
 	touch $@
 
 $(TOP_STAMP)/route.done: $(TOP_STAMP)/route.key $(TOP_STAMP)/grt.done
 	rm -f $@
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # Fill, the final database, netlist and report, then the GDS with the

@@ -123,6 +123,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # into the top's; only the final views carry one.
 export ADDITIONAL_GDS = $(wildcard $(TOP_VIEWS)/rob_slice.gds)
 
+# The east spine leaves about 1,100 overflow tiles to detailed route, so its
+# iterations are capped.
+export DETAILED_ROUTE_END_ITERATION = 20
+
 # ============================================================================
 # Reports
 # ============================================================================
