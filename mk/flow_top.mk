@@ -28,7 +28,7 @@ endif
 # Runs repeat exactly only at a fixed thread count. Detailed route has a
 # count of its own.
 TOP_CORES       := 4
-TOP_ROUTE_CORES := 12
+TOP_ROUTE_CORES := 14
 
 # Same list as the slice's, on the command line because the platform
 # overwrites DONT_USE_CELLS

@@ -123,9 +123,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # into the top's; only the final views carry one.
 export ADDITIONAL_GDS = $(wildcard $(TOP_VIEWS)/rob_slice.gds)
 
-# The east spine leaves about 1,100 overflow tiles to detailed route, so its
-# iterations are capped.
-export DETAILED_ROUTE_END_ITERATION = 20
+# First pass: the east spine leaves about 1,100 overflow tiles to detailed
+# route, and one iteration gives the routed database, its GDS and the map of
+# what remains. Antennas are left to a later pass.
+export DETAILED_ROUTE_END_ITERATION  = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
 
 # ============================================================================
 # Reports
