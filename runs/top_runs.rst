@@ -92,3 +92,11 @@ area of the top's own cells and taps, without the slices. A run marked
      - 7,207 over slices (fifth iteration)
      - not run
      - not recorded
+   * - ``top_route_1`` (routed slice views)
+     - global route, detailed route (stopped)
+     - -119.1 after the tree, -300.6 at global route
+     - -14,907 after the tree, -157,617 at global route
+     - -30.0 after the tree, -100.7 at global route
+     - 1,128 (east spine)
+     - 48,178 after the first iteration
+     - not recorded

@@ -12,33 +12,41 @@ metadata, and hosts the register ring node. The core clock is 1.1 GHz
 (909 ps) and the ring clock 100 MHz, on ASAP7 with the released SRAM shapes
 `fakeram7_64x256` and `fakeram7_256x32` (72 macros).
 
-<img src="runs/img/top_place_6.png" width="480" alt="rob_top placed: eight slices in two rows along the spine">
+<img src="runs/img/top_route_1_place.png" width="480" alt="rob_top placed: eight slices in two rows along the spine">
 
-The picture is the placed top of run `top_place_6`: the slices in two rows,
+The picture is the placed top of run `top_route_1`: the slices in two rows,
 the top's own cells in the spine and in the west and east strips.
 
 ## Status
 
-The design is not signed off. Both levels are synthesized at full size and
-placed within the placement target, and the testbench, coverage and mutant
-checks pass at both levels. The slice is routed to GDS with its hand-off
-views, and its first full sign-off run passed 20 checks and failed 8; the
-fixes for its layout misses are in the flow but not yet routed, and each
-miss stands in `signoff/pending`. The top has a first clock tree and a global
-route trial that did not close: after the tree, nine host clock-gate
-enables and one grant miss setup by up to 169 ps, hold is not repaired, and
-global route was stopped with overflow over the slices. The top's routing,
-GDS and sign-off, flat timing and RTL freeze are open. The figures below
-come from the runs named in each row, on commits up to `bda3774`.
+The design is not signed off. The RTL is frozen at `7f951cc`
+(`runs/rtl_freeze.rst`). The slice is routed to GDS with its hand-off
+views (`slice_route_2`), and its sign-off run (`slice_signoff_2`) leaves two
+checks open: setup misses by 0.56 ps on 3 endpoints and 63 pins exceed the
+0.32 ns slew limit by up to 27 ps. DRC, LVS, routing, hold, IR drop, power,
+gate-level simulation, equivalence, coverage and mutants pass. The top
+reached detailed route for the first time (`top_route_1`) with the north
+and south pins over the gaps between slices. Its first iteration left
+48,178 violations, and the run was stopped in the second, so the top has
+no routed database, GDS or full sign-off run.
+At global route it misses setup by 300.6 ps and hold by 100.7 ps, with
+1,128 overflow tiles left in the east spine, where the east merge meets
+the host port. Its tree spreads the top registers over 206 ps at SS, and
+hold repair on the ports then costs setup. Flat timing across both levels
+is not reported yet, since it needs the top's final netlist.
+Every open item stands in `signoff/pending` with its figure. The figures
+below come from the runs named in each row, on commits up to `728fced`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, placed setup WNS / TNS at SS, slice | 909 ps; WNS no worse than -45 ps at placement | +9.4 ps / 0 ps | `slice_place_3` |
 | Core clock, placed setup WNS / TNS at SS, top | 909 ps; WNS no worse than -45 ps at placement | -0.2 ps / -0.2 ps | `top_place_6` |
 | Hold at FF (ideal clocks), slice / top | not negative | +0.1 ps / +0.0 ps | `slice_place_3`, `top_place_6` |
-| Top after the clock tree, setup / hold (trial) | not negative | -169 ps on 10 endpoints / -128 ps at FF, not repaired | `top_grt_1` |
-| Slice routed, sign-off setup / hold | not negative at SS and FF | +9.4 ps at SS / -4.6 ps at FF (11 endpoints) | `slice_signoff_1` |
-| Slice DRC / LVS / router markers | clean | 0 / pass / 4 M4 spacing markers | `slice_signoff_1` |
+| Top after the clock tree and repair, setup / hold | not negative | -119.1 ps (grants to the slices) / -30.0 ps at FF after 4,869 hold buffers | `top_route_1` |
+| Top global route / detailed route | no overflow / clean | 1,128 overflow tiles (east spine) / 48,178 violations after the first iteration, stopped | `top_route_1` |
+| Slice routed, sign-off setup / hold | not negative at SS and FF | -0.56 ps at SS (3 endpoints) / +4.4 ps at FF | `slice_signoff_2` |
+| Slice DRC / LVS / router markers | clean | 0 / pass / 0 | `slice_signoff_2` |
+| Slice slew | at most 0.32 ns | 63 pins over, worst 0.347 ns | `slice_signoff_2` |
 | Cells at first synthesis, slice | about 23,000 (at most 69,000 by the size check) | 33,673 at `CTX_PER_SLICE` = 4 | `slice_cell_counts` |
 | Cells at first synthesis, top | about 15,000 (at most 45,000 by the size check) | 31,846 | `top_place_1` |
 | `CTX_PER_SLICE` | the value in {4, 8, 16} nearest 23,000 cells | 4 (33,673 / 40,845 / 53,918 cells at 4 / 8 / 16) | `slice_cell_counts` |
@@ -47,10 +55,13 @@ come from the runs named in each row, on commits up to `bda3774`.
 | Lines per 1,000 cycles, one slice | at least 500 | 500 | bench `test=one_slice` |
 | Release pick to host port | at most 6 cycles | 6 edges on every slice (RTL assertions); idle release latency 12 cycles west, 13 east | bench `test=latency` |
 | Test-and-set | one cycle | one cycle (pipeline model, bench `dup_window`) | `make model`, bench |
-| Coverage, lines / branches | 90% / 90% | top 99.6% / 99.5%, slice 100% / 100% | `signoff --only coverage` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 26 / 19, slice 27 / 19 | `signoff --only mutants` |
-| SLVT share | at most 35% of cells | slice 4.7%, top 4.6% (placed netlists) | `slice_place_3`, `make slvt-share` |
-| Static IR drop | 3% per rail (top 2%, slice 1%) | slice 0.68% at 48.9 mW; top not run | `slice_signoff_1` |
+| Coverage, lines / branches | 90% / 90% | top 99.7% / 99.6%, slice 100% / 100% | `signoff --only coverage` on `7f951cc`, `slice_signoff_2` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 26 / 19, slice 27 / 19 | `signoff --only mutants` on `7f951cc`, `slice_signoff_2` |
+| SLVT share | at most 35% of cells | slice 4.0% (routed netlist), top not run (no final netlist) | `make slvt-share` |
+| Static IR drop | 3% per rail (top 2%, slice 1%) | slice 0.68% at 49.0 mW; top not run | `slice_signoff_2` |
+| Gate-level runs, slice | every run passes | 24 of 24 | `signoff --only gatesim` after the bench fix |
+| Scan flush, slice / top | every chain | 4 of 4 chains / top not run (no final netlist) | `make scan-flush` |
+| Slice outline at 56% utilization | from the routed layout | 178.8 x 190.8 um (built 177.2 x 189.0 um); top 825.3 x 441.5 um | `runs/rtl_freeze.rst` |
 | Withdrawn SRAM shapes | none in any netlist or DEF | none in the synthesized netlists of both levels | `make ci` (`check_withdrawn.py`) |
 
 The bench, coverage and mutant figures are signoff's own, from
@@ -66,7 +77,7 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It regenerates the test cases from the reference model and compares them,
-runs `signoff run ... --only lock,design,bench,mutants` at both levels, takes
+runs `signoff run ... --only lock,design,bench,coverage,mutants` at both levels, takes
 the slice through global placement with its constraint and floorplan checks,
 synthesizes the top on the slice's abstract, checks both netlists for
 withdrawn SRAM shapes and runs `signoff run --early` at both levels.
@@ -78,9 +89,10 @@ Other targets:
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make model` | checks the two Murphi protocol models (not part of CI) |
 | `make slice-place`, `slice-cts`, `slice-route`, `slice-views` | the slice's flow stages and its hand-off views |
-| `make top-place`, `top-cts`, `top-grt` | the top's flow stages |
+| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | the top's flow stages, on the routed slice's views (`TOP_VIEWS=build/flow_slice/abstract` for an early top) |
+| `make slice-outline-figures` | the slice's cell and macro area, and the outlines at 56% utilization |
 | `make own-checks` | SLVT share, four-state simulation, scan flush and flat timing on the final netlists |
-| `make signoff` | rebuilds both levels, runs `signoff` with `--record` at both levels and the own checks; the top's flow stops at global route, so its run fails until the top is routed |
+| `make signoff` | rebuilds both levels to GDS, runs `signoff` with `--record` at both levels (figures into `runs/signoff.csv`) and the own checks |
 
 Each flow stage reruns when the content of its inputs changes.
 
