@@ -3,10 +3,11 @@
 First top run to detailed route
 ===============================
 
-This run took ``rob_top`` from the placement of ``top_grt_2``'s fix
-(commit ``8f947a8``) through the clock tree and global route into detailed
-route, at four threads and twelve for detailed route, on the views of the
-routed slice of ``slice_route_1`` (the same LEF as ``slice_route_2``).
+This run took ``rob_top`` from the placement of ``top_grt_2``'s fix through
+the clock tree and global route (commit ``8f947a8``) into detailed route
+(commit ``728fced``), at four threads and fourteen for detailed route, on
+the views of the routed slice of ``slice_route_1`` (the same LEF as
+``slice_route_2``).
 Detailed route ran its first iteration in 26 minutes at fourteen threads
 (21 GB) and left 48,178 violations. The cap of one iteration
 (``DETAILED_ROUTE_END_ITERATION = 1``) still let a second iteration start,
