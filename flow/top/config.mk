@@ -123,11 +123,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # into the top's; only the final views carry one.
 export ADDITIONAL_GDS = $(wildcard $(TOP_VIEWS)/rob_slice.gds)
 
-# First pass: the east spine leaves about 1,100 overflow tiles to detailed
-# route, and one iteration gives the routed database, its GDS and the map of
-# what remains. Antennas are left to a later pass.
-export DETAILED_ROUTE_END_ITERATION  = 1
-export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
+# The router's iterations are capped, so that a run that stops converging
+# still ends with a routed database and its GDS. The cap counts from zero.
+export DETAILED_ROUTE_END_ITERATION  = 15
 
 # ============================================================================
 # Reports

@@ -58,6 +58,43 @@ proc pin_x {block port} {
     return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 
+# Flops behind one clock gate stay together in a chain. Their tree branch
+# is clocked well apart from the free registers around them (160 ps at FF
+# in run top_route_1), and every shift step between the two needed hold
+# buffers: 4,180 scan inputs in the host port alone. Within a strip, each
+# gate's flops form a serpentine of their own, in order of their mean x.
+proc clock_net {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
+
+proc strip_order {flops pin_x} {
+    set groups [dict create]
+    foreach entry $flops {
+        dict lappend groups [clock_net [lindex $entry 2]] $entry
+    }
+    set keyed {}
+    dict for {net members} $groups {
+        set sum 0
+        foreach entry $members { incr sum [lindex $entry 0] }
+        lappend keyed [list [expr {$sum / [llength $members]}] $members]
+    }
+    set keyed [lsort -integer -index 0 $keyed]
+    if {abs($pin_x - [lindex $keyed end 0]) < abs($pin_x - [lindex $keyed 0 0])} {
+        set keyed [lreverse $keyed]
+    }
+    set order {}
+    foreach group $keyed {
+        lappend order {*}[serpentine [lindex $group 1] $pin_x]
+    }
+
+    # The first stage of a synchronizer may be metastable, so it never ends a chain
+    if {[string match *meta_q* [[lindex $order end] getName]]} {
+        set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+    }
+    return $order
+}
+
 set core  [lsort -integer -index 0 $core]
 set count [llength $core]
 set chains {}
@@ -65,7 +102,7 @@ for {set strip 0} {$strip < 3} {incr strip} {
     set first [expr {$strip * $count / 3}]
     set last  [expr {($strip + 1) * $count / 3 - 1}]
     set chain [expr {33 + $strip}]
-    dict set chains $chain [serpentine [lrange $core $first $last] [pin_x $block "scan_out\[$chain\]"]]
+    dict set chains $chain [strip_order [lrange $core $first $last] [pin_x $block "scan_out\[$chain\]"]]
 }
 dict set chains 32 [serpentine $ring [pin_x $block "scan_out\[32\]"]]
 
