@@ -891,3 +891,192 @@ No layout stage was run for this review. Global and detailed route of the
 new pins, pin access on neighbouring M7 tracks, and the clock tree with the
 new entry enables are left to the next top run. The side-by-side
 simulation and the proof of E1 are not part of the testbench.
+
+7 Review of the merge halves by slice column
+============================================
+
+A change to ``rob_release_merge`` was reviewed before it was built. Each
+merge forms its OR in two halves, each a net with the ``keep`` attribute,
+one of the previous line with inputs 0 and 2 and one of inputs 1 and 3, and
+ORs the halves into its register. The plan, sections 2.3 and 9.3, gives the
+reason, the 2,560 nets that crossed the spine at x = 600 um in the global
+route of ``top_route_1``. The RTL, the connections of both merges in
+``rob_top``, the plan (sections 2.3, 3.1, 7.2, 9.3, 9.5, 9.6 and 11.2) and
+the records of ``top_grt_1``, ``top_place_3`` and ``top_route_1`` were read,
+and the placed database and the route guides of ``top_route_1`` were
+measured. ``rob_release_merge`` alone and the two merges connected as in
+``rob_top``, with the slices' egress as ports, were synthesized with the
+flow's synthesis steps (slang front end, ``synth -flatten``, ABC with the
+flow's speed script and SS Liberty, ``opt_clean -purge``), once from the
+committed RTL and once from the change. The table gives their cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Synthesis
+     - Cells before
+     - Cells after
+     - Area before (um²)
+     - Area after (um²)
+   * - ``rob_release_merge`` alone
+     - 2,060
+     - 3,180
+     - 302.0
+     - 391.7
+   * - both merges as connected in ``rob_top``
+     - 4,024
+     - 6,264
+     - 588.7
+     - 771.6
+
+The table lists what the review found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 46 9 40
+
+   * - ID
+     - Finding
+     - Severity
+     - Action
+   * - G1
+     - The ``keep`` attribute survives the slang front end, flattening and
+       ``opt_clean -purge``, and the six kept nets of each merge are all in
+       the netlist. It does not hold the grouping through ABC. In the two
+       merges synthesized together, the centre merge and the east half of
+       the east merge come out as intended, one OR2 of the two halves for
+       each register bit. Each bit of the east merge register is instead
+       fed by an OR4x1 of slices 2 and 6, the centre line and the kept east
+       half, and address and metadata are mapped the same way. The kept
+       west half of the east merge, 512 OR3x1 and 96 OR2x2, drives nothing.
+       The flow's floorplan stage runs ``eliminate_dead_logic``, which
+       removes those 608 cells and their nets from this netlist in
+       OpenROAD, so the column 2 half that section 9.3 relies on never
+       reaches placement. Synthesized alone, with ``up_*`` as ports, the
+       module keeps all four halves, so a count of the module alone does
+       not show the loss. The same steps on the committed RTL give one
+       OR5x1 for each bit of the east merge and one OR4x1 for each bit of
+       the centre merge, as the committed top netlist has.
+     - serious
+     - Make the grouping structural. With each half in a module marked
+       ``keep_hierarchy``, the same steps leave 1,216 OR2 gates at the
+       registers, each fed by its own two halves. Constants do not cross a
+       kept module, so a half without a previous line needs a two-input
+       module of its own. Otherwise the three halves whose ``up_*`` is zero
+       build 628 cells each, as many as the east merge's west half. Check
+       the synthesized top before the next layout run, with every bit of
+       both merge registers fed by a gate of its two halves and no kept
+       net left without a load.
+   * - G2
+     - None found. Cases worked: data ORed without gating, and address and
+       metadata gated by each input's own ``eg_valid`` in both halves. The
+       valid register and ``a_one_source`` are unchanged and still take
+       ``up_valid`` and all four ``eg_valid``. In ``u_merge_centre`` inputs
+       0 to 3 are slices 0, 1, 4 and 5, so the halves take slices 0 and 4
+       (column 0) and slices 1 and 5 (column 1). In ``u_merge_east`` they
+       are slices 2, 3, 6 and 7, so the halves take slices 2 and 6 with the
+       centre line (column 2) and slices 3 and 7 (column 3). The
+       synthesized netlist agrees, for example bit 100 of the centre
+       merge's west half reads bit 100 of slices 0 and 4.
+
+       Runs. A Yosys equivalence proof (``equiv_simple`` and
+       ``equiv_induct``) of both merges as connected in ``rob_top``,
+       committed against changed RTL, proves all 10,974 points. A SAT check
+       over four cycles from a zero state, which reaches every state since
+       no merge register feeds back, shows the synthesized netlist of G1
+       equal to the changed RTL, and it fails on a copy with one input
+       moved by one bit. The twelve testbench runs pass on the changed RTL
+       with their assertions, at 1,000 lines per 1,000 cycles in and out
+       and release latencies of 12 and 13 cycles. Verilator's lint of the
+       top gives the same 14 warnings as before. The grouping rests on the
+       order of the concatenations in ``rob_top`` alone, which no check
+       reads.
+     - none
+     - None
+   * - G3
+     - None found for the intended netlist. Before the change the cut just
+       east of column 2 carries the broadcast bus to column 3 (576 bits and
+       the valids of slices 3 and 7), three merge buses of 609 bits and
+       about 100 other wires (section 9.3), about 2,500 in all. The route
+       guides of ``top_route_1`` have 2,568 nets across x = 600 um, 1,673
+       of them on M4 or M6 and 990 on M2. After the change one 608-bit line
+       from the west half and at most three valid wires cross, about 1,290
+       wires or 59% of the 2,187 tracks of M4 and M6. The cut over column 1
+       falls in the same way, from about 1,900 to 1,290, since the centre
+       merge's OR4 gates stood beside column 1 (x = 350 to 399 um) and drew
+       both egress buses of column 0 across it. With
+       the netlist of G1 two lines of 608 bits cross x = 600 um, the east
+       half on its way to an OR4 beside column 2 and that gate's output on
+       its way east. That makes about 1,900 wires, above the 1,859 tracks
+       that the adjustment of 0.15 leaves on M4 and M6.
+     - none
+     - None. The count holds once G1 is fixed.
+   * - G4
+     - The change adds 1,120 cells to each merge, mostly OR2 gates (first
+       table). The 608 dead cells of G1 are among them and are removed at
+       floorplan. The zero ``up_*`` of ``u_merge_centre`` costs nothing in
+       this form. It folds away, its west half maps to OR2 and AO22 gates
+       like the east half, and no tie cell is added. The top's most recent
+       synthesis report counts 31,389 cells, so the top comes to about
+       33,600, against the 31,846 planned in section 9.6 and the 45,000
+       that the size check allows.
+     - minor
+     - None for the change itself. The next synthesis record gives the
+       top's count, and a fix by kept modules keeps the zero ``up_*`` out of
+       its halves (G1).
+   * - G5
+     - None found. At SS without wire, from an input driven by a BUFx4 to
+       the merge register, the module alone takes 36.5 to 40.2 ps for data
+       before the change and 40.9 to 45.7 ps after, and 51.3 to 57.1 ps and
+       49.4 to 66.8 ps for address. From ``eg_valid``, whose 96 gates
+       dominate, it takes 107.1 ps before and 116.8 ps after, and this stays
+       the worst path through the merge. The wire does not grow, because
+       each half's gate moves to the start of the same run from the egress
+       pins to the register, and the resizer buffers the half's output as
+       it buffered the slice's output before. The placed margins of the
+       three merge edges in ``top_place_3`` were 229.1, 306.2 and 274.6 ps.
+     - none
+     - None
+   * - G6
+     - None found. The equivalence checks compare registers and outputs.
+       The change keeps the merge registers and their names, the kept
+       halves are internal nets, and the dead half of G1 is gone from the
+       final netlist. Scan swaps and stitches flops only, and the change
+       adds none. The ``signoff`` mutant check on the changed RTL catches
+       26 of 30 mutants and 19 of 20 in control logic, as on ``7f951cc``.
+       One mutant fell in the merge (bit 61 of ``u_merge_centre.west_addr``
+       inverted) and ``latency`` caught it, and none of the five survivors
+       is in the merge. The slices hold address and metadata at zero while
+       ``eg_valid`` is low, so a mutant that drops one of the gating terms
+       would survive. A later draw may find one among the eight gating
+       terms that the module now writes out, where the loop had two.
+     - none
+     - None
+   * - G7
+     - The plan, section 9.3, says that the OR gates of the east merge sat
+       between the columns and that the cut east of column 2 carried the
+       centre line and two egress buses. In the placed database of
+       ``top_route_1`` the OR5 gates stand at x = 542 to 592 um, beside the
+       egress pins of column 2, so the buses across x = 600 um were those
+       of column 3 and the merged line. The count of 2,560 nets is not in
+       the record of ``top_route_1``. It matches the 2,568 nets that the
+       guides give on all layers, while the 2,187 tracks are those of M4
+       and M6 alone. Section 2.3 says that one line instead of three runs
+       on from each half, which holds only for the east merge's west half.
+       The comment in ``rob_release_merge`` puts the cut east of the
+       centre and names the run, while the plan gives x = 600 um.
+     - minor
+     - Restate the two sentences of section 9.3 and the one of section
+       2.3, add the cut count and how it was taken to the record of
+       ``top_route_1``, and cut the RTL comment down to the grouping by
+       column, leaving the figures to the plan.
+
+No layout stage was run for this review. The whole top was not
+synthesized, so G1 rests on the two merges synthesized as the top connects
+them, and the flow's own netlist must be read after its next synthesis.
+Where each half is placed, and how the global route overflow between x =
+600 and 700 um and on M2 changes, are left to the next top run. Gate-level
+runs, the equivalence checks and the scan flush were not run on a netlist
+with the change, and the kept-module variant of G1 was synthesized but not
+simulated or placed.
