@@ -1080,3 +1080,12 @@ Where each half is placed, and how the global route overflow between x =
 runs, the equivalence checks and the scan flush were not run on a netlist
 with the change, and the kept-module variant of G1 was synthesized but not
 simulated or placed.
+
+The change was built as G1 advises. Each half is a module marked
+``keep_hierarchy`` (``rob_release_pair`` for two slices and
+``rob_release_half`` for two slices and a line), and the centre merge takes
+two pairs. After the flow's synthesis and floorplan of the top, the four
+kept modules hold 628 cells each, and all 1,216 bits of the two merge
+registers are fed by an OR2 of their own merge's two halves, read from the
+floorplan database by a script that was run once and not committed. The
+plan's sections 2.3 and 9.3 and the RTL comment were revised as G7 advises.

@@ -187,7 +187,12 @@ The slice's egress register drives all of ``eg_data``, ``eg_addr`` and
 of its slices without gating and relies on that rule. Address and metadata
 are gated with ``eg_valid``. The west slices merge into a register at the
 spine centre, that result and the east slices merge into a register at the
-east end, and the host output register follows. Since every pick reaches the
+east end, and the host output register follows. Each merge forms its OR in
+two halves by slice column, each a module that synthesis keeps: the
+western column's two slices, joined by the line from the previous merge at
+the east end, and the eastern column's two slices. Placement can then put
+each half beside its slices' egress pins, and one line runs on from each
+half (section 9.3). Since every pick reaches the
 host port after exactly six edges (section 3.1), two picks cannot meet in
 the chain.
 
@@ -976,6 +981,16 @@ wires, about 1,300 horizontal wires in all. The spine is 60 um high.
 
 The long wires fit on M4 and M6 alone, and M2 remains for the local wiring
 of the spine's logic. The top's global route overflow is the measured check.
+
+With the grouping of the merge's OR left to synthesis, the east merge's OR
+gates sat at x = 542 to 592 um, west of column 3, so column 3's two egress
+buses ran west to them beside the broadcast and the host port's traffic, and
+2,560 nets crossed the spine at x = 600 um against the 2,187 tracks of the
+table (run ``top_route_1``, global route). Kept nets alone did not hold the
+grouping, since synthesis rebuilt the east merge's OR from its inputs.
+Each merge therefore ORs its slices by column in kept modules (section 2.3).
+Between columns 2 and 3, the cut then carries one merged line from the
+western half instead of the centre line and two egress buses.
 
 9.4 Pins
 --------

@@ -11,6 +11,8 @@ RTL_TOP_FILES := \
   rtl/rob_ingress_arbiter.sv \
   rtl/rob_ingress_stage.sv \
   rtl/rob_release_arbiter.sv \
+  rtl/rob_release_pair.sv \
+  rtl/rob_release_half.sv \
   rtl/rob_release_merge.sv \
   rtl/rob_host_port.sv \
   rtl/rob_ring_node.sv \

@@ -2,7 +2,9 @@
 // rob_release_merge.sv  AND-OR merge register of slice egress
 // ----------------------------------------------------------------------------
 
-module rob_release_merge (
+module rob_release_merge #(
+  parameter bit LINE_IN = 1'b1
+) (
   input  logic              clk,
   input  logic              rst_n,
 
@@ -35,16 +37,58 @@ module rob_release_merge (
 
   // Slices drive zero egress data while eg_valid is low, and the data is
   // ORed as it comes. Address and metadata carry no such rule and are gated.
-  always_comb begin
-    data_or = up_data;
-    addr_or = up_addr;
-    meta_or = up_meta;
-    for (int s = 0; s < 4; s++) begin
-      data_or = data_or | eg_data[s];
-      addr_or = addr_or | (eg_addr[s] & {64{eg_valid[s]}});
-      meta_or = meta_or | (eg_meta[s] & {32{eg_valid[s]}});
+  //
+  // The OR is formed in two halves by slice column (inputs 0 and 2 west,
+  // 1 and 3 east), each a module that synthesis keeps, so that placement
+  // can put each half beside its slices' egress pins. A line from a
+  // previous merge joins the western half.
+  logic [511:0] west_data;
+  logic [63:0]  west_addr;
+  logic [31:0]  west_meta;
+  logic [511:0] east_data;
+  logic [63:0]  east_addr;
+  logic [31:0]  east_meta;
+
+  generate
+    if (LINE_IN) begin : g_line
+      rob_release_half u_west (
+        .up_data  (up_data),
+        .up_addr  (up_addr),
+        .up_meta  (up_meta),
+        .eg_valid ({eg_valid[2], eg_valid[0]}),
+        .eg_data  ({eg_data[2], eg_data[0]}),
+        .eg_addr  ({eg_addr[2], eg_addr[0]}),
+        .eg_meta  ({eg_meta[2], eg_meta[0]}),
+        .out_data (west_data),
+        .out_addr (west_addr),
+        .out_meta (west_meta)
+      );
+    end else begin : g_no_line
+      rob_release_pair u_west (
+        .eg_valid ({eg_valid[2], eg_valid[0]}),
+        .eg_data  ({eg_data[2], eg_data[0]}),
+        .eg_addr  ({eg_addr[2], eg_addr[0]}),
+        .eg_meta  ({eg_meta[2], eg_meta[0]}),
+        .out_data (west_data),
+        .out_addr (west_addr),
+        .out_meta (west_meta)
+      );
     end
-  end
+  endgenerate
+
+  rob_release_pair u_east (
+    .eg_valid ({eg_valid[3], eg_valid[1]}),
+    .eg_data  ({eg_data[3], eg_data[1]}),
+    .eg_addr  ({eg_addr[3], eg_addr[1]}),
+    .eg_meta  ({eg_meta[3], eg_meta[1]}),
+    .out_data (east_data),
+    .out_addr (east_addr),
+    .out_meta (east_meta)
+  );
+
+  assign data_or = west_data | east_data;
+  assign addr_or = west_addr | east_addr;
+  assign meta_or = west_meta | east_meta;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -226,7 +226,9 @@ module rob_top (
   );
 
   // merge at the centre, west slices
-  rob_release_merge u_merge_centre (
+  rob_release_merge #(
+    .LINE_IN (1'b0)
+  ) u_merge_centre (
     .clk       (core_clk),
     .rst_n     (logic_rst_n),
     .up_valid  (1'b0),

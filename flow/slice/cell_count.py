@@ -17,6 +17,10 @@ try:
 except OSError as error:
     sys.exit(f"cell_count: cannot read {args.report}: {error}")
 
+# With kept modules, the design hierarchy section holds the totals
+if "=== design hierarchy ===" in text:
+    text = text.split("=== design hierarchy ===", 1)[1]
+
 rows = re.findall(r"^\s+(\d+)\s+[\d.E+]+\s+(\w+_ASAP7_75t_\w+|fakeram\w+)\s*$", text, re.M)
 if not rows:
     sys.exit(f"cell_count: no cell table in {args.report}")
@@ -30,7 +34,7 @@ total = sum(counts.values())
 macros = sum(n for kind, n in counts.items() if kind.startswith("fakeram"))
 buffers = counts.get("BUF", 0)
 flops = sum(n for kind, n in counts.items() if kind.startswith(("DFF", "SDF")))
-area = re.search(r"Chip area for module .*?:\s*([\d.]+)", text)
+area = re.search(r"Chip area for (?:top )?module .*?:\s*([\d.]+)", text)
 
 print(f"{args.label:18s} cells {total:6d}  without buffers {total - buffers:6d}  "
       f"flops {flops:5d}  clock gates {counts.get('ICG', 0):3d}  macros {macros}  "
