@@ -131,8 +131,14 @@ class Program:
 
     def base_for(self, ident):
         # The low word starts near its top, so the 64-bit add carries within a few lines.
+        # Bits 57:48 carry the ident, by which the testbench finds a host line's
+        # binding, and bits 63:58 a scramble of it, so that every address bit
+        # toggles across a case's bindings.
+        if ident > 0x3FF:
+            raise ValueError("binding ident %d beyond the testbench's 1,024" % ident)
         low = (0xFFFFF000 + ident * 0x1C4) & MASK32
-        return (ident << 48) | (0x00AB << 32) | low
+        scramble = (ident * 0x25) & 0x3F
+        return (scramble << 58) | (ident << 48) | (0x00AB << 32) | low
 
     def bind(self, slice_index, ctx, group=None, start=None, enable=True):
         if group is None:

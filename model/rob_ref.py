@@ -276,7 +276,7 @@ class RobModel:
             elif segment.key[1] > ctx:
                 raise ModelError("enable takes a group from a higher context within one phase")
         base = (context.regs[BASE_HI] << 32) | context.regs[BASE_LO]
-        binding = self.bindings.get((base >> 48) & 0xFFFF)
+        binding = self.bindings.get((base >> 48) & 0x3FF)
         if binding is None or binding.slice_index != slice_index or binding.ctx != ctx \
                 or binding.base != base or binding.expected:
             raise ModelError("enable of slice %d context %d without a fresh binding" % (slice_index, ctx))

@@ -344,7 +344,8 @@ module rob_tb;
 
   task automatic receive_line(input logic [607:0] line, input longint shown_at);
     int ident;
-    ident = int'(line[607:592]);
+    // address bits 57:48 hold the binding's ident
+    ident = int'(line[601:592]);
     if (!bound[ident])
       fail($sformatf("host line at address %h belongs to no binding", line[607:544]));
     rcv_q[ident].push_back(line);
