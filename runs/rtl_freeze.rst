@@ -70,3 +70,33 @@ and macros against the core.
 
 The slice is built at 177.174 x 189.000 um, 1.8% under the 56% outline
 in area, and the top at 817.344 x 438.210 um with 9.45 um channels.
+
+3 Changes after the freeze
+--------------------------
+
+The table lists the RTL changes made after the freeze, each with its
+reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change and commit
+     - Reason
+     - Review
+   * - Release merges OR their slices by column in two modules that
+       synthesis keeps (``rob_release_pair``, ``rob_release_half``),
+       ``f7a08b1``
+     - ``top_route_1``: 2,560 nets crossed the spine at x = 600 um against
+       2,187 horizontal tracks on M4 and M6, with 1,128 overflow tiles left
+       at global route
+     - design review, section 7 (G1 to G7)
+
+With the change, the top's mutant check first caught 25 of 30 mutants, one
+short of its bar: a stuck address bit 62 of slice 7 in the east merge's
+column pair survived, since no test case set address bits 58 to 63. The
+cases' base addresses now toggle those bits (``e3083a4``), and the top then
+catches 26 of 30 mutants and 19 of 20 control mutants, the slice 27 of 30
+and 19 of 20, with every bench item passing at both levels (``signoff run
+signoff/NAME.toml --only lock,design,bench,coverage,mutants`` on the working
+tree of ``e3083a4``).
