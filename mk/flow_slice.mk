@@ -144,6 +144,48 @@ $(SLICE_STAMP)/final.done: $(SLICE_STAMP)/final.key $(SLICE_STAMP)/route.done
 	touch $@
 
 # ============================================================================
+# ECO on the routed slice
+# ============================================================================
+
+ECO_DIR     := $(BUILD)/eco_slice
+ECO_STAMP   := $(ECO_DIR)/stamp
+ECO_RESULTS := $(ECO_DIR)/results/asap7/rob_slice/eco
+ECO_CORES   := 4
+
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+             DESIGN_CONFIG=$(abspath $(SLICE_CONFIG)) \
+             WORK_HOME=$(abspath $(ECO_DIR)) \
+             PLATFORM_DIR=$(abspath $(SLICE_PLATFORM)) \
+             NUM_CORES=$(ECO_CORES) \
+             DONT_USE_CELLS='$(SLICE_DONT_USE)' \
+             FLOW_VARIANT=eco
+
+# The key hashes the routed database itself, not the final stage's key, so
+# that the ECO never starts a rebuild of the slice.
+$(ECO_STAMP)/eco.key: FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(ECO_CORES) $(SLICE_DONT_USE) $(FLOW_HOME)'; \
+	   sha256sum flow/slice/eco.tcl $(SLICE_CONFIG) $(SLICE_RESULTS)/6_final.odb; } \
+	  | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_STAMP)/eco.done: $(ECO_STAMP)/eco.key
+	rm -f $@ $(ECO_RESULTS)/6_1_fill.odb
+	@mkdir -p $(ECO_RESULTS)
+	cp $(SLICE_RESULTS)/6_final.odb  $(ECO_RESULTS)/6_0_eco.odb
+	cp $(SLICE_RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_eco.spef
+	cp $(SLICE_RESULTS)/6_final.sdc  $(ECO_RESULTS)/5_route.sdc
+	cp $(SLICE_RESULTS)/1_2_yosys.v  $(ECO_RESULTS)/1_2_yosys.v
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/slice/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
+	$(ECO_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ECO_ORFS) do-gds
+	touch $@
+
+.PHONY: slice-eco
+slice-eco: $(ECO_STAMP)/eco.done
+	@grep -E '^ECO:' $(ECO_DIR)/logs/asap7/rob_slice/eco/6_0_eco.log
+
+# ============================================================================
 # Views
 # ============================================================================
 
