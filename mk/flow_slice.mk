@@ -161,15 +161,16 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              FLOW_VARIANT=eco
 
 # The key hashes the routed database itself, not the final stage's key, so
-# that the ECO never starts a rebuild of the slice.
-$(ECO_STAMP)/eco.key: FORCE
+# that the ECO reruns only when the routed slice differs. A clean checkout
+# builds the routed slice first.
+$(ECO_STAMP)/eco.key: FORCE | $(SLICE_STAMP)/final.done
 	@mkdir -p $(@D)
 	@{ echo '$(ECO_CORES) $(SLICE_DONT_USE) $(FLOW_HOME)'; \
 	   sha256sum flow/slice/eco.tcl $(SLICE_CONFIG) $(SLICE_RESULTS)/6_final.odb; } \
 	  | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(ECO_STAMP)/eco.done: $(ECO_STAMP)/eco.key
+$(ECO_STAMP)/eco.done: $(ECO_STAMP)/eco.key | $(SLICE_STAMP)/final.done
 	rm -f $@ $(ECO_RESULTS)/6_1_fill.odb
 	@mkdir -p $(ECO_RESULTS)
 	cp $(SLICE_RESULTS)/6_final.odb  $(ECO_RESULTS)/6_0_eco.odb
