@@ -137,8 +137,9 @@ flat-timing:
 	done; \
 	exit $$status
 
-# A missing slice SPEF must stop the run, and 700 ps of setup uncertainty on
-# the core clock must fail setup once every input is there.
+# A missing slice SPEF must stop the run, 700 ps of setup uncertainty on the
+# core clock must fail setup once every input is there, and the top's SPEF
+# read for each slice must leave the slices' nets without parasitics.
 flat-timing-negative:
 	@mkdir -p $(FLAT_DIR)/negative
 	! $(MAKE) --no-print-directory flat-timing FLAT_DIR=$(FLAT_DIR)/negative SLICE_SPEF=$(FLAT_DIR)/missing.spef
@@ -146,7 +147,10 @@ flat-timing-negative:
 	! $(MAKE) --no-print-directory flat-timing FLAT_DIR=$(FLAT_DIR)/negative FLAT_MODES=tight \
 	    FLAT_SDC_DIR=$(CHECKS_CASES)
 	grep -Eq 'FAIL flat_tight_ss: (.*, )?setup' $(FLAT_DIR)/negative/tight_ss.log
-	@echo "flat-timing-negative: the missing SPEF and the tight clock failed as expected"
+	! $(MAKE) --no-print-directory flat-timing FLAT_DIR=$(FLAT_DIR)/negative FLAT_MODES=func \
+	    SLICE_SPEF=$(TOP_SPEF)
+	grep -Eq 'FAIL flat_func_ss: [0-9]+ (drivers without parasitics|partially unannotated drivers)' $(FLAT_DIR)/negative/func_ss.log
+	@echo "flat-timing-negative: the missing SPEF, the tight clock and the wrong slice SPEF failed as expected"
 
 # ============================================================================
 # All own checks

@@ -39,11 +39,15 @@ if {[llength $missing]} {
 # Liberty
 # ============================================================================
 
-set views [dict get {ss SS ff FF} $corner]
+# The releases of each group that the layout flow reads. The kit holds a
+# later SIMPLE release beside the one the flow uses.
+set views    [dict get {ss SS ff FF} $corner]
+set releases {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
 set libraries {}
 foreach group {AO INVBUF OA SEQ SIMPLE} {
     foreach flavor {LVT RVT SLVT} {
-        set found [glob -nocomplain $::env(FLAT_LIB_DIR)/asap7sc7p5t_${group}_${flavor}_${views}_nldm_*.lib*]
+        set release [dict get $releases $group]
+        set found [glob -nocomplain $::env(FLAT_LIB_DIR)/asap7sc7p5t_${group}_${flavor}_${views}_nldm_${release}.lib*]
         if {[llength $found] != 1} {
             give_up "expected one $group $flavor $views Liberty, found [llength $found]"
         }
@@ -91,11 +95,45 @@ if {[catch {
 # Annotation
 # ============================================================================
 
-sta::with_output_to_variable text { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+# A driver without a net or without loads (the tree's dummy loads, unused
+# SRAM outputs, spare tie cells) has no parasitics to read. Every other
+# unannotated driver counts.
+sta::with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $text -> listed]} {
     give_up "unparsed parasitic annotation report"
 }
+set unannotated 0
+set unloaded    0
+set section none
+foreach line [split $text "\n"] {
+    set name [string trim $line]
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers} $name -> count partial]} {
+        set section [expr {$partial eq "" ? "whole" : "partial"}]
+        if {$section eq "partial" && $count > 0} {
+            give_up "$count partially unannotated drivers"
+        }
+        continue
+    }
+    if {$name eq "" || $section ne "whole"} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        set pin [get_ports -quiet $name]
+    }
+    if {![llength $pin]} {
+        give_up "unparsed unannotated driver $name"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net] || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        incr unloaded
+    } else {
+        incr unannotated
+    }
+}
+if {$unannotated + $unloaded != $listed} {
+    give_up "read $unannotated loaded and $unloaded unloaded drivers of $listed listed"
+}
 puts "${prefix}_unannotated_drivers $unannotated"
+puts "${prefix}_unloaded_drivers $unloaded"
 
 # ============================================================================
 # Slack
