@@ -91,3 +91,8 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # No hold relation exists between the asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# scan_en also switches chain 32 on ring_clk. It settles before a shift
+# starts and holds through it, so into ring_clk it is bounded by one shift
+# period instead of the functional crossing's.
+set_max_delay $shift_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
