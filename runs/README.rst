@@ -16,7 +16,7 @@ top's runs are listed in ``top_runs.rst``.
 ``runs/signoff.csv`` is written by ``signoff run ... --record`` from
 ``make signoff`` and its parts (``make signoff-slice``, ``make
 signoff-top``). It holds the figures of the last recorded run of each
-level, here the slice's ``slice_signoff_2``.
+level, here the slice's ``slice_signoff_2`` and the top's ``top_signoff_1``.
 
 1 Run table
 -----------
@@ -119,3 +119,19 @@ core after it.
      - not judged
      - 0
      - 5,765, 57.1%
+   * - ``slice_signoff_2`` rebuilt from a clean checkout of ``8f18ff8``
+     - sign-off (``make signoff-slice``)
+     - -0.56
+     - -0.84
+     - +4.4
+     - not judged
+     - 0
+     - 5,765, the same figures
+   * - ``slice_eco_1``, ``422a551``
+     - ECO on the routed slice, timing, electrical, DRC and LVS
+     - +4.04
+     - 0
+     - +4.15
+     - not judged
+     - 0
+     - not measured (3 buffers added)

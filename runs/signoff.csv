@@ -21,3 +21,26 @@ rob_slice,setup_slack_ns,-0.000563
 rob_slice,synth_cells,34006
 rob_slice,timed_endpoints,34570
 rob_slice,wire_length_um,416957
+rob_top,bench_cycles,35463
+rob_top,bench_gap_fill_latency_east_cycles,13
+rob_top,bench_gap_fill_latency_west_cycles,12
+rob_top,bench_in_lines_per_kcycle,1000
+rob_top,bench_one_slice_lines_per_kcycle,500
+rob_top,bench_out_lines_per_kcycle,1000
+rob_top,bench_release_latency_east_cycles,13
+rob_top,bench_release_latency_west_cycles,12
+rob_top,bench_run_of_five_span_east_cycles,8
+rob_top,bench_run_of_five_span_west_cycles,8
+rob_top,cell_area_um2,8210.1
+rob_top,core_area_um2,355461
+rob_top,die_area_um2,358168
+rob_top,excepted_endpoints,956
+rob_top,exceptions,9
+rob_top,hold_slack_ns,-0.010967
+rob_top,max_delays_ns,0.909
+rob_top,period_ns,0.909
+rob_top,power_mw,417.352
+rob_top,setup_slack_ns,-7.18173
+rob_top,synth_cells,33603
+rob_top,timed_endpoints,64048
+rob_top,wire_length_um,1.77674e+06

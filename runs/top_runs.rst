@@ -100,3 +100,14 @@ area of the top's own cells and taps, without the slices. A run marked
      - 1,128 (east spine)
      - 48,178 after the first iteration
      - not recorded
+   * - ``top_route_2`` (routed slice views)
+     - synthesis to GDS
+     - -216.3 after the tree, -214.4 after repair at global route, -237.3
+       at the final report
+     - -45,564 after the tree, -13,631 at global route, -28,666 at the
+       final report
+     - +1.3 after the tree (8,732 hold buffers), +0.2 at global route,
+       -12.1 at the final report
+     - 0
+     - 0 after eight iterations
+     - 8,525 with fill and taps (final report)

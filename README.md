@@ -12,38 +12,58 @@ metadata, and hosts the register ring node. The core clock is 1.1 GHz
 (909 ps) and the ring clock 100 MHz, on ASAP7 with the released SRAM shapes
 `fakeram7_64x256` and `fakeram7_256x32` (72 macros).
 
-<img src="runs/img/top_route_1_place.png" width="480" alt="rob_top placed: eight slices in two rows along the spine">
+<img src="runs/img/top_route_2_route.png" width="480" alt="rob_top routed: eight slices in two rows along the spine">
 
-The picture is the placed top of run `top_route_1`: the slices in two rows,
-the top's own cells in the spine and in the west and east strips.
+The picture is the routed top of run `top_route_2`: the slices in two rows,
+the top's own wiring in the spine and in the west and east strips.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at `7f951cc`
-(`runs/rtl_freeze.rst`). The slice is routed to GDS with its hand-off
-views (`slice_route_2`), and its sign-off run (`slice_signoff_2`) leaves two
-checks open: setup misses by 0.56 ps on 3 endpoints and 63 pins exceed the
-0.32 ns slew limit by up to 27 ps. DRC, LVS, routing, hold, IR drop, power,
-gate-level simulation, equivalence, coverage and mutants pass. The top
-reached detailed route for the first time (`top_route_1`) with the north
-and south pins over the gaps between slices. Its first iteration left
-48,178 violations, and the run was stopped in the second, so the top has
-no routed database, GDS or full sign-off run.
-At global route it misses setup by 300.6 ps and hold by 100.7 ps, with
-1,128 overflow tiles left in the east spine, where the east merge meets
-the host port. Its tree spreads the top registers over 206 ps at SS, and
-hold repair on the ports then costs setup. Flat timing across both levels
-is not reported yet, since it needs the top's final netlist.
+The design is not signed off. The RTL was frozen at `7f951cc`, and one
+change followed with its reason and review: the release merges OR their
+slices by column (`f7a08b1`, `runs/rtl_freeze.rst`). Both levels are now
+routed to GDS and have been through a full sign-off run.
+
+The slice (`slice_route_2`, signed off in `slice_signoff_2`, and rebuilt
+with the same figures from a clean checkout by `make signoff-slice`) leaves
+two checks open: setup misses by 0.56 ps on 3 endpoints, and 63 pins exceed
+the 0.32 ns slew limit by up to 27 ps. An ECO stage (`make slice-eco`,
+`slice_eco_1`) closes both on the routed database (setup +4.04 ps, no slew
+miss, DRC and LVS clean), but the views and the sign-off configuration do
+not take it yet.
+
+The top (`top_route_2`) routed without overflow and with no detailed-route
+violation after the merge change and scan chains grouped by clock gate.
+Its sign-off run (`top_signoff_1`) passes DRC, LVS, routing, IR drop (1.71%),
+power, gate-level simulation, equivalence, crossings, coverage and mutants.
+It misses setup in functional mode by 216.7 ps (`host_ready` into the host
+output register, 476 endpoints; the grants to the west slices are the
+other large group), hold by 11 ps on 7 scan paths of the ring, and the
+0.32 ns slew limit on 163 pins; the host port's registers exceed the port
+skew limit (72 ps against 45 ps) and the ring clock's slew reaches 169 ps.
+In shift mode `scan_en` was bounded as a functional crossing into the ring
+chain (-7.18 ns). It is now bounded there by one shift period, and a rerun
+of the timing checks reads -6.8 ps on one crossing in shift mode. Flat timing across both levels reads -282.1 ps of setup at
+SS and -11.0 ps of hold at FF in functional mode.
+`make signoff` has not yet run end to end from a clean checkout. Its slice
+part (`make signoff-slice`) has, on `8f18ff8`. The top's run used the same
+make targets in a working checkout, where the stamps of synthesis to the
+tree were set by hand after a change to a comment (`runs/top_route_2.rst`).
 Every open item stands in `signoff/pending` with its figure. The figures
-below come from the runs named in each row, on commits up to `728fced`.
+below come from the runs named in each row, on commits up to `d7b6e37`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, placed setup WNS / TNS at SS, slice | 909 ps; WNS no worse than -45 ps at placement | +9.4 ps / 0 ps | `slice_place_3` |
 | Core clock, placed setup WNS / TNS at SS, top | 909 ps; WNS no worse than -45 ps at placement | -0.2 ps / -0.2 ps | `top_place_6` |
 | Hold at FF (ideal clocks), slice / top | not negative | +0.1 ps / +0.0 ps | `slice_place_3`, `top_place_6` |
-| Top after the clock tree and repair, setup / hold | not negative | -119.1 ps (grants to the slices) / -30.0 ps at FF after 4,869 hold buffers | `top_route_1` |
-| Top global route / detailed route | no overflow / clean | 1,128 overflow tiles (east spine) / 48,178 violations after the first iteration, stopped | `top_route_1` |
+| Top after the clock tree and repair, setup / hold | not negative | -216.3 ps (grants to the slices) / +1.3 ps at FF after 8,732 hold buffers | `top_route_2` |
+| Top global route / detailed route | no overflow / clean | 0 overflow tiles / 0 violations after eight iterations | `top_route_2` |
+| Top sign-off setup / hold, functional | not negative at SS and FF | -216.7 ps at SS (476 endpoints) / -11.0 ps at FF (7 scan paths of the ring) | `top_signoff_1` |
+| Top sign-off setup, shift | not negative | -6.8 ps at SS on one crossing, with the corrected shift constraints (-7.18 ns before) | `top_signoff_1` and `--only` rerun |
+| Top DRC / LVS | clean | pass / pass | `top_signoff_1` |
+| Top slew / port skew | at most 0.32 ns / 45.5 ps | 163 pins over, worst 0.566 ns / 71.8 ps at SS | `top_signoff_1` |
+| Flat timing, functional, setup at SS / hold at FF | not negative | -282.1 ps (inside slice 4, behind its grant) / -11.0 ps | `make flat-timing` on `top_route_2` |
 | Slice routed, sign-off setup / hold | not negative at SS and FF | -0.56 ps at SS (3 endpoints) / +4.4 ps at FF | `slice_signoff_2` |
 | Slice DRC / LVS / router markers | clean | 0 / pass / 0 | `slice_signoff_2` |
 | Slice slew | at most 0.32 ns | 63 pins over, worst 0.347 ns | `slice_signoff_2` |
@@ -55,20 +75,19 @@ below come from the runs named in each row, on commits up to `728fced`.
 | Lines per 1,000 cycles, one slice | at least 500 | 500 | bench `test=one_slice` |
 | Release pick to host port | at most 6 cycles | 6 edges on every slice (RTL assertions); idle release latency 12 cycles west, 13 east | bench `test=latency` |
 | Test-and-set | one cycle | one cycle (pipeline model, bench `dup_window`) | `make model`, bench |
-| Coverage, lines / branches | 90% / 90% | top 99.7% / 99.6%, slice 100% / 100% | `signoff --only coverage` on `7f951cc`, `slice_signoff_2` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 26 / 19, slice 27 / 19 | `signoff --only mutants` on `7f951cc`, `slice_signoff_2` |
-| SLVT share | at most 35% of cells | slice 4.0% (routed netlist), top not run (no final netlist) | `make slvt-share` |
-| Static IR drop | 3% per rail (top 2%, slice 1%) | slice 0.68% at 49.0 mW; top not run | `slice_signoff_2` |
-| Gate-level runs, slice | every run passes | 24 of 24 | `signoff --only gatesim` after the bench fix |
-| Scan flush, slice / top | every chain | 4 of 4 chains / top not run (no final netlist) | `make scan-flush` |
+| Coverage, lines / branches | 90% / 90% | top 99.65% / 99.61%, slice 100% / 100% | `top_signoff_1`, `slice_signoff_2` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 26 / 19, slice 27 / 19 | `top_signoff_1`, `signoff --only mutants` on `e3083a4` for the slice |
+| SLVT share | at most 35% of cells | slice 4.0%, top 8.6% (final netlists) | `make slvt-share` |
+| Static IR drop | 3% per rail (top 2%, slice 1%) | slice 0.68% at 49.0 mW; top 1.71% at 417 mW with the slices | `slice_signoff_2`, `top_signoff_1` |
+| Gate-level runs, slice / top | every run passes | 24 of 24 / 24 of 24 | `signoff --only gatesim` after the bench fix, `top_signoff_1` |
+| Scan flush, slice / top | every chain | 4 of 4 chains / 36 of 36 chains | `make scan-flush` on the final netlists |
 | Slice outline at 56% utilization | from the routed layout | 178.8 x 190.8 um (built 177.2 x 189.0 um); top 825.3 x 441.5 um | `runs/rtl_freeze.rst` |
-| Withdrawn SRAM shapes | none in any netlist or DEF | none in the synthesized netlists of both levels | `make ci` (`check_withdrawn.py`) |
+| Withdrawn SRAM shapes | none in any netlist or DEF | none in the synthesized and final netlists and final DEFs of both levels | `check_withdrawn.py` |
 
 The bench, coverage and mutant figures are signoff's own, from
 `signoff run signoff/NAME.toml --only ...` on the committed RTL and bench.
-Every slack above rests on the SRAMs' typical-only timing view, derated 10%,
-and on the slice's early abstract at the top, so it is an estimate until the
-routed views exist.
+Every slack above rests on the SRAMs' typical-only timing view, derated 10%.
+The top's runs read the routed slice's views of `slice_route_2`.
 
 ## Using the repository
 
@@ -90,6 +109,7 @@ Other targets:
 | `make model` | checks the two Murphi protocol models (not part of CI) |
 | `make slice-place`, `slice-cts`, `slice-route`, `slice-views` | the slice's flow stages and its hand-off views |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | the top's flow stages, on the routed slice's views (`TOP_VIEWS=build/flow_slice/abstract` for an early top) |
+| `make slice-eco` | the ECO on the routed slice, into a flow variant of its own (not yet read by the views) |
 | `make slice-outline-figures` | the slice's cell and macro area, and the outlines at 56% utilization |
 | `make own-checks` | SLVT share, four-state simulation, scan flush and flat timing on the final netlists |
 | `make signoff` | rebuilds both levels to GDS, runs `signoff` with `--record` at both levels (figures into `runs/signoff.csv`) and the own checks |
