@@ -43,8 +43,9 @@ other large group), hold by 11 ps on 7 scan paths of the ring, and the
 skew limit (72 ps against 45 ps) and the ring clock's slew reaches 169 ps.
 In shift mode `scan_en` was bounded as a functional crossing into the ring
 chain (-7.18 ns). It is now bounded there by one shift period, and a rerun
-of the timing checks reads -6.8 ps on one crossing in shift mode. Flat timing across both levels reads -282.1 ps of setup at
-SS and -11.0 ps of hold at FF in functional mode.
+of the timing checks reads -6.8 ps on one crossing in shift mode. Flat
+timing across both levels reads -282.1 ps of setup at SS and -11.0 ps of
+hold at FF in functional mode.
 `make signoff` has not yet run end to end from a clean checkout. Its slice
 part (`make signoff-slice`) has, on `8f18ff8`. The top's run used the same
 make targets in a working checkout, where the stamps of synthesis to the
@@ -55,7 +56,7 @@ below come from the runs named in each row, on commits up to `d7b6e37`.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, placed setup WNS / TNS at SS, slice | 909 ps; WNS no worse than -45 ps at placement | +9.4 ps / 0 ps | `slice_place_3` |
-| Core clock, placed setup WNS / TNS at SS, top | 909 ps; WNS no worse than -45 ps at placement | -0.2 ps / -0.2 ps | `top_place_6` |
+| Core clock, placed setup WNS / TNS at SS, top | 909 ps; WNS no worse than -45 ps at placement | -0.2 ps / -0.2 ps; -52.3 ps / -52.3 ps after the merge change | `top_place_6`, `top_route_2` |
 | Hold at FF (ideal clocks), slice / top | not negative | +0.1 ps / +0.0 ps | `slice_place_3`, `top_place_6` |
 | Top after the clock tree and repair, setup / hold | not negative | -216.3 ps (grants to the slices) / +1.3 ps at FF after 8,732 hold buffers | `top_route_2` |
 | Top global route / detailed route | no overflow / clean | 0 overflow tiles / 0 violations after eight iterations | `top_route_2` |
