@@ -92,7 +92,9 @@ The project's own checks ran on the final netlists of both levels.
        at SS, -11.0 ps at FF (TNS -32.1 ps)
    * - flat timing, shift
      - setup -7,161.7 ps at SS and -6,096.7 ps at FF with the shift
-       constraints of this run; hold -11.0 ps at FF
+       constraints of this run; with the committed ones (``d7b6e37``),
+       setup -6.8 ps at SS and +224.7 ps at FF, hold +19.2 ps at SS and
+       -11.0 ps at FF
    * - withdrawn SRAM shapes
      - none in the synthesized and final netlists and the final DEFs of
        both levels
@@ -113,6 +115,4 @@ on ``host_ready`` as its worst.
 -------------
 
 The slack rows name their worst paths only, and the slew misses were not
-traced to their nets. Flat timing in shift mode was run again at SS with
-the first attempt at the shift constraints (-6.8 ps of setup), not with
-the committed ones.
+traced to their nets.
