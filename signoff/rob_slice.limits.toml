@@ -30,3 +30,12 @@ name           = ["*"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# ------------------------------------------------------------------
+# Outline at RTL freeze
+# ------------------------------------------------------------------
+# 56% utilization of cells, taps and macros on the routed slice of the
+# frozen RTL: core 176.662 x 188.600 um, die 178.822 x 190.760 um
+[[goal]]
+figure = "die_area_um2"
+max    = 34113

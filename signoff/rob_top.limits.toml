@@ -107,3 +107,12 @@ min    = 1000
 [[goal]]
 figure = "bench_one_slice_lines_per_kcycle"   # run test=one_slice, all traffic in one slice
 min    = 500
+
+# ------------------------------------------------------------------
+# Outline at RTL freeze
+# ------------------------------------------------------------------
+# Slices at their 56% outline in two rows of four, channels of 10 um,
+# 40 um west and east strips, 60 um spine: 825.289 x 441.519 um
+[[goal]]
+figure = "die_area_um2"
+max    = 364380
