@@ -523,6 +523,10 @@ The node id of this block is 0x05 (``rob_pkg::RING_NODE_ID``). A response
 carries kind 11, node id 0x05, its status, and the request's tag and
 address.
 
+The node ignores the status field of a request and the data field of a read
+request, and the ring master sends both as 0. In an empty slot
+(``ring_out_valid`` low) the frame bits carry no meaning.
+
 5.2 Node behaviour
 ------------------
 
@@ -585,6 +589,26 @@ example from two masters. A request answered BUSY has not been performed.
 6 Register map
 ==============
 
+The block's registers are reached over the ring (section 5). The top holds
+six registers of its own, and each slice holds seven registers for every
+context, seven counters and ``CONFIG``. Every register is 32 bits wide.
+Bits outside the fields read 0 and ignore writes, and no register changes
+when it is read. The access types are given in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Access
+     - Meaning
+   * - RW
+     - read and written
+   * - RW*
+     - read and written, but a write while the context is enabled (``CTRL``
+       bit 0 at 1) is ignored and still answers OK
+   * - RO
+     - read only, a write is ignored and answers OK
+
 6.1 Address decode
 ------------------
 
@@ -613,14 +637,16 @@ Within a slice the local address selects the register as below.
      - Register
    * - 0x000 + 16 c + n
      - context register n (0 to 6) of context c, c < ``CTX_PER_SLICE``
-       (0 to 3)
+       (0 to 3), with address bits 7:6 at 0
    * - 0x100 + n
      - slice counter n (0 to 6), with address bits 7:4 at 0
    * - 0xF00
      - ``CONFIG``
 
-For example, ``BASE_LO`` of context 2 in slice 3 is at 0x3023, and
-``UNBOUND`` of slice 6 at 0x6104.
+The address of a slice register is therefore 0x1000 s + 0x10 c + n for
+context register n of context c in slice s, 0x1000 s + 0x100 + n for
+counter n and 0x1000 s + 0xF00 for ``CONFIG``. For example, ``BASE_LO`` of
+context 2 in slice 3 is at 0x3023, and ``UNBOUND`` of slice 6 at 0x6104.
 
 Every address that names no register answers DECODE, also inside a mapped
 block. Examples are 0x8006, a context offset of 7 to 15 (0x0007), a context
@@ -631,162 +657,295 @@ DECODE has no effect and returns data 0.
 6.2 Context registers
 ---------------------
 
-Every context has the registers in the table. All reset to 0 on core reset.
+Every context has the registers in the table, at offset n from its base
+address. Every one is cleared by core reset.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 14 10 10 58
+   :widths: 7 13 13 8 7 52
 
    * - n
      - Name
+     - Bits
      - Access
      - Reset
-     - Bits
+     - Field and side effects
    * - 0x0
      - ``CTRL``
+     - 0 enable, 31:1 zero
      - RW
      - 0
-     - bit 0 enable. A write of 1 while 0 binds the context, a write of 0
-       while 1 disables it, a write of the current value does nothing.
-       Other bits read 0.
+     - A write of 1 while bit 0 is 0 binds the context. A write of 0 while
+       bit 0 is 1 disables it. A write of the current value has no effect
+       in the slice. Every write with bit 0 clear also marks the lines in
+       flight for ``DRAIN`` (section 6.4).
    * - 0x1
      - ``GROUP``
+     - 15:0 group, 31:16 zero
      - RW*
      - 0
-     - 15:0 group
+     - group whose segments the context takes (section 2.1)
    * - 0x2
      - ``START``
+     - 23:0 sequence number, 31:24 zero
      - RW*
      - 0
-     - 23:0 first sequence number of the binding
+     - first sequence number of the binding
    * - 0x3
      - ``BASE_LO``
+     - 31:0 base bits 31:0
      - RW*
      - 0
-     - 31:0 host base address, low half
+     - host base address, low half
    * - 0x4
      - ``BASE_HI``
+     - 31:0 base bits 63:32
      - RW*
      - 0
-     - 31:0 host base address, high half
+     - host base address, high half
    * - 0x5
      - ``HEAD``
+     - 23:0 sequence number, 31:24 zero
      - RO
      - 0
-     - 23:0 current head sequence number
+     - sequence number of the next line to release. Loaded from ``START``
+       by a bind, increased by one at each release of the context.
    * - 0x6
      - ``RELEASED``
+     - 31:0 count
      - RO
      - 0
-     - 31:0 lines released since the last enable
+     - lines of the context released since its last bind. Cleared by a
+       bind, increased by one at each release, wraps at 2^32.
 
-RW* registers ignore a write while the context is enabled, and the write
-still answers OK. A write to an RO register is ignored and answers OK. Reads
-return the value of every RW, RW* and RO register, with unused upper bits
-at 0 (``CTRL`` reads 0 or 1). ``HEAD`` and ``RELEASED`` are changed only by
-an enable and by releases. They keep their values after a disable until the
-next enable, which loads ``HEAD`` from ``START`` and clears ``RELEASED``.
-
-Binding loads ``HEAD`` from ``START``, clears ``RELEASED``, and clears the
-context's seen and ready bits. Disabling drops every unreleased line of the
-context. A disabled context offers no line for release.
+A bind loads ``HEAD`` from ``START``, clears ``RELEASED`` and clears the
+context's seen and ready bits. A disable clears the seen and ready bits and
+so drops every unreleased line of the context, and a disabled context
+offers no line for release. ``HEAD`` and ``RELEASED`` keep their values
+after a disable until the next bind. A ``CTRL`` write takes effect at the
+edge that ends its register cycle in the slice (section 8.4). ``CTRL``
+reads 0 or 1.
 
 6.3 Slice counters and CONFIG
 -----------------------------
 
-The slice counters are 32-bit, read-only, wrap at 2^32 and are cleared by
-core reset.
+The slice counters and ``CONFIG`` are listed in the table, by local address.
+The counters are RO, 32 bits wide, wrap at 2^32 and are cleared by core
+reset.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 24 66
+   :widths: 10 22 14 8 10 36
 
-   * - n
+   * - Local
      - Name
-     - Counts
-   * - 0x0
+     - Bits
+     - Access
+     - Reset
+     - Counts or holds
+   * - 0x100
      - ``ACCEPTED``
+     - 31:0 count
+     - RO
+     - 0
      - segments accepted by the window test
-   * - 0x1
+   * - 0x101
      - ``DUPLICATES``
+     - 31:0 count
+     - RO
+     - 0
      - segments dropped on a set seen bit
-   * - 0x2
+   * - 0x102
      - ``LATE``
+     - 31:0 count
+     - RO
+     - 0
      - segments dropped with d >= 2^23
-   * - 0x3
+   * - 0x103
      - ``OUT_OF_WINDOW``
+     - 31:0 count
+     - RO
+     - 0
      - segments dropped with W <= d < 2^23
-   * - 0x4
+   * - 0x104
      - ``UNBOUND``
+     - 31:0 count
+     - RO
+     - 0
      - segments dropped with no matching enabled context, and accepts
        suppressed by a disable (section 8.4)
-   * - 0x5
+   * - 0x105
      - ``RELEASED_TOTAL``
+     - 31:0 count
+     - RO
+     - 0
      - lines released by the slice
-   * - 0x6
+   * - 0x106
      - ``EMPTY_GRANTS``
+     - 31:0 count
+     - RO
+     - 0
      - grants that found no line to release
+   * - 0xF00
+     - ``CONFIG``
+     - 15:8 ``CTX_PER_SLICE``, 7:0 W, 31:16 zero
+     - RO
+     - 0x00000440
+     - constant, 4 contexts and W = 64 in this block
 
-A counter changes one edge after the event that it counts takes effect,
-so a counter read lags a read of ``HEAD`` or ``RELEASED`` by one cycle.
-
-``CONFIG`` (local 0xF00) is read-only and holds ``CTX_PER_SLICE`` in bits
-15:8 and W in bits 7:0, zero above. It reads 0x00000440 in this block
-(4 contexts, W = 64).
+The counters count registered copies of their events, so a counter changes
+one edge after the event that it counts takes effect, and a counter read
+lags a read of ``HEAD`` or ``RELEASED`` by one cycle.
 
 6.4 Top registers
 -----------------
 
-The top registers are listed in the table. All but ``ID`` are reset by core
-reset, and the counters wrap at 2^32. A write to an RO top register is
-ignored and answers OK.
+The top registers are listed in the table. All but ``ID`` are cleared by
+core reset, and a write to an RO top register is ignored and answers OK.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 26 9 13 42
+   :widths: 9 22 14 7 11 37
 
    * - Address
      - Name
+     - Bits
      - Access
      - Reset
-     - Bits
+     - Field and side effects
    * - 0x8000
      - ``ID``
+     - 31:0 block identifier
      - RO
      - 0x524F4201
-     - constant
+     - constant, not affected by reset
    * - 0x8001
      - ``SCRATCH``
+     - 31:0 data
      - RW
      - 0
-     - 31:0
+     - no effect on the block
    * - 0x8002
      - ``REPAIR_BEAT0_DROPS``
+     - 31:0 count
      - RO
      - 0
-     - 31:0 repair beats 0 dropped
+     - repair beats 0 dropped by the gather stage (section 2.3), wraps at
+       2^32
    * - 0x8003
      - ``REPAIR_BEAT1_DROPS``
+     - 31:0 count
      - RO
      - 0
-     - 31:0 repair beats 1 dropped
+     - repair beats 1 dropped by the gather stage, wraps at 2^32
    * - 0x8004
      - ``DRAIN``
+     - 0 drain, 31:1 zero
      - RO
      - 0
-     - bit 0 set while a line granted before the last disable is still in
-       flight
+     - 1 while any line marked by a ``CTRL`` write with bit 0 clear is
+       still in flight
    * - 0x8005
      - ``HOST_LINES``
+     - 31:0 count
      - RO
      - 0
-     - 31:0 lines accepted at the host port
+     - lines accepted at the host port, wraps at 2^32
 
 The top counters count registered copies of their events.
 ``REPAIR_BEAT0_DROPS`` and ``REPAIR_BEAT1_DROPS`` change at the second edge
 after the cycle in which the gather stage drops the beat, and
 ``HOST_LINES`` changes at the second edge after the cycle of the host
 transfer.
+
+The lines are marked for ``DRAIN`` when the slice's OK acknowledge of a
+``CTRL`` write with bit 0 clear reaches the top, whatever the context and
+whether or not it was enabled. At that moment every pick still in the
+release pipeline and every line in the host output register or FIFO is
+marked. ``DRAIN`` returns to 0 once every marked line has been accepted at
+the host port or its slot has retired empty. A ``CTRL`` write that a ring
+reset orphans still marks the lines when the slice answers it.
+
+6.5 Register run of the testbench
+---------------------------------
+
+The testbench's ``registers`` run writes and reads every register of the
+top and of every slice. It reads the reset value of all 6 top registers and
+of all 288 slice registers (224 context registers, 56 counters and 8
+``CONFIG``), writes each of them at least once and reads each back, and
+checks that writes to RO registers and to RW* registers of an enabled
+context are ignored. It also reads 74 unmapped addresses and writes 25 of
+them, all answered DECODE, and runs the ring node's forwarding, BUSY and
+waiting-response cases of section 8.6. The run passed on the RTL of commit
+``b3905c0`` in 241,603 core cycles.
+
+The run leaves out the registers, fields and side effects in the table. The
+last column names the other runs of the testbench whose programs exercise
+them, "none" where no program does, and "not traced" where the programs
+were not searched for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Register, field or side effect
+     - Left out in the ``registers`` run
+     - Exercised in
+   * - DECODE in the slices
+     - unmapped slice addresses are tried in slices 0, 3 and 7 only. After
+       the writes answered DECODE only ``SCRATCH`` is read back, because
+       every slice register is written again before it is next read.
+     - none
+   * - ``CTRL``, a write of the current value
+     - made only with no line stored or in flight, so a wrong bind or
+       disable would leave nothing to see
+     - not traced
+   * - ``CTRL``, disable with unreleased lines (lines dropped, seen and
+       ready bits cleared)
+     - every disable follows the release of all lines of the context
+     - ``contexts``
+   * - ``CTRL``, an accept suppressed by a disable and counted ``UNBOUND``
+     - no segment meets a disable
+     - not traced
+   * - ``HEAD`` and ``RELEASED`` kept after a disable
+     - not read after a disable
+     - none
+   * - ``DRAIN`` at 1 and the marking of lines
+     - ``DRAIN`` is read only at 0
+     - ``contexts``
+   * - ``REPAIR_BEAT0_DROPS``, ``REPAIR_BEAT1_DROPS`` counting
+     - no repair beat is sent, both are read only at 0
+     - ``repair_malformed``
+   * - ``DUPLICATES``, ``LATE``, ``OUT_OF_WINDOW`` counting
+     - read only at 0
+     - ``dup_window``, ``wrap``, ``workload``
+   * - ``UNBOUND``, ``EMPTY_GRANTS`` counting
+     - read only at 0
+     - ``contexts``
+   * - counter bits 31:10, ``RELEASED`` bits 31:7, wrap at 2^32
+     - counters reach at most 518 and ``RELEASED`` 64
+     - counts up to 2,256 in ``one_slice``, no wrap in any run
+   * - ``HEAD`` bits 23:0
+     - in 19 of the 32 contexts one to three bits are read at one value
+       only
+     - not traced
+   * - ``GROUP``, ``START``, ``BASE_LO``, ``BASE_HI`` bits
+     - each bit is read at both values only in slices 0 and 5, and in 22
+       to 24 of the 32 contexts at least one bit is read at one value
+       only
+     - not traced
+   * - counter lag of one cycle
+     - counters are read only with the slices quiet
+     - not traced
+   * - reset by core reset, ERROR answers
+     - no core reset is applied
+     - ``core_reset``
+   * - frame fields of a request that the node ignores (section 5.1)
+     - always sent as 0
+     - none
+
+``HOST_LINES`` is read at 0 after reset and compared with the number of host
+transfers at the end of the run.
 
 7 Software sequences
 ====================
