@@ -1089,3 +1089,210 @@ kept modules hold 628 cells each, and all 1,216 bits of the two merge
 registers are fed by an OR2 of their own merge's two halves, read from the
 floorplan database by a script that was run once and not committed. The
 plan's sections 2.3 and 9.3 and the RTL comment were revised as G7 advises.
+
+8 Review of the registered release eligibility
+==============================================
+
+A change to ``rob_release_arbiter`` was reviewed before it was built: the
+uncommitted text of the plan, section 5.2, which drops the centre request
+register (``request_q``) and forms each slice's eligibility one cycle ahead
+into an eight-bit register, from ``rel_request`` as it arrives at the top,
+the slot markers and the pick of the cycle. The plan (sections 2.3, 3.1,
+5.2 old and new, 5.3, 9.5 and 11.1), ``rob_release_arbiter.sv`` and its
+instance in ``rob_top.sv``, the slice's request register in
+``rob_slice_release.sv``, ``model/pipeline.m`` and ``model/README.rst``,
+``tb/rob_tb.sv`` and ``tb/xcheck_tb.sv``, the slice's ``func`` constraints
+and ``signoff/rob_slice.toml``, and the records of ``top_place_5``,
+``top_place_6``, ``top_grt_1``, ``top_route_2`` (section 3) and
+``top_signoff_1`` were read. A candidate of the changed module was written
+outside the repository, from the committed module with the eligibility
+register in place of ``request_q`` and the assertion block left out of
+both. Proofs were run with SymbiYosys (slang front end, ``smtbmc`` with
+Yices) on a miter of the committed and the candidate module, with every
+input free (``rel_request`` in every cycle including reset, ``rst_n`` low in
+the first cycle and free after it, the host and merge inputs unconstrained).
+Both modules were synthesized with ``synth -flatten``, ``dfflibmap`` and ABC
+with the flow's speed script on the ASAP7 SS Liberty of the flow's three
+threshold voltages (and once on RVT alone), and timed without wire in
+OpenSTA with ideal clocks at 909 ps. The testbench runs, the Murphi models,
+the flow's own synthesis of the top, any layout stage and the slice's
+timing with a changed budget were not run. The table gives the timing of
+the two netlists (arrival at the register's D pin, clock to output
+included, flow voltages; RVT alone in brackets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Path or figure
+     - Committed
+     - Candidate
+     - Saved
+     - Levels
+   * - pick to grant register of slice 4
+     - 449.6 (652.8) ps
+     - 320.6 (446.8) ps
+     - 129.0 (206.0) ps
+     - 13 to 9
+   * - pick to grant registers of slices 0, 1, 5
+     - 459.4, 432.7, 432.7 ps
+     - 289.0, 309.6, 288.9 ps
+     - 170.4, 123.1, 143.8 ps
+     -
+   * - ``rel_request`` port to its register
+     - 27.0 ps (reset gate)
+     - 142.6 to 157.1 ps
+     - −116 to −130 ps
+     - 1 to 4
+   * - flops, cells of the module
+     - 69, 342
+     - 50, 268
+     -
+     -
+
+The table lists what the review found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 46 9 40
+
+   * - ID
+     - Finding
+     - Severity
+     - Action
+   * - H1
+     - None found. The change is cycle-for-cycle equivalent to the
+       committed arbiter. In cycle p−1 markers 1 and 2 (west) or 1 to 3
+       (east) hold the picks of p−2 to p−3 (p−4), so the register loads
+       ``(rel_request > count) & ~pick``, and the committed ``last`` term
+       with the marker of p−1 in the sum gives the same bit. Runs: a
+       k-induction proof (depth 8) of the miter, with the outputs
+       (``rel_grant``, ``slot_old``, ``drain_pipe``) and, to strengthen the
+       induction, the eligibility vector, credit, rotation, grant centre
+       register and valid markers asserted equal, passes. A BMC of 30
+       cycles on the outputs alone passes. Covers reach an east slice picked
+       in p−1 and p−3 with a grant, and credit exhaustion (credit 0 with a
+       slice eligible, all eight slices granted, no returns) in 11 cycles.
+       Mid-run resets, disables (counts that drop while picks are in
+       flight, and so empty grants) and any count are inside the free
+       inputs. The proof fails, as it should, with the east window cut to
+       two markers and with the window shifted by one marker (BMC, first
+       grant differs). Depth 5 is enough: the compare reads markers 1 to 3,
+       ``slot_empty`` marker 5 and ``a_centre_slot`` marker 4.
+     - none
+     - Keep the miter (committed against changed module) as a check of the
+       build, since the committed module is its only reference.
+   * - H2
+     - The saving is not shown to close slice 4. In ``top_route_2``
+       (section 3) the two west stages of slice 4 miss together by 187.2
+       ps (−214.4 and +27.2), of slice 0 by 82.5 ps and of slice 5 by 51.4
+       ps, while slice 1 is +16.8 ps over both. The candidate removes four
+       of thirteen levels from the pick and saves 129.0 ps for slice 4 with
+       the flow's voltages (206.0 ps on RVT alone), which leaves about
+       −58 ps for slice 4 at global-route parasitics and closes slices 0, 1
+       and 5 (about +88, +140, +92 ps) by this estimate. The section 9.5
+       method cannot decide the question. Pick to D (320.6 ps) plus 300 to
+       400 um at 0.75 ps/um, setup and uncertainty gives 594 to 669 ps,
+       but the committed pick counted the same way (722 to 797 ps) also
+       fits, and in layout it did not. Flat sign-off read −282.1 ps in
+       slice 4, more than the route's figure.
+     - serious
+     - Do not adopt the change as the fix of ``top_route_2`` on this
+       estimate. Before the plan is changed, run a top placement and
+       global route with the change and the west grant registers beside
+       their slices, and read both stages of slice 4. Plan a further cut
+       for the far west in case it is short. The round robin (mask, 8-bit
+       increment) and the credit test are now the path. A grant stage is
+       the other way out.
+   * - H3
+     - The compare does not fit the request's budget, as the new text
+       claims. The budget of 250 ps is the wire of 308 um (231 ps) and
+       the setup (15 ps), with 4 ps left, and the committed path already
+       has a reset gate of 27 ps there. The compare with the clear and
+       reset measures 142.6 to 157.1 ps unplaced. Forming the in-flight
+       count one cycle earlier into a registered one-hot (proved
+       equivalent as well) gives 144.6 ps in the same untimed mapping, so it
+       does not help there. By the section 9.5 method the request then
+       needs 231 + 157 + 15 = 403 ps outside the slice, a budget of about
+       410 ps. The slice's ``rel_request`` leaves straight from its
+       register (``rob_slice_release.sv``), so the slice loses only
+       clock-to-output time on that port, but it was closed against 250 ps.
+       During the review, uncommitted edits to the working tree's slice
+       constraints and section 9.5 set 280 ps (212 + 45 + 15, slice 4 to
+       the eligibility register). The 45 ps for the compare is a third of
+       the measured figure.
+     - serious
+     - Set the budget from a measurement, about 410 ps by this one. Change
+       section 9.5 (table and text), the slice's ``func`` constraints and
+       comment, and ``rel_request*`` in ``signoff/rob_slice.toml``. Time the
+       slice's closed database (``slice_eco_1``) against the new output
+       delay before the top relies on it, and delete "inside the request's
+       budget" from section 5.2.
+   * - H4
+     - The text does not say that the eligibility register is reset.
+       Without a reset it loads the compare of whatever ``rel_request``
+       shows during reset, and the first cycle after reset can grant a
+       slice with nothing to release. The proof with the register left
+       without reset fails in BMC on ``rel_grant``. The slices' own reset
+       comes through a separate path, and the reset pipeline can hold
+       random values for three cycles (comment in the arbiter).
+     - minor
+     - State in section 5.2, and build, a synchronous reset to zero on
+       the arbiter's ``logic_rst_n``, as ``request_q`` has now.
+   * - H5
+     - The bit of the slice picked in cycle p−1 must be cleared before the
+       register, from the pick itself. A separate register of the last
+       pick (``last_q <= pick``, eligibility ``elig_q & ~last_q``) is
+       also proved equivalent. But Yosys ``synth`` merges its eight flops
+       into ``grant_centre_q`` (east) and ``grant_q`` (west), leaving 56
+       flops for 64, so the round robin would read the west grant registers
+       beside the far slices. The candidate as proposed keeps its eight
+       eligibility flops, and no flop merges.
+     - minor
+     - Say in section 5.2 and in the RTL comment that the clear comes from
+       the pick of the cycle before the eligibility register, and that no
+       register of the last pick is kept. Check the synthesized top for
+       eight eligibility flops at the centre. The extra load of eight
+       clears on the pick is local and was in the timed netlist.
+   * - H6
+     - None found for other readers of ``request_q``. The assertions read
+       the markers, grants and credit only. ``tb/rob_tb.sv`` and
+       ``tb/xcheck_tb.sv`` name no arbiter internals. ``grant_place.tcl``
+       and ``report_place.tcl`` find the arbiter by instance name. The
+       model's ``eligible()`` (``centre_request > in_flight() &
+       !picked[1]``) has the same value as the new register in every
+       cycle (H1), so its checks, "ready line never requested" among them,
+       still hold for the RTL. The model covers an east slice only, and the
+       west window rests on the proof. The arbiter loses 19 flops, and so 19
+       scan cells, and 74 cells (area 52.7 to 38.8 um² on RVT).
+     - none
+     - Run the testbench runs, the gate-level runs, the equivalence checks
+       and the scan flush on the built change. Nothing else needs to change
+       for behaviour.
+   * - H7
+     - Text that the change leaves wrong or unclear. Section 2 (arbiter
+       row) says that it registers every slice's request count. Section
+       11.1, ``model/README.rst`` (state table, empty-grant bound "centre
+       request at edge d + 2"), the comments in ``pipeline.m`` and
+       ``gen_cases.py``, the arbiter's comments and the slice constraints'
+       comment name a centre request register that would no longer exist.
+       Section 5.2 says "the count arriving from the slice" where it means
+       the slice's request register, unregistered at the top. It does not
+       say that the west window holds at most one pick and the east at most
+       two, which makes the compare a choice of three thresholds and no
+       adder.
+     - minor
+     - Reword these places together with the build. In the model, state
+       that ``centre_request`` stands for the eligibility register's input
+       one edge late and keep the model's logic. In section 5.2 name the
+       port and register, and give the bounds of one and two picks.
+
+The change is correct in behaviour: it is proved equivalent to the
+committed arbiter from reset with every input free. It is not yet shown
+to be the fix it is proposed as. Before it is built, a placed trial must
+show both west stages of slice 4 closing with the grant register beside
+the slice (H2), or the plan must add a further cut or a grant stage.
+The request's budget must be raised to a measured figure of about 410 ps,
+with the slice timed against it (H3). The reset (H4) and the clear from
+the pick (H5) must be written into section 5.2, and the stale text (H7)
+rewritten with the build.
