@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from rob_ref import (CTX, W, SEQ_MOD, HALF, MASK32, SLICES, BLOCK_ID,       # noqa: E402
                      CTRL, GROUP, START, BASE_LO, BASE_HI, HEAD, RELEASED,
-                     EMPTY_GRANTS, STATUS_OK, STATUS_ERROR, STATUS_DECODE,
+                     DUPLICATES, LATE, EMPTY_GRANTS, STATUS_OK, STATUS_ERROR, STATUS_DECODE,
                      TOP_ID, TOP_SCRATCH, TOP_BEAT0_DROPS, TOP_BEAT1_DROPS, TOP_DRAIN,
                      TOP_HOST_LINES, RobModel, ctx_reg, counter_reg, config_reg,
                      make_hdr, hdr_group, slice_of, reg_mask)
@@ -246,9 +246,9 @@ class Program:
         for ident, binding in sorted(self.model.bindings.items()):
             done = self.emitted.get(ident, 0)
             for index in range(done, len(binding.expected)):
-                figure, limit, relative = self.timed.get((ident, index), (0, 0, False))
+                figure, limit, relative, quiet = self.timed.get((ident, index), (0, 0, False, False))
                 timed = (ident, index) in self.timed
-                self.emit(OP_EXP, (int(timed) << 1) | (int(relative) << 2), ident, figure,
+                self.emit(OP_EXP, (int(timed) << 1) | (int(relative) << 2) | (int(quiet) << 3), ident, figure,
                           binding.expected[index], limit)
             self.emitted[ident] = len(binding.expected)
             if binding.prefix and ident not in self.prefixed:
@@ -293,6 +293,14 @@ class Program:
     def check_binding(self, binding):
         self.rd(ctx_reg(binding.slice_index, binding.ctx, HEAD))
         self.rd(ctx_reg(binding.slice_index, binding.ctx, RELEASED))
+
+    def copies_timed(self, slice_index, duplicates, late):
+        """Copies of a released line whose race the case times exactly, where the model allows either outcome."""
+        counter_min, counter_max = self.model.counter_min[slice_index], self.model.counter_max[slice_index]
+        counter_min[DUPLICATES] += duplicates
+        counter_max[DUPLICATES] -= late
+        counter_min[LATE] += late
+        counter_max[LATE] -= duplicates
 
     def host(self, mode, param=0):
         self.emit(OP_HOST, mode, z=param)
@@ -484,6 +492,27 @@ def case_dup_window(p):
     for binding in bindings:
         p.check_binding(binding)
     p.counters()
+
+    # A copy sent d cycles behind its line on the multicast stream, to a slice
+    # with nothing else in flight. The copy that reaches the test stage in the
+    # grant cycle of the line, with the write stage empty, is still a
+    # duplicate, and every later copy is late. The line crosses the port in
+    # cycle c and is granted in cycle c + 8 (west) or c + 10 (east), and the
+    # copy is tested in cycle c + d + 3 (west) or c + d + 4 (east).
+    for slice_index, ctx, last_duplicate in ((4, 1, 5), (2, CTX - 1, 6)):
+        binding = p.bind(slice_index, ctx)
+        binding.next = binding.start
+        for delay in range(1, 12):
+            seq = binding.next
+            p.mc(binding, seq)
+            p.wait(delay)
+            p.mc(binding, seq)
+            binding.next += 1
+            p.sync(quiet=24)
+            p.copies_timed(slice_index, int(delay <= last_duplicate), int(delay > last_duplicate))
+        p.check_binding(binding)
+        p.counters([slice_index])
+        p.unbind(binding)
 
     # Early copies of lines h + W and h, sent as line h leaves: a slot written
     # again before its read, or a copy tested against a stale head, shows in the data.
@@ -1122,16 +1151,53 @@ def case_ring_reset(p):
     p.rd(TOP_SCRATCH)
 
 
+def run_of_five(p, binding, figures, limit):
+    """A gap at the head filled behind four ready lines, which leave one every two cycles."""
+    h = binding.next
+    for seq in range(h + 1, h + 5):
+        p.mc(binding, seq)
+    p.sync()
+    p.wait(50)
+    index = h - binding.start
+    p.timed[(binding.ident, index)] = (figures[0], limit, False, True)
+    p.timed[(binding.ident, index + 4)] = (figures[1], 8, True, True)
+    p.mc(binding, h, timed=True)
+    binding.next = h + 5
+    p.sync()
+
+
+def window_gap(p, binding, missing):
+    """A full window but for line h + missing, then line h: only the lines ahead of the gap leave."""
+    h = binding.next
+    for seq in range(h + 1, h + W):
+        if seq != h + missing:
+            p.mc(binding, seq)
+    p.sync()
+    p.wait(50)
+    p.mc(binding, h)
+    p.sync()
+    p.mc(binding, h + missing)
+    binding.next = h + W
+    p.sync()
+
+
+def advance(p, binding, lines):
+    for seq in range(binding.next, binding.next + lines):
+        p.mc(binding, seq)
+    binding.next += lines
+    p.sync()
+
+
 def case_latency(p):
     # Limits from the stage count: skid, broadcast stage 1 (and 2 for an east
     # slice), FIFO, test, write, request, centre request, then six edges from pick.
     west = p.bind(0, 3)
     east = p.bind(7, CTX // 2 + 1)
     p.wait(50)
-    p.timed[(west.ident, 0)] = (FIG_LATENCY_WEST, 12, False)
+    p.timed[(west.ident, 0)] = (FIG_LATENCY_WEST, 12, False, False)
     p.mc(west, west.start, timed=True)
     p.sync()
-    p.timed[(east.ident, 0)] = (FIG_LATENCY_EAST, 13, False)
+    p.timed[(east.ident, 0)] = (FIG_LATENCY_EAST, 13, False, False)
     p.mc(east, east.start, timed=True)
     p.sync()
     p.emit(OP_FIGDIFF, FIG_LATENCY_EAST, FIG_LATENCY_WEST, a=1, b=1)
@@ -1144,12 +1210,35 @@ def case_latency(p):
             p.mc(binding, seq)
         p.sync()
         p.wait(50)
-        p.timed[(binding.ident, 1)] = (figure, limit, False)
-        p.timed[(binding.ident, 5)] = (span, 8, True)
+        p.timed[(binding.ident, 1)] = (figure, limit, False, False)
+        p.timed[(binding.ident, 5)] = (span, 8, True, False)
         p.mc(binding, h, timed=True)
         binding.next = h + 5
         p.sync()
     p.counters([0, 7])
+    p.unbind(west)
+    p.unbind(east)
+
+    # Every context of every slice, alone in its slice, with its head in the
+    # lower and then the upper half of the rows: a run of five, and a full
+    # window with its second or third line missing. A request count that reads
+    # a wrong row slows the run, or sends a grant that finds no line and
+    # counts in EMPTY_GRANTS.
+    for slice_index in range(SLICES):
+        if slice_index in EAST:
+            figures, limit = (FIG_GAP_FILL_EAST, FIG_RUN_SPAN_EAST), 13
+        else:
+            figures, limit = (FIG_GAP_FILL_WEST, FIG_RUN_SPAN_WEST), 12
+        for ctx in range(CTX):
+            binding = p.bind(slice_index, ctx, start=(p.rng.randrange(SEQ_MOD) & ~63) | 8)
+            binding.next = binding.start
+            for _ in range(2):
+                run_of_five(p, binding, figures, limit)
+                window_gap(p, binding, 1)
+                window_gap(p, binding, 2)
+                advance(p, binding, W // 2)
+            p.unbind(binding)
+        p.counters([slice_index])
 
 
 CASES = {

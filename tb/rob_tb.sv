@@ -333,8 +333,11 @@ module rob_tb;
         figure = int'(info[15:8]);
         latency = rcv_time[ident][matched[ident]] - (info[2] ? timed_last : timed_in);
         timed_last = rcv_time[ident][matched[ident]];
-        figure_value[figure] = latency;
-        $display("FIGURE %s %0d", figure_name[figure], latency);
+        // bit 3 checks the limit without reporting the figure
+        if (!info[3]) begin
+          figure_value[figure] = latency;
+          $display("FIGURE %s %0d", figure_name[figure], latency);
+        end
         if (latency > longint'(info[63:32]))
           fail($sformatf("%s is %0d cycles, limit %0d", figure_name[figure], latency, info[63:32]));
       end
