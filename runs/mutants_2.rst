@@ -255,10 +255,16 @@ about 10 s together.
 The draw moved in ``rob_release_arbiter`` with the uncommitted edit of the
 working tree. Mutant 8 of the earlier draw (caught) gave way to mutant 17,
 a bit of ``pick_slice`` that ``repair_malformed`` catches, and mutants 9 to
-16 moved down by one, the credit mutant to 14. Gate-level runs of the new cases were not made. The write
-stage discard of the interface specification, section 8.4, is still never
-reached by any run, and top 3 shows that nothing at the ports depends on
-it. A run with the core clock under about twice the ring clock would
-reach the orphan path of top 103, but it lies outside the specified clocks
-and was not added. The probes of section 3 ran on the twelve runs of the
-new cases with assertions on.
+16 moved down by one, the credit mutant to 14.
+
+Gate-level runs of the new cases were not made. ``latency`` now simulates
+101 us and ``dup_window`` 51 us, so at the 4.2 us a second of the
+gate-level runs of ``top_signoff_1`` they take about 24 s and 12 s from
+each start, below the 52 s of ``registers``.
+
+The write stage discard of the interface specification, section 8.4, is
+still never reached by any run, and top 3 shows that nothing at the ports
+depends on it. A run with the core clock under about twice the ring clock
+would reach the orphan path of top 103, but it lies outside the specified
+clocks and was not added. The probes of section 3 ran on the twelve runs of
+the new cases with assertions on.
