@@ -76,8 +76,9 @@ ready lines differ between the right and the wrong row. The runs either
 had several contexts counting in one slice (the count saturates), kept the
 whole window ready (``one_slice``), or filled gaps while other slices were
 releasing, so that the round robin picked those. A probe in the ``registers``
-run showed slice 7 counting 3 lines for context 1 where 1 was ready, with
-the slice eligible and never picked a second time.
+run showed slice 7 counting 3 lines for context 1 where 1 was ready, while
+the other contexts of the slice counted ready lines of their own and other
+slices shared the picks, so no grant came back empty.
 
 ``latency`` now takes every context of every slice alone, with its head in
 the lower and then the upper half of the rows, through a run of five filled
