@@ -1230,7 +1230,7 @@ def case_latency(p):
         else:
             figures, limit = (FIG_GAP_FILL_WEST, FIG_RUN_SPAN_WEST), 12
         for ctx in range(CTX):
-            binding = p.bind(slice_index, ctx, start=(p.rng.randrange(SEQ_MOD) & ~63) | 8)
+            binding = p.bind(slice_index, ctx, start=(p.rng.randrange(SEQ_MOD) & ~(W - 1)) | (W // 8))
             binding.next = binding.start
             for _ in range(2):
                 run_of_five(p, binding, figures, limit)
