@@ -4,7 +4,7 @@
 
 set corner   $::env(CLOCK_CORNER)
 set platform $::env(PLATFORM_DIR)
-set kit      [dict get {ss SS ff FF} $corner]
+set kit      [dict get {ss SS tt TT ff FF} $corner]
 
 foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,RVT,SLVT}_${kit}_nldm_*]] {
     read_liberty $lib
@@ -12,12 +12,25 @@ foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE
 read_liberty $::env(CLOCK_SLICE_LIBS)/rob_slice_$corner.lib
 read_db $::env(CLOCK_ODB)
 
+# Placement estimate with M5 clock wires as the tree builder took them, or
+# the global route from its guides when CLOCK_GUIDES names them
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {[info exists ::env(CLOCK_GUIDES)]} {
+    source $::env(TOP_FLOW_DIR)/grt_pre.tcl
+    read_guides $::env(CLOCK_GUIDES)
+    set parasitics "global route"
+} else {
+    set_wire_rc -clock -layer M5
+    set parasitics "placement"
+}
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
+if {$parasitics eq "global route"} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
 
 # Slice clock pins carry the slice tree's latency, its max_clock_tree_path
 set file [open $::env(CLOCK_SLICE_LIBS)/rob_slice_$corner.lib]
@@ -48,6 +61,18 @@ proc clock_latency {pin side} {
     return $found
 }
 
+# Per pin, the midpoint of early and late arrival, as port budgets take it
+proc midpoints {pins} {
+    set found {}
+    foreach pin $pins {
+        set min [clock_latency $pin min]
+        set max [clock_latency $pin max]
+        if {$min eq "" || $max eq ""} continue
+        dict set found [get_full_name $pin] [expr {($min + $max) / 2.0}]
+    }
+    return $found
+}
+
 proc group {corner label pins extra} {
     set early {}
     set late  {}
@@ -63,9 +88,31 @@ proc group {corner label pins extra} {
         return {}
     }
     set mean [expr {([tcl::mathop::+ {*}$early] + [tcl::mathop::+ {*}$late]) / (2.0 * [llength $late])}]
-    puts [format "clock %s %-28s %6d pins  min %6.1f  mean %6.1f  max %6.1f ps" $corner $label \
-        [llength $late] [tcl::mathfunc::min {*}$early] $mean [tcl::mathfunc::max {*}$late]]
-    return [list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+    puts [format "clock %s %-28s %6d pins  min %6.1f  mean %6.1f  max %6.1f ps  late %6.1f to %6.1f ps" $corner $label \
+        [llength $late] [tcl::mathfunc::min {*}$early] $mean [tcl::mathfunc::max {*}$late] \
+        [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late]]
+    return [list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] [tcl::mathfunc::min {*}$late]]
+}
+
+# Register clock pins reached from the named ports, in and out
+proc port_clock_pins {inputs outputs} {
+    set found {}
+    if {[llength $inputs]} {
+        foreach pin [get_fanout -from [get_ports $inputs] -endpoints_only -flat] {
+            if {[$pin is_top_level_port]} continue
+            dict set found [get_full_name [$pin instance]] [$pin instance]
+        }
+    }
+    if {[llength $outputs]} {
+        foreach pin [get_fanin -to [get_ports $outputs] -startpoints_only -flat] {
+            if {[$pin is_top_level_port]} continue
+            dict set found [get_full_name [$pin instance]] [$pin instance]
+        }
+    }
+    if {![dict size $found]} {
+        return {}
+    }
+    return [get_pins -of_objects [dict values $found] -filter "name == CLK"]
 }
 
 # ============================================================================
@@ -77,13 +124,74 @@ set slice_pins [get_pins u_slice*/core_clk]
 set core_regs  [get_pins -of_objects [all_registers -clock core_clk -cells] -filter "name == CLK"]
 set ring_regs  [get_pins -of_objects [all_registers -clock ring_clk -cells] -filter "name == CLK"]
 
+puts [format "clock %s parasitics: %s" $corner $parasitics]
 puts [format "clock %s slice tree latency from its Liberty: %.1f ps" $corner $slice_latency]
 set own    [group $corner "core_clk top registers"      $core_regs 0.0]
 set pins   [group $corner "core_clk slice pins"         $slice_pins 0.0]
 set inside [group $corner "core_clk slice registers"    $slice_pins $slice_latency]
 set ring   [group $corner "ring_clk registers"          $ring_regs 0.0]
 
+# Skew with the SDC's derates (earliest early against latest late), and the
+# spread of the late arrivals alone, which is the tree's own
 set low  [expr {min([lindex $own 0], [lindex $inside 0])}]
 set high [expr {max([lindex $own 1], [lindex $inside 1])}]
-puts [format "clock %s core_clk skew, top and slice registers: %.1f ps" $corner [expr {$high - $low}]]
-puts [format "clock %s ring_clk skew: %.1f ps" $corner [expr {[lindex $ring 1] - [lindex $ring 0]}]]
+set late_low [expr {min([lindex $own 2], [lindex $inside 2])}]
+puts [format "clock %s core_clk skew, top and slice registers: %.1f ps, late arrivals alone %.1f ps" $corner \
+    [expr {$high - $low}] [expr {$high - $late_low}]]
+puts [format "clock %s ring_clk skew: %.1f ps, late arrivals alone %.1f ps" $corner \
+    [expr {[lindex $ring 1] - [lindex $ring 0]}] [expr {[lindex $ring 1] - [lindex $ring 2]}]]
+
+# ============================================================================
+# Port registers against the mean
+# ============================================================================
+
+# The mean is taken over the top's registers alone, as the SDC's port
+# budgets take it. The window is 5% of the period.
+set top_mid  [midpoints $core_regs]
+set top_mean [expr {[tcl::mathop::+ {*}[dict values $top_mid]] / double([dict size $top_mid])}]
+set window   [expr {0.05 * [get_property [get_clocks core_clk] period]}]
+puts [format "clock %s core_clk mean arrival of top registers: %.1f ps, port window +-%.2f ps" $corner $top_mean $window]
+
+foreach {interface inputs outputs} {
+    host    {host_ready}                                            {host_valid host_data[*] host_addr[*] host_meta[*]}
+    ingress {mc_valid mc_data[*] mc_hdr[*] rp_valid rp_beat rp_data[*] rp_hdr[*]} {mc_ready rp_ready}
+    reset   {core_rst_n}                                            {}
+} {
+    set offsets {}
+    dict for {name time} [midpoints [port_clock_pins $inputs $outputs]] {
+        lappend offsets [expr {$time - $top_mean}]
+    }
+    if {![llength $offsets]} {
+        error "no port registers found for $interface"
+    }
+    set outside 0
+    foreach offset $offsets {
+        if {abs($offset) > $window} { incr outside }
+    }
+    puts [format "clock %s port %-8s %5d registers  from mean %+6.1f to %+6.1f ps  outside window %d" $corner \
+        $interface [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $outside]
+}
+
+# ============================================================================
+# Clock pin slew and slack
+# ============================================================================
+
+foreach {clock regs} [list core_clk $core_regs ring_clk $ring_regs] {
+    set worst 0.0
+    set over 0
+    foreach pin $regs {
+        set slew [get_property $pin slew_max]
+        set worst [expr {max($worst, $slew)}]
+        if {$slew > 60.0} { incr over }
+    }
+    puts [format "clock %s %s worst register clock slew %.1f ps, %d pins over 60 ps" $corner $clock $worst $over]
+}
+
+set hold_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} { incr hold_buffers }
+}
+puts [format "clock %s hold buffers: %d" $corner $hold_buffers]
+puts [format "clock %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]

@@ -91,10 +91,11 @@ export TNS_END_PERCENT       = 100
 # Clock tree
 # ============================================================================
 
-# One tree for core_clk over the top's registers and the slices' clock pins,
-# which the builder balances with the slice tree's latency from their
-# Liberty, and a small one for ring_clk. Timing repair runs in cts_post.tcl,
-# once the SDC has been read again against the built tree.
+# The trunk, the slice taps and the branches of both clocks are placed by
+# clock_tree.tcl from cts_pre.tcl, which also sets CTS_ARGS so that the
+# builder fills in only the branch nets and the gated nets. Timing repair
+# runs in cts_post.tcl, once the SDC has been read again against the built
+# tree.
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -13,12 +13,12 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
-# Setup first, then hold. On this tree the gated branches and the delay
-# chains that hold the registers behind the slices part by about 100 ps at
-# FF, and hold repair with the platform's buffers ran out of its default
-# limit (RSZ-0060 at 11,520 buffers, run top_grt_1). The HB delay cells,
-# which the platform's *xp* pattern bars, are freed for hold repair alone,
-# and the limit is raised; the top's strips and spine have the room.
+# Setup first, then hold. Most hold misses left on this tree are the
+# ingress inputs, whose minimum input delay of 0 counts from the mean
+# arrival, so every input bit needs a delay of its own (run top_tree_1).
+# The HB delay cells, which the platform's *xp* pattern bars, are freed for
+# hold repair alone, and the buffer limit is raised as for the builder's
+# own tree, which needed 8,732 (run top_route_2).
 # The pins of the north and south edges stand over the channels, where no
 # cell can be placed, and the placement estimate gives their runs of about
 # 200 um along a channel some 500 ps (run top_grt_2). Routed on M5 and M7
