@@ -52,59 +52,60 @@ set_load 10 [all_outputs]
 # Port budgets
 # ============================================================================
 
-# Derived from the top floorplan: slices of 175 x 171 um in two rows of four
-# (columns at x = 30, 215, 400, 585 um), a 60 um spine between the rows, the
-# broadcast and credit logic in the west strip, the request, register bus and
-# reset registers and the first merge register at the spine centre (x = 395),
-# the second merge register at the east end (x = 775). Slice pins sit on the
-# south edge: ingress at x = 32, control at 88, egress at 143 um.
-# Repeated wire is taken at 0.75 ps/um (SS, M4 to M6), a register's clock to
-# output at 50 ps and its setup at 15 ps. Each budget is the longest case.
+# Each budget is the delay outside the slice on the longest of the eight
+# slice placements of the routed top (run top_route_2): the distance from the
+# slice pin to the top register at the other end, taken as repeated wire at
+# 0.75 ps/um (SS, M4 to M6), plus a top register's clock to output of 50 ps,
+# its setup of 15 ps and the top's logic at the end of the wire. rel_grant
+# comes from a grant register beside the slice, and rel_request ends in the
+# arbiter's eligibility compare. The request leaves the slice from its
+# register, so its budget takes the 449 ps that the placed top used outside
+# the slice, where its cells were left small.
 #
-#   interface    longest case          wire um   outside ps   budget ps
-#   in_*         stage 1 to column 1       262    50+197+20         270
-#   in_credit    column 3 to west          688       516+15         540
-#   rel_request  column 0 to centre        308       231+15         250
-#   rel_grant    register beside slice      30        50+23          80
-#   eg_*         column 2 to east end      262    197+40+15         260
-#   reg_* in     centre to column 0        308    50+231+20         310
-#   reg_* out    column 0 to centre        308    231+50+15         300
-#   core_rst_n   centre to column 0        308    50+231+40         330
-#   scan_*       top pin to north row      508      182+381         570
+#   interface    longest case            wire um   outside ps    budget ps
+#   in_*         stage 2 to slice 7          375   50+281+20           350
+#   in_credit    slice 7 to credit count     636   477+60+15           560
+#   rel_request  slice 4 to eligibility      283   212+150+15          450
+#   rel_grant    register beside slice        20   50+15+15             80
+#   eg_*         slice 4 to centre merge     253   190+40+15           250
+#   reg_* in     endpoint to slice 3         271   50+203+20           280
+#   reg_* out    slice 7 to endpoint         430   323+50+15           390
+#   core_rst_n   reset stage 1 to slice 7    414   50+311+40           400
+#   scan_*       top pin to slice 3          530   182+398             580
 set outside [at_mean_arrival core_clk]
 
 # Ingress
 set ingress [get_ports {in_valid in_hdr[*] in_data[*]}]
-set_input_delay  {*}$outside -max 270 $ingress
+set_input_delay  {*}$outside -max 350 $ingress
 set_input_delay  {*}$outside -min 0   $ingress
-set_output_delay {*}$outside -max 540 [get_ports in_credit]
+set_output_delay {*}$outside -max 560 [get_ports in_credit]
 set_output_delay {*}$outside -min 0   [get_ports in_credit]
 
 # Release
-set_output_delay {*}$outside -max 250 [get_ports {rel_request[*]}]
+set_output_delay {*}$outside -max 450 [get_ports {rel_request[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {rel_request[*]}]
 set_input_delay  {*}$outside -max 80  [get_ports rel_grant]
 set_input_delay  {*}$outside -min 0   [get_ports rel_grant]
 
 # Egress
 set egress [get_ports {eg_valid eg_data[*] eg_addr[*] eg_meta[*]}]
-set_output_delay {*}$outside -max 260 $egress
+set_output_delay {*}$outside -max 250 $egress
 set_output_delay {*}$outside -min 0   $egress
 
 # Register bus
 set register_in  [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set register_out [get_ports {reg_ack reg_err reg_rdata[*]}]
-set_input_delay  {*}$outside -max 310 $register_in
+set_input_delay  {*}$outside -max 280 $register_in
 set_input_delay  {*}$outside -min 0   $register_in
-set_output_delay {*}$outside -max 300 $register_out
+set_output_delay {*}$outside -max 390 $register_out
 set_output_delay {*}$outside -min 0   $register_out
 
 # Reset
-set_input_delay  {*}$outside -max 330 [get_ports core_rst_n]
+set_input_delay  {*}$outside -max 400 [get_ports core_rst_n]
 set_input_delay  {*}$outside -min 0   [get_ports core_rst_n]
 
 # Scan
-set_input_delay  {*}$outside -max 570 [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$outside -max 580 [get_ports {scan_en scan_in[*]}]
 set_input_delay  {*}$outside -min 0   [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max 570 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 580 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]

@@ -1296,3 +1296,36 @@ The request's budget must be raised to a measured figure of about 410 ps,
 with the slice timed against it (H3). The reset (H4) and the clear from
 the pick (H5) must be written into section 5.2, and the stale text (H7)
 rewritten with the build.
+
+The change was built after a placed trial with the following actions. The
+compare is decoded by the number of picks in flight (at most one for a
+west slice, two for an east slice). In the same unplaced mapping as the
+table above it takes 97.7 to 149.8 ps from ``rel_request`` to the
+eligibility register, depending on how the decode is written, so the
+mapping decides more than the form (H3). The request's budget is 450 ps.
+By the method of the plan, section 9.5, it would be 377 ps (283 um of wire
+between slice 4 and the eligibility register in ``top_route_2``, 212 ps,
+with 150 ps for the compare and 15 ps of setup), and the placed trial below
+used 449 ps outside slice 0, with the cells of that path left small because
+it had slack. The slice met 250 ps with 417 ps to spare
+(``slice_signoff_2``). The register is
+reset to zero (H4) and cleared from the pick (H5), and the synthesized top
+holds its eight flops. The miter proof (k-induction at depth 8 with the
+strengthening assertions, and a 30-cycle BMC on the outputs) passes on the
+built module, run outside the repository; it is not yet a committed check
+(H1). All twelve testbench runs pass on the built change (H6). The plan's
+sections 2, 5.2 and 9.5 and the model's notes are reworded (H7).
+
+For H2, the top was placed with the change, the slices' views of
+``top_route_2`` and every grant register 20 um from its slice pin. The
+trial first showed the register beside the slice but its QN inverter and
+two buffers left at the spot that global placement gave them near the
+arbiter, so the grant ran out to them and back (−59.9 ps into slice 0).
+``grant_place.tcl`` now moves the cells between the register and the pin
+with it. Placed with ideal clocks and placement parasitics at SS, both of
+slice 4's stages then meet, +21.1 ps into the grant register and +2.4 ps
+into the slice, and the top's worst setup slack is −0.5 ps (−153.2 ps in
+``top_route_2``'s placement). The two stages missed at global route in
+``top_route_2`` mainly through the clock tree, so the decisive check is the
+global route of the next top run, on its designed tree. If slice 4 misses
+there, a grant stage is the way out.

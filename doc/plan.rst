@@ -88,7 +88,8 @@ cycle, and both ingress streams share that bus.
        address.
    * - Release arbiter
      - top, centre
-     - Registers every slice's request count and grants one slice a cycle.
+     - Registers each slice's eligibility a cycle ahead and grants one slice
+       a cycle.
    * - Merge chain
      - top, spine
      - A 609-bit OR chain (data, address, metadata, valid) running east.
@@ -504,20 +505,37 @@ the head, examined four deep (0 to 4), and it sums these over the contexts
 and saturates the sum at 7. Only lines that can be released in order are
 counted, so a grant cannot move a head past a gap.
 
-The arbiter at the spine centre registers every slice's count in the centre
-request register. A slice s is eligible in cycle p when all of these hold:
+A slice s is eligible in cycle p when all of these hold:
 
-* its registered count minus its grants in flight is above zero, the
-  difference being clamped at zero,
+* its count, as the slice registered it at edge p−1, minus its grants in
+  flight is above zero, the difference being clamped at zero,
 * it was not picked in cycle p−1,
 * a host credit is available.
 
 One eligible slice is picked round-robin each cycle. The grants in flight of
 a slice are its picks in the last 3 cycles for a west slice and the last 4
-for an east slice. That is the time until the centre request register shows
-the release. For a west slice the head moves at edge 2 after the pick, the
-slice's count register shows it at edge 3 and the centre register at
-edge 4. An east slice's extra grant register adds one cycle.
+for an east slice. That is the time until the count seen by the arbiter
+shows the release. For a west slice the head moves at edge 2 after the pick,
+the slice's count register shows it at edge 3, and the arbiter's
+eligibility for cycle 4 is formed from it in cycle 3. An east slice's extra
+grant register adds one cycle.
+
+The arbiter at the spine centre forms the first two conditions one cycle
+ahead and holds them in an eligibility register (``eligible_q``), one bit
+for each slice, reset to zero with the rest of the arbiter. In cycle p−1 it
+takes the count as it arrives on ``rel_request`` and compares it with the
+slice's picks of cycles p−3 and p−2 (west, at most one) or p−4 to p−2
+(east, at most two), read from the slot markers. The compare is decoded by
+that number of picks, so that the late request passes three gates. The bit
+of the slice picked in cycle p−1 is cleared from the pick itself, since a
+slice picked in cycle p−1 is not eligible in cycle p. A separate register of
+the last pick would hold the same value as the grant registers, and
+synthesis would merge the two, so the round robin would read registers that
+sit beside the far slices. The pick in cycle p is then a round robin over
+the eight registered bits and the credit count, and its result reaches the
+grant registers beside the west slices in the same cycle. The decision of
+every cycle is the one the centre request register of the earlier plan
+gave, which section 8 of the Stayton-ROB design review proves.
 
 Within its window an east slice has at most two picks in flight, because no
 slice is picked twice in a row. Examining every context four lines deep lets
@@ -1052,11 +1070,13 @@ design review, finding R12). In ``shift`` every port carries 50% of the
 
 The slice's partition budgets are fixed in the slice constraints for
 ``func``. Each is the delay outside the slice on the longest of the eight
-slice placements in the 789.696 x 402.120 um top of the first top placement
-(run ``top_place_1``). Repeated wire is taken at 0.75 ps/um on M4 to M6 at
-SS, a top register's clock to output at 50 ps and its setup at 15 ps. The
-remaining terms are the top's own logic at the end of the wire, and the
-sums are rounded up. The table gives the result.
+slice placements in the routed top of run ``top_route_2``, measured as the
+distance from the slice pin to the top register at the other end of the
+path. Repeated wire is taken at 0.75 ps/um on M4 to M6 at SS, a top
+register's clock to output at 50 ps and its setup at 15 ps. The remaining
+terms are the top's own logic at the end of the wire (the credit counter,
+the eligibility compare of section 5.2, the merge OR and the read-data
+multiplexer), and the sums are rounded up. The table gives the result.
 
 .. list-table::
    :header-rows: 1
@@ -1070,58 +1090,67 @@ sums are rounded up. The table gives the result.
      - Budget (ps)
    * - ``in_valid``, ``in_hdr``, ``in_data``
      - in
-     - stage 1 to column 1
-     - 262
-     - 50 + 197 + 20
-     - 270
+     - stage 2 to slice 7
+     - 375
+     - 50 + 281 + 20
+     - 350
    * - ``in_credit``
      - out
-     - column 3 to the west end
-     - 688
-     - 516 + 15
-     - 540
+     - slice 7 to its credit counter
+     - 636
+     - 477 + 60 + 15
+     - 560
    * - ``rel_request``
      - out
-     - column 0 to the centre
-     - 308
-     - 231 + 15
-     - 250
+     - slice 4 to the eligibility register
+     - 283
+     - 212 + 150 + 15
+     - 450
    * - ``rel_grant``
      - in
      - grant register beside the slice
-     - 30
-     - 50 + 23
+     - 20
+     - 50 + 15 + 15
      - 80
    * - ``eg_valid``, ``eg_data``, ``eg_addr``, ``eg_meta``
      - out
-     - column 2 to the east end
-     - 262
-     - 197 + 40 + 15
-     - 260
+     - slice 4 to the centre merge
+     - 253
+     - 190 + 40 + 15
+     - 250
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - in
-     - centre to column 0
-     - 308
-     - 50 + 231 + 20
-     - 310
+     - ring endpoint to slice 3
+     - 271
+     - 50 + 203 + 20
+     - 280
    * - ``reg_ack``, ``reg_err``, ``reg_rdata``
      - out
-     - column 0 to the centre
-     - 308
-     - 231 + 50 + 15
-     - 300
+     - slice 7 to the ring endpoint
+     - 430
+     - 323 + 50 + 15
+     - 390
    * - ``core_rst_n``
      - in
-     - centre to column 0
-     - 308
-     - 50 + 231 + 40
-     - 330
+     - reset stage 1 to slice 7
+     - 414
+     - 50 + 311 + 40
+     - 400
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - both
-     - top scan pin to the north row
-     - 508
-     - 182 + 381
-     - 570
+     - top scan pin to slice 3
+     - 530
+     - 182 + 398
+     - 580
+
+The slice's own slack on each group at the earlier budgets (run
+``slice_signoff_2``) left room for the larger ones: 91 ps on ``in_valid``,
+154 ps on ``in_credit`` and more than 250 ps on the register bus and reset.
+The grant budget cannot grow, since the slice met it with 2.6 ps. The
+request leaves the slice straight from its register, so its budget is the
+449 ps that the placed trial of the eligibility register (section 8 of the
+Stayton-ROB design review) used outside the slice, where the flow left the
+cells of a path with slack small, rather than the 377 ps of the estimate.
 
 The scan budget adds the wire to the top's own port budget of 20% of the
 period (182 ps). In ``shift`` every slice port carries 50% of the 10 ns
@@ -1281,7 +1310,10 @@ simulation. The runs are listed in the table.
      - Duplicates on both streams while the head is missing, the window
        edges at W − 1, W, 2^23 − 1 and 2^23, copies behind the head, copies
        racing a release, and copies of lines h + W and h sent as line h
-       leaves.
+       leaves. A copy of a line sent 1 to 11 cycles behind it to an idle
+       west and east slice, where the copy that reaches the test stage in
+       the line's grant cycle with the write stage empty is a duplicate and
+       every later copy is late, with both counters read exactly.
    * - ``wrap``
      - Three contexts starting just below 2^24, a window across the wrap
        with its head missing, releases across the wrap, late and
@@ -1324,11 +1356,57 @@ simulation. The runs are listed in the table.
    * - ``latency``
      - Release latency of an idle west and east slice (at most 12 and 13
        cycles from the ingress port, the east one cycle longer), and a gap
-       filled behind four ready lines.
+       filled behind four ready lines. Then every context of every slice,
+       alone in its slice and with its head in the lower and then the upper
+       half of the rows, takes a run of five filled at its head (at most 12
+       or 13 cycles to the first line and 8 to the fifth) and a full window
+       with its second or third line missing, after which ``EMPTY_GRANTS``
+       must read 0.
 
 The request count of a slice examines each context four lines deep and
-saturates at 7, although with at most two picks in flight only the values
-0, 1 and 2 or more change a grant (section 5.2). For that reason mutants
-that change the count at depths 3 and 4 survive the testbench.
+saturates at 7. A slice is eligible while its count exceeds its picks in
+flight, and these are at most one for a west slice and at most two for an
+east slice, because no slice is picked twice in a row. The count therefore
+changes a grant only through the values 0, 1, 2 and 3 or more, and the
+value 3 matters in the east slices alone. A mutant that changes the count
+at depth 2 or 3 makes a run of five slower than one line every two cycles,
+or grants a line that is not there, and ``latency`` catches it. A mutant at
+depth 4 changes the count only where it is already 3 or more, so no test at
+the ports can tell it apart.
+
+The mutants below survive every run. The first five change nothing at the
+ports under the clocks of the interface specification, and the last needs a
+run far longer than the testbench may take. The argument for each is given
+below.
+
+* A ninth ingress credit. The FIFO pops in every cycle in which it holds a
+  line, except a grant cycle with a line held in the write stage, and no
+  slice is granted in two consecutive cycles. A push into a full FIFO would
+  need every credit in the FIFO with none on its way back, but the pop of
+  the cycle before has its credit in the return register. With nine
+  credits the FIFO holds at most eight lines, and where it holds eight and
+  takes one, the entry written is the one read in that cycle.
+* Slice write data reloaded in every cycle except the one that starts the
+  access. The slices take the data in the cycle after the start, and the
+  crossing data has then been held for at least two core cycles, because
+  the node changes it only at a ring edge that also raises the request, and
+  the request passes two synchronizer flops before the access can start.
+* A line of a changed context kept in the write stage across the change.
+  It is written one cycle late and sets a ready bit in a context that is
+  disabled, where it offers nothing, and the next enable clears the bit
+  before any line of the new binding is written or read.
+* The orphan mark of a slice access lost in a ring reset. The slice answers
+  four cycles after the access starts, while the request stays up for at
+  least a ring period of about eleven core cycles. An access is orphaned
+  only when the ring period is shorter than about four core periods, and
+  its late answer meets a new request only when the ring period is shorter
+  than about two, neither of which the specified clocks allow.
+* Slice read data driven on writes and outside the acknowledge. The core
+  side takes read data only from the acknowledging slice and answers every
+  write with data 0, so only the slice's own ``reg_rdata`` port shows it,
+  which the top-level testbench cannot read.
+* A counter bit 27 stuck at 0. It shows after 2^27 events, at most one a
+  cycle, which is about 45 minutes of simulation against the 40 seconds of
+  all runs together.
 
 The Stayton-ROB design review lists the run that covers each finding.

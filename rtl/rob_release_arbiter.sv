@@ -26,7 +26,7 @@ module rob_release_arbiter (
   localparam logic [3:0] CREDITS = 4'(rob_pkg::HOST_SLOTS);
   localparam int         DEPTH   = 5;
 
-  logic [7:0][2:0]     request_q;
+  logic [7:0]          eligible_q;
   logic [7:0]          rotate_q;
   logic [3:0]          credit_q;
   logic [7:0]          grant_centre_q;
@@ -36,9 +36,8 @@ module rob_release_arbiter (
   logic [DEPTH:1]      marker_old_q;
   logic [7:0]          grant_last_q;
 
-  logic [7:0]          last;
-  logic [7:0][2:0]     inflight;
-  logic [7:0]          eligible;
+  logic [7:0][1:0]     inflight;
+  logic [7:0]          eligible_next;
   logic [7:0]          masked;
   logic [7:0]          candidates;
   logic [7:0]          pick;
@@ -47,35 +46,39 @@ module rob_release_arbiter (
   logic                slot_empty;
   logic [3:0]          credit_next;
 
-  // centre request registers
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      request_q <= '0;
-    end else begin
-      request_q <= rel_request;
+  // Eligibility for the next cycle, registered so that the pick reads
+  // registered bits only. Besides this cycle's pick, the picks that the
+  // count arriving from a slice does not reflect yet are those of the last
+  // two cycles (west, at most one) or three (east, at most two), counted
+  // from the slot markers by slice number. The compare is decoded by that
+  // count, because the request arrives late from the far slices.
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      inflight[s] = 2'(marker_valid_q[1] & (marker_slice_q[1] == 3'(s)))
+                  + 2'(marker_valid_q[2] & (marker_slice_q[2] == 3'(s)));
+      if (EAST[s]) begin
+        inflight[s] = inflight[s] + 2'(marker_valid_q[3] & (marker_slice_q[3] == 3'(s)));
+      end
+      eligible_next[s] = inflight[s] == 2'd0 ? rel_request[s] != 3'd0
+                       : inflight[s] == 2'd1 ? rel_request[s][2] | rel_request[s][1]
+                       :                       rel_request[s][2] | (rel_request[s][1] & rel_request[s][0]);
     end
   end
 
-  // Picks still in flight are those that the centre request does not reflect
-  // yet: three cycles for a west slice and four for an east slice. They are
-  // counted from the slot markers by slice number. A one-hot history would
-  // duplicate the grant registers, and synthesis merges duplicates.
-  always_comb begin
-    for (int s = 0; s < 8; s++) begin
-      last[s]     = marker_valid_q[1] & (marker_slice_q[1] == 3'(s));
-      inflight[s] = 3'(last[s]);
-      for (int k = 2; k <= 4; k++) begin
-        if (k < 4 || EAST[s]) begin
-          inflight[s] = inflight[s] + 3'(marker_valid_q[k] & (marker_slice_q[k] == 3'(s)));
-        end
-      end
-      eligible[s] = (request_q[s] > inflight[s]) & ~last[s];
+  // A slice picked in this cycle is not eligible in the next. The bit is
+  // cleared from the pick itself: a register of the last pick would be
+  // merged with the grant registers, which sit beside the far slices.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eligible_q <= '0;
+    end else begin
+      eligible_q <= eligible_next & ~pick;
     end
   end
 
   // round robin from the slice after the last pick
-  assign masked     = eligible & rotate_q;
-  assign candidates = (masked != 8'd0) ? masked : eligible;
+  assign masked     = eligible_q & rotate_q;
+  assign candidates = (masked != 8'd0) ? masked : eligible_q;
   assign pick_any   = (candidates != 8'd0) & (credit_q != 4'd0);
   assign pick       = (candidates & (~candidates + 8'd1)) & {8{pick_any}};
 

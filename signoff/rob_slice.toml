@@ -34,26 +34,26 @@ sdc  = ["constraints/rob_slice.shift.sdc"]
 # ------------------------------------------------------------------
 # Partition port budgets, functional mode
 # ------------------------------------------------------------------
-# From the top floorplan's wire lengths: the longest of the eight
-# placements of each interface, 0.75 ps/um of repeated wire at SS.
+# From the routed top's wire lengths (run top_route_2): the longest of
+# the eight placements of each interface, 0.75 ps/um of repeated wire at SS.
 [[timing.port]]
 name       = ["in_credit"]
 modes      = ["func"]
-output_ns  = [0.0, 0.540]
+output_ns  = [0.0, 0.560]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 10.0
 
 [[timing.port]]
 name       = ["in_*"]
 modes      = ["func"]
-input_ns   = [0.0, 0.270]
+input_ns   = [0.0, 0.350]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 10.0
 
 [[timing.port]]
 name       = ["rel_request*"]
 modes      = ["func"]
-output_ns  = [0.0, 0.250]
+output_ns  = [0.0, 0.450]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 10.0
 
@@ -67,15 +67,15 @@ load_ff    = 10.0
 [[timing.port]]
 name       = ["eg_*"]
 modes      = ["func"]
-output_ns  = [0.0, 0.260]
+output_ns  = [0.0, 0.250]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 10.0
 
 [[timing.port]]
 name       = ["reg_*"]
 modes      = ["func"]
-input_ns   = [0.0, 0.310]
-output_ns  = [0.0, 0.300]
+input_ns   = [0.0, 0.280]
+output_ns  = [0.0, 0.390]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 10.0
 
@@ -87,14 +87,14 @@ driver     = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name       = ["core_rst_n"]
 modes      = ["func"]
-input_ns   = [0.0, 0.330]
+input_ns   = [0.0, 0.400]
 driver     = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name       = ["scan_*"]
 modes      = ["func"]
-input_ns   = [0.0, 0.570]
-output_ns  = [0.0, 0.570]
+input_ns   = [0.0, 0.580]
+output_ns  = [0.0, 0.580]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 10.0
 

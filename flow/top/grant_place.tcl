@@ -2,16 +2,14 @@
 # grant_place.tcl  grant registers between the arbiter and the slices
 # ----------------------------------------------------------------------------
 
-# The slice needs rel_grant about 580 ps before its edge at SS, while the
-# pick into the grant register has the rest of the cycle at the centre. Each
-# register that drives a slice's rel_grant is moved after global placement to
-# the point on the way from the arbiter to the pin where the two paths share
-# the wire. Detailed placement then finds it a site nearby.
-#   west: pick -> grant register -> rel_grant, 100 to 200 um from the pin
-#   east: centre grant register -> grant register -> rel_grant, 20 um
+# The slice needs rel_grant within 80 ps of its registers' mean clock
+# arrival, so each register that drives a slice's rel_grant is moved after
+# global placement to 20 um from the pin, on the way to the arbiter. The pick
+# reads registered eligibility only and reaches the far west slices within
+# the cycle. Detailed placement then finds the register a site nearby.
 
 set grant_block [ord::get_db_block]
-set grant_reach {0 160 1 100 4 200 5 100 2 20 3 20 6 20 7 20}
+set grant_reach 20
 
 # ============================================================================
 # Arbiter position
@@ -22,15 +20,17 @@ proc grant_is_flop {inst} {
     return [regexp {^(SDFH|DFF|DHL|DLL)} [[$inst getMaster] getName]]
 }
 
-# Register that drives an input pin, through buffers and inverters
-proc grant_driver {iterm} {
+# Register that drives an input pin, then the buffers and inverters between
+proc grant_chain {iterm} {
+    set between {}
     for {set depth 0} {$depth < 8} {incr depth} {
         set driver ""
         foreach other [[$iterm getNet] getITerms] {
             if {[$other isOutputSignal]} { set driver [$other getInst] }
         }
         if {$driver eq ""} { return "" }
-        if {[grant_is_flop $driver]} { return $driver }
+        if {[grant_is_flop $driver]} { return [list $driver {*}$between] }
+        lappend between $driver
         set iterm ""
         foreach input [$driver getITerms] {
             if {[$input isInputSignal]} { set iterm $input; break }
@@ -45,17 +45,17 @@ foreach inst [$grant_block getInsts] {
     if {![string match rob_slice [[$inst getMaster] getName]]} continue
     if {![regexp {(\d+)$} [$inst getName] -> index]} continue
     set pin   [$inst findITerm rel_grant]
-    set flop  [grant_driver $pin]
-    if {$flop eq ""} {
+    set chain [grant_chain $pin]
+    if {$chain eq ""} {
         utl::error FLW 921 "No grant register drives [$inst getName]/rel_grant."
     }
-    dict set grant_flops $index [list $flop $pin]
+    dict set grant_flops $index [list $chain $pin]
 }
 
 set sum_x 0
 set sum_y 0
 set count 0
-set skip [lmap entry [dict values $grant_flops] {[lindex $entry 0] getName}]
+set skip [lmap entry [dict values $grant_flops] {[lindex $entry 0 0] getName}]
 foreach inst [$grant_block getInsts] {
     if {![string match u_release_arbiter.* [$inst getName]]} continue
     if {[$inst getName] in $skip} continue
@@ -75,19 +75,24 @@ set centre_y [expr {$sum_y / $count}]
 # ============================================================================
 
 set dbu [$grant_block getDbUnitsPerMicron]
+
+# The inverter after the register's QN and any buffer before the pin go
+# with it, or global placement's spot for them would put the wire back.
 dict for {index entry} $grant_flops {
-    lassign $entry flop pin
+    lassign $entry chain pin
     set box   [$pin getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
     set span  [expr {abs($centre_x - $pin_x) + abs($centre_y - $pin_y)}]
-    set reach [expr {[dict get $grant_reach $index] * $dbu}]
+    set reach [expr {$grant_reach * $dbu}]
     set share [expr {$span > 0 ? min(1.0, double($reach) / $span) : 0.0}]
     set x [expr {round($pin_x + $share * ($centre_x - $pin_x))}]
     set y [expr {round($pin_y + $share * ($centre_y - $pin_y))}]
-    $flop setLocation $x $y
-    $flop setPlacementStatus PLACED
-    utl::report [format "Grant register %-44s slice %d at %7.1f %6.1f, %5.1f um from its pin" \
-        [$flop getName] $index [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
-        [expr {$share * $span / $dbu}]]
+    foreach cell $chain {
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+    }
+    utl::report [format "Grant register %-44s slice %d at %7.1f %6.1f, %5.1f um from its pin, %d cells after it" \
+        [[lindex $chain 0] getName] $index [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+        [expr {$share * $span / $dbu}] [expr {[llength $chain] - 1}]]
 }
