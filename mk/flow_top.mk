@@ -88,7 +88,7 @@ $(eval $(call top_key,place,$(TOP_STAMP)/floorplan.key,\
   flow/top/global_place_post.tcl flow/top/grant_place.tcl flow/top/scan_stitch.tcl \
   flow/top/into_spine.tcl,|Placement|))
 $(eval $(call top_key,cts,$(TOP_STAMP)/place.key,\
-  flow/top/cts_pre.tcl flow/top/cts_post.tcl,|Clock tree|))
+  flow/top/cts_pre.tcl flow/top/clock_tree.tcl flow/top/cts_post.tcl,|Clock tree|))
 $(eval $(call top_key,grt,$(TOP_STAMP)/cts.key,\
   flow/top/grt_pre.tcl flow/top/grt_stage.tcl,|Global route|))
 $(eval $(call top_key,route,$(TOP_STAMP)/grt.key,,|Detailed route|))
