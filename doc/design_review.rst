@@ -1312,8 +1312,10 @@ it had slack. The slice met 250 ps with 417 ps to spare
 reset to zero (H4) and cleared from the pick (H5), and the synthesized top
 holds its eight flops. The miter proof (k-induction at depth 8 with the
 strengthening assertions, and a 30-cycle BMC on the outputs) passes on the
-built module, run outside the repository; it is not yet a committed check
-(H1). All twelve testbench runs pass on the built change (H6). The plan's
+built module, and the check of the build that H1 asks for is ``make
+arbiter-equiv``: a k-induction miter of the committed module against the
+earlier one (depth 8, which passes from depth 2 with the state equalities),
+and a copy with the east window one marker short that must fail (H1). All twelve testbench runs pass on the built change (H6). The plan's
 sections 2, 5.2 and 9.5 and the model's notes are reworded (H7).
 
 For H2, the top was placed with the change, the slices' views of

@@ -156,7 +156,7 @@ flat-timing-negative:
 # All own checks
 # ============================================================================
 
-OWN_CHECKS          := slvt-share xcheck scan-flush flat-timing
+OWN_CHECKS          := slvt-share xcheck scan-flush flat-timing arbiter-equiv
 OWN_CHECKS_NEGATIVE := slvt-share-negative xcheck-negative scan-flush-negative flat-timing-negative
 
 # Every check runs even after one fails, and the run fails if any did.
