@@ -13,23 +13,25 @@ read_liberty $::env(CLOCK_SLICE_LIBS)/rob_slice_$corner.lib
 read_db $::env(CLOCK_ODB)
 
 # Placement estimate with M5 clock wires as the tree builder took them, or
-# the global route from its guides when CLOCK_GUIDES names them
+# with CLOCK_GLOBAL_ROUTE set a global route of the database as the stage
+# runs it, with those arguments. The router takes its clock nets from the
+# constraints, so they are read first there. Guides read back from a file
+# gave other wires than the stage's.
 source $platform/setRC.tcl
-if {[info exists ::env(CLOCK_GUIDES)]} {
+set ::clock_tree_built 1
+if {[info exists ::env(CLOCK_GLOBAL_ROUTE)]} {
+    read_sdc $::env(CLOCK_SDC)
+    set_propagated_clock [all_clocks]
     source $::env(TOP_FLOW_DIR)/grt_pre.tcl
-    read_guides $::env(CLOCK_GUIDES)
+    global_route {*}$::env(CLOCK_GLOBAL_ROUTE)
+    estimate_parasitics -global_routing
     set parasitics "global route"
 } else {
     set_wire_rc -clock -layer M5
-    set parasitics "placement"
-}
-set ::clock_tree_built 1
-read_sdc $::env(CLOCK_SDC)
-set_propagated_clock [all_clocks]
-if {$parasitics eq "global route"} {
-    estimate_parasitics -global_routing
-} else {
     estimate_parasitics -placement
+    read_sdc $::env(CLOCK_SDC)
+    set_propagated_clock [all_clocks]
+    set parasitics "placement"
 }
 
 # Slice clock pins carry the slice tree's latency, its max_clock_tree_path
@@ -195,3 +197,78 @@ puts [format "clock %s hold buffers: %d" $corner $hold_buffers]
 puts [format "clock %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# ============================================================================
+# Picture
+# ============================================================================
+
+# With CLOCK_SVG set, an SVG of the die: slices, the top's own clock nets
+# as straight runs from driver to load, and each register as a dot coloured
+# by its late arrival, blue at the earliest and red at the latest
+if {[info exists ::env(CLOCK_SVG)]} {
+    set block [ord::get_db_block]
+    set die   [$block getDieArea]
+    set scale [expr {1600.0 / [$die dx]}]
+    set height [expr {round([$die dy] * $scale)}]
+    proc point {x y} {
+        upvar scale scale height height
+        return [format "%.1f %.1f" [expr {$x * $scale}] [expr {$height - $y * $scale}]]
+    }
+    proc centre_of {object} {
+        set box [$object getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+
+    set svg [open $::env(CLOCK_SVG) w]
+    puts $svg "<svg xmlns='http://www.w3.org/2000/svg' width='1600' height='$height'>"
+    puts $svg "<rect width='1600' height='$height' fill='white' stroke='black'/>"
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lassign [point [$box xMin] [$box yMax]] left top
+        puts $svg [format "<rect x='%.1f' y='%.1f' width='%.1f' height='%.1f' fill='#dddddd' stroke='#888888'/>" \
+            $left $top [expr {[$box getDX] * $scale}] [expr {[$box getDY] * $scale}]]
+    }
+
+    set times [dict values $top_mid]
+    set low  [tcl::mathfunc::min {*}$times]
+    set span [expr {max(1.0, [tcl::mathfunc::max {*}$times] - $low)}]
+    foreach pin $core_regs {
+        set name [get_full_name $pin]
+        if {![dict exists $top_mid $name]} continue
+        set share [expr {([dict get $top_mid $name] - $low) / $span}]
+        lassign [centre_of [sta::sta_to_db_pin $pin]] x y
+        puts $svg [format "<circle cx='%s' cy='%s' r='1' fill='rgb(%d,0,%d)'/>" {*}[point $x $y] \
+            [expr {round(255 * $share)}] [expr {round(255 * (1 - $share))}]]
+    }
+
+    foreach net [$block getNets] {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} {
+            set bterms [$net getBTerms]
+            if {![llength $bterms] || [$net getSigType] ne "CLOCK"} continue
+            set driver [lindex [[lindex $bterms 0] getBPins] 0]
+        } elseif {![string match clk_* [[$driver getInst] getName]]} {
+            continue
+        }
+        set colour [expr {[string match *ring* [$net getName]] ? "#d07000" : "#008000"}]
+        lassign [centre_of $driver] from_x from_y
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [centre_of $iterm] to_x to_y
+            foreach {x1 y1 x2 y2} [list $from_x $from_y $to_x $from_y $to_x $from_y $to_x $to_y] {
+                lassign [point $x1 $y1] left top
+                lassign [point $x2 $y2] right bottom
+                puts $svg "<line x1='$left' y1='$top' x2='$right' y2='$bottom' stroke='$colour' stroke-width='2'/>"
+            }
+        }
+        puts $svg "<circle cx='[lindex [point $from_x $from_y] 0]' cy='[lindex [point $from_x $from_y] 1]' r='3' fill='black'/>"
+    }
+    puts $svg [format "<text x='10' y='%d' font-size='18' font-family='DejaVu Sans'>%s, %s: register arrival %.0f (blue) to %.0f ps (red)</text>" \
+        [expr {$height - 10}] $::env(CLOCK_LABEL) $corner $low [expr {$low + $span}]]
+    puts $svg "</svg>"
+    close $svg
+}
