@@ -97,7 +97,7 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It regenerates the test cases from the reference model and compares them,
-runs `signoff run ... --only lock,design,bench,coverage,mutants` at both levels, takes
+proves the release arbiter's equivalence (`make arbiter-equiv`), runs `signoff run ... --only lock,design,bench,coverage,mutants` at both levels, takes
 the slice through global placement with its constraint and floorplan checks,
 synthesizes the top on the slice's abstract, checks both netlists for
 withdrawn SRAM shapes and runs `signoff run --early` at both levels.
@@ -112,7 +112,8 @@ Other targets:
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | the top's flow stages, on the routed slice's views (`TOP_VIEWS=build/flow_slice/abstract` for an early top) |
 | `make slice-eco` | the ECO on the routed slice, into a flow variant of its own (not yet read by the views) |
 | `make slice-outline-figures` | the slice's cell and macro area, and the outlines at 56% utilization |
-| `make own-checks` | SLVT share, four-state simulation, scan flush and flat timing on the final netlists |
+| `make own-checks` | SLVT share, four-state simulation, scan flush and flat timing on the final netlists, and the release arbiter's equivalence proof |
+| `make arbiter-equiv` | proves the release arbiter cycle-equivalent to its form before the eligibility register (k-induction), and shows a copy with a shortened window failing |
 | `make signoff` | rebuilds both levels to GDS, runs `signoff` with `--record` at both levels (figures into `runs/signoff.csv`) and the own checks |
 
 Each flow stage reruns when the content of its inputs changes.
@@ -125,6 +126,7 @@ The project needs these installed tools and reads them where they lie:
 - OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, OpenROAD and
   OpenSTA, Yosys with `read_slang`.
 - Verilator and Icarus Verilog.
+- SymbiYosys with Yices, for the arbiter's equivalence proof (`make arbiter-equiv`).
 - KLayout, for the layout pictures.
 - rumur (Debian package), for `make model`.
 - python3 with its standard library.
