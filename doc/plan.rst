@@ -586,11 +586,72 @@ release pipeline stalls.
 ----------
 
 ``core_clk`` (909 ps) clocks everything except the ring node. It has one
-tree per level. The top tree balances the slices' clock pins, using the
-insertion delay in the slice timing model, against the top's own registers.
-``ring_clk`` (10 ns) clocks only the ring node and the ring side of its
-crossing. Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the wrapper
-``rob_clock_gate``, with the test enable driven by ``scan_en``.
+tree per level. ``ring_clk`` (10 ns) clocks only the ring node and the ring
+side of its crossing. Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the
+wrapper ``rob_clock_gate``, with the test enable driven by ``scan_en``.
+
+The top's ``core_clk`` tree is an H along the spine. Its root stands where
+the centre channel meets the spine, below the clock pin. A repeater stands
+midway to each half, the halves stand over channels 1 and 3, and a node
+stands at each slice column. Beside each half a second buffer drives the
+slice taps, one tap for the north and south pins of each column. Below the
+column nodes, feeds in the spine and in both strips drive leaf taps, each
+leaf tap halves its registers under sub-taps, and branch buffers of at most
+160 registers carry the tree builder's leaves. A clock gate takes the place
+of a leaf tap. The port registers of an interface share one leaf tap unless
+they sit behind a gate.
+
+The insertion delay follows from the floorplan. The clock pin stands on the
+south edge over the centre channel, 189 um below the spine, and the channel
+holds no rows, so the wire to the root is unbuffered. From the root the
+trunk crosses half the spine in three levels of 93 to 123 um. The slice pins
+are therefore reached two levels below the halves, and the slice's own tree
+sets how much deeper the top's registers must hang. The table gives the
+arrivals at SS with placement parasitics and clock wires on M5 (run
+``top_tree_1``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Point
+     - Arrival (ps)
+     - Made of
+   * - root input
+     - 139
+     - the SDC's ``BUFx4`` driving cell and 189 um of wire, 322 ps slew
+   * - root output
+     - 210
+     - one ``BUFx24`` with that input slew
+   * - trunk halves
+     - 358 to 360
+     - two levels of ``BUFx24``, 93 to 123 um each
+   * - slice pins
+     - 436 to 440
+     - slice trunk and column tap
+   * - slice registers
+     - 707 to 710
+     - the slice's tree, 270 ps (``max_clock_tree_path``)
+   * - top registers
+     - 634 to 699
+     - six to eight buffers below the halves and the builder's tree
+
+An insertion of about 550 ps at the registers would need the slice pins at
+about 280 ps, which is 80 ps earlier than the trunk halves are reached. The
+unbuffered run from the pin alone takes 210 ps of the insertion, so the
+top's registers are balanced against the slices at about 700 ps at SS,
+550 ps at TT and 480 ps at FF.
+
+The skew budget has two parts. The late arrivals of the top's and the
+slices' registers spread over 66 to 76 ps at the tree and 83 to 91 ps after
+global route, across the three corners (run ``top_tree_1``). The SDC's
+derates of 5% early and late add about 10% of the insertion, 70 ps at SS,
+between the earliest early and the latest late arrival, and clock
+reconvergence pessimism removal takes back the shared part of it on a
+register-to-register path. Port budgets count from the mean arrival of the
+top's registers, and every port register must stay within 5% of the
+period (45.45 ps) of that mean at every corner. The tree keeps them within
+35 ps.
 
 Signals between the two clocks pass only the crossing of section 6.4. Its
 request and acknowledge pass through two-flop synchronizers (``rob_sync2``,
