@@ -77,8 +77,6 @@ $(eval $(call slice_key,cts,$(SLICE_STAMP)/place.key,\
 $(eval $(call slice_key,grt,$(SLICE_STAMP)/cts.key,,|Routing|))
 $(eval $(call slice_key,route,$(SLICE_STAMP)/grt.key,,|Detailed routing|))
 $(eval $(call slice_key,final,$(SLICE_STAMP)/route.key,,))
-$(eval $(call slice_key,views,$(SLICE_STAMP)/final.key,\
-  flow/slice/views.tcl flow/slice/extract.tcl constraints/rob_slice.func.sdc,))
 
 # ============================================================================
 # Stages
@@ -147,78 +145,74 @@ $(SLICE_STAMP)/final.done: $(SLICE_STAMP)/final.key $(SLICE_STAMP)/route.done
 # ECO on the routed slice
 # ============================================================================
 
-ECO_DIR     := $(BUILD)/eco_slice
-ECO_STAMP   := $(ECO_DIR)/stamp
-ECO_RESULTS := $(ECO_DIR)/results/asap7/rob_slice/eco
-ECO_CORES   := 4
+# The ECO is a flow variant of the slice's own, and every view of the slice
+# is taken from it.
+SLICE_ECO_RESULTS := $(SLICE_DIR)/results/asap7/rob_slice/eco
+SLICE_ECO_LOGS    := $(SLICE_DIR)/logs/asap7/rob_slice/eco
 
-ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-             DESIGN_CONFIG=$(abspath $(SLICE_CONFIG)) \
-             WORK_HOME=$(abspath $(ECO_DIR)) \
-             PLATFORM_DIR=$(abspath $(SLICE_PLATFORM)) \
-             NUM_CORES=$(ECO_CORES) \
-             DONT_USE_CELLS='$(SLICE_DONT_USE)' \
-             FLOW_VARIANT=eco
+# The flow's thread count, which every key holds
+ECO_CORES         := $(SLICE_CORES)
 
-# The key hashes the routed database itself, not the final stage's key, so
-# that the ECO reruns only when the routed slice differs. A clean checkout
-# builds the routed slice first.
-$(ECO_STAMP)/eco.key: FORCE | $(SLICE_STAMP)/final.done
-	@mkdir -p $(@D)
-	@{ echo '$(ECO_CORES) $(SLICE_DONT_USE) $(FLOW_HOME)'; \
-	   sha256sum flow/slice/eco.tcl $(SLICE_CONFIG) $(SLICE_RESULTS)/6_final.odb; } \
-	  | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+SLICE_ECO_ORFS = $(SLICE_ORFS) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco
 
-$(ECO_STAMP)/eco.done: $(ECO_STAMP)/eco.key | $(SLICE_STAMP)/final.done
-	rm -f $@ $(ECO_RESULTS)/6_1_fill.odb
-	@mkdir -p $(ECO_RESULTS)
-	cp $(SLICE_RESULTS)/6_final.odb  $(ECO_RESULTS)/6_0_eco.odb
-	cp $(SLICE_RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_eco.spef
-	cp $(SLICE_RESULTS)/6_final.sdc  $(ECO_RESULTS)/5_route.sdc
-	cp $(SLICE_RESULTS)/1_2_yosys.v  $(ECO_RESULTS)/1_2_yosys.v
-	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/slice/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
-	$(ECO_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report
-	$(ECO_ORFS) do-gds
-	touch $@
+$(eval $(call slice_key,eco,$(SLICE_STAMP)/final.key,\
+  flow/slice/eco.tcl flow/slice/supplies.tcl,|ECO|))
 
 .PHONY: slice-eco
-slice-eco: $(ECO_STAMP)/eco.done
-	@grep -E '^ECO:' $(ECO_DIR)/logs/asap7/rob_slice/eco/6_0_eco.log
+slice-eco: $(SLICE_STAMP)/eco.done
+	@grep -E '^ECO(:| time)' $(SLICE_ECO_LOGS)/6_0_eco.log
+
+$(SLICE_STAMP)/eco.done: $(SLICE_STAMP)/eco.key $(SLICE_STAMP)/final.done
+	rm -f $@ $(SLICE_ECO_RESULTS)/6_1_fill.odb
+	@mkdir -p $(SLICE_ECO_RESULTS)
+	cp $(SLICE_RESULTS)/6_final.odb  $(SLICE_ECO_RESULTS)/6_0_eco.odb
+	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_ECO_RESULTS)/6_0_eco.spef
+	cp $(SLICE_RESULTS)/6_final.sdc  $(SLICE_ECO_RESULTS)/5_route.sdc
+	cp $(SLICE_RESULTS)/1_2_yosys.v  $(SLICE_ECO_RESULTS)/1_2_yosys.v
+	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/slice/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
+	$(SLICE_ECO_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(SLICE_ECO_ORFS) do-gds
+	touch $@
 
 # ============================================================================
 # Views
 # ============================================================================
 
 SLICE_VIEWS   := $(BUILD)/views
-SLICE_FINAL   := $(SLICE_RESULTS)/6_final.odb
+SLICE_FINAL   := $(SLICE_ECO_RESULTS)/6_final.odb
 SLICE_CORNERS := ss tt ff
+SLICE_MODES   := func shift
+
+$(eval $(call slice_key,views,$(SLICE_STAMP)/eco.key,\
+  flow/slice/views.tcl constraints/rob_slice.func.sdc constraints/rob_slice.shift.sdc,))
 
 # The kit has one set of extraction rules, so every corner's SPEF is the
-# same extraction. Each timing model is written in a session of its own with
-# one corner loaded, from the SDC without its driving cell.
-$(SLICE_STAMP)/views.done: $(SLICE_STAMP)/views.key $(SLICE_STAMP)/final.done
+# final report's extraction. Each timing model is written in a session of its
+# own with one corner and one mode loaded, from the SDC without its driving
+# cell. Functional models keep the names that the top reads.
+$(SLICE_STAMP)/views.done: $(SLICE_STAMP)/views.key $(SLICE_STAMP)/eco.done
 	rm -f $@
 	@mkdir -p $(SLICE_VIEWS) $(SLICE_DIR)/views
-	EXTRACT_ODB=$(SLICE_FINAL) EXTRACT_SPEF=$(SLICE_DIR)/views/rob_slice.spef \
-	  $(SLICE_OPENROAD) flow/slice/extract.tcl > $(SLICE_DIR)/views/extract.log 2>&1 \
-	  || { tail -20 $(SLICE_DIR)/views/extract.log; exit 1; }
 	for corner in $(SLICE_CORNERS); do \
-	  cp $(SLICE_DIR)/views/rob_slice.spef $(SLICE_VIEWS)/rob_slice_$$corner.spef; \
-	  VIEW_CORNER=$$corner VIEW_ODB=$(SLICE_FINAL) VIEW_SPEF=$(SLICE_VIEWS)/rob_slice_$$corner.spef \
-	  VIEW_SDC=constraints/rob_slice.func.sdc VIEW_DIR=$(SLICE_VIEWS) \
-	    $(SLICE_OPENROAD) flow/slice/views.tcl > $(SLICE_DIR)/views/$$corner.log 2>&1 \
-	    || { tail -20 $(SLICE_DIR)/views/$$corner.log; exit 1; }; \
+	  cp $(SLICE_ECO_RESULTS)/6_final.spef $(SLICE_VIEWS)/rob_slice_$$corner.spef; \
+	  for mode in $(SLICE_MODES); do \
+	    VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_ODB=$(SLICE_FINAL) \
+	    VIEW_SPEF=$(SLICE_VIEWS)/rob_slice_$$corner.spef \
+	    VIEW_SDC=constraints/rob_slice.$$mode.sdc VIEW_DIR=$(SLICE_VIEWS) \
+	      $(SLICE_OPENROAD) flow/slice/views.tcl > $(SLICE_DIR)/views/$${mode}_$$corner.log 2>&1 \
+	      || { tail -20 $(SLICE_DIR)/views/$${mode}_$$corner.log; exit 1; }; \
+	  done; \
 	done
-	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/rob_slice.gds
-	cp $(SLICE_RESULTS)/6_final.v $(SLICE_VIEWS)/rob_slice.v
+	cp $(SLICE_ECO_RESULTS)/6_final.gds $(SLICE_VIEWS)/rob_slice.gds
+	cp $(SLICE_ECO_RESULTS)/6_final.v $(SLICE_VIEWS)/rob_slice.v
 	cp constraints/rob_slice.func.sdc $(SLICE_VIEWS)/rob_slice.sdc
+	cp constraints/rob_slice.shift.sdc $(SLICE_VIEWS)/rob_slice_shift.sdc
 	touch $@
 
 .PHONY: slice-views
 slice-views: $(SLICE_STAMP)/views.done
-	@ls -l $(addprefix $(SLICE_VIEWS)/rob_slice,.lef .gds .v .sdc \
-	  $(foreach corner,$(SLICE_CORNERS),_$(corner).lib _$(corner).spef))
+	@ls -l $(addprefix $(SLICE_VIEWS)/rob_slice,.lef .gds .v .sdc _shift.sdc \
+	  $(foreach corner,$(SLICE_CORNERS),_$(corner).lib _shift_$(corner).lib _$(corner).spef))
 
 all: slice-views
 

@@ -10,8 +10,9 @@ SIGNOFF_CORES := 8
 signoff:
 	$(MAKE) -k signoff-slice signoff-top own-checks
 
+# The slice is judged on the ECO stage's results, which its views come from.
 .PHONY: signoff-slice
-signoff-slice: slice-views
+signoff-slice: slice-eco slice-views
 	signoff run signoff/rob_slice.toml --record -j $(SIGNOFF_CORES)
 
 .PHONY: signoff-top

@@ -4,10 +4,12 @@
 include = "signoff/rob_slice.limits.toml"
 design  = "designs/rob_slice.json"
 
+# The ECO stage's results: it repairs the routed slice and copies the
+# synthesized netlist beside its own.
 [files]
-synth = "build/flow_slice/results/asap7/rob_slice/base/1_2_yosys.v"
-odb   = "build/flow_slice/results/asap7/rob_slice/base/6_final.odb"
-gds   = "build/flow_slice/results/asap7/rob_slice/base/6_final.gds"
+synth = "build/flow_slice/results/asap7/rob_slice/eco/1_2_yosys.v"
+odb   = "build/flow_slice/results/asap7/rob_slice/eco/6_final.odb"
+gds   = "build/flow_slice/results/asap7/rob_slice/eco/6_final.gds"
 
 # ------------------------------------------------------------------
 # Memories

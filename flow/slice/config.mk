@@ -103,3 +103,17 @@ export SLICE_SDC              = $(SLICE_ROOT)/constraints/rob_slice.func.sdc
 export MIN_CLK_ROUTING_LAYER    = M4
 export POST_GLOBAL_ROUTE_TCL    = $(SLICE_FLOW)/supplies.tcl
 export POST_DETAIL_ROUTE_TCL    = $(SLICE_FLOW)/supplies.tcl
+
+# ============================================================================
+# ECO
+# ============================================================================
+
+# Repair margins and new cells' padding in sites (eco.tcl)
+export ECO_SLEW_MARGIN         = 10
+export ECO_CAP_MARGIN          = 10
+export ECO_SETUP_MARGIN        = 5
+export ECO_CELL_PADDING        = 2
+
+# Markers left after this many detailed-route iterations send their nets to
+# a further pass (eco.tcl).
+export ECO_ROUTE_END_ITERATION = 10

@@ -1,11 +1,12 @@
 # ----------------------------------------------------------------------------
-# eco.tcl  slew and setup repair on the routed slice
+# eco.tcl  slew and timing repair on the routed slice
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set start [clock seconds]
 
 # The kit has one set of extraction rules, so every corner reads the same
 # SPEF of the routed slice.
@@ -27,6 +28,10 @@ proc eco_report {label} {
   report_worst_slack -min -digits 2
   report_tns -digits 2
   report_check_types -max_slew -max_capacitance -violators
+}
+
+proc eco_time {label} {
+  utl::report [format "ECO time %-20s %5d s" $label [expr {[clock seconds] - $::start}]]
 }
 
 # Master, place and orientation of each cell, and the net on each pin
@@ -57,17 +62,17 @@ lassign [eco_snapshot $block] cells_before pins_before
 
 global_route -start_incremental
 
-# The existing nets keep their extracted parasitics. Nets that the resizer
-# adds have none, and are timed as wire load (EST-0027), hence the margins.
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin 5 -skip_gate_cloning -verbose
+# Kept nets time with their extracted parasitics. Nets that the resizer adds
+# have none and are timed as wire load (EST-0027), hence the margins.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
+eco_time "repair"
 
 # ============================================================================
 # Legalization
 # ============================================================================
 
-# Cells that kept their master are locked, so only new and resized cells
-# move.
+# Unchanged cells are locked, so only new and resized cells move.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -83,6 +88,20 @@ foreach inst [$block getInsts] {
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+# New cells keep a gap to their neighbours. Abutting one, the first new
+# BUFx16f took the only access to its input next to a kept M2 wire, and that
+# short between net9773 and mem_data[443] outlived two routing passes.
+set added_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} {
+    lappend added_cells [$inst getName]
+  }
+}
+if {$added_cells ne {}} {
+  set_placement_padding -instances [get_cells $added_cells] \
+    -left $::env(ECO_CELL_PADDING) -right $::env(ECO_CELL_PADDING)
+}
 detailed_placement
 
 foreach inst $locked {
@@ -96,10 +115,10 @@ check_placement -verbose
 
 lassign [eco_snapshot $block] cells_after pins_after
 set changed_nets [dict create]
-set changed_cells {}
 set added   {}
 set resized {}
 
+# Every net on a new, resized or moved cell
 dict for {name cell} $cells_after {
   if {![dict exists $cells_before $name]} {
     lappend added "$name [lindex $cell 0]"
@@ -108,9 +127,7 @@ dict for {name cell} $cells_after {
   } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $cell 0]} {
     lappend resized "$name [lindex [dict get $cells_before $name] 0] -> [lindex $cell 0]"
   }
-  set inst [$block findInst $name]
-  lappend changed_cells $inst
-  foreach iterm [$inst getITerms] {
+  foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL"} {
       dict set changed_nets [$net getName] 1
@@ -133,20 +150,19 @@ dict for {pin net} $pins_after {
   }
 }
 
-set rerouted 0
+set rerouted {}
 foreach name [dict keys $changed_nets] {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net isSpecial]} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  incr rerouted
+  lappend rerouted $name
 }
 
-utl::report "ECO: [llength $added] cells added, [llength $resized] resized, $rerouted nets to route"
+utl::report "ECO: [llength $added] cells added, [llength $resized] resized, [llength $rerouted] nets to route"
 foreach line [concat $added $resized] {
   utl::report "ECO cell $line"
 }
@@ -157,63 +173,34 @@ eco_report "after repair"
 # Global routing
 # ============================================================================
 
-# The router runs its own pin access. With a separate pin_access here, as
-# the global route stage has it, the router routed every net again.
-set tech [ord::get_db_tech]
-utl::report "ECO: signals on [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName] to [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]"
 global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+eco_time "global route"
 
-# Kept wires next to a new or resized cell can break spacing to its pins,
-# and a net without guides is never routed again. Nets whose guides come
-# within 1.5 um of such a cell are therefore routed again too.
-set reach 1500
-set regions {}
-foreach inst $changed_cells {
-  set box [$inst getBBox]
-  lappend regions [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-                        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-}
-
-# Track assignment works on every net that has guides, including nets whose
-# wires are kept, so guides stay only on the nets to be routed. The others
-# are saved for a net that must be routed again later.
+# Track assignment works on every net with guides, kept wires included, so
+# only the nets to be routed keep theirs. The others are saved for a kept
+# net that must be routed after all.
 set saved_guides [dict create]
-set neighbours 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
   }
   set guides {}
-  set near 0
   foreach guide [$net getGuides] {
     set box [$guide getBox]
-    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] $x0 $y0 $x1 $y1 [$guide isCongested]]
-    foreach region $regions {
-      lassign $region rx0 ry0 rx1 ry1
-      if {$x0 < $rx1 && $x1 > $rx0 && $y0 < $ry1 && $y1 > $ry0} {
-        set near 1
-      }
-    }
-  }
-  if {$near} {
-    odb::dbWire_destroy [$net getWire]
-    incr neighbours
-    continue
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
   }
   dict set saved_guides [$net getName] $guides
   $net clearGuides
 }
-utl::report "ECO: $neighbours neighbouring nets routed again, [dict size $saved_guides] nets keep their wires"
 
-# Read back from the database, kept clock wires with a non-default rule
-# gave the router spacing markers to the rails all over the slice (73 in the
-# first runs of this stage on the slice_signoff_2 database), which its later
-# iterations did not clear. Kept nets are checked against the LEF rules, as
+# Read back from the database, kept clock wires with a non-default rule gave
+# the router spacing markers to the rails all over the slice (73 on the
+# slice_signoff_2 database). Kept nets are routed under the LEF rules, as
 # sign-off checks them, and get their rules back afterwards.
 set rules [dict create]
-foreach name [dict keys $saved_guides] {
+dict for {name guides} $saved_guides {
   set net  [$block findNet $name]
   set rule [$net getNonDefaultRule]
   if {$rule ne "NULL"} {
@@ -226,7 +213,8 @@ foreach name [dict keys $saved_guides] {
 # Detailed routing
 # ============================================================================
 
-# Arguments exactly as the flow's detailed route stage builds them
+# Arguments as the flow's detailed route stage builds them, with the ECO's
+# own iteration limit
 set additional_args ""
 append_env_var additional_args dbProcessNode -db_process_node 1
 append_env_var additional_args OR_SEED -or_seed 1
@@ -235,7 +223,7 @@ append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var additional_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var additional_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var additional_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+append_env_var additional_args ECO_ROUTE_END_ITERATION -droute_end_iter 1
 append additional_args " -verbose 1"
 
 set arguments [expr {
@@ -247,47 +235,82 @@ set route_args [concat [list \
   -output_maze $::env(RESULTS_DIR)/maze.log] \
   $arguments]
 
-# A kept net whose pin loses its access points next to a new cell stops the
-# router with DRT-1231. Its wire is removed, its guides are put back and the
-# router runs again.
-set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-set stuck_pins {}
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {log_cmd detailed_route {*}$route_args} message]} {
-    break
-  }
-  set found {}
-  set log [open $log_file]
-  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]] {
-    if {[lsearch -exact $stuck_pins $pin] < 0} {
-      lappend found $pin
-      lappend stuck_pins $pin
-    }
-  }
-  close $log
-  if {$attempt == 3 || $found eq {}} {
-    error $message
-  }
-
-  foreach pin $found {
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+# Every net in the list loses its wire and gets its guides back, and a kept
+# net also its rule, so that the router's next pass routes it in full.
+proc eco_reroute {block names reason} {
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
       continue
     }
     odb::dbWire_destroy [$net getWire]
-    if {[dict exists $saved_guides [$net getName]]} {
-      foreach guide [dict get $saved_guides [$net getName]] {
+    if {[dict exists $::saved_guides $name]} {
+      foreach guide [dict get $::saved_guides $name] {
         lassign $guide layer via_layer x0 y0 x1 y1 congested
         odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
       }
+      dict unset ::saved_guides $name
     }
-    utl::report "ECO: $pin has no access point, net [$net getName] is routed again"
+    if {[dict exists $::rules $name]} {
+      $net setNonDefaultRule [dict get $::rules $name]
+      dict unset ::rules $name
+    }
+    utl::report "ECO: net $name is routed again ($reason)"
   }
+}
+
+# Two cases end a pass early. A kept net whose pin loses its access points
+# next to a new cell stops the router with DRT-1231, and a marker can outlive
+# the pass's iterations. The nets named are routed again in a further pass.
+# Every pass repeats pin access and at least one iteration over the whole
+# slice, about 12 minutes at six threads.
+set report_file $::env(REPORTS_DIR)/5_route_drc.rpt
+set log_file    $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+for {set pass 1} {1} {incr pass} {
+  file delete -force $report_file
+  set failed [catch {log_cmd detailed_route {*}$route_args} message]
+  eco_time "detailed route $pass"
+
+  set names {}
+  if {$failed} {
+    set log [open $log_file]
+    set text "[read $log]\n$message"
+    close $log
+    foreach {line pin} [regexp -all -inline {DRT-1231\]? Pin (\S+) does not have access point} $text] {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst ne "NULL"} {
+        set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+          lappend names [$net getName]
+        }
+      }
+    }
+    set reason "pin without access point"
+  } else {
+    set report [open $report_file]
+    set text [read $report]
+    close $report
+    foreach {line name} [regexp -all -inline {net:(\S+)} $text] {
+      lappend names $name
+    }
+    set reason "router marker"
+  }
+
+  set names [lsearch -all -inline -not -regexp [lsort -unique $names] {^(VDD|VSS)$}]
+  if {$names eq {}} {
+    if {$failed} {
+      error $message
+    }
+    if {[regexp {violation type} $text]} {
+      utl::error FLW 922 "ECO: router markers on the supply nets alone, see $report_file"
+    }
+    break
+  }
+  if {$pass == 3} {
+    utl::error FLW 921 "ECO: [llength $names] nets still fail after $pass routing passes: $names"
+  }
+  eco_reroute $block $names $reason
 }
 
 dict for {name rule} $rules {
@@ -304,5 +327,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 report_design_area
+eco_time "fill"
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# views.tcl  Liberty model and abstract of the routed slice, one corner
+# views.tcl  Liberty model and abstract of the routed slice
 # ----------------------------------------------------------------------------
 
 # One corner per session: with several loaded, every view would get the slow
@@ -7,19 +7,25 @@
 # write_timing_model would otherwise count into every arc.
 
 set corner   $::env(VIEW_CORNER)
+set mode     $::env(VIEW_MODE)
 set platform $::env(PLATFORM_DIR)
 set out      $::env(VIEW_DIR)
 set kit      [dict get {ss SS tt TT ff FF} $corner]
 
-foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,RVT,SLVT}_${kit}_nldm_*]] {
-  read_liberty $lib
+# The kit holds a second release of the fast RVT SIMPLE cells (250407). The
+# flow reads the first, so each family takes its oldest release here.
+foreach family {AO INVBUF OA SEQ SIMPLE} {
+  foreach vt {LVT RVT SLVT} {
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${kit}_nldm_*]] 0]
+  }
 }
 read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
 read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
 read_db $::env(VIEW_ODB)
 read_spef $::env(VIEW_SPEF)
 
-# Port budgets count from the built tree's mean arrival.
+# Port budgets count from the built tree's mean arrival. Both modes leave
+# scan_en free: held high in shift mode, it stops the clock at every ICG.
 set ::env(ROB_NO_DRIVER)    1
 set ::env(ROB_SCAN_EN_FREE) 1
 set ::clock_tree_built      1
@@ -30,7 +36,7 @@ set_propagated_clock [all_clocks]
 # Slack the model is written from
 # ============================================================================
 
-puts "corner $corner"
+puts "corner $corner mode $mode"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
@@ -39,7 +45,9 @@ report_tns -digits 1
 # Views
 # ============================================================================
 
-write_timing_model -library_name rob_slice_$corner -cell_name rob_slice $out/rob_slice_$corner.lib
-if {$corner eq "tt"} {
+# Functional models keep the names that the top reads.
+set name [expr {$mode eq "func" ? "rob_slice_$corner" : "rob_slice_${mode}_$corner"}]
+write_timing_model -library_name $name -cell_name rob_slice $out/$name.lib
+if {$corner eq "tt" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $out/rob_slice.lef
 }
