@@ -149,6 +149,37 @@ puts [format "%s_setup_tns_ps %.1f" $prefix $setup_tns]
 puts [format "%s_hold_wns_ps %.1f"  $prefix $hold_wns]
 puts [format "%s_hold_tns_ps %.1f"  $prefix $hold_tns]
 
+# Worst slack through the slices' pins by interface, for comparison with the
+# top's view through the slice timing model
+set interfaces {
+    ingress   {in_valid in_hdr[*] in_data[*] in_credit}
+    release   {rel_request[*] rel_grant}
+    egress    {eg_valid eg_data[*] eg_addr[*] eg_meta[*]}
+    registers {reg_req reg_write reg_addr[*] reg_wdata[*] reg_ack reg_err reg_rdata[*]}
+    reset     {core_rst_n}
+    scan      {scan_en scan_in[*] scan_out[*]}
+}
+dict for {interface patterns} $interfaces {
+    set pins {}
+    foreach instance $instances {
+        foreach pattern $patterns {
+            lappend pins {*}[get_pins -quiet $instance/$pattern]
+        }
+    }
+    if {![llength $pins]} {
+        give_up "no slice pins of the $interface interface"
+    }
+    foreach {kind delay} {setup max hold min} {
+        set paths [find_timing_paths -path_delay $delay -through $pins -group_path_count 1]
+        if {[llength $paths]} {
+            set slack [format %.1f [get_property [lindex $paths 0] slack]]
+        } else {
+            set slack unconstrained
+        }
+        puts "${prefix}_${interface}_${kind}_ps $slack"
+    }
+}
+
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
