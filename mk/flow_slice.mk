@@ -388,9 +388,9 @@ slice-abstract: $(SLICE_STAMP)/place.done
 # Outline figures
 # ============================================================================
 
-# Standard-cell and macro area of the routed slice, the outline that 56%
+# Standard-cell and macro area of the repaired slice, the outline that 56%
 # utilization gives, and the top outline that follows with 10 um channels
 .PHONY: slice-outline-figures
-slice-outline-figures: $(SLICE_STAMP)/final.done
+slice-outline-figures: $(SLICE_STAMP)/eco.done
 	OUTLINE_ODB=$(SLICE_FINAL) OUTLINE_STRIP=40 OUTLINE_CHANNEL=10 OUTLINE_SPINE=60 \
 	  $(SLICE_OPENROAD) flow/slice/outline_figures.tcl | grep '^figure'

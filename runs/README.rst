@@ -135,3 +135,11 @@ core after it.
      - not judged
      - 0
      - not measured (3 buffers added)
+   * - ``slice_eco_2``, ``73824dc``
+     - ECO stage of the slice flow, timing, electrical, DRC and LVS
+     - +2.67
+     - 0
+     - +4.42
+     - not judged
+     - 0
+     - not measured (3 buffers added)
