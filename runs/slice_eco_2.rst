@@ -12,7 +12,10 @@ proved on a copy of the routed ``slice_signoff_2`` database, in a work
 folder of its own, by ``make slice-eco`` with ``SLICE_DIR`` pointed at that
 folder and the final stage taken as built (``make -o``), at six threads.
 The scripts are those of commit ``73824dc``, whose ``eco.tcl`` differs from
-the one run in ``slice_eco_2`` in one word of a comment. Other layout runs
+the one run in ``slice_eco_2`` in one word of a comment. A later commit
+skips the router when the repair changes nothing. That case ran once, on
+the stage's own result with a setup margin of 0 ps: no cell changed, no net
+was routed, and the script took 56 seconds. Other layout runs
 shared the machine at the same time, so the step times vary by a minute or
 so between runs.
 

@@ -264,9 +264,11 @@ proc eco_reroute {block names reason} {
 # the pass's iterations. The nets named are routed again in a further pass.
 # Every pass repeats pin access and at least one iteration over the whole
 # slice, about 12 minutes at six threads.
+# A repair that changed nothing leaves nothing to route, and the router is
+# not called.
 set report_file $::env(REPORTS_DIR)/5_route_drc.rpt
 set log_file    $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-for {set pass 1} {1} {incr pass} {
+for {set pass 1} {$rerouted ne {}} {incr pass} {
   file delete -force $report_file
   set failed [catch {log_cmd detailed_route {*}$route_args} message]
   eco_time "detailed route $pass"
