@@ -7,8 +7,9 @@ CHECKS_CASES   := tests/cases/checks
 CHECKS_THREADS := 4
 CHECKS_LIBS    := $(BUILD)/platform/asap7/lib/NLDM
 
-# Final results of both levels; any of them can be named on the command line
-CHECKS_SLICE_RESULTS := $(BUILD)/flow_slice/results/asap7/rob_slice/base
+# Final results of both levels, the slice's from its ECO stage; any of them
+# can be named on the command line
+CHECKS_SLICE_RESULTS := $(BUILD)/flow_slice/results/asap7/rob_slice/eco
 CHECKS_TOP_RESULTS   := $(BUILD)/flow_top/results/asap7/rob_top/base
 SLICE_NETLIST        ?= $(CHECKS_SLICE_RESULTS)/6_final.v
 TOP_NETLIST          ?= $(CHECKS_TOP_RESULTS)/6_final.v
@@ -16,7 +17,7 @@ SLICE_SPEF           ?= $(CHECKS_SLICE_RESULTS)/6_final.spef
 TOP_SPEF             ?= $(CHECKS_TOP_RESULTS)/6_final.spef
 
 # Placed databases, for the scan flush before the final netlists exist
-SLICE_PLACED_ODB     ?= $(CHECKS_SLICE_RESULTS)/3_place.odb
+SLICE_PLACED_ODB     ?= $(BUILD)/flow_slice/results/asap7/rob_slice/base/3_place.odb
 TOP_PLACED_ODB       ?= $(CHECKS_TOP_RESULTS)/3_place.odb
 
 # ============================================================================
