@@ -111,3 +111,19 @@ area of the top's own cells and taps, without the slices. A run marked
      - 0
      - 0 after eight iterations
      - 8,525 with fill and taps (final report)
+   * - ``top_tree_1`` (routed slice views, ``top_route_2``'s placement)
+     - clock tree, global route
+     - -97.2 after the tree, -46.8 after repair at global route
+     - -1,429 after the tree, -460 at global route
+     - +9.7 after the tree (2,813 hold buffers), +4.7 at global route
+     - 0
+     - not run
+     - not recorded
+   * - ``top_place_7`` (routed slice views, eligibility register)
+     - placement, clock tree
+     - -0.5 placed, -58.9 after the tree
+     - -1.2 placed, -2,086 after the tree
+     - +1.1 placed (ideal clock), +5.9 after the tree (2,744 hold buffers)
+     - not run
+     - not run
+     - not recorded
