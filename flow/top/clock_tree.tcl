@@ -437,6 +437,41 @@ namespace eval clock_tree {
 }
 
 # ============================================================================
+# Grant registers
+# ============================================================================
+
+# A slice needs its grant within 80 ps of its registers' mean arrival, and
+# its registers are 270 ps below its pin, on a tap that shares only the root
+# with the top's registers. The grant registers of each column therefore
+# hang two levels higher than the other registers, which clocks them about
+# 50 ps earlier and takes that time from the pick at the centre.
+namespace eval clock_tree {
+    set grant_columns {}
+    foreach pin [get_pins -of_objects [get_cells -quiet u_slice*] -filter "name == rel_grant"] {
+        foreach start [get_fanin -to $pin -startpoints_only -flat] {
+            if {[$start is_top_level_port]} continue
+            set inst [sta::sta_to_db_inst [$start instance]]
+            if {![dict exists $reg_set $inst]} continue
+            set iterm [dict get $reg_set $inst]
+            lassign [location $iterm] x y
+            set column 0
+            foreach column_x $column_xs index [lsearch -all $column_xs *] {
+                if {abs($column_x - $x) < abs([lindex $column_xs $column] - $x)} {
+                    set column $index
+                }
+            }
+            dict lappend grant_columns $column $iterm
+            dict unset reg_set $inst
+        }
+    }
+    utl::info FLW 925 "clock tree: grant registers on their own taps: [llength [concat {*}[dict values $grant_columns]]]"
+    dict for {column pins} $grant_columns {
+        lassign [centre $pins] x y
+        add_leaf grant_$column $x $y [feed $x] $pins 1
+    }
+}
+
+# ============================================================================
 # Branches
 # ============================================================================
 
