@@ -61,6 +61,21 @@ about 110 ps later in this report session than in the one-corner clock
 report, which sets the tree's clock-wire model (M5) as the tree stage does.
 That difference and the hold buffers are followed up in ``top_corners_1``.
 
+The grant registers then moved to taps of their own, two levels above the
+other registers of their column (``5ee74d9``), which clocks them about 50
+ps earlier. The tree and its repair were run again on the same placement.
+
+.. code-block:: text
+
+    GRANT slice 0 to pin   121.6      GRANT slice 4 to pin     5.5
+    GRANT slice 3 to pin    -3.6      GRANT slice 5 to pin   -48.1
+    GRANT slice 6 to pin   110.3      GRANT slice 7 to pin   109.3
+
+The pick into every grant register met. Slice 5's grant ran through an
+HB4xp67 of 160 ps at SS that hold repair had put there, since its register
+now led the slice pin by more at FF. Whether sign-off, one corner at a
+time, needs that cell was not checked here.
+
 3 Figures
 ---------
 
