@@ -252,3 +252,37 @@ top-images: $(TOP_CHECK)/rob_top_place.def
 .PHONY: top-place-report
 top-place-report: $(TOP_REPORTS)/3_place_paths.rpt
 	@sed '/^Startpoint/,$$d' $(TOP_REPORTS)/3_place_paths.rpt
+
+# ============================================================================
+# ECO on the routed top
+# ============================================================================
+
+# The ECO is a flow variant of the top's own, and sign-off, the views and
+# the own checks read its results.
+TOP_ECO_RESULTS := $(TOP_DIR)/results/asap7/rob_top/eco
+TOP_ECO_LOGS    := $(TOP_DIR)/logs/asap7/rob_top/eco
+
+# Detailed route of the changed nets runs at 8 threads, the rest of the
+# stage at the flow's 4. The route's count enters this key alone.
+TOP_ECO_CORES   := 8
+
+TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco TOP_ECO_ROUTE_CORES=$(TOP_ECO_CORES)
+
+$(eval $(call top_key,eco,$(TOP_STAMP)/final.key,flow/top/eco.tcl flow/top/grt_pre.tcl,|ECO|))
+$(TOP_STAMP)/eco.key: private TOP_SETTINGS += $(TOP_ECO_CORES)
+
+.PHONY: top-eco
+top-eco: $(TOP_STAMP)/eco.done
+	@grep -E '^ECO(:| time)' $(TOP_ECO_LOGS)/6_0_eco.log
+
+$(TOP_STAMP)/eco.done: $(TOP_STAMP)/eco.key $(TOP_STAMP)/final.done
+	rm -f $@ $(TOP_ECO_RESULTS)/6_1_fill.odb
+	@mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb  $(TOP_ECO_RESULTS)/6_0_eco.odb
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_0_eco.spef
+	cp $(TOP_RESULTS)/6_final.sdc  $(TOP_ECO_RESULTS)/5_route.sdc
+	cp $(TOP_RESULTS)/1_2_yosys.v  $(TOP_ECO_RESULTS)/1_2_yosys.v
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/top/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
+	$(TOP_ECO_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(TOP_ECO_ORFS) do-gds
+	touch $@

@@ -16,5 +16,5 @@ signoff-slice: slice-eco slice-views
 	signoff run signoff/rob_slice.toml --record -j $(SIGNOFF_CORES)
 
 .PHONY: signoff-top
-signoff-top: signoff-slice top-final
+signoff-top: signoff-slice top-eco
 	signoff run signoff/rob_top.toml --record -j $(SIGNOFF_CORES)

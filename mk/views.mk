@@ -10,8 +10,10 @@ TOP_CORNERS      := ss tt ff
 # Runs repeat exactly only at a fixed thread count.
 VIEWS_CORES      := 2
 
+# The top's views are written from its ECO stage's final results.
+TOP_HANDOFF_SOURCE     := $(TOP_ECO_RESULTS)
 TOP_HANDOFF_SLICE_LIBS := $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/rob_slice_$(corner).lib)
-TOP_HANDOFF_INPUTS     := $(addprefix $(TOP_RESULTS)/6_final,.odb .spef .v .gds) \
+TOP_HANDOFF_INPUTS     := $(addprefix $(TOP_HANDOFF_SOURCE)/6_final,.odb .spef .v .gds) \
                           $(TOP_HANDOFF_SLICE_LIBS) $(TOP_VIEWS)/rob_slice.gds \
                           constraints/rob_top.func.sdc constraints/rob_top.shift.sdc \
                           flow/top/views.tcl
@@ -25,8 +27,8 @@ TOP_HANDOFF_FILES := rob_top.gds rob_top.lef rob_top.v rob_top.func.sdc rob_top.
 
 # The key hashes the top's final results and the slice views the models read,
 # not the top's stage keys, so the views rerun only when those files differ.
-# The final stage and the slice views are built first.
-$(TOP_HANDOFF_WORK)/views.key: FORCE | $(TOP_STAMP)/final.done $(TOP_HANDOFF_SLICE_LIBS)
+# The ECO stage and the slice views are built first.
+$(TOP_HANDOFF_WORK)/views.key: FORCE | $(TOP_STAMP)/eco.done $(TOP_HANDOFF_SLICE_LIBS)
 	@mkdir -p $(@D)
 	@{ echo '$(VIEWS_CORES) $(FLOW_HOME) $(TOP_CORNERS)'; sha256sum $(TOP_HANDOFF_INPUTS); } \
 	  | sha256sum > $@.new
@@ -91,13 +93,13 @@ export TOP_GDS_CHECK
 # The kit has one set of extraction rules, and the final report extracts
 # with them, so its SPEF serves every corner. Each Liberty model is written
 # in a session of its own, with that corner's slice model.
-$(TOP_HANDOFF_WORK)/views.done: $(TOP_HANDOFF_WORK)/views.key | $(TOP_STAMP)/final.done $(TOP_HANDOFF_SLICE_LIBS)
+$(TOP_HANDOFF_WORK)/views.done: $(TOP_HANDOFF_WORK)/views.key | $(TOP_STAMP)/eco.done $(TOP_HANDOFF_SLICE_LIBS)
 	rm -f $@
 	@mkdir -p $(TOP_HANDOFF)
 	for corner in $(TOP_CORNERS); do \
-	  cp $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/rob_top_$$corner.spef; \
+	  cp $(TOP_HANDOFF_SOURCE)/6_final.spef $(TOP_HANDOFF)/rob_top_$$corner.spef; \
 	  PLATFORM_DIR=$(abspath $(BUILD)/platform/asap7) VIEW_CORNER=$$corner \
-	  VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_HANDOFF)/rob_top_$$corner.spef \
+	  VIEW_ODB=$(TOP_HANDOFF_SOURCE)/6_final.odb VIEW_SPEF=$(TOP_HANDOFF)/rob_top_$$corner.spef \
 	  VIEW_SLICE_LIB=$(TOP_VIEWS)/rob_slice_$$corner.lib VIEW_SDC=constraints/rob_top.func.sdc \
 	  VIEW_DIR=$(TOP_HANDOFF) VIEW_WORK=$(TOP_HANDOFF_WORK) \
 	    openroad -no_init -no_splash -exit -threads $(VIEWS_CORES) flow/top/views.tcl \
@@ -105,10 +107,10 @@ $(TOP_HANDOFF_WORK)/views.done: $(TOP_HANDOFF_WORK)/views.key | $(TOP_STAMP)/fin
 	    || { tail -20 $(TOP_HANDOFF_WORK)/$$corner.log; exit 1; }; \
 	  grep -E '^(corner|worst slack|tns|Found)' $(TOP_HANDOFF_WORK)/$$corner.log; \
 	done
-	cp $(TOP_RESULTS)/6_final.v $(TOP_HANDOFF)/rob_top.v
+	cp $(TOP_HANDOFF_SOURCE)/6_final.v $(TOP_HANDOFF)/rob_top.v
 	test $$(grep -c '^ *rob_slice u_slice[0-7] ' $(TOP_HANDOFF)/rob_top.v) -eq 8
 	! grep -q '^module rob_slice' $(TOP_HANDOFF)/rob_top.v
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/rob_top.gds
+	cp $(TOP_HANDOFF_SOURCE)/6_final.gds $(TOP_HANDOFF)/rob_top.gds
 	$(TOP_KLAYOUT_PYTHON) -c "$$TOP_GDS_CHECK" $(TOP_HANDOFF)/rob_top.gds $(TOP_VIEWS)/rob_slice.gds
 	cp constraints/rob_top.func.sdc constraints/rob_top.shift.sdc $(TOP_HANDOFF)/
 	touch $@

@@ -133,3 +133,18 @@ export DETAILED_ROUTE_END_ITERATION  = 15
 # ============================================================================
 
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
+
+# ============================================================================
+# ECO
+# ============================================================================
+
+# Repair margins and new cells' padding in sites (eco.tcl)
+export ECO_SLEW_MARGIN         = 10
+export ECO_CAP_MARGIN          = 10
+export ECO_SETUP_MARGIN        = 5
+export ECO_HOLD_MARGIN         = 5
+export ECO_CELL_PADDING        = 2
+
+# Markers left after this many detailed-route iterations send their nets to
+# a further pass (eco.tcl).
+export ECO_ROUTE_END_ITERATION = 10

@@ -1,0 +1,396 @@
+# ----------------------------------------------------------------------------
+# eco.tcl  slew and timing repair on the routed top
+# ----------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_eco.odb 5_route.sdc
+set block [ord::get_db_block]
+set start [clock seconds]
+
+# Port budgets count from the routed tree's mean arrival, so the SDC is read
+# again, as after the tree.
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+# The kit has one set of extraction rules, so every corner reads the final
+# report's SPEF. A single read_spef would annotate the first corner alone.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
+}
+
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ============================================================================
+# Reports and snapshots
+# ============================================================================
+
+proc eco_report {label} {
+  utl::report "ECO $label"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  utl::report [format "ECO %s: %d slew and %d capacitance violations, %d setup and %d hold endpoints" \
+    $label [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+  report_check_types -max_slew -max_capacitance
+  report_checks -path_delay max -format end -group_path_count 3
+  report_checks -path_delay min -format end -group_path_count 3
+}
+
+proc eco_time {label} {
+  utl::report [format "ECO time %-20s %5d s" $label [expr {[clock seconds] - $::start}]]
+}
+
+# Master, place and orientation of each cell, and the net on each pin
+proc eco_snapshot {block} {
+  set cells [dict create]
+  set pins  [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set cells $name [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set pins "$name/[[$iterm getMTerm] getName]" [$net getName]
+      }
+    }
+  }
+  return [list $cells $pins]
+}
+
+# Outline, and pin shapes and obstructions on routing and cut layers, of a
+# master in its own coordinates. The Vt flavours of a cell differ only in
+# their implant obstructions, which the router does not see.
+proc eco_footprint {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set shapes [list [$master getWidth] [$master getHeight]]
+  set boxes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [$mterm getName] $box
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    lappend boxes obs $box
+  }
+  foreach {owner box} $boxes {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
+      lappend shapes [list $owner [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort $shapes]
+}
+
+eco_report "before"
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+remove_fillers
+lassign [eco_snapshot $block] cells_before pins_before
+
+source $::env(TOP_FLOW_DIR)/grt_pre.tcl
+global_route -start_incremental
+
+# Kept nets time with their extracted parasitics. Nets that the resizer adds
+# have none and are timed as wire load (EST-0027), hence the margins.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+eco_time "repair design"
+
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
+eco_time "repair setup"
+
+# The HB delay cells, which the platform's *xp* pattern bars, are freed for
+# hold repair alone.
+set hold_cells [get_lib_cells -quiet {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+if {[llength $hold_cells] == 0} {
+  utl::error FLW 940 "no HB delay cells loaded for hold repair"
+}
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_gate_cloning -verbose
+set_dont_use $hold_cells
+eco_time "repair hold"
+
+# ============================================================================
+# Legalization
+# ============================================================================
+
+# Unchanged cells are locked, and so are cells swapped for a master of the
+# same footprint (a Vt swap), so only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} {
+    continue
+  }
+  set master_before [lindex [dict get $cells_before $name] 0]
+  set master_after  [[$inst getMaster] getName]
+  if {$master_before eq $master_after
+      || [eco_footprint $master_before] eq [eco_footprint $master_after]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+# New cells keep a gap to their neighbours, so that a kept pin next to one
+# does not lose its only access (slice ECO, run slice_eco_2).
+set added_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} {
+    lappend added_cells [$inst getName]
+  }
+}
+if {$added_cells ne {}} {
+  set_placement_padding -instances [get_cells $added_cells] \
+    -left $::env(ECO_CELL_PADDING) -right $::env(ECO_CELL_PADDING)
+}
+detailed_placement
+
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ============================================================================
+# Changed nets
+# ============================================================================
+
+lassign [eco_snapshot $block] cells_after pins_after
+set changed_nets [dict create]
+set added   {}
+set resized {}
+set swapped {}
+
+# Every net on a new, resized or moved cell. A cell swapped in place for one
+# of the same footprint, as a Vt swap is, keeps its wires.
+dict for {name cell} $cells_after {
+  if {![dict exists $cells_before $name]} {
+    lappend added "$name [lindex $cell 0]"
+  } elseif {[dict get $cells_before $name] eq $cell} {
+    continue
+  } else {
+    set before [dict get $cells_before $name]
+    if {[lindex $before 0] ne [lindex $cell 0]} {
+      lappend resized "$name [lindex $before 0] -> [lindex $cell 0]"
+      if {[lrange $before 1 end] eq [lrange $cell 1 end]
+          && [eco_footprint [lindex $before 0]] eq [eco_footprint [lindex $cell 0]]} {
+        lappend swapped $name
+        continue
+      }
+    }
+  }
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict set changed_nets [$net getName] 1
+    }
+  }
+}
+
+# Pins that moved to another net, and nets that lost a removed buffer
+dict for {pin net} $pins_before {
+  if {![dict exists $pins_after $pin] || [dict get $pins_after $pin] ne $net} {
+    dict set changed_nets $net 1
+    if {[dict exists $pins_after $pin]} {
+      dict set changed_nets [dict get $pins_after $pin] 1
+    }
+  }
+}
+dict for {pin net} $pins_after {
+  if {![dict exists $pins_before $pin]} {
+    dict set changed_nets $net 1
+  }
+}
+
+set rerouted {}
+foreach name [dict keys $changed_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend rerouted $name
+}
+
+utl::report "ECO: [llength $added] cells added, [llength $resized] resized ([llength $swapped] in place), [llength $rerouted] nets to route"
+foreach line [concat $added $resized] {
+  utl::report "ECO cell $line"
+}
+
+eco_report "after repair"
+
+# ============================================================================
+# Global routing
+# ============================================================================
+
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+eco_time "global route"
+
+# Track assignment works on every net with guides, kept wires included, so
+# only the nets to be routed keep theirs. The others are saved for a kept
+# net that must be routed after all.
+set saved_guides [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+  }
+  dict set saved_guides [$net getName] $guides
+  $net clearGuides
+}
+
+# Kept clock wires with a non-default rule, read back from the database,
+# gave the slice's router spacing markers to the rails. Kept nets are routed
+# under the LEF rules, as sign-off checks them, and get their rules back
+# afterwards.
+set rules [dict create]
+dict for {name guides} $saved_guides {
+  set net  [$block findNet $name]
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    dict set rules $name $rule
+    $net setNonDefaultRule NULL
+  }
+}
+
+# ============================================================================
+# Detailed routing
+# ============================================================================
+
+# Arguments as the flow's detailed route stage builds them, with the ECO's
+# own iteration limit
+set additional_args ""
+append_env_var additional_args dbProcessNode -db_process_node 1
+append_env_var additional_args OR_SEED -or_seed 1
+append_env_var additional_args OR_K -or_k 1
+append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var additional_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var additional_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var additional_args ECO_ROUTE_END_ITERATION -droute_end_iter 1
+append additional_args " -verbose 1"
+
+set arguments [expr {
+  [env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] ? $::env(DETAILED_ROUTE_ARGS) :
+  [concat $additional_args {-drc_report_iter_step 5}]
+}]
+set route_args [concat [list \
+  -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze.log] \
+  $arguments]
+
+# Every net in the list loses its wire and gets its guides back, and a kept
+# net also its rule, so that the router's next pass routes it in full.
+proc eco_reroute {block names reason} {
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    if {[dict exists $::saved_guides $name]} {
+      foreach guide [dict get $::saved_guides $name] {
+        lassign $guide layer via_layer x0 y0 x1 y1 congested
+        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+      }
+      dict unset ::saved_guides $name
+    }
+    if {[dict exists $::rules $name]} {
+      $net setNonDefaultRule [dict get $::rules $name]
+      dict unset ::rules $name
+    }
+    utl::report "ECO: net $name is routed again ($reason)"
+  }
+}
+
+# A kept net whose pin loses its access points next to a new cell stops the
+# router with DRT-1231, and a marker can outlive a pass's iterations. The
+# nets named are routed again in a further pass, three passes at most. A
+# repair that changed nothing leaves nothing to route.
+# The router alone runs at the ECO's own thread count.
+set report_file $::env(REPORTS_DIR)/5_route_drc.rpt
+set log_file    $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+set flow_threads [thread_count]
+set_thread_count $::env(TOP_ECO_ROUTE_CORES)
+for {set pass 1} {$rerouted ne {}} {incr pass} {
+  file delete -force $report_file
+  set failed [catch {log_cmd detailed_route {*}$route_args} message]
+  eco_time "detailed route $pass"
+
+  set names {}
+  if {$failed} {
+    set log [open $log_file]
+    set text "[read $log]\n$message"
+    close $log
+    foreach {line pin} [regexp -all -inline {DRT-1231\]? Pin (\S+) does not have access point} $text] {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst ne "NULL"} {
+        set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+          lappend names [$net getName]
+        }
+      }
+    }
+    set reason "pin without access point"
+  } else {
+    set report [open $report_file]
+    set text [read $report]
+    close $report
+    foreach {line name} [regexp -all -inline {net:(\S+)} $text] {
+      lappend names $name
+    }
+    set reason "router marker"
+  }
+
+  set names [lsearch -all -inline -not -regexp [lsort -unique $names] {^(VDD|VSS)$}]
+  if {$names eq {}} {
+    if {$failed} {
+      error $message
+    }
+    if {[regexp {violation type} $text]} {
+      utl::error FLW 942 "ECO: router markers on the supply nets alone, see $report_file"
+    }
+    break
+  }
+  if {$pass == 3} {
+    utl::error FLW 941 "ECO: [llength $names] nets still fail after $pass routing passes: $names"
+  }
+  eco_reroute $block $names $reason
+}
+set_thread_count $flow_threads
+
+dict for {name rule} $rules {
+  [$block findNet $name] setNonDefaultRule $rule
+}
+
+source_step_tcl POST DETAIL_ROUTE
+
+# ============================================================================
+# Fill and write
+# ============================================================================
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+report_design_area
+eco_time "fill"
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
