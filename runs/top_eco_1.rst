@@ -33,15 +33,18 @@ HB delay cells freed for it alone. Unchanged cells are locked around
 legalization, and new cells are padded by 2 sites. Only the changed nets
 lose their wires, and global and detailed route run incrementally on them.
 A pin without an access point (DRT-1231) or a marker left after 10
-iterations sends its net to a further pass, three passes at most.
+iterations sends its net to a further pass, three passes at most. The log
+gives the worst three endpoints of each path group before and after the
+repair.
 
 Two points are new against the slice. The grid of ``grt_pre.tcl`` (layers
 and capacity adjustments) is applied before the incremental global route.
 A cell swapped for a master whose outline and routing and cut shapes are
 the same is locked and keeps its wires. The Vt flavours of a cell differ in
-their implant obstructions only, so a Vt swap is such a case. In this run that kept 197 cells of the 646
-resized, and 489 nets, out of the detailed route (2,240 nets to route in a
-first try without it, 1,751 with it).
+their implant obstructions only, so a Vt swap is such a case. In this run
+that kept 197 of the 646 resized cells in place, and 489 nets out of the
+detailed route. A first try of the run without it, stopped in its router,
+had 2,240 nets to route against 1,751.
 
 2 Repair
 --------
@@ -58,11 +61,11 @@ wire load there (EST-0027), so the second row is an estimate.
     ECO after repair: 62 slew and 0 capacitance violations, 18 setup and 0 hold endpoints
     worst slack max -209.8   worst slack min 5.0     tns max -748.1
 
-The table lists what each repair step changed.
+The table lists what each step changed and how long it took.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 50 25
+   :widths: 25 55 20
 
    * - Step
      - Changes
@@ -72,27 +75,28 @@ The table lists what each repair step changed.
      - 74 s
    * - setup repair
      - 689 cells resized (614 Vt swaps), 18 buffers, 34 pin swaps
-     - 117 s
+     - 43 s
    * - hold repair
      - 256 HB4xp67 delay cells
-     - 124 s
-   * - legalization
-     - 942 cells moved, 2.3 um on average, 155.1 um at most
-     - under 10 s
+     - 7 s
+   * - legalization, changed nets, global route
+     - 942 cells moved, 2.3 um on average and 155.1 um at most
+     - 15 s
 
 Most of the change came from setup repair. It resized 393 of the tree
-stage's HB4xp67 hold cells (385 into BUFx4 SLVT) on the ``host_ready`` and
-grant paths, and hold repair then put 256 new HB4xp67 back. Setup TNS fell
+stage's HB4xp67 hold cells (385 into BUFx4 SLVT) on failing setup paths,
+such as the one from ``host_ready``, and hold repair then put 256 new
+HB4xp67 back. Setup TNS fell
 from -20.8 ns to -0.75 ns in the session's estimate, while the worst path,
-``u_slice4/rel_grant``, stayed at -209.8 ps. The stage does not yet keep
-the hold cells within their own family during setup repair, and that is
-the first thing to try when the ECO must stay small.
+``u_slice4/rel_grant``, stayed at -209.8 ps. Setup repair is free to turn
+a hold cell into a buffer, and keeping it within the HB family would make
+the ECO smaller. The stage does not do that yet.
 
 3 Routing
 ---------
 
 The first router pass stopped 20.6 minutes in, 70% through iteration 0,
-on a kept net, as the kit's closing notes warn.
+on a pin without access point of a kept net.
 
 .. code-block:: text
 
@@ -103,58 +107,97 @@ on a kept net, as the kit's closing notes warn.
 The second pass, with ``net31826`` routed in full, repeated pin access
 (3.7 minutes) and ended iteration 0 after 23.7 minutes with 27,715
 markers, 13,300 of them shorts spread over M2 to M7. That is more than the
-25,035 of the full route's iteration 0 in ``top_route_2``, whose iteration 1
-took 34 minutes at 14 threads.
+25,035 of the full route's iteration 0 in ``top_route_2``. Iteration 1 had
+brought them down to 13,470 at 90% of its tiles, 21.3 minutes in, when the
+kernel's out-of-memory killer stopped the router, 74 minutes after the
+stage began.
+
+.. code-block:: text
+
+    [INFO DRT-0199]   Number of violations = 27715.
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 90% with 13470 violations.
+    Out of memory: Killed process 14854 (openroad.bin) total-vm:22603412kB, anon-rss:22077956kB
+
+The router held 20 to 22 GB from the second pass on (peak 21.6 GB by its
+own count), against 22.1 GB in the full route of ``top_route_2``. Two other
+layout runs held about 25 GB of the machine's 47 GB at the time. The stage
+therefore needs as much memory as the flow's detailed route, and must not
+be started beside another router of that size.
 
 4 Results
 ---------
 
-The table compares the database before the stage with its result, each
-read in a session of one corner in sign-off's functional mode (``scan_en``
-held low, the routed tree's port budgets, the final report's SPEF). The
-figures before equal those of ``top_signoff_1``.
+The database before the stage was read in a session of one corner each, in
+sign-off's functional mode (``scan_en`` held low, the routed tree's port
+budgets, the final report's SPEF), and gave the figures of
+``top_signoff_1``. The run did not reach a routed result, so the table sets
+beside them the ECO's own session before and after the repair, which
+reads both corners at once, leaves ``scan_en`` free and times new nets as
+wire load.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 24 24 24
 
    * - Figure
-     - ``top_route_2``
-     - ``top_eco_1``
-   * - setup at SS (worst, TNS, endpoints)
-     - -216.7 ps, -16,933 ps, 476
-     - not reached
-   * - hold at SS
-     - +19.2 ps
-     - not reached
-   * - setup at FF
-     - +130.8 ps
-     - not reached
-   * - hold at FF (worst, endpoints)
-     - -11.0 ps, 7
-     - not reached
-   * - slew pins over 320 ps at SS / FF
-     - 163 / 32 (worst 566.0 ps at ``place28786/A``)
-     - not reached
+     - ``top_route_2``, one corner
+     - ECO session, before
+     - ECO session, after repair
+   * - worst setup
+     - -216.7 ps (SS), +130.8 ps (FF)
+     - -225.8 ps
+     - -209.8 ps
+   * - setup TNS
+     - -16,933 ps (SS)
+     - -20,815 ps
+     - -748 ps
+   * - setup endpoints
+     - 476 (SS)
+     - 655
+     - 18
+   * - worst hold
+     - +19.2 ps (SS), -11.0 ps (FF)
+     - -11.0 ps
+     - +5.0 ps
+   * - hold endpoints
+     - 7 (FF)
+     - 7
+     - 0
+   * - slew pins over 320 ps
+     - 163 (SS), 32 (FF), worst 566.0 ps at ``place28786/A``
+     - 172
+     - 62, worst 367.8 ps at ``_40458_/B``
    * - capacitance pins over the limit
      - 0
-     - not reached
+     - 0
+     - 0
    * - router markers
      - 0
+     - none
      - not reached
 
-The stage's time up to the end of the second pass's iteration 0 was 52
-minutes: 6 minutes of repair, legalization and global route, 20.6 minutes
-in the failed first pass, and 27.4 in the second pass's pin access and
-iteration 0.
+The stage's timer counts from the end of loading, and each line gives the
+time up to the end of its step.
+
+.. code-block:: text
+
+    ECO time repair design           74 s
+    ECO time repair setup           117 s
+    ECO time repair hold            124 s
+    ECO time global route           139 s
+    ECO time detailed route 1      1374 s
 
 5 Not checked
 -------------
 
-The run had not ended when this record was written, so the final report,
-the GDS, the figures after the stage, sign-off, the views and the own
-checks were not run on its results. The third router pass was not reached.
-The stage's reading of the slice Liberty through a link of ``build/views``
-gives its key a different views path from the production build's, which
-does not change what the flow reads. The lists of runs (``runs/README.rst``,
-``runs/top_runs.rst``) do not name this run yet.
+The router was stopped in the second pass, so no routed result, final
+report, GDS or figure after the stage exists, and sign-off, the views and
+the own checks were not run on the stage's results. The third router pass
+and the stage's path through ``do-6_report`` and ``do-gds`` were not
+reached. Whether the second pass would have converged within its 10
+iterations is open. The repair's size on this database (1,751 nets) comes
+mostly from the hold cells that setup repair resized, and may differ on the
+next tree. The stage's key in this run hashed the views
+path of the link to ``build/views``, not the production build's. The lists
+of runs (``runs/README.rst``, ``runs/top_runs.rst``) do not name this run.
