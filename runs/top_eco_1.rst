@@ -188,14 +188,20 @@ time up to the end of its step.
     ECO time global route           139 s
     ECO time detailed route 1      1374 s
 
+The stage's last steps ran apart, on the unrepaired copy written as
+``6_1_fill.odb`` of a variant ``eco_tail`` with the same settings. The
+final SDC, the final report (12.9 minutes, 5.7 GB) and the GDS with the
+slice's GDS merged (173,571,282 bytes, as the base variant's) came out as
+the stage expects them.
+
 5 Not checked
 -------------
 
 The router was stopped in the second pass, so no routed result, final
 report, GDS or figure after the stage exists, and sign-off, the views and
 the own checks were not run on the stage's results. The third router pass
-and the stage's path through ``do-6_report`` and ``do-gds`` were not
-reached. Whether the second pass would have converged within its 10
+was not reached, and the stage's last steps ran only on the unrepaired
+copy. Whether the second pass would have converged within its 10
 iterations is open. The repair's size on this database (1,751 nets) comes
 mostly from the hold cells that setup repair resized, and may differ on the
 next tree. The stage's key in this run hashed the views
