@@ -18,7 +18,7 @@ TOP_SPEF             ?= $(CHECKS_TOP_RESULTS)/6_final.spef
 
 # Placed databases, for the scan flush before the final netlists exist
 SLICE_PLACED_ODB     ?= $(BUILD)/flow_slice/results/asap7/rob_slice/base/3_place.odb
-TOP_PLACED_ODB       ?= $(CHECKS_TOP_RESULTS)/3_place.odb
+TOP_PLACED_ODB       ?= $(BUILD)/flow_top/results/asap7/rob_top/base/3_place.odb
 
 # ============================================================================
 # SLVT share
