@@ -11,14 +11,17 @@ SLICE_RESULTS  := $(SLICE_DIR)/results/asap7/rob_slice/base
 SLICE_LOGS     := $(SLICE_DIR)/logs/asap7/rob_slice/base
 SLICE_REPORTS  := $(SLICE_DIR)/reports/asap7/rob_slice/base
 
-# Runs repeat exactly only at a fixed thread count.
-SLICE_CORES    := 6
+# Runs repeat exactly only at a fixed thread count. Detailed route and the
+# ECO run while nothing else does, so they have a count of their own.
+SLICE_CORES       := 6
+SLICE_ROUTE_CORES := 14
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command
 # line. DFFHQx4 has no scan twin: without it yosys maps to DFFHQN.
 SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own steps run one at a time, also under a parallel make.
+SLICE_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(abspath $(SLICE_CONFIG)) \
                WORK_HOME=$(abspath $(SLICE_DIR)) \
                PLATFORM_DIR=$(abspath $(SLICE_PLATFORM)) \
@@ -49,7 +52,7 @@ $(SLICE_PLATFORM).stamp: FORCE
 # key, the stage's own files, its sections of the config and the flow
 # settings, and is rewritten only when its content changes, so make's date
 # test follows content and a stage restarts only from what changed.
-SLICE_SETTINGS = $(SLICE_CORES) $(SLICE_DONT_USE) $(FLOW_HOME)
+SLICE_SETTINGS = $(SLICE_CORES) $(SLICE_ROUTE_CORES) $(SLICE_DONT_USE) $(FLOW_HOME)
 
 # Lines of the config under the ruled titles named in |...|
 slice_sections = awk -v want='$(1)' 'BEGIN { title = "preamble" } /^\# =+$$/ { ruler = 1; next } ruler && /^\# / { title = substr($$0, 3) } { ruler = 0 } index(want, "|" title "|")' $(SLICE_CONFIG)
@@ -131,7 +134,7 @@ $(SLICE_STAMP)/grt.done: $(SLICE_STAMP)/grt.key $(SLICE_STAMP)/cts.done
 
 $(SLICE_STAMP)/route.done: $(SLICE_STAMP)/route.key $(SLICE_STAMP)/grt.done
 	rm -f $@
-	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # Fill, the final database, netlist and report, then the GDS
@@ -151,7 +154,7 @@ SLICE_ECO_RESULTS := $(SLICE_DIR)/results/asap7/rob_slice/eco
 SLICE_ECO_LOGS    := $(SLICE_DIR)/logs/asap7/rob_slice/eco
 
 # The flow's thread count, which every key holds
-ECO_CORES         := $(SLICE_CORES)
+ECO_CORES         := $(SLICE_ROUTE_CORES)
 
 SLICE_ECO_ORFS = $(SLICE_ORFS) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco
 

@@ -34,7 +34,8 @@ TOP_ROUTE_CORES := 14
 # overwrites DONT_USE_CELLS
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own steps run one at a time, also under a parallel make.
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
              WORK_HOME=$(abspath $(TOP_DIR)) \
              PLATFORM_DIR=$(abspath $(BUILD)/platform/asap7) \
