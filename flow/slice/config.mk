@@ -112,6 +112,7 @@ export POST_DETAIL_ROUTE_TCL    = $(SLICE_FLOW)/supplies.tcl
 export ECO_SLEW_MARGIN         = 10
 export ECO_CAP_MARGIN          = 10
 export ECO_SETUP_MARGIN        = 5
+export ECO_HOLD_MARGIN         = 5
 export ECO_CELL_PADDING        = 2
 
 # Markers left after this many detailed-route iterations send their nets to

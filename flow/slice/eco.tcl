@@ -66,6 +66,16 @@ global_route -start_incremental
 # have none and are timed as wire load (EST-0027), hence the margins.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
+
+# Hold takes the HB delay cells, which the platform's *xp* pattern bars, for
+# this repair alone.
+set hold_cells [get_lib_cells -quiet {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+if {![llength $hold_cells]} {
+  utl::error FLW 930 "no HB delay cells loaded for hold repair"
+}
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -skip_gate_cloning -verbose
+set_dont_use $hold_cells
 eco_time "repair"
 
 # ============================================================================
