@@ -143,3 +143,19 @@ core after it.
      - not judged
      - 0
      - not measured (3 buffers added)
+   * - ``slice_route_3``, ``627851f``
+     - detailed route, final report (re-derived port budgets)
+     - +9.04 flow
+     - 0 flow
+     - -5.21
+     - 0
+     - 0
+     - 5,867 at global route, 57%
+   * - ``slice_route_3`` ECO, ``6df8dc1``
+     - ECO stage with hold repair, stopped in its third route pass
+     - +9.04 (ECO session)
+     - 0
+     - +5.04 (ECO session)
+     - 0
+     - 2 shorts
+     - not measured (9 cells added)
