@@ -411,10 +411,12 @@ slice timing model. Clock gates are ``ICGx1_ASAP7_75t_R`` cells, opened by
 4.2 Clock figures
 -----------------
 
-The figures below are those of the current top tree, from the clock report
-of ``top_route_2`` before global route (placement parasitics) and from the
-sign-off run ``top_signoff_1``. The tree is being redesigned, and this table
-will be replaced with the figures of the new one. All values are in ps.
+The top's figures are those of the scripted tree after global route, read
+one corner at a time by the project's clock report (run ``top_tree_1``, on
+the placement of ``top_route_2``). The tree has not yet been through a
+sign-off run, whose figures will replace these. Arrivals are late
+arrivals, and the port offsets are midpoint arrivals against the mean of
+the top's registers. All values are in ps.
 
 .. list-table::
    :header-rows: 1
@@ -425,54 +427,42 @@ will be replaced with the figures of the new one. All values are in ps.
      - TT
      - FF
      - Run
-   * - ``core_clk`` insertion delay, mean of the registers
-     - 722.6
-     - 568.3
-     - 482.6
-     - ``top_signoff_1``
-   * - ``core_clk`` top registers, earliest / mean / latest
-     - 656.3 / 759.5 / 902.9
-     - not reported
-     - not reported
-     - ``top_route_2``
-   * - ``core_clk`` slice clock pins with the slice tree, earliest / mean /
-       latest
-     - 718.8 / 760.4 / 801.9
-     - not reported
-     - not reported
-     - ``top_route_2``
-   * - ``core_clk`` skew over the top's registers and the slices
-     - 246.6
-     - not reported
-     - 189.6
-     - ``top_route_2``
-   * - ``core_clk`` port registers, worst distance from the mean (limit
-       45.5)
-     - 71.8
-     - 65.2
-     - 64.0
-     - ``top_signoff_1``
-   * - ``ring_clk`` insertion delay, mean of the registers
-     - 465.1
-     - 381.0
-     - 335.6
-     - ``top_signoff_1``
-   * - ``ring_clk`` skew
-     - 201.7
-     - not reported
-     - not reported
-     - ``top_route_2``
-   * - ``ring_clk`` port registers, worst distance from the mean (limit
-       500)
-     - 118.3
-     - 111.1
-     - 107.4
-     - ``top_signoff_1``
-   * - ``ring_clk`` worst clock pin slew (limit 60)
-     - not judged
-     - 168.9
-     - not judged
-     - ``top_signoff_1``
+   * - ``core_clk`` top registers, earliest to latest
+     - 617 to 709
+     - 490 to 576
+     - 418 to 501
+     - ``top_tree_1``
+   * - ``core_clk`` mean of the top's registers
+     - 618.5
+     - 495.2
+     - 425.7
+     - ``top_tree_1``
+   * - ``core_clk`` slice registers through the slice model
+     - 674 to 687
+     - 541 to 553
+     - 466 to 478
+     - ``top_tree_1``
+   * - ``core_clk`` skew over the top's and the slices' registers, late
+       arrivals / with the 5% derates
+     - 91.3 / 165.1
+     - 85.6 / 144.5
+     - 83.1 / 133.6
+     - ``top_tree_1``
+   * - ``core_clk`` port registers from the mean (limit 45.45)
+     - -34 to +28
+     - -32 to +26
+     - -30 to +25
+     - ``top_tree_1``
+   * - ``core_clk`` worst register clock pin slew (limit 60 at TT)
+     - 70.0
+     - 66.2 (4 pins over)
+     - 65.3
+     - ``top_tree_1``
+   * - ``ring_clk`` worst register clock pin slew (limit 60 at TT)
+     - 43.6
+     - 40.1
+     - 38.9
+     - ``top_tree_1``
    * - slice tree insertion delay, mean of the registers
      - 263.2
      - 197.0
@@ -494,8 +484,11 @@ will be replaced with the figures of the new one. All values are in ps.
      - 29.1
      - ``slice_signoff_2``
 
-The port registers of ``core_clk`` exceed their limit on the host port, and
-the ``ring_clk`` slew exceeds its limit on one leaf (section 9).
+The insertion of about 700 ps at SS is set by the floorplan: the clock pin
+stands 189 um below the spine over a channel without rows, and the slices'
+pins are reached two levels below the trunk halves (the Stayton-ROB plan,
+section 6.1). Four ``core_clk`` pins on one leaf in the spine exceed the
+slew limit at TT (section 9).
 
 4.3 Ring clock
 --------------
@@ -681,8 +674,9 @@ open setup item of section 9.
 ---------------
 
 Inside the top, each slice port has a partition budget set from the longest
-of the eight slice placements (the Stayton-ROB plan, section 9.5). The slice
-was laid out and signed off against these budgets, and its timing model
+of the eight slice placements in the routed top of ``top_route_2`` (the
+Stayton-ROB plan, section 9.5). The slice of ``slice_route_3`` was laid
+out against these budgets, and its timing model
 carries the slice's own share of each path into the top's sign-off. In
 ``shift`` every slice port carries 5 ns. The budgets are given in the
 table.
@@ -696,31 +690,31 @@ table.
      - ``func``
    * - ``in_valid``, ``in_hdr``, ``in_data``
      - in
-     - 270 ps
+     - 350 ps
    * - ``in_credit``
      - out
-     - 540 ps
+     - 560 ps
    * - ``rel_request``
      - out
-     - 250 ps
+     - 450 ps
    * - ``rel_grant``
      - in
      - 80 ps
    * - ``eg_valid``, ``eg_data``, ``eg_addr``, ``eg_meta``
      - out
-     - 260 ps
+     - 250 ps
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - in
-     - 310 ps
+     - 280 ps
    * - ``reg_ack``, ``reg_err``, ``reg_rdata``
      - out
-     - 300 ps
+     - 390 ps
    * - ``core_rst_n``
      - in
-     - 330 ps
+     - 400 ps
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - both
-     - 570 ps
+     - 580 ps
 
 6 Scan
 ======
