@@ -905,12 +905,14 @@ sign-off records with its figure.
      - Run
    * - slice setup
      - −0.56 ps at SS on 3 of 16,649 endpoints (``u_fifo.header_index`` to
-       ``u_context.seen``), +4.04 ps in the ECO variant, which the views do
-       not take yet
-     - ``slice_signoff_2``, ``slice_eco_1``
+       ``u_context.seen``). The slice on the new budgets meets setup by 9.04
+       ps and misses hold by 5.21 ps at FF in its final report, and its
+       ECO stage, which repairs both, left two M2 shorts in its route
+     - ``slice_signoff_2``, ``slice_route_3``
    * - slice slew
-     - 63 pins over 0.32 ns at SS, worst 0.347 ns, none in the ECO variant
-     - ``slice_signoff_2``, ``slice_eco_1``
+     - 63 pins over 0.32 ns at SS, worst 0.347 ns (59 on the slice on the
+       new budgets, which its ECO splits)
+     - ``slice_signoff_2``, ``slice_route_3``
    * - top setup and hold
      - functional setup −216.7 ps at SS on 476 of 26,039 endpoints
        (``host_ready`` into the host output register, and the grants to
@@ -931,6 +933,7 @@ sign-off records with its figure.
      - ``top_signoff_1``
 
 The flat timing reads −282.1 ps of setup at SS and −11.0 ps of hold at FF in
-``func`` (``top_signoff_1``). The clock tree of the top is being
-redesigned, and ``make signoff`` has not yet run end to end from a clean
-checkout.
+``func`` (``top_signoff_1``). With the scripted tree and the registered
+release eligibility the top reads -38.0 ps of setup and +8.1 ps of hold at
+global route (``top_route_3``), not yet signed off, and ``make signoff`` has
+not yet run end to end from a clean checkout.
