@@ -19,46 +19,51 @@ the top's own wiring in the spine and in the west and east strips.
 
 ## Status
 
-The design is not signed off. The RTL was frozen at `7f951cc`, and one
-change followed with its reason and review: the release merges OR their
-slices by column (`f7a08b1`, `runs/rtl_freeze.rst`). Both levels are now
-routed to GDS and have been through a full sign-off run.
+The design is not signed off. The RTL was frozen at `7f951cc`, and two
+changes followed, each with its reason and review: the release merges OR
+their slices by column (`f7a08b1`, design review section 7), and the
+release arbiter registers each slice's eligibility a cycle ahead, so that
+its pick reads registered bits only (`627851f`, design review section 8).
+The second is cycle-equivalent to the arbiter before it, which `make
+arbiter-equiv` proves in CI. The slice's port budgets were derived again
+from the wire lengths of the routed top (`runs/slice_route_3.rst`, plan
+section 9.5).
 
-The slice (`slice_route_2`, signed off in `slice_signoff_2`, and rebuilt
-with the same figures from a clean checkout by `make signoff-slice`) leaves
-two checks open: setup misses by 0.56 ps on 3 endpoints, and 63 pins exceed
-the 0.32 ns slew limit by up to 27 ps. An ECO stage (`make slice-eco`,
-`slice_eco_1`) closes both on the routed database (setup +4.04 ps, no slew
-miss, DRC and LVS clean), but the views and the sign-off configuration do
-not take it yet.
+The slice, rebuilt on those budgets (`slice_route_3`), routes without a
+violation and meets setup by 9.04 ps in its final report. Hold misses by
+5.21 ps at FF and 59 pins exceed the slew limit. Its ECO, now a stage of the
+slice flow that the views and the sign-off configuration read, repairs both
+in its own session (hold +5.04 ps) but left two M2 shorts beside SRAM read
+data after two route passes, so that run was stopped and not signed off.
+The last sign-off of the slice is `slice_signoff_2`.
 
-The top (`top_route_2`) routed without overflow and with no detailed-route
-violation after the merge change and scan chains grouped by clock gate.
-Its sign-off run (`top_signoff_1`) passes DRC, LVS, routing, IR drop (1.71%),
-power, gate-level simulation, equivalence, crossings, coverage and mutants.
-It misses setup in functional mode by 216.7 ps (`host_ready` into the host
-output register, 476 endpoints; the grants to the west slices are the
-other large group), hold by 11 ps on 7 scan paths of the ring, and the
-0.32 ns slew limit on 163 pins; the host port's registers exceed the port
-skew limit (72 ps against 45 ps) and the ring clock's slew reaches 169 ps.
-In shift mode `scan_en` was bounded as a functional crossing into the ring
-chain (-7.18 ns). It is now bounded there by one shift period, and a rerun
-of the timing checks reads -6.8 ps on one crossing in shift mode. Flat
-timing across both levels reads -282.1 ps of setup at SS and -11.0 ps of
-hold at FF in functional mode.
-`make signoff` has not yet run end to end from a clean checkout. Its slice
-part (`make signoff-slice`) has, on `8f18ff8`. The top's run used the same
-make targets in a working checkout, where the stamps of synthesis to the
-tree were set by hand after a change to a comment (`runs/top_route_2.rst`).
-Every open item stands in `signoff/pending` with its figure. The figures
-below come from the runs named in each row, on commits up to `d7b6e37`.
+The top's clock tree is now built by script (`top_tree_1`): every port
+register stays within 35 ps of the registers' mean, hold repair needs
+2,813 delay cells instead of 8,732, and the ring clock's slew falls from
+169 ps to 40 ps. Its insertion stays near 700 ps at SS, which the floorplan
+sets (plan section 6.1). With the registered eligibility and the grant
+registers on their own taps, the top placed at -0.5 ps (`top_place_7`),
+and at global route (`top_route_3`, on the earlier slice views) the flow
+reads -38.0 ps of setup, -496 ps TNS and +8.1 ps of hold, with no overflow.
+That run was in detailed route when this status was written. The last
+sign-off of the top is `top_signoff_1`, whose figures the table keeps.
+
+`make signoff` has not yet run end to end from a clean checkout. It now
+runs the slice's sign-off beside the top's flow, and the slice's route and
+ECO at fourteen threads. From this session's stage times (slice 77 minutes
+to the final report, its ECO over 30 minutes, the top's flow about three
+hours) the rebuild is expected to take five to six hours. Every open item
+stands in `signoff/pending` with its figure. The figures below come from
+the runs named in each row.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, placed setup WNS / TNS at SS, slice | 909 ps; WNS no worse than -45 ps at placement | +9.4 ps / 0 ps | `slice_place_3` |
-| Core clock, placed setup WNS / TNS at SS, top | 909 ps; WNS no worse than -45 ps at placement | -0.2 ps / -0.2 ps; -52.3 ps / -52.3 ps after the merge change | `top_place_6`, `top_route_2` |
+| Core clock, placed setup WNS / TNS at SS, top | 909 ps; WNS no worse than -45 ps at placement | -0.5 ps / -1.2 ps with the eligibility register (-52.3 ps / -52.3 ps after the merge change) | `top_place_7` (`top_route_2`) |
 | Hold at FF (ideal clocks), slice / top | not negative | +0.1 ps / +0.0 ps | `slice_place_3`, `top_place_6` |
-| Top after the clock tree and repair, setup / hold | not negative | -216.3 ps (grants to the slices) / +1.3 ps at FF after 8,732 hold buffers | `top_route_2` |
+| Top after the clock tree and repair, setup / hold | not negative | -58.9 ps / +5.9 ps at FF after 2,779 hold buffers (stock tree: -216.3 ps / +1.3 ps after 8,732) | `top_route_3` (`top_route_2`) |
+| Top at global route, setup / hold | not negative | -38.0 ps (TNS -496 ps) / +8.1 ps, 0 overflow | `top_route_3` |
+| Top clock tree, port registers from the mean / ring clock slew at TT | within 45.45 ps / at most 60 ps | within 35 ps / 40 ps, 4 core clock pins at 66 ps | `top_tree_1` |
 | Top global route / detailed route | no overflow / clean | 0 overflow tiles / 0 violations after eight iterations | `top_route_2` |
 | Top sign-off setup / hold, functional | not negative at SS and FF | -216.7 ps at SS (476 endpoints) / -11.0 ps at FF (7 scan paths of the ring) | `top_signoff_1` |
 | Top sign-off setup, shift | not negative | -6.8 ps at SS on one crossing, with the corrected shift constraints (-7.18 ns before) | `top_signoff_1` and `--only` rerun |
@@ -66,6 +71,7 @@ below come from the runs named in each row, on commits up to `d7b6e37`.
 | Top slew / port skew | at most 0.32 ns / 45.5 ps | 163 pins over, worst 0.566 ns / 71.8 ps at SS | `top_signoff_1` |
 | Flat timing, functional, setup at SS / hold at FF | not negative | -282.1 ps (inside slice 4, behind its grant) / -11.0 ps | `make flat-timing` on `top_route_2` |
 | Slice routed, sign-off setup / hold | not negative at SS and FF | -0.56 ps at SS (3 endpoints) / +4.4 ps at FF | `slice_signoff_2` |
+| Slice on the re-derived budgets, final report setup / hold | not negative | +9.04 ps / -5.21 ps at FF; ECO session +9.04 ps / +5.04 ps, route left 2 shorts | `slice_route_3` |
 | Slice DRC / LVS / router markers | clean | 0 / pass / 0 | `slice_signoff_2` |
 | Slice slew | at most 0.32 ns | 63 pins over, worst 0.347 ns | `slice_signoff_2` |
 | Cells at first synthesis, slice | about 23,000 (at most 69,000 by the size check) | 33,673 at `CTX_PER_SLICE` = 4 | `slice_cell_counts` |
@@ -76,8 +82,9 @@ below come from the runs named in each row, on commits up to `d7b6e37`.
 | Lines per 1,000 cycles, one slice | at least 500 | 500 | bench `test=one_slice` |
 | Release pick to host port | at most 6 cycles | 6 edges on every slice (RTL assertions); idle release latency 12 cycles west, 13 east | bench `test=latency` |
 | Test-and-set | one cycle | one cycle (pipeline model, bench `dup_window`) | `make model`, bench |
-| Coverage, lines / branches | 90% / 90% | top 99.65% / 99.61%, slice 100% / 100% | `top_signoff_1`, `slice_signoff_2` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 26 / 19, slice 27 / 19 | `top_signoff_1`, `signoff --only mutants` on `e3083a4` for the slice |
+| Coverage, lines / branches | 90% / 90% | top 99.65% / 99.62%, slice 100% / 100% | `mutants_2` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 27 / 19, slice 29 / 19 | `mutants_2` |
+| Release arbiter against its form before the eligibility register | equal at the outputs | k-induction proof passes, a copy with a shorter window fails | `make arbiter-equiv` |
 | SLVT share | at most 35% of cells | slice 4.0%, top 8.6% (final netlists) | `make slvt-share` |
 | Static IR drop | 3% per rail (top 2%, slice 1%) | slice 0.68% at 49.0 mW; top 1.71% at 417 mW with the slices | `slice_signoff_2`, `top_signoff_1` |
 | Gate-level runs, slice / top | every run passes | 24 of 24 / 24 of 24 | `signoff --only gatesim` after the bench fix, `top_signoff_1` |
@@ -88,7 +95,7 @@ below come from the runs named in each row, on commits up to `d7b6e37`.
 The bench, coverage and mutant figures are signoff's own, from
 `signoff run signoff/NAME.toml --only ...` on the committed RTL and bench.
 Every slack above rests on the SRAMs' typical-only timing view, derated 10%.
-The top's runs read the routed slice's views of `slice_route_2`.
+The top's runs read the routed slice's views of `slice_route_2`, `top_route_3` included.
 
 ## Using the repository
 
@@ -110,11 +117,12 @@ Other targets:
 | `make model` | checks the two Murphi protocol models (not part of CI) |
 | `make slice-place`, `slice-cts`, `slice-route`, `slice-views` | the slice's flow stages and its hand-off views |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | the top's flow stages, on the routed slice's views (`TOP_VIEWS=build/flow_slice/abstract` for an early top) |
-| `make slice-eco` | the ECO on the routed slice, into a flow variant of its own (not yet read by the views) |
+| `make slice-eco`, `make top-eco` | the ECO stage on the routed slice or top, into the level's `eco` flow variant, which the views, the sign-off configurations and the own checks read |
 | `make slice-outline-figures` | the slice's cell and macro area, and the outlines at 56% utilization |
 | `make own-checks` | SLVT share, four-state simulation, scan flush and flat timing on the final netlists, and the release arbiter's equivalence proof |
 | `make arbiter-equiv` | proves the release arbiter cycle-equivalent to its form before the eligibility register (k-induction), and shows a copy with a shortened window failing |
-| `make signoff` | rebuilds both levels to GDS, runs `signoff` with `--record` at both levels (figures into `runs/signoff.csv`) and the own checks |
+| `make signoff` | rebuilds both levels to GDS with their ECO stages, runs `signoff` with `--record` at both levels (figures into `runs/signoff.csv`), the slice's beside the top's flow, then the views and the own checks |
+| `make views` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) into `build/views` |
 
 Each flow stage reruns when the content of its inputs changes.
 
