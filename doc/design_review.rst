@@ -1094,7 +1094,7 @@ plan's sections 2.3 and 9.3 and the RTL comment were revised as G7 advises.
 ==============================================
 
 A change to ``rob_release_arbiter`` was reviewed before it was built: the
-uncommitted text of the plan, section 5.2, which drops the centre request
+proposed text of the plan, section 5.2, which drops the centre request
 register (``request_q``) and forms each slice's eligibility one cycle ahead
 into an eight-bit register, from ``rel_request`` as it arrives at the top,
 the slot markers and the pick of the cycle. The plan (sections 2.3, 3.1,
@@ -1217,10 +1217,9 @@ The table lists what the review found.
        410 ps. The slice's ``rel_request`` leaves straight from its
        register (``rob_slice_release.sv``), so the slice loses only
        clock-to-output time on that port, but it was closed against 250 ps.
-       During the review, uncommitted edits to the working tree's slice
-       constraints and section 9.5 set 280 ps (212 + 45 + 15, slice 4 to
-       the eligibility register). The 45 ps for the compare is a third of
-       the measured figure.
+       A draft of the slice constraints and section 9.5 set 280 ps
+       (212 + 45 + 15, slice 4 to the eligibility register), whose 45 ps
+       for the compare is a third of the measured figure.
      - serious
      - Set the budget from a measurement, about 410 ps by this one. Change
        section 9.5 (table and text), the slice's ``func`` constraints and
