@@ -127,3 +127,22 @@ area of the top's own cells and taps, without the slices. A run marked
      - not run
      - not run
      - not recorded
+   * - ``top_eco_1`` (copy of ``top_route_2``)
+     - ECO stage, stopped in detailed route
+     - -209.8 estimated after repair (-225.8 before)
+     - -0.75 ns estimated after repair (-20.8 ns before)
+     - +5.0 estimated after repair (-11.0 before)
+     - not run
+     - 13,470 markers in the second pass, stopped
+     - not recorded
+   * - ``top_route_3`` (earlier slice views, eligibility register)
+     - clock tree to GDS
+     - -58.9 after the tree, -38.0 at global route, -37.1 at the final
+       report
+     - -2,121 after the tree, -496 at global route, -183.3 at the final
+       report
+     - +5.9 after the tree (2,779 hold cells), +8.1 at global route (1,048
+       more), -46.3 at the final report
+     - 0
+     - 0 after eight iterations
+     - 7,958 (final report)
