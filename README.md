@@ -12,9 +12,9 @@ metadata, and hosts the register ring node. The core clock is 1.1 GHz
 (909 ps) and the ring clock 100 MHz, on ASAP7 with the released SRAM shapes
 `fakeram7_64x256` and `fakeram7_256x32` (72 macros).
 
-<img src="runs/img/top_route_2_route.png" width="480" alt="rob_top routed: eight slices in two rows along the spine">
+<img src="runs/img/top_route_3_route.png" width="480" alt="rob_top routed: eight slices in two rows along the spine">
 
-The picture is the routed top of run `top_route_2`: the slices in two rows,
+The picture is the routed top of run `top_route_3`: the slices in two rows,
 the top's own wiring in the spine and in the west and east strips.
 
 ## Status
@@ -45,7 +45,10 @@ sets (plan section 6.1). With the registered eligibility and the grant
 registers on their own taps, the top placed at -0.5 ps (`top_place_7`),
 and at global route (`top_route_3`, on the earlier slice views) the flow
 reads -38.0 ps of setup, -496 ps TNS and +8.1 ps of hold, with no overflow.
-That run was in detailed route when this status was written. The last
+It routed without a violation in eight iterations, and its final report
+reads -37.1 ps of setup on 13 endpoints (TNS -183.3 ps, against -28.7 ns
+before), with hold -46.3 ps at FF on the ingress inputs and 241 slew pins
+left to the top's ECO stage, which has not yet finished a run. The last
 sign-off of the top is `top_signoff_1`, whose figures the table keeps.
 
 `make signoff` has not yet run end to end from a clean checkout. It now
@@ -64,7 +67,8 @@ the runs named in each row.
 | Top after the clock tree and repair, setup / hold | not negative | -58.9 ps / +5.9 ps at FF after 2,779 hold buffers (stock tree: -216.3 ps / +1.3 ps after 8,732) | `top_route_3` (`top_route_2`) |
 | Top at global route, setup / hold | not negative | -38.0 ps (TNS -496 ps) / +8.1 ps, 0 overflow | `top_route_3` |
 | Top clock tree, port registers from the mean / ring clock slew at TT | within 45.45 ps / at most 60 ps | within 35 ps / 40 ps, 4 core clock pins at 66 ps | `top_tree_1` |
-| Top global route / detailed route | no overflow / clean | 0 overflow tiles / 0 violations after eight iterations | `top_route_2` |
+| Top global route / detailed route | no overflow / clean | 0 overflow tiles / 0 violations after eight iterations | `top_route_3` (and `top_route_2`) |
+| Top routed, final report setup / hold | not negative | -37.1 ps on 13 endpoints (TNS -183.3 ps) / -46.3 ps at FF on 765 endpoints | `top_route_3` |
 | Top sign-off setup / hold, functional | not negative at SS and FF | -216.7 ps at SS (476 endpoints) / -11.0 ps at FF (7 scan paths of the ring) | `top_signoff_1` |
 | Top sign-off setup, shift | not negative | -6.8 ps at SS on one crossing, with the corrected shift constraints (-7.18 ns before) | `top_signoff_1` and `--only` rerun |
 | Top DRC / LVS | clean | pass / pass | `top_signoff_1` |
