@@ -11,10 +11,11 @@ SLICE_RESULTS  := $(SLICE_DIR)/results/asap7/rob_slice/base
 SLICE_LOGS     := $(SLICE_DIR)/logs/asap7/rob_slice/base
 SLICE_REPORTS  := $(SLICE_DIR)/reports/asap7/rob_slice/base
 
-# Runs repeat exactly only at a fixed thread count. Detailed route and the
-# ECO run while nothing else does, so they have a count of their own.
+# Runs repeat exactly only at a fixed thread count. The ECO runs while
+# nothing else does, so it has a count of its own, which only its key holds.
 SLICE_CORES       := 6
-SLICE_ROUTE_CORES := 14
+SLICE_ROUTE_CORES := $(SLICE_CORES)
+ECO_CORES         := 14
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command
 # line. DFFHQx4 has no scan twin: without it yosys maps to DFFHQN.
@@ -52,7 +53,7 @@ $(SLICE_PLATFORM).stamp: FORCE
 # key, the stage's own files, its sections of the config and the flow
 # settings, and is rewritten only when its content changes, so make's date
 # test follows content and a stage restarts only from what changed.
-SLICE_SETTINGS = $(SLICE_CORES) $(SLICE_ROUTE_CORES) $(SLICE_DONT_USE) $(FLOW_HOME)
+SLICE_SETTINGS = $(SLICE_CORES) $(SLICE_DONT_USE) $(FLOW_HOME)
 
 # Lines of the config under the ruled titles named in |...|
 slice_sections = awk -v want='$(1)' 'BEGIN { title = "preamble" } /^\# =+$$/ { ruler = 1; next } ruler && /^\# / { title = substr($$0, 3) } { ruler = 0 } index(want, "|" title "|")' $(SLICE_CONFIG)
@@ -60,7 +61,7 @@ slice_sections = awk -v want='$(1)' 'BEGIN { title = "preamble" } /^\# =+$$/ { r
 define slice_key
 $(SLICE_STAMP)/$(1).key: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ cat $(2) /dev/null; echo '$$(SLICE_SETTINGS)'; sha256sum $(3) /dev/null; $$(call slice_sections,$(4)); } \
+	@{ cat $(2) /dev/null; echo '$$(SLICE_SETTINGS)'$(5); sha256sum $(3) /dev/null; $$(call slice_sections,$(4)); } \
 	  | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
@@ -153,13 +154,10 @@ $(SLICE_STAMP)/final.done: $(SLICE_STAMP)/final.key $(SLICE_STAMP)/route.done
 SLICE_ECO_RESULTS := $(SLICE_DIR)/results/asap7/rob_slice/eco
 SLICE_ECO_LOGS    := $(SLICE_DIR)/logs/asap7/rob_slice/eco
 
-# The flow's thread count, which every key holds
-ECO_CORES         := $(SLICE_ROUTE_CORES)
-
 SLICE_ECO_ORFS = $(SLICE_ORFS) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco
 
 $(eval $(call slice_key,eco,$(SLICE_STAMP)/final.key,\
-  flow/slice/eco.tcl flow/slice/supplies.tcl,|ECO|))
+  flow/slice/eco.tcl flow/slice/supplies.tcl,|ECO|,; echo 'eco cores $(ECO_CORES)'))
 
 .PHONY: slice-eco
 slice-eco: $(SLICE_STAMP)/eco.done

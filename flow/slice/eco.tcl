@@ -271,7 +271,8 @@ proc eco_reroute {block names reason} {
 
 # Two cases end a pass early. A kept net whose pin loses its access points
 # next to a new cell stops the router with DRT-1231, and a marker can outlive
-# the pass's iterations. The nets named are routed again in a further pass.
+# the pass's iterations. The nets named, and for a marker the nets round
+# it, are routed again in a further pass.
 # Every pass repeats pin access and at least one iteration over the whole
 # slice, about 12 minutes at six threads.
 # A repair that changed nothing leaves nothing to route, and the router is
@@ -307,6 +308,34 @@ for {set pass 1} {$rerouted ne {}} {incr pass} {
       lappend names $name
     }
     set reason "router marker"
+    # Rerouted alone, the nets of a marker can meet again where they met:
+    # in slice_route_3's ECO, two M2 shorts between SRAM read data and a
+    # split select net beside the same AND2 pins outlived a second pass. So
+    # every signal net with a pin on a cell within the window round a marker
+    # is routed again with them, and the router has the tracks of the whole
+    # spot to choose from.
+    set window [expr {round($::env(ECO_REROUTE_WINDOW) * [$block getDbUnitsPerMicron])}]
+    foreach {line x0 y0 x1 y1} [regexp -all -inline \
+        {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+      set dbu [$block getDbUnitsPerMicron]
+      set bx0 [expr {round($x0 * $dbu) - $window}]
+      set by0 [expr {round($y0 * $dbu) - $window}]
+      set bx1 [expr {round($x1 * $dbu) + $window}]
+      set by1 [expr {round($y1 * $dbu) + $window}]
+      foreach inst [$block getInsts] {
+        set b [$inst getBBox]
+        if {[$b xMax] < $bx0 || [$b xMin] > $bx1 || [$b yMax] < $by0 || [$b yMin] > $by1} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            lappend names [$net getName]
+          }
+        }
+      }
+    }
+    set reason "router marker or its window"
   }
 
   set names [lsearch -all -inline -not -regexp [lsort -unique $names] {^(VDD|VSS)$}]
