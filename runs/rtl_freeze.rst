@@ -1,4 +1,6 @@
+.. ===========================================================================
 .. rtl_freeze.rst  RTL freeze and the outline it measures
+.. ===========================================================================
 
 RTL freeze
 ==========

@@ -1,4 +1,6 @@
+.. ===========================================================================
 .. slice_eco_1.rst  first ECO on the routed slice
+.. ===========================================================================
 
 First slice ECO
 ===============

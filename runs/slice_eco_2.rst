@@ -1,4 +1,6 @@
+.. ===========================================================================
 .. slice_eco_2.rst  ECO stage of the slice flow, incremental route
+.. ===========================================================================
 
 ECO stage of the slice flow
 ===========================

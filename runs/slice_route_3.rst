@@ -1,4 +1,6 @@
+.. ===========================================================================
 .. slice_route_3.rst  slice on the re-derived port budgets, and its ECO
+.. ===========================================================================
 
 Slice on the re-derived port budgets
 ====================================

@@ -1,4 +1,6 @@
+.. ===========================================================================
 .. slice_signoff_2.rst  second slice route and sign-off run
+.. ===========================================================================
 
 Second slice route and sign-off run
 ===================================

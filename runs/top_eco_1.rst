@@ -1,4 +1,6 @@
+.. ===========================================================================
 .. top_eco_1.rst  ECO stage of the top flow, first run
+.. ===========================================================================
 
 ECO stage of the top flow
 =========================

@@ -1,4 +1,6 @@
-.. top_grt_1.rst  top clock trees and global route on the four-context abstract
+.. ===========================================================================
+.. top_grt_1.rst  top clock trees and global route, four-context abstract
+.. ===========================================================================
 
 Top clock trees and global route on the four-context abstract
 =============================================================

@@ -1,4 +1,6 @@
-.. top_grt_2.rst  top clock tree and global route with pins over the gaps
+.. ===========================================================================
+.. top_grt_2.rst  top clock tree and global route, pins over gaps
+.. ===========================================================================
 
 Top clock tree and global route with pins over the gaps
 =======================================================

@@ -1,4 +1,6 @@
+.. ===========================================================================
 .. top_grt_probe_2.rst  global route probe of the second top placement
+.. ===========================================================================
 
 Global route probe of the second top placement
 ==============================================

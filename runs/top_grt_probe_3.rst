@@ -1,4 +1,6 @@
-.. top_grt_probe_3.rst  global route probe of one scan net over a slice
+.. ===========================================================================
+.. top_grt_probe_3.rst  global route probe of one scan net
+.. ===========================================================================
 
 Global route probe of one scan net over a slice
 ===============================================

@@ -1,4 +1,6 @@
+.. ===========================================================================
 .. top_place_1.rst  first placement of rob_top on estimated slice views
+.. ===========================================================================
 
 First top placement on estimated slice views
 ============================================

@@ -1,4 +1,6 @@
-.. top_place_2.rst  top placement with stitched chains, chain ends far from the pins
+.. ===========================================================================
+.. top_place_2.rst  top placement with stitched chains, ends far from pins
+.. ===========================================================================
 
 Top placement with stitched scan chains
 =======================================

@@ -1,4 +1,6 @@
+.. ===========================================================================
 .. top_place_3.rst  top placement with chain ends at the scan pins
+.. ===========================================================================
 
 Top placement with chain ends at the scan pins
 ==============================================

@@ -1,4 +1,6 @@
-.. top_place_4.rst  first top run on the slice abstract, stopped in global placement
+.. ===========================================================================
+.. top_place_4.rst  first top run on the slice abstract, stopped early
+.. ===========================================================================
 
 First top run on the slice abstract
 ===================================

@@ -1,4 +1,6 @@
+.. ===========================================================================
 .. top_place_5.rst  top placement on the slice abstract
+.. ===========================================================================
 
 Top placement on the slice abstract
 ===================================

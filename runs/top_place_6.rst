@@ -1,4 +1,6 @@
+.. ===========================================================================
 .. top_place_6.rst  top placement on the four-context abstract
+.. ===========================================================================
 
 Top placement on the four-context abstract
 ==========================================

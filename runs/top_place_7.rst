@@ -1,4 +1,6 @@
+.. ===========================================================================
 .. top_place_7.rst  placed trial of the registered release eligibility
+.. ===========================================================================
 
 Placed trial of the registered release eligibility
 ==================================================

@@ -1,4 +1,6 @@
+.. ===========================================================================
 .. top_route_1.rst  first top run to detailed route
+.. ===========================================================================
 
 First top run to detailed route
 ===============================

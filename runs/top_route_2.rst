@@ -1,4 +1,6 @@
+.. ===========================================================================
 .. top_route_2.rst  second top run to detailed route
+.. ===========================================================================
 
 Second top run to detailed route
 ================================

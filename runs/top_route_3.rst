@@ -1,4 +1,6 @@
+.. ===========================================================================
 .. top_route_3.rst  top with the eligibility register and the scripted tree
+.. ===========================================================================
 
 Top with the eligibility register and the scripted tree
 =======================================================

@@ -1,4 +1,6 @@
+.. ===========================================================================
 .. top_runs.rst  layout runs of rob_top
+.. ===========================================================================
 
 Top layout runs
 ===============

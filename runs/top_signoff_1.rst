@@ -1,4 +1,6 @@
+.. ===========================================================================
 .. top_signoff_1.rst  first sign-off run of the top
+.. ===========================================================================
 
 First top sign-off run
 ======================

@@ -1,4 +1,6 @@
+.. ===========================================================================
 .. top_tree_1.rst  first scripted clock tree of the top
+.. ===========================================================================
 
 First scripted clock tree of the top
 ====================================
