@@ -281,7 +281,7 @@ $(TOP_STAMP)/eco.done: $(TOP_STAMP)/eco.key $(TOP_STAMP)/final.done
 	@mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb  $(TOP_ECO_RESULTS)/6_0_eco.odb
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_0_eco.spef
-	cp $(TOP_RESULTS)/6_final.sdc  $(TOP_ECO_RESULTS)/5_route.sdc
+	echo '# stand-in, eco.tcl reads the SDC on the extracted parasitics' > $(TOP_ECO_RESULTS)/5_route.sdc
 	cp $(TOP_RESULTS)/1_2_yosys.v  $(TOP_ECO_RESULTS)/1_2_yosys.v
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/top/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
 	$(TOP_ECO_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report

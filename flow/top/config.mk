@@ -148,3 +148,7 @@ export ECO_CELL_PADDING        = 2
 # Markers left after this many detailed-route iterations send their nets to
 # a further pass (eco.tcl).
 export ECO_ROUTE_END_ITERATION = 10
+
+# Nets with a pin on a cell within this many microns of a marker are routed
+# again with the marker's own (eco.tcl).
+export ECO_REROUTE_WINDOW      = 1.0

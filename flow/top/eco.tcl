@@ -7,17 +7,21 @@ load_design 6_0_eco.odb 5_route.sdc
 set block [ord::get_db_block]
 set start [clock seconds]
 
-# Port budgets count from the routed tree's mean arrival, so the SDC is read
-# again, as after the tree.
-set ::clock_tree_built 1
-source $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
-
 # The kit has one set of extraction rules, so every corner reads the final
 # report's SPEF. A single read_spef would annotate the first corner alone.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
 }
+
+# Port budgets count from the routed tree's mean arrival, and the reference
+# register is picked when the SDC is read, so it is read here on the
+# extracted parasitics, as sign-off reads it. The SDC that the flow wrote
+# holds the pick made at global route, and the stage's 5_route.sdc is an
+# empty stand-in for it (mk/flow_top.mk).
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+utl::report "ECO reference [array get ::clock_arrival::chosen]"
 
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -357,7 +361,32 @@ for {set pass 1} {$rerouted ne {}} {incr pass} {
     foreach {line name} [regexp -all -inline {net:(\S+)} $text] {
       lappend names $name
     }
-    set reason "router marker"
+
+    # Rerouted alone, the nets of a marker can meet again where they met
+    # (two slice shorts outlived a second pass so). Every signal net on a
+    # cell within the window round a marker is routed again with them.
+    set dbu    [$block getDbUnitsPerMicron]
+    set window [expr {round($::env(ECO_REROUTE_WINDOW) * $dbu)}]
+    foreach {line x0 y0 x1 y1} [regexp -all -inline \
+        {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+      set bx0 [expr {round($x0 * $dbu) - $window}]
+      set by0 [expr {round($y0 * $dbu) - $window}]
+      set bx1 [expr {round($x1 * $dbu) + $window}]
+      set by1 [expr {round($y1 * $dbu) + $window}]
+      foreach inst [$block getInsts] {
+        set b [$inst getBBox]
+        if {[$b xMax] < $bx0 || [$b xMin] > $bx1 || [$b yMax] < $by0 || [$b yMin] > $by1} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            lappend names [$net getName]
+          }
+        }
+      }
+    }
+    set reason "router marker or its window"
   }
 
   set names [lsearch -all -inline -not -regexp [lsort -unique $names] {^(VDD|VSS)$}]
@@ -394,3 +423,4 @@ report_design_area
 eco_time "fill"
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
