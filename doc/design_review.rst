@@ -1100,7 +1100,8 @@ into an eight-bit register, from ``rel_request`` as it arrives at the top,
 the slot markers and the pick of the cycle. The plan (sections 2.3, 3.1,
 5.2 old and new, 5.3, 9.5 and 11.1), ``rob_release_arbiter.sv`` and its
 instance in ``rob_top.sv``, the slice's request register in
-``rob_slice_release.sv``, ``model/pipeline.m`` and ``model/README.rst``,
+``rob_slice_release.sv``, ``model/pipeline.m``, the notes on the
+Stayton-ROB protocol models,
 ``tb/rob_tb.sv`` and ``tb/xcheck_tb.sv``, the slice's ``func`` constraints
 and ``signoff/rob_slice.toml``, and the records of ``top_place_5``,
 ``top_place_6``, ``top_grt_1``, ``top_route_2`` (section 3) and
@@ -1118,7 +1119,7 @@ OpenSTA with ideal clocks at 909 ps. The testbench runs, the Murphi models,
 the flow's own synthesis of the top, any layout stage and the slice's
 timing with a changed budget were not run. The table gives the timing of
 the two netlists (arrival at the register's D pin, clock to output
-included, flow voltages; RVT alone in brackets).
+included, at the flow's voltages, with RVT alone in brackets).
 
 .. list-table::
    :header-rows: 1
@@ -1177,7 +1178,7 @@ The table lists what the review found.
        flight, and so empty grants) and any count are inside the free
        inputs. The proof fails, as it should, with the east window cut to
        two markers and with the window shifted by one marker (BMC, first
-       grant differs). Depth 5 is enough: the compare reads markers 1 to 3,
+       grant differs). Depth 5 is enough, because the compare reads markers 1 to 3,
        ``slot_empty`` marker 5 and ``a_centre_slot`` marker 4.
      - none
      - Keep the miter (committed against changed module) as a check of the
@@ -1271,8 +1272,8 @@ The table lists what the review found.
    * - H7
      - Text that the change leaves wrong or unclear. Section 2 (arbiter
        row) says that it registers every slice's request count. Section
-       11.1, ``model/README.rst`` (state table, empty-grant bound "centre
-       request at edge d + 2"), the comments in ``pipeline.m`` and
+       11.1, the Stayton-ROB protocol models, section 3 (state table,
+       empty-grant bound "centre request at edge d + 2"), the comments in ``pipeline.m`` and
        ``gen_cases.py``, the arbiter's comments and the slice constraints'
        comment name a centre request register that would no longer exist.
        Section 5.2 says "the count arriving from the slice" where it means
@@ -1286,7 +1287,7 @@ The table lists what the review found.
        one edge late and keep the model's logic. In section 5.2 name the
        port and register, and give the bounds of one and two picks.
 
-The change is correct in behaviour: it is proved equivalent to the
+The change is correct in behaviour, since it is proved equivalent to the
 committed arbiter from reset with every input free. It is not yet shown
 to be the fix it is proposed as. Before it is built, a placed trial must
 show both west stages of slice 4 closing with the grant register beside

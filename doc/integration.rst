@@ -484,8 +484,8 @@ the top's registers. All values are in ps.
      - 29.1
      - ``slice_signoff_2``
 
-The insertion of about 700 ps at SS is set by the floorplan: the clock pin
-stands 189 um below the spine over a channel without rows, and the slices'
+The insertion of about 700 ps at SS (``top_tree_1``) is set by the
+floorplan. The clock pin stands 189 um below the spine over a channel without rows, and the slices'
 pins are reached two levels below the trunk halves (the Stayton-ROB plan,
 section 6.1). Four ``core_clk`` pins on one leaf in the spine exceed the
 slew limit at TT (section 9).

@@ -11,7 +11,7 @@ commit named in each row. Slack is taken at the slow corner with placement
 parasitics, ideal clocks, scan flops and clock gates, 5% OCV (10% on the
 SRAM macros) and 27 ps of setup uncertainty, and hold at the fast corner.
 Every figure rests on the typical-only SRAM views and is an estimate. The
-top's runs are listed in ``top_runs.rst``.
+top's runs have a table of their own (Top layout runs, section 1).
 
 ``runs/signoff.csv`` is written by ``signoff run ... --record`` from
 ``make signoff`` and its parts (``make signoff-slice``, ``make

@@ -9,7 +9,7 @@ The sign-off mutant check draws 30 mutants over all modules and 20 in
 control logic, and runs the twelve testbench runs on each. The top's check
 of ``top_signoff_1`` left five survivors (26 of 30, 19 of 20 control) and
 the slice's check on ``e3083a4`` left four (27 of 30, 19 of 20). Each was
-applied by hand to a copy of the RTL under ``build/exp/mutants`` and run
+applied as an edit to a copy of the RTL under ``build/exp/mutants`` and run
 through the twelve runs, built with ``--no-assert`` as the check reads the
 RTL without assertions. All nine passed every run before the change.
 

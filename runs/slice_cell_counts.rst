@@ -67,5 +67,5 @@ contexts: by 645 flops and 7,172 cells from 4 to 8, and by 1,289 flops and
 -------------
 
 The counts are synthesis counts only. The placed count at
-``CTX_PER_SLICE`` = 8 is in ``slice_place_1.rst``. The other two values were
+``CTX_PER_SLICE`` = 8 is given in the record of run ``slice_place_1``. The other two values were
 not placed.

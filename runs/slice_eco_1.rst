@@ -82,5 +82,5 @@ the top is built on its views. The DRC deck judged 69 of 342 windows, and
 whether one of them covers the changed area (x 125 to 140 um, y 97 to
 107 um) was not confirmed. The stage's retry after a pin without access
 (DRT-1231) has not been exercised, and no single ``make slice-eco`` has yet
-run from start to end: the run that wrote the database was finished by
-hand after its last two flow steps.
+run from start to end. The last two flow steps of the run that wrote the
+database were run outside the target.

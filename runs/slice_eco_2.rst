@@ -16,8 +16,8 @@ folder and the final stage taken as built (``make -o``), at six threads.
 The scripts are those of commit ``73824dc``, whose ``eco.tcl`` differs from
 the one run in ``slice_eco_2`` in one word of a comment. A later commit
 skips the router when the repair changes nothing. That case ran once, on
-the stage's own result with a setup margin of 0 ps: no cell changed, no net
-was routed, and the script took 56 seconds. Other layout runs
+the stage's own result with a setup margin of 0 ps. No cell changed, no
+net was routed, and the script took 56 seconds. Other layout runs
 shared the machine at the same time, so the step times vary by a minute or
 so between runs.
 
@@ -199,7 +199,7 @@ minutes: GDS, LEF, flat netlist, the SPEF for SS, TT and FF, both SDCs
 a session of its own. The functional ones keep the names that the top reads
 (``rob_slice_ss.lib`` and so on), and the shift ones are named
 ``rob_slice_shift_ss.lib`` and so on. The views now read the kit's first
-release of every cell family, as the flow does: the kit also holds a later
+release of every cell family, as the flow does. The kit also holds a later
 release of the fast RVT SIMPLE cells, which the FF session read before. The
 functional models of this run come from the new port budgets of
 ``627851f`` and show setup -252.3 ps at SS, since the routed slice was built

@@ -48,7 +48,7 @@ from -3.61 to +5.04 ps. The incremental route did not close.
 
 Both passes left the same two M2 shorts between the new buffers' nets and
 two SRAM read-data wires beside them, as ``slice_eco_2a`` and ``2b`` left
-one before the two-site padding. The third pass was stopped by hand, so no
+one before the two-site padding. The third pass was stopped, so no
 final database, GDS or view of the ECO exists from this run, and the slice
 was not signed off. The route of the first pass alone took 34 minutes for
 18 nets, because the router repeats pin access and full sweeps of the

@@ -207,5 +207,4 @@ copy. Whether the second pass would have converged within its 10
 iterations is open. The repair's size on this database (1,751 nets) comes
 mostly from the hold cells that setup repair resized, and may differ on the
 next tree. The stage's key in this run hashed the views
-path of the link to ``build/views``, not the production build's. The lists
-of runs (``runs/README.rst``, ``runs/top_runs.rst``) do not name this run.
+path of the link to ``build/views``, not the production build's.

@@ -88,4 +88,4 @@ channel's mouth, before detailed placement.
 
 Global route did not finish and no repair ran at global route. The first
 try of this run stopped after its setup repair, because OpenROAD has no
-``reset_path``; ``cts_post.tcl`` now uses ``unset_path_exceptions``.
+``reset_path``. ``cts_post.tcl`` now uses ``unset_path_exceptions``.

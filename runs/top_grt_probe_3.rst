@@ -77,6 +77,6 @@ floorplan check now fails a north or south pin over a slice.
 4 Not checked
 -------------
 
-The probe did not route the full design with the new pins; the next top
+The probe did not route the full design with the new pins. The next top
 run does. The cause inside the router was not found, so a net that the
 placer puts across a slice on M7 would meet the same wall.

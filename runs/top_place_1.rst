@@ -102,10 +102,9 @@ the ring endpoint's response select before ``cross_rdata`` (-79.4 ps).
 -------------------
 
 The failing paths are RTL paths from ports into deep logic, not wire
-delay. They are reported to the RTL owner with the fix proposed: count
-host lines and return host credits from a registered copy of the port
-handshake, and take the ring endpoint's reset refusal from the registered
-reset state. The
+delay. The fix proposed for the RTL counts host lines and returns host
+credits from a registered copy of the port handshake, and takes the ring
+endpoint's reset refusal from the registered reset state. The
 ``core_rst_n`` pin sits at the south edge, and its port buffer was
 placed near its loads, so the port net carries 32.5 fF (122 ps).
 

@@ -158,5 +158,5 @@ to a comment of ``rob_release_merge.sv`` (``f7a08b1``) made after the
 synthesis of this run, so that only global route and what follows were run
 again. The netlist is the same. The builder's settings were judged at the
 tree only, and the grant registers were not moved or clocked apart. The
-hold misses that remain are the final report's; sign-off's own figures
-stand in the record of the top's sign-off run.
+hold misses that remain are the final report's. Sign-off's own figures
+stand in the record of run ``top_signoff_1``.
