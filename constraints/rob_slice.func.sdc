@@ -52,8 +52,8 @@ set_load 10 [all_outputs]
 # Port budgets
 # ============================================================================
 
-# Each budget is the delay outside the slice on the longest of the eight
-# slice placements of the routed top (run top_route_2): the distance from the
+# Each budget is the delay outside the slice on the longest of the eight slice
+# placements of the routed top (run top_route_2). It is the distance from the
 # slice pin to the top register at the other end, taken as repeated wire at
 # 0.75 ps/um (SS, M4 to M6), plus a top register's clock to output of 50 ps,
 # its setup of 15 ps and the top's logic at the end of the wire. rel_grant

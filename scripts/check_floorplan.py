@@ -114,7 +114,7 @@ for (bank, half), inst in sorted(data.items()):
         fail(f"{name} is not flush with the east core edge")
     if bank < 2 and box.yMax() != core.yMax():
         fail(f"{name} is not flush with the north core edge")
-    # pin edge: the kit's pins are on the left edge, MY moves them right
+    # The kit's pins are on the left edge, and MY moves them right.
     pin_x = box.xMax() if orient == "MY" else box.xMin()
     channels[half].append(pin_x)
 

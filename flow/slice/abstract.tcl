@@ -2,7 +2,7 @@
 # abstract.tcl  early LEF and Liberty of the placed slice, one corner
 # ----------------------------------------------------------------------------
 
-# One corner per session: with several loaded, every view would get the slow
+# One corner per session. With several loaded, every view would get the slow
 # corner's clock to output. The SDC is read without its driving cell, which
 # write_timing_model would otherwise count into every arc.
 

@@ -208,7 +208,8 @@ set_clock_uncertainty -hold 18 [get_pins -of_objects $srams -filter "name == clk
 
 # Sign-off times the ports against the register nearest the mean latency in
 # its own extraction, which was a line register 30 ps ahead of the FIFO
-# entries, and in_data missed hold by 4.6 ps where the flow had 10 ps left.
+# entries, and in_data missed hold by 4.6 ps where the flow had 10 ps left
+# (run slice_signoff_1).
 # The flow adds a second minimum input delay against the register with the
 # earliest clock, so that hold repair on port paths does not rest on which
 # register sign-off picks.

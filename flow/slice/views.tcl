@@ -2,7 +2,7 @@
 # views.tcl  Liberty model and abstract of the routed slice
 # ----------------------------------------------------------------------------
 
-# One corner per session: with several loaded, every view would get the slow
+# One corner per session. With several loaded, every view would get the slow
 # corner's clock to output. The SDC is read without its driving cell, which
 # write_timing_model would otherwise count into every arc.
 
@@ -25,7 +25,7 @@ read_db $::env(VIEW_ODB)
 read_spef $::env(VIEW_SPEF)
 
 # Port budgets count from the built tree's mean arrival. Both modes leave
-# scan_en free: held high in shift mode, it stops the clock at every ICG.
+# scan_en free, since held high in shift mode it stops the clock at every ICG.
 set ::env(ROB_NO_DRIVER)    1
 set ::env(ROB_SCAN_EN_FREE) 1
 set ::clock_tree_built      1

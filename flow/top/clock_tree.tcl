@@ -14,8 +14,8 @@ namespace eval clock_tree {
         }
     }
 
-    # Registers under one branch buffer and its span; ring_clk's few
-    # registers spread along the spine and take a longer span
+    # Registers under one branch buffer and its span. The few ring_clk
+    # registers spread along the spine and take a longer span.
     variable branch_size 160
     variable branch_span 60.0
     variable ring_span   120.0

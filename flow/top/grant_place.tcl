@@ -15,7 +15,7 @@ set grant_reach 20
 # Arbiter position
 # ============================================================================
 
-# Sequential cells by master name; SDFH after the scan swap
+# Sequential cells by master name, SDFH after the scan swap
 proc grant_is_flop {inst} {
     return [regexp {^(SDFH|DFF|DHL|DLL)} [[$inst getMaster] getName]]
 }

@@ -44,7 +44,7 @@ utl::report "Moved $moved cells from over the slice rows to the spine"
 # A cell on the net of a north or south pin over a channel goes to the
 # spine at the mouth of that channel. Over the slices no horizontal layer is
 # free, so from the far end of a strip such a net cannot reach its channel
-# (run top_grt_2: 7,207 overflow tiles over the slices from ring and scan
+# (run top_grt_2 had 7,207 overflow tiles over the slices from ring and scan
 # port buffers placed at the north end of the west strip).
 set die_box [$block getDieArea]
 set moved 0

@@ -11,7 +11,7 @@ set kit      [dict get {ss SS tt TT ff FF} $corner]
 # Liberty, one corner
 # ============================================================================
 
-# Only this corner is loaded: with several, the fast model gets the slow
+# Only this corner is loaded. With several, the fast model gets the slow
 # corner's clock to output and hides hold misses at the next level. The kit
 # holds a later SIMPLE release beside the one the layout flow reads.
 set releases {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
