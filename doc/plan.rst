@@ -1317,8 +1317,9 @@ read and head advance, with the one stall of section 2.2 and enable,
 disable and rebind of one context. It leaves out the credit loop, the
 broadcast stages and all but one FIFO entry, the west slice timing, the
 four-deep run cap, the merge chain, the host port and its credits,
-``DRAIN``, the counters, register reads and resets. The testbench covers
-these.
+``DRAIN``, the counters, register reads and resets. The testbench runs of
+section 11.3 exercise these, apart from the paths that run ``mutants_2``
+lists as reached by no run.
 
 Three rules came out of the models and are rules for the sender and for
 software in the interface specification: the age limits of a segment and

@@ -65,3 +65,9 @@ estimated slice views.
 
 The paths of the data flow met timing as in the first run. The
 ``host_ready`` paths into ``HOST_LINES`` remain, as reported there.
+
+4 Not checked
+-------------
+
+The run stopped at placement, so no clock tree, route or sign-off ran on it,
+and its slack rests on the estimated slice views.

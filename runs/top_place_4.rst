@@ -111,3 +111,10 @@ The abstract gives ``rel_grant`` a setup time of 580 ps at SS, so the grant
 register of a slice must sit beside it. With ``scan_en`` free, every scan
 enable is timed at the core clock from an input delay of 182 ps across the
 whole die (TNS -740 ns before repair).
+
+4 Not checked
+-------------
+
+The run stopped before detailed placement finished, so it has no placed
+timing, area, clock tree or route. The hook was tried on this run's
+database alone, and its first full placement is ``top_place_5``.
