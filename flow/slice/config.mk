@@ -113,7 +113,7 @@ export ECO_SLEW_MARGIN         = 10
 export ECO_CAP_MARGIN          = 10
 export ECO_SETUP_MARGIN        = 5
 export ECO_HOLD_MARGIN         = 5
-export ECO_CELL_PADDING        = 2
+export ECO_CELL_PADDING        = 4
 
 # Markers left after this many detailed-route iterations send their nets to
 # a further pass (eco.tcl).

@@ -99,9 +99,10 @@ set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
-# New cells keep a gap to their neighbours. Abutting one, the first new
-# BUFx16f took the only access to its input next to a kept M2 wire, and that
-# short between net9773 and mem_data[443] outlived two routing passes.
+# New cells keep a gap to their neighbours. Two sites apart, a new BUFx16f
+# in the read-data multiplexer of slice_route_3 shorted both its pins on M2
+# to read data of the AND2 cells beside it, and the shorts outlived rerouting
+# every net round them.
 set added_cells {}
 foreach inst [$block getInsts] {
   if {![dict exists $cells_before [$inst getName]]} {
@@ -265,14 +266,17 @@ proc eco_reroute {block names reason} {
       $net setNonDefaultRule [dict get $::rules $name]
       dict unset ::rules $name
     }
-    utl::report "ECO: net $name is routed again ($reason)"
+    if {[llength $names] <= 500} {
+      utl::report "ECO: net $name is routed again ($reason)"
+    }
   }
+  utl::report "ECO: [llength [lsort -unique $names]] nets are routed again ($reason)"
 }
 
 # Two cases end a pass early. A kept net whose pin loses its access points
 # next to a new cell stops the router with DRT-1231, and a marker can outlive
 # the pass's iterations. The nets named, and for a marker the nets round
-# it, are routed again in a further pass.
+# it, are routed again in a further pass, and after a second pass every net.
 # Every pass repeats pin access and at least one iteration over the whole
 # slice, about 12 minutes at six threads.
 # A repair that changed nothing leaves nothing to route, and the router is
@@ -350,6 +354,13 @@ for {set pass 1} {$rerouted ne {}} {incr pass} {
   }
   if {$pass == 3} {
     utl::error FLW 921 "ECO: [llength $names] nets still fail after $pass routing passes: $names"
+  }
+
+  # A marker that outlives the window is left to a route of every net from
+  # its guides, as the flow's own route was clean.
+  if {$pass == 2} {
+    set names [concat $names [dict keys $::saved_guides]]
+    set reason "every net, markers left after two passes"
   }
   eco_reroute $block $names $reason
 }
