@@ -31,7 +31,7 @@ RTL_TOP_DIR := $(BUILD)/rtl_top
 # Lint
 # ============================================================================
 
-# The shared package carries constants and helpers for every level, so its
+# The package carries constants and functions for every level, so its
 # unused parameters and header bits are waived here.
 rtl_top_lint:
 	mkdir -p $(RTL_TOP_DIR)
