@@ -4,12 +4,16 @@
 include = ["signoff/rob_top.limits.toml", "flow/top/power_sources.toml"]
 design  = "designs/rob_top.json"
 
+# The flow's folder, which -D top_dir=... points at a trial build
+[vars]
+top_dir = "build/flow_top"
+
 # The ECO stage's results: it repairs the routed top and copies the
 # synthesized netlist beside its own.
 [files]
-synth = "build/flow_top/results/asap7/rob_top/eco/1_2_yosys.v"
-odb   = "build/flow_top/results/asap7/rob_top/eco/6_final.odb"
-gds   = "build/flow_top/results/asap7/rob_top/eco/6_final.gds"
+synth = "$top_dir/results/asap7/rob_top/eco/1_2_yosys.v"
+odb   = "$top_dir/results/asap7/rob_top/eco/6_final.odb"
+gds   = "$top_dir/results/asap7/rob_top/eco/6_final.gds"
 
 # ------------------------------------------------------------------
 # Hardened slice and memories
