@@ -70,10 +70,10 @@ the runs named in each row.
 | Top global route / detailed route | no overflow / clean | 0 overflow tiles / 0 violations after eight iterations | `top_route_3` (and `top_route_2`) |
 | Top routed, final report setup / hold | not negative | -37.1 ps on 13 endpoints (TNS -183.3 ps) / -46.3 ps at FF on 765 endpoints | `top_route_3` |
 | Top sign-off setup / hold, functional | not negative at SS and FF | -216.7 ps at SS (476 endpoints) / -11.0 ps at FF (7 scan paths of the ring) | `top_signoff_1` |
-| Top sign-off setup, shift | not negative | -6.8 ps at SS on one crossing, with the corrected shift constraints (-7.18 ns before) | `top_signoff_1` and `--only` rerun |
+| Top sign-off setup, shift | not negative | -6.8 ps at SS on one crossing, with the corrected shift constraints (-7.18 ns before) | `top_signoff_1` (section 2, the `--only sdc,constrained,exceptions,slack` run) |
 | Top DRC / LVS | clean | pass / pass | `top_signoff_1` |
 | Top slew / port skew | at most 0.32 ns / 45.5 ps | 163 pins over, worst 0.566 ns / 71.8 ps at SS | `top_signoff_1` |
-| Flat timing, functional, setup at SS / hold at FF | not negative | -282.1 ps (inside slice 4, behind its grant) / -11.0 ps | `make flat-timing` on `top_route_2` |
+| Flat timing, functional, setup at SS / hold at FF | not negative | -282.1 ps (inside slice 4, behind its grant) / -11.0 ps | `top_signoff_1` (flat timing, on `top_route_2`) |
 | Slice routed, sign-off setup / hold | not negative at SS and FF | -0.56 ps at SS (3 endpoints) / +4.4 ps at FF | `slice_signoff_2` |
 | Slice on the re-derived budgets, final report setup / hold | not negative | +9.04 ps / -5.21 ps at FF; ECO session +9.04 ps / +5.04 ps, route left 2 shorts | `slice_route_3` |
 | Slice DRC / LVS / router markers | clean | 0 / pass / 0 | `slice_signoff_2` |
@@ -81,25 +81,28 @@ the runs named in each row.
 | Cells at first synthesis, slice | about 23,000 (at most 69,000 by the size check) | 33,673 at `CTX_PER_SLICE` = 4 | `slice_cell_counts` |
 | Cells at first synthesis, top | about 15,000 (at most 45,000 by the size check) | 31,846 | `top_place_1` |
 | `CTX_PER_SLICE` | the value in {4, 8, 16} nearest 23,000 cells | 4 (33,673 / 40,845 / 53,918 cells at 4 / 8 / 16) | `slice_cell_counts` |
-| Lines in per 1,000 cycles, four or more slices | at least 1,000 | 1,000 | bench `test=workload` |
-| Lines out per 1,000 cycles | at least 1,000 | 1,000 | bench `test=workload` |
-| Lines per 1,000 cycles, one slice | at least 500 | 500 | bench `test=one_slice` |
-| Release pick to host port | at most 6 cycles | 6 edges on every slice (RTL assertions); idle release latency 12 cycles west, 13 east | bench `test=latency` |
+| Lines in per 1,000 cycles, four or more slices | at least 1,000 | 1,000 | `top_signoff_1`, `slice_signoff_2` (bench `workload`) |
+| Lines out per 1,000 cycles | at least 1,000 | 1,000 | `top_signoff_1`, `slice_signoff_2` (bench `workload`) |
+| Lines per 1,000 cycles, one slice | at least 500 | 500 | `top_signoff_1`, `slice_signoff_2` (bench `one_slice`) |
+| Release pick to host port | at most 6 cycles | 6 edges on every slice (RTL assertions); idle release latency 12 cycles west, 13 east | `top_signoff_1`, `slice_signoff_2` (bench `latency`) |
 | Test-and-set | one cycle | one cycle (pipeline model, bench `dup_window`) | `make model`, bench |
 | Coverage, lines / branches | 90% / 90% | top 99.65% / 99.62%, slice 100% / 100% | `mutants_2` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | top 27 / 19, slice 29 / 19 | `mutants_2` |
-| Release arbiter against its form before the eligibility register | equal at the outputs | k-induction proof passes, a copy with a shorter window fails | `make arbiter-equiv` |
-| SLVT share | at most 35% of cells | slice 4.0%, top 8.6% (final netlists) | `make slvt-share` |
+| Release arbiter against its form before the eligibility register | equal at the outputs | k-induction proof passes, a copy with a shorter window fails | `make arbiter-equiv` in CI (design review, section 8) |
+| SLVT share | at most 35% of cells | slice 4.0%, top 8.6% (final netlists) | `top_signoff_1` (own checks) |
 | Static IR drop | 3% per rail (top 2%, slice 1%) | slice 0.68% at 49.0 mW; top 1.71% at 417 mW with the slices | `slice_signoff_2`, `top_signoff_1` |
-| Gate-level runs, slice / top | every run passes | 24 of 24 / 24 of 24 | `signoff --only gatesim` after the bench fix, `top_signoff_1` |
-| Scan flush, slice / top | every chain | 4 of 4 chains / 36 of 36 chains | `make scan-flush` on the final netlists |
-| Slice outline at 56% utilization | from the routed layout | 178.8 x 190.8 um (built 177.2 x 189.0 um); top 825.3 x 441.5 um | `runs/rtl_freeze.rst` |
-| Withdrawn SRAM shapes | none in any netlist or DEF | none in the synthesized and final netlists and final DEFs of both levels | `check_withdrawn.py` |
+| Gate-level runs, slice / top | every run passes | 22 of 24 / 24 of 24 | `slice_signoff_2`, `top_signoff_1` |
+| Scan flush, slice / top | every chain | 4 of 4 chains / 36 of 36 chains | `top_signoff_1` (own checks) |
+| Slice outline at 56% utilization | from the routed layout | 178.8 x 190.8 um (built 177.2 x 189.0 um); top 825.3 x 441.5 um | `rtl_freeze` |
+| Withdrawn SRAM shapes | none in any netlist or DEF | none in the synthesized and final netlists and final DEFs of both levels | `top_signoff_1` (own checks) |
 
 The bench, coverage and mutant figures are signoff's own, from
-`signoff run signoff/NAME.toml --only ...` on the committed RTL and bench.
+`signoff run signoff/NAME.toml --only ...` (run `mutants_2`, on `9847c4a`
+with an uncommitted form of the release arbiter, not compared with the one
+that `627851f` committed). CI runs the same checks on every commit.
 Every slack above rests on the SRAMs' typical-only timing view, derated 10%.
-The top's runs read the routed slice's views of `slice_route_2`, `top_route_3` included.
+From `top_route_2` on, the top's runs read the routed slice's views of
+`slice_route_2`, `top_route_3` included.
 
 ## Using the repository
 
@@ -121,11 +124,11 @@ Other targets:
 | `make model` | checks the two Murphi protocol models (not part of CI) |
 | `make slice-place`, `slice-cts`, `slice-route`, `slice-views` | the slice's flow stages and its hand-off views |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | the top's flow stages, on the routed slice's views (`TOP_VIEWS=build/flow_slice/abstract` for an early top) |
-| `make slice-eco`, `make top-eco` | the ECO stage on the routed slice or top, into the level's `eco` flow variant, which the views, the sign-off configurations and the own checks read |
+| `make slice-eco`, `make top-eco` | the ECO stage on the routed slice or top, into the level's `eco` flow variant, which the views, the sign-off configurations and the project's own checks read |
 | `make slice-outline-figures` | the slice's cell and macro area, and the outlines at 56% utilization |
 | `make own-checks` | SLVT share, four-state simulation, scan flush and flat timing on the final netlists, and the release arbiter's equivalence proof |
 | `make arbiter-equiv` | proves the release arbiter cycle-equivalent to its form before the eligibility register (k-induction), and shows a copy with a shortened window failing |
-| `make signoff` | rebuilds both levels to GDS with their ECO stages, runs `signoff` with `--record` at both levels (figures into `runs/signoff.csv`), the slice's beside the top's flow, then the views and the own checks |
+| `make signoff` | rebuilds both levels to GDS with their ECO stages, runs `signoff` with `--record` at both levels (figures into `runs/signoff.csv`), the slice's beside the top's flow, then the views and the project's own checks |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) into `build/views` |
 
 Each flow stage reruns when the content of its inputs changes.
