@@ -218,6 +218,39 @@ slice-views: $(SLICE_STAMP)/views.done
 all: slice-views
 
 # ============================================================================
+# Views before the ECO
+# ============================================================================
+
+# The top's flow runs up to detailed route on the views of the routed slice
+# before its ECO, so that it starts while the slice's ECO, views and sign-off
+# run. The ECO changes only cells and wiring inside the slice: the abstract,
+# which blocks every layer it uses, and the pins stay the same, and the top's
+# ECO stage reads the final views and stops if the abstract differs. Only the
+# functional models are written.
+SLICE_BASE_VIEWS := $(SLICE_DIR)/views_base
+
+$(eval $(call slice_key,base_views,$(SLICE_STAMP)/final.key,\
+  flow/slice/views.tcl constraints/rob_slice.func.sdc,))
+
+$(SLICE_STAMP)/base_views.done: $(SLICE_STAMP)/base_views.key $(SLICE_STAMP)/final.done
+	rm -f $@
+	@mkdir -p $(SLICE_BASE_VIEWS) $(SLICE_DIR)/views
+	for corner in $(SLICE_CORNERS); do \
+	  VIEW_CORNER=$$corner VIEW_MODE=func VIEW_ODB=$(SLICE_RESULTS)/6_final.odb \
+	  VIEW_SPEF=$(SLICE_RESULTS)/6_final.spef \
+	  VIEW_SDC=constraints/rob_slice.func.sdc VIEW_DIR=$(SLICE_BASE_VIEWS) \
+	    $(SLICE_OPENROAD) flow/slice/views.tcl > $(SLICE_DIR)/views/base_func_$$corner.log 2>&1 \
+	    || { tail -20 $(SLICE_DIR)/views/base_func_$$corner.log; exit 1; }; \
+	done
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_BASE_VIEWS)/rob_slice.gds
+	touch $@
+
+.PHONY: slice-base-views
+slice-base-views: $(SLICE_STAMP)/base_views.done
+	@ls -l $(addprefix $(SLICE_BASE_VIEWS)/rob_slice,.lef .gds \
+	  $(foreach corner,$(SLICE_CORNERS),_$(corner).lib))
+
+# ============================================================================
 # Placed slack
 # ============================================================================
 

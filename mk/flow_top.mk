@@ -9,10 +9,14 @@ TOP_RESULTS  := $(TOP_DIR)/results/asap7/rob_top/base
 TOP_REPORTS  := $(TOP_DIR)/reports/asap7/rob_top/base
 TOP_LOGS     := $(TOP_DIR)/logs/asap7/rob_top/base
 
-# Slice views: the routed slice's by default, or the placed slice's abstract
-# (TOP_VIEWS=$(BUILD)/flow_slice/abstract) for an early top
-TOP_VIEWS    ?= $(BUILD)/views
-TOP_LIBS     := $(TOP_DIR)/views
+# Slice views: up to the final report, the routed slice's before its ECO by
+# default (TOP_VIEWS=$(BUILD)/views for the final ones, or the placed
+# slice's abstract, TOP_VIEWS=$(BUILD)/flow_slice/abstract, for an early top).
+# The top's ECO stage always reads the final views.
+TOP_VIEWS       ?= $(BUILD)/flow_slice/views_base
+TOP_LIBS        := $(TOP_DIR)/views
+TOP_FINAL_VIEWS := $(BUILD)/views
+TOP_FINAL_LIBS  := $(TOP_DIR)/views_final
 
 # The early abstract has no clock tree inside. Its Liberty is read with the
 # slice tree's mean latency per corner (slice run slice_cts_1), which the
@@ -99,10 +103,10 @@ $(eval $(call top_key,final,$(TOP_STAMP)/route.key,flow/top/layer_rc.tcl,|Report
 # Slice Liberty
 # ============================================================================
 
-ifeq ($(abspath $(TOP_VIEWS)),$(abspath $(BUILD)/views))
-$(addprefix $(TOP_VIEWS)/rob_slice,.lef .gds _ss.lib _tt.lib _ff.lib): $(SLICE_STAMP)/views.done
+$(addprefix $(TOP_FINAL_VIEWS)/rob_slice,.lef .gds _ss.lib _tt.lib _ff.lib): $(SLICE_STAMP)/views.done
 	@test -f $@
-endif
+$(addprefix $(SLICE_BASE_VIEWS)/rob_slice,.lef .gds _ss.lib _tt.lib _ff.lib): $(SLICE_STAMP)/base_views.done
+	@test -f $@
 
 $(TOP_LIBS)/rob_slice_%.lib: $(TOP_VIEWS)/rob_slice_%.lib flow/top/slice_views.py
 	@mkdir -p $(@D)
@@ -267,10 +271,23 @@ TOP_ECO_LOGS    := $(TOP_DIR)/logs/asap7/rob_top/eco
 # stage at the flow's 4. The route's count enters this key alone.
 TOP_ECO_CORES   := 8
 
-TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco TOP_ECO_ROUTE_CORES=$(TOP_ECO_CORES)
+# The ECO stage times and repairs the top on the slice's final views, which
+# the command line gives after the flow's own, and the slice's final GDS goes
+# into its GDS.
+TOP_FINAL_SLICE = $(TOP_FINAL_VIEWS)/rob_slice.lef $(TOP_FINAL_VIEWS)/rob_slice.gds \
+                  $(addprefix $(TOP_FINAL_LIBS)/,rob_slice_ss.lib rob_slice_ff.lib)
 
-$(eval $(call top_key,eco,$(TOP_STAMP)/final.key,flow/top/eco.tcl flow/top/grt_pre.tcl,|ECO|))
+$(TOP_FINAL_LIBS)/rob_slice_%.lib: $(TOP_FINAL_VIEWS)/rob_slice_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco TOP_ECO_ROUTE_CORES=$(TOP_ECO_CORES) \
+               TOP_VIEWS=$(abspath $(TOP_FINAL_VIEWS)) TOP_SLICE_LIBS=$(abspath $(TOP_FINAL_LIBS))
+
+$(eval $(call top_key,eco,$(TOP_STAMP)/final.key,\
+  flow/top/eco.tcl flow/top/grt_pre.tcl $(TOP_FINAL_SLICE),|ECO|))
 $(TOP_STAMP)/eco.key: private TOP_SETTINGS += $(TOP_ECO_CORES)
+$(TOP_STAMP)/eco.key: $(TOP_FINAL_SLICE)
 
 .PHONY: top-eco
 top-eco: $(TOP_STAMP)/eco.done
@@ -278,6 +295,8 @@ top-eco: $(TOP_STAMP)/eco.done
 
 $(TOP_STAMP)/eco.done: $(TOP_STAMP)/eco.key $(TOP_STAMP)/final.done
 	rm -f $@ $(TOP_ECO_RESULTS)/6_1_fill.odb
+	@cmp -s $(TOP_VIEWS)/rob_slice.lef $(TOP_FINAL_VIEWS)/rob_slice.lef || \
+	  { echo "eco: the slice abstract in $(TOP_VIEWS) differs from the final one: rerun the top on $(TOP_FINAL_VIEWS)"; exit 1; }
 	@mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb  $(TOP_ECO_RESULTS)/6_0_eco.odb
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_0_eco.spef

@@ -2,17 +2,21 @@
 # signoff.mk  full rebuild, sign-off and own checks
 # ----------------------------------------------------------------------------
 
-SIGNOFF_CORES     := 8
+SIGNOFF_CORES     := 4
 SIGNOFF_TOP_CORES := 14
 
 # A clean checkout is rebuilt to GDS at both levels, then judged. The top's
-# flow needs only the slice's views, so the slice's sign-off runs beside it.
-# The top's sign-off reads the slice's verdict and runs alone, and the views
-# and own checks come last.
+# flow runs on the views of the routed slice before its ECO, so that the
+# slice's ECO and views run beside the top's flow up to global route, and the
+# slice's sign-off beside the top's detailed route (one detailed route at a
+# time, for memory). The top's ECO stage reads the slice's final views; the
+# top's sign-off reads the slice's verdict and runs alone, and the views and
+# own checks come last.
 .PHONY: signoff
 signoff:
-	$(MAKE) slice-views
-	$(MAKE) -k -j 2 signoff-slice top-eco
+	$(MAKE) slice-base-views
+	$(MAKE) -k -j 2 slice-views top-grt
+	$(MAKE) -k -j 2 signoff-slice top-final
 	$(MAKE) -k signoff-top views own-checks
 
 # The slice is judged on the ECO stage's results, which its views come from.

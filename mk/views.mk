@@ -12,9 +12,9 @@ VIEWS_CORES      := 2
 
 # The top's views are written from its ECO stage's final results.
 TOP_HANDOFF_SOURCE     := $(TOP_ECO_RESULTS)
-TOP_HANDOFF_SLICE_LIBS := $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/rob_slice_$(corner).lib)
+TOP_HANDOFF_SLICE_LIBS := $(foreach corner,$(TOP_CORNERS),$(TOP_FINAL_VIEWS)/rob_slice_$(corner).lib)
 TOP_HANDOFF_INPUTS     := $(addprefix $(TOP_HANDOFF_SOURCE)/6_final,.odb .spef .v .gds) \
-                          $(TOP_HANDOFF_SLICE_LIBS) $(TOP_VIEWS)/rob_slice.gds \
+                          $(TOP_HANDOFF_SLICE_LIBS) $(TOP_FINAL_VIEWS)/rob_slice.gds \
                           constraints/rob_top.func.sdc constraints/rob_top.shift.sdc \
                           flow/top/views.tcl
 
@@ -100,7 +100,7 @@ $(TOP_HANDOFF_WORK)/views.done: $(TOP_HANDOFF_WORK)/views.key | $(TOP_STAMP)/eco
 	  cp $(TOP_HANDOFF_SOURCE)/6_final.spef $(TOP_HANDOFF)/rob_top_$$corner.spef; \
 	  PLATFORM_DIR=$(abspath $(BUILD)/platform/asap7) VIEW_CORNER=$$corner \
 	  VIEW_ODB=$(TOP_HANDOFF_SOURCE)/6_final.odb VIEW_SPEF=$(TOP_HANDOFF)/rob_top_$$corner.spef \
-	  VIEW_SLICE_LIB=$(TOP_VIEWS)/rob_slice_$$corner.lib VIEW_SDC=constraints/rob_top.func.sdc \
+	  VIEW_SLICE_LIB=$(TOP_FINAL_VIEWS)/rob_slice_$$corner.lib VIEW_SDC=constraints/rob_top.func.sdc \
 	  VIEW_DIR=$(TOP_HANDOFF) VIEW_WORK=$(TOP_HANDOFF_WORK) \
 	    openroad -no_init -no_splash -exit -threads $(VIEWS_CORES) flow/top/views.tcl \
 	    > $(TOP_HANDOFF_WORK)/$$corner.log 2>&1 \
@@ -111,7 +111,7 @@ $(TOP_HANDOFF_WORK)/views.done: $(TOP_HANDOFF_WORK)/views.key | $(TOP_STAMP)/eco
 	test $$(grep -c '^ *rob_slice u_slice[0-7] ' $(TOP_HANDOFF)/rob_top.v) -eq 8
 	! grep -q '^module rob_slice' $(TOP_HANDOFF)/rob_top.v
 	cp $(TOP_HANDOFF_SOURCE)/6_final.gds $(TOP_HANDOFF)/rob_top.gds
-	$(TOP_KLAYOUT_PYTHON) -c "$$TOP_GDS_CHECK" $(TOP_HANDOFF)/rob_top.gds $(TOP_VIEWS)/rob_slice.gds
+	$(TOP_KLAYOUT_PYTHON) -c "$$TOP_GDS_CHECK" $(TOP_HANDOFF)/rob_top.gds $(TOP_FINAL_VIEWS)/rob_slice.gds
 	cp constraints/rob_top.func.sdc constraints/rob_top.shift.sdc $(TOP_HANDOFF)/
 	touch $@
 
