@@ -93,8 +93,13 @@ reason.
        2,187 horizontal tracks on M4 and M6, with 1,128 overflow tiles left
        at global route
      - design review, section 7 (G1 to G7)
+   * - Release arbiter registers each slice's eligibility a cycle ahead, so
+       that its pick reads registered bits only, ``627851f``
+     - ``top_route_2``: the west grants missed by up to 187 ps across the
+       pick and the grant register
+     - design review, section 8, and ``make arbiter-equiv``
 
-With the change, the top's mutant check first caught 25 of 30 mutants, one
+With the merge change, the top's mutant check first caught 25 of 30 mutants, one
 short of its bar: a stuck address bit 62 of slice 7 in the east merge's
 column pair survived, since no test case set address bits 58 to 63. The
 cases' base addresses now toggle those bits (``e3083a4``), and the top then
@@ -102,3 +107,8 @@ catches 26 of 30 mutants and 19 of 20 control mutants, the slice 27 of 30
 and 19 of 20, with every bench item passing at both levels (``signoff run
 signoff/NAME.toml --only lock,design,bench,coverage,mutants`` on the working
 tree of ``e3083a4``).
+
+The outline figures rest on ``slice_route_2`` alone. The slice was not
+rebuilt at the outline of 56%, and the top's outline at 56% was computed from the
+slice's, not placed. Sign-off, flat timing and the gate-level runs were not
+part of the freeze.
