@@ -22,6 +22,8 @@ specification, section 11.3, the Murphi models ``messages`` and
 ``pipeline``, and the flow's placement and global-route runs. The plan then
 had 8 contexts a slice, and the cases of sections 1 and 2 use its window of
 32 lines. The block is built with 4 contexts a slice and a window of 64.
+The wire lengths and slacks in the cases of R9 and R12 are estimates from
+the plan's floorplan and gate levels at SS, not the results of a run.
 
 1 Review of the plan
 ====================
