@@ -273,6 +273,46 @@ proc eco_reroute {block names reason} {
   utl::report "ECO: [llength [lsort -unique $names]] nets are routed again ($reason)"
 }
 
+# Guides of a marker's own nets are copied to the routing layers above and
+# below, so that a kept net can leave the track that a new cell's pin needs.
+# In slice_route_3's ECO, kept SRAM read data ran on M2 along the row of a new
+# buffer's input pin, and its guides held it there through a reroute of every
+# net.
+proc eco_widen_guides {block names} {
+  set tech   [ord::get_db_tech]
+  set lowest [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+  set top    [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  set count  0
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set boxes [dict create]
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set key "[[$guide getLayer] getRoutingLevel] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+      dict set boxes $key [$guide isCongested]
+    }
+    dict for {key congested} $boxes {
+      lassign $key level x0 y0 x1 y1
+      if {$level < $lowest} {
+        continue
+      }
+      foreach next [list [expr {$level - 1}] [expr {$level + 1}]] {
+        if {$next < $lowest || $next > $top || [dict exists $boxes "$next $x0 $y0 $x1 $y1"]} {
+          continue
+        }
+        set layer [$tech findRoutingLayer $next]
+        odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+        dict set boxes "$next $x0 $y0 $x1 $y1" $congested
+        incr count
+      }
+    }
+  }
+  utl::report "ECO: $count guides added on neighbouring layers for [llength [lsort -unique $names]] marker nets"
+}
+
 # Two cases end a pass early. A kept net whose pin loses its access points
 # next to a new cell stops the router with DRT-1231, and a marker can outlive
 # the pass's iterations. The nets named, and for a marker the nets round
@@ -311,6 +351,7 @@ for {set pass 1} {$rerouted ne {}} {incr pass} {
     foreach {line name} [regexp -all -inline {net:(\S+)} $text] {
       lappend names $name
     }
+    set marker_nets [lsearch -all -inline -not -regexp [lsort -unique $names] {^(VDD|VSS)$}]
     set reason "router marker"
     # Rerouted alone, the nets of a marker can meet again where they met:
     # in slice_route_3's ECO, two M2 shorts between SRAM read data and a
@@ -363,6 +404,9 @@ for {set pass 1} {$rerouted ne {}} {incr pass} {
     set reason "every net, markers left after two passes"
   }
   eco_reroute $block $names $reason
+  if {!$failed} {
+    eco_widen_guides $block $marker_nets
+  }
 }
 
 dict for {name rule} $rules {
