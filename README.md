@@ -123,12 +123,13 @@ Other targets:
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make model` | checks the two Murphi protocol models (not part of CI) |
 | `make slice-place`, `slice-cts`, `slice-route`, `slice-views` | the slice's flow stages and its hand-off views |
-| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | the top's flow stages, on the routed slice's views (`TOP_VIEWS=build/flow_slice/abstract` for an early top) |
+| `make slice-base-views` | the functional timing models, abstract and GDS of the routed slice before its ECO, which the top's flow reads up to its final report |
+| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | the top's flow stages, on the routed slice's views before its ECO (`TOP_VIEWS=build/views` for the final views, `TOP_VIEWS=build/flow_slice/abstract` for an early top) |
 | `make slice-eco`, `make top-eco` | the ECO stage on the routed slice or top, into the level's `eco` flow variant, which the views, the sign-off configurations and the project's own checks read |
 | `make slice-outline-figures` | the slice's cell and macro area, and the outlines at 56% utilization |
 | `make own-checks` | SLVT share, four-state simulation, scan flush and flat timing on the final netlists, and the release arbiter's equivalence proof |
 | `make arbiter-equiv` | proves the release arbiter cycle-equivalent to its form before the eligibility register (k-induction), and shows a copy with a shortened window failing |
-| `make signoff` | rebuilds both levels to GDS with their ECO stages, runs `signoff` with `--record` at both levels (figures into `runs/signoff.csv`), the slice's beside the top's flow, then the views and the project's own checks |
+| `make signoff` | rebuilds both levels to GDS with their ECO stages and runs `signoff` with `--record` at both levels (figures into `runs/signoff.csv`), then the views and the project's own checks. The top's flow starts on the slice's views before its ECO, the slice's ECO and views run beside the top's flow up to global route, and the slice's sign-off beside the top's detailed route. The top's ECO stage reads the slice's final views and stops if the slice abstract differs from the one the top was built on |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) into `build/views` |
 
 Each flow stage reruns when the content of its inputs changes.
