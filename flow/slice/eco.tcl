@@ -381,6 +381,69 @@ for {set pass 1} {$rerouted ne {}} {incr pass} {
       }
     }
     set reason "router marker or its window"
+
+    # A new cell under a marker leaves its row. In the rebuilt slice's ECO the
+    # short between a new BUFx16f's input and kept SRAM read data, which runs
+    # on M2 along the row for 3 um, came back at the same spot after a reroute
+    # of every net and with the read data's guides on M3 as well. The row is
+    # blocked for 5 um each side while the cell is placed again.
+    set movers {}
+    set dbu [$block getDbUnitsPerMicron]
+    foreach {line x0 y0 x1 y1} [regexp -all -inline \
+        {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+      foreach name $added_cells {
+        set inst [$block findInst $name]
+        set b [$inst getBBox]
+        if {[$b xMax] < round($x0 * $dbu) || [$b xMin] > round($x1 * $dbu) ||
+            [$b yMax] < round($y0 * $dbu) || [$b yMin] > round($y1 * $dbu)} {
+          continue
+        }
+        lappend movers $inst
+      }
+    }
+    set movers [lsort -unique $movers]
+    if {$movers ne {}} {
+      global_route -start_incremental
+      foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $movers $inst] < 0} {
+          $inst setPlacementStatus LOCKED
+        }
+      }
+      set blockages {}
+      foreach inst $movers {
+        set b [$inst getBBox]
+        set reach [expr {5 * $dbu}]
+        lappend blockages [odb::dbBlockage_create $block [expr {[$b xMin] - $reach}] [$b yMin] \
+          [expr {[$b xMax] + $reach}] [$b yMax]]
+      }
+      detailed_placement
+      foreach blockage $blockages {
+        odb::dbBlockage_destroy $blockage
+      }
+      foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+          $inst setPlacementStatus PLACED
+        }
+      }
+      foreach inst $movers {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            lappend names [$net getName]
+            if {[$net getWire] ne "NULL"} {
+              odb::dbWire_destroy [$net getWire]
+            }
+          }
+        }
+      }
+      global_route -end_incremental \
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_move.rpt
+      foreach inst $movers {
+        lassign [$inst getLocation] x y
+        utl::report [format "ECO: %s moved to %.3f %.3f" [$inst getName] \
+          [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      }
+    }
   }
 
   set names [lsearch -all -inline -not -regexp [lsort -unique $names] {^(VDD|VSS)$}]
