@@ -108,8 +108,11 @@ export POST_DETAIL_ROUTE_TCL    = $(SLICE_FLOW)/supplies.tcl
 # ECO
 # ============================================================================
 
-# Repair margins and new cells' padding in sites (eco.tcl)
-export ECO_SLEW_MARGIN         = 10
+# Repair margins and new cells' padding in sites (eco.tcl). Slew is repaired
+# at the limit itself. With a 10% margin the ECO also split a select net of
+# the read-data multiplexer that met the limit, and the new route of that net
+# left one M2 short with kept read data in every pass.
+export ECO_SLEW_MARGIN         = 0
 export ECO_CAP_MARGIN          = 10
 export ECO_SETUP_MARGIN        = 5
 export ECO_HOLD_MARGIN         = 5

@@ -273,46 +273,6 @@ proc eco_reroute {block names reason} {
   utl::report "ECO: [llength [lsort -unique $names]] nets are routed again ($reason)"
 }
 
-# Guides of a marker's own nets are copied to the routing layers above and
-# below, so that a kept net can leave the track that a new cell's pin needs.
-# In slice_route_3's ECO, kept SRAM read data ran on M2 along the row of a new
-# buffer's input pin, and its guides held it there through a reroute of every
-# net.
-proc eco_widen_guides {block names} {
-  set tech   [ord::get_db_tech]
-  set lowest [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
-  set top    [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
-  set count  0
-  foreach name [lsort -unique $names] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    set boxes [dict create]
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      set key "[[$guide getLayer] getRoutingLevel] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-      dict set boxes $key [$guide isCongested]
-    }
-    dict for {key congested} $boxes {
-      lassign $key level x0 y0 x1 y1
-      if {$level < $lowest} {
-        continue
-      }
-      foreach next [list [expr {$level - 1}] [expr {$level + 1}]] {
-        if {$next < $lowest || $next > $top || [dict exists $boxes "$next $x0 $y0 $x1 $y1"]} {
-          continue
-        }
-        set layer [$tech findRoutingLayer $next]
-        odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
-        dict set boxes "$next $x0 $y0 $x1 $y1" $congested
-        incr count
-      }
-    }
-  }
-  utl::report "ECO: $count guides added on neighbouring layers for [llength [lsort -unique $names]] marker nets"
-}
-
 # Two cases end a pass early. A kept net whose pin loses its access points
 # next to a new cell stops the router with DRT-1231, and a marker can outlive
 # the pass's iterations. The nets named, and for a marker the nets round
@@ -351,7 +311,6 @@ for {set pass 1} {$rerouted ne {}} {incr pass} {
     foreach {line name} [regexp -all -inline {net:(\S+)} $text] {
       lappend names $name
     }
-    set marker_nets [lsearch -all -inline -not -regexp [lsort -unique $names] {^(VDD|VSS)$}]
     set reason "router marker"
     # Rerouted alone, the nets of a marker can meet again where they met:
     # in slice_route_3's ECO, two M2 shorts between SRAM read data and a
@@ -381,69 +340,6 @@ for {set pass 1} {$rerouted ne {}} {incr pass} {
       }
     }
     set reason "router marker or its window"
-
-    # A new cell under a marker leaves its row. In the rebuilt slice's ECO the
-    # short between a new BUFx16f's input and kept SRAM read data, which runs
-    # on M2 along the row for 3 um, came back at the same spot after a reroute
-    # of every net and with the read data's guides on M3 as well. The row is
-    # blocked for 5 um each side while the cell is placed again.
-    set movers {}
-    set dbu [$block getDbUnitsPerMicron]
-    foreach {line x0 y0 x1 y1} [regexp -all -inline \
-        {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
-      foreach name $added_cells {
-        set inst [$block findInst $name]
-        set b [$inst getBBox]
-        if {[$b xMax] < round($x0 * $dbu) || [$b xMin] > round($x1 * $dbu) ||
-            [$b yMax] < round($y0 * $dbu) || [$b yMin] > round($y1 * $dbu)} {
-          continue
-        }
-        lappend movers $inst
-      }
-    }
-    set movers [lsort -unique $movers]
-    if {$movers ne {}} {
-      global_route -start_incremental
-      foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $movers $inst] < 0} {
-          $inst setPlacementStatus LOCKED
-        }
-      }
-      set blockages {}
-      foreach inst $movers {
-        set b [$inst getBBox]
-        set reach [expr {5 * $dbu}]
-        lappend blockages [odb::dbBlockage_create $block [expr {[$b xMin] - $reach}] [$b yMin] \
-          [expr {[$b xMax] + $reach}] [$b yMax]]
-      }
-      detailed_placement
-      foreach blockage $blockages {
-        odb::dbBlockage_destroy $blockage
-      }
-      foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
-          $inst setPlacementStatus PLACED
-        }
-      }
-      foreach inst $movers {
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            lappend names [$net getName]
-            if {[$net getWire] ne "NULL"} {
-              odb::dbWire_destroy [$net getWire]
-            }
-          }
-        }
-      }
-      global_route -end_incremental \
-        -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_move.rpt
-      foreach inst $movers {
-        lassign [$inst getLocation] x y
-        utl::report [format "ECO: %s moved to %.3f %.3f" [$inst getName] \
-          [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-      }
-    }
   }
 
   set names [lsearch -all -inline -not -regexp [lsort -unique $names] {^(VDD|VSS)$}]
@@ -457,6 +353,7 @@ for {set pass 1} {$rerouted ne {}} {incr pass} {
     break
   }
   if {$pass == 3} {
+    orfs_write_db $::env(RESULTS_DIR)/6_0_eco_failed.odb
     utl::error FLW 921 "ECO: [llength $names] nets still fail after $pass routing passes: $names"
   }
 
@@ -467,9 +364,6 @@ for {set pass 1} {$rerouted ne {}} {incr pass} {
     set reason "every net, markers left after two passes"
   }
   eco_reroute $block $names $reason
-  if {!$failed} {
-    eco_widen_guides $block $marker_nets
-  }
 }
 
 dict for {name rule} $rules {
