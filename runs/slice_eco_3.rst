@@ -28,7 +28,12 @@ violation.
     detailedroute__route__drc_errors  13662, 1725, 1177, 24, 1, 0
     5_2_route.log  Elapsed time: 56:07.21  Peak memory: 19119564KB
 
-The table gives the stage times.
+.. image:: img/slice_route_4.png
+   :width: 360
+   :alt: routed slice of slice_route_4, SRAMs in the north half, logic over the south half
+
+The picture is the flow's final report image, scaled down. The table gives
+the stage times.
 
 .. list-table::
    :header-rows: 1
