@@ -159,3 +159,19 @@ core after it.
      - 0
      - 2 shorts
      - not measured (9 cells added)
+   * - ``slice_route_4``, ``741e41f`` (empty build)
+     - detailed route, final report
+     - +9.04 flow
+     - 0 flow
+     - -5.21
+     - 0
+     - 0
+     - 5,867, 57.1%
+   * - ``slice_eco_3a``, ``3b``, ``3c`` (``fa5fca8``, ``a5884e9``, ``f9dddde``)
+     - ECO stage, no run routed clean
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 1 short in every pass
+     - not measured (9 cells added)

@@ -148,3 +148,11 @@ area of the top's own cells and taps, without the slices. A run marked
      - 0
      - 0 after eight iterations
      - 7,958 (final report)
+   * - ``top_route_4`` (views of ``slice_route_4`` before its ECO)
+     - clock tree to global route, detailed route running
+     - -52.6 after the tree, -27.6 at global route
+     - -2,213 after the tree, -620 at global route
+     - +5.5 after the tree, +3.5 at global route
+     - 0
+     - not yet
+     - not recorded
