@@ -26,46 +26,50 @@ release arbiter registers each slice's eligibility a cycle ahead, so that
 its pick reads registered bits only (`627851f`, design review section 8).
 The second is cycle-equivalent to the arbiter before it, which `make
 arbiter-equiv` proves in CI. The slice's port budgets were derived again
-from the wire lengths of the routed top (`runs/slice_route_3.rst`, plan
-section 9.5).
+from the wire lengths of the routed top (run `slice_route_3`, plan section
+9.5).
 
-The slice, rebuilt on those budgets (`slice_route_3`), routes without a
-violation and meets setup by 9.04 ps in its final report. Hold misses by
-5.21 ps at FF and 59 pins exceed the slew limit. Its ECO, now a stage of the
-slice flow that the views and the sign-off configuration read, repairs both
-in its own session (hold +5.04 ps) but left two M2 shorts beside SRAM read
-data after two route passes, so that run was stopped and not signed off.
-The last sign-off of the slice is `slice_signoff_2`.
+The slice on those budgets routes without a violation and meets setup by
+9.04 ps in its final report. Hold misses by 5.21 ps at FF on 3 endpoints,
+and 59 pins exceed the slew limit (`slice_route_3`, repeated from an empty
+build as `slice_route_4`). The slice's ECO stage repairs both in its own
+session, but in every run so far its route kept one M2 short between SRAM
+read data and a select net of the read-data multiplexer that the repair had
+split (`slice_eco_3`). The split came from the 10% slew margin, on a net
+that met the limit, and the stage now repairs at the limit. It has not yet
+run so. The last sign-off of the slice is `slice_signoff_2`.
 
-The top's clock tree is now built by script (`top_tree_1`): every port
-register stays within 35 ps of the registers' mean, hold repair needs
-2,813 delay cells instead of 8,732, and the ring clock's slew falls from
-169 ps to 40 ps. Its insertion stays near 700 ps at SS, which the floorplan
-sets (plan section 6.1). With the registered eligibility and the grant
-registers on their own taps, the top placed at -0.5 ps (`top_place_7`),
-and at global route (`top_route_3`, on the earlier slice views) the flow
-reads -38.0 ps of setup, -496 ps TNS and +8.1 ps of hold, with no overflow.
-It routed without a violation in eight iterations, and its final report
-reads -37.1 ps of setup on 13 endpoints (TNS -183.3 ps, against -28.7 ns
-before), with hold -46.3 ps at FF on the ingress inputs and 241 slew pins
-left to the top's ECO stage, which has not yet finished a run. The last
+The top's clock tree is built by script. Every port register stays within
+35 ps of the registers' mean, and the ring clock's slew falls from 169 ps to
+40 ps at TT (`top_tree_1`, against `top_signoff_1`). Hold repair after the
+tree needs 2,813 delay cells instead of the stock tree's 8,732 (`top_tree_1`,
+against `top_route_2`). The insertion stays near 700 ps at SS, which the
+floorplan sets (plan section 6.1). On the rebuilt slice's views the top
+reads -27.6 ps of setup, -620 ps of TNS and +3.5 ps of hold at global route,
+with no overflow (`top_route_4`). The ingress credit counter and the ingress
+skid registers lead, and the bar of -10 ps before detailed route is not
+met. On the earlier slice views (`top_route_3`) the top routed without a
+violation in eight iterations. Its final report reads -37.1 ps of setup on
+13 endpoints (TNS -183.3 ps, against -28.7 ns in `top_route_2`), hold
+-46.3 ps at FF on the ingress inputs and 241 slew pins, which are left to
+the top's ECO stage. That stage has not yet finished a run. The last
 sign-off of the top is `top_signoff_1`, whose figures the table keeps.
 
-`make signoff` has not yet run end to end from a clean checkout. It now
-runs the slice's sign-off beside the top's flow, and the slice's route and
-ECO at fourteen threads. From this session's stage times (slice 77 minutes
-to the final report, its ECO over 30 minutes, the top's flow about three
-hours) the rebuild is expected to take five to six hours. Every open item
-stands in `signoff/pending` with its figure. The figures below come from
-the runs named in each row.
+`make signoff` ran once from an empty build (`make_signoff_1`) and stopped
+at the slice's ECO stage. The top's flow now starts on the slice's views
+before the ECO, beside the slice's ECO and sign-off. With that run's stage
+times, the top's detailed route of `top_route_3` and the top's sign-off of
+`top_signoff_1`, a full run takes at least five and a half hours, against
+a goal of five. Every open item stands in `signoff/pending` with its
+figure. The figures below come from the runs named in each row.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, placed setup WNS / TNS at SS, slice | 909 ps; WNS no worse than -45 ps at placement | +9.4 ps / 0 ps | `slice_place_3` |
 | Core clock, placed setup WNS / TNS at SS, top | 909 ps; WNS no worse than -45 ps at placement | -0.5 ps / -1.2 ps with the eligibility register (-52.3 ps / -52.3 ps after the merge change) | `top_place_7` (`top_route_2`) |
 | Hold at FF (ideal clocks), slice / top | not negative | +0.1 ps / +0.0 ps | `slice_place_3`, `top_place_6` |
-| Top after the clock tree and repair, setup / hold | not negative | -58.9 ps / +5.9 ps at FF after 2,779 hold buffers (stock tree: -216.3 ps / +1.3 ps after 8,732) | `top_route_3` (`top_route_2`) |
-| Top at global route, setup / hold | not negative | -38.0 ps (TNS -496 ps) / +8.1 ps, 0 overflow | `top_route_3` |
+| Top after the clock tree and repair, setup / hold | not negative | -52.6 ps / +5.5 ps at FF on the rebuilt slice's views; -58.9 ps / +5.9 ps after 2,779 hold buffers on the earlier ones (stock tree: -216.3 ps / +1.3 ps after 8,732) | `top_route_4`; `top_route_3` (`top_route_2`) |
+| Top at global route, setup / hold | not negative; bar before detailed route -10 ps | -27.6 ps (TNS -620 ps) / +3.5 ps, 0 overflow, on the rebuilt slice's views (-38.0 ps, TNS -496 ps / +8.1 ps on the earlier ones) | `top_route_4` (`top_route_3`) |
 | Top clock tree, port registers from the mean / ring clock slew at TT | within 45.45 ps / at most 60 ps | within 35 ps / 40 ps, 4 core clock pins at 66 ps | `top_tree_1` |
 | Top global route / detailed route | no overflow / clean | 0 overflow tiles / 0 violations after eight iterations | `top_route_3` (and `top_route_2`) |
 | Top routed, final report setup / hold | not negative | -37.1 ps on 13 endpoints (TNS -183.3 ps) / -46.3 ps at FF on 765 endpoints | `top_route_3` |
@@ -75,7 +79,7 @@ the runs named in each row.
 | Top slew / port skew | at most 0.32 ns / 45.5 ps | 163 pins over, worst 0.566 ns / 71.8 ps at SS | `top_signoff_1` |
 | Flat timing, functional, setup at SS / hold at FF | not negative | -282.1 ps (inside slice 4, behind its grant) / -11.0 ps | `top_signoff_1` (flat timing, on `top_route_2`) |
 | Slice routed, sign-off setup / hold | not negative at SS and FF | -0.56 ps at SS (3 endpoints) / +4.4 ps at FF | `slice_signoff_2` |
-| Slice on the re-derived budgets, final report setup / hold | not negative | +9.04 ps / -5.21 ps at FF; ECO session +9.04 ps / +5.04 ps, route left 2 shorts | `slice_route_3` |
+| Slice on the re-derived budgets, final report setup / hold | not negative | +9.04 ps / -5.21 ps at FF, the same from an empty build; ECO session +9.04 ps / +5.04 ps, route left 2 shorts, and 1 short in every pass of three later runs | `slice_route_3`, `slice_route_4`, `slice_eco_3` |
 | Slice DRC / LVS / router markers | clean | 0 / pass / 0 | `slice_signoff_2` |
 | Slice slew | at most 0.32 ns | 63 pins over, worst 0.347 ns | `slice_signoff_2` |
 | Cells at first synthesis, slice | about 23,000 (at most 69,000 by the size check) | 33,673 at `CTX_PER_SLICE` = 4 | `slice_cell_counts` |
