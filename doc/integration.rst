@@ -906,9 +906,10 @@ sign-off records with its figure.
    * - slice setup
      - −0.56 ps at SS on 3 of 16,649 endpoints (``u_fifo.header_index`` to
        ``u_context.seen``). The slice on the new budgets meets setup by 9.04
-       ps and misses hold by 5.21 ps at FF in its final report, and its
-       ECO stage, which repairs both, left two M2 shorts in its route
-     - ``slice_signoff_2``, ``slice_route_3``
+       ps and misses hold by 5.21 ps at FF in its final report. Its ECO
+       stage repairs hold, but no run of it has yet routed without a
+       violation
+     - ``slice_signoff_2``, ``slice_route_4``, ``slice_eco_3``
    * - slice slew
      - 63 pins over 0.32 ns at SS, worst 0.347 ns (59 on the slice on the
        new budgets, which its ECO splits)
@@ -934,6 +935,7 @@ sign-off records with its figure.
 
 The flat timing reads −282.1 ps of setup at SS and −11.0 ps of hold at FF in
 ``func`` (``top_signoff_1``). With the scripted tree and the registered
-release eligibility the top reads -38.0 ps of setup and +8.1 ps of hold at
-global route (``top_route_3``), not yet signed off, and ``make signoff`` has
-not yet run end to end from a clean checkout.
+release eligibility the top reads −27.6 ps of setup and +3.5 ps of hold at
+global route on the slice's present views (``top_route_4``), not yet signed
+off. ``make signoff`` ran once from an empty build and stopped at the
+slice's ECO stage (``make_signoff_1``).
