@@ -46,9 +46,43 @@ and the skid registers of the ingress inputs lead.
     u_rp_skid.spare_data_q[74]$_DFF_P_/D           1436.85  1459.75  -22.90
     u_mc_skid.out_data[267]$_DFF_P_/D              1426.65  1442.34  -15.69
 
-The skid registers hold the ingress ports' data, whose inputs carry the hold
-cells that the SDC needs (``top_corners_1``). Neither group was traced
-further in this run.
+The two worst paths were traced on the same database.
+
+- ``credit_q[31]`` counts the credits of slice 7. Its launch leaves the
+  slice's ``in_credit`` pin at 903 ps, 490 ps after the slice's clock pin,
+  crosses the die through four repeaters (389 ps) and four gates (152 ps),
+  and is captured at 548 ps of insertion under the west strip's leaf tap.
+- ``rp_skid.spare_data_q[84]`` takes ``rp_data[84]`` through two hold cells
+  (274 ps of 335 ps on the path). Its input delay counts from the mean
+  arrival of the core registers (664 ps on these parasitics), while the
+  register is clocked at 573 ps, behind the skid's spare clock gate, which
+  hangs directly on the west strip's feed.
+
+.. code-block:: text
+
+    u_slice7/in_credit (rob_slice)           489.5   903.3 v
+    place30947/Y (BUFx12f_ASAP7_75t_SL)       45.7  1292.0 v
+    u_ingress_arbiter.credit_q[31]/CLK               1457.7 ^   (909 + 548.7)
+    rp_data[84] (in), input external delay   455.0  1121.6 v   (from 664.2)
+    hold34412/Y (HB4xp67_ASAP7_75t_R)        109.4  1230.9 v
+    hold36241/Y (HB4xp67_ASAP7_75t_R)        165.0  1453.5 v
+    u_rp_skid.spare_data_q[84]/CLK                   1482.1 ^   (909 + 573.1)
+
+The project's clock report on the tree stage's database (``make
+top-clock-report``, placement estimate) gives the spread behind both.
+
+.. code-block:: text
+
+    clock ss core_clk top registers   10346 pins  min 455.0  mean 624.5  max 703.8 ps
+    clock ss core_clk slice registers     8 pins  min 664.7  mean 691.4  max 718.5 ps
+    clock ss core_clk skew, top and slice registers: 263.5 ps, late arrivals alone 202.4 ps
+    clock ss port ingress   1800 registers  from mean  -20.4 to  +32.0 ps  outside window 0
+
+Both registers sit in the west strip, on its leaf tap or on a gate that
+hangs on its feed, and are clocked 90 to 115 ps ahead of the reference. The
+east strip was not examined. The tree's skew goal of 60 ps at SS is missed
+by about 200 ps. Balancing the strips' taps and gates against the spine is
+the next change to the tree, and it was not made in this run.
 
 Against ``top_route_3`` at the same stage (-38.0 ps, TNS -496 ps) the worst
 slack is 10.4 ps better and the TNS 124 ps worse. The bar for detailed route
