@@ -96,9 +96,47 @@ clock path of these paths are the next changes to the tree. They were not
 made in this run. The project's clock report on the same database reads a
 skew of 263.5 ps for top and slice registers together (placement estimate).
 
-2 Detailed route
-----------------
+2 Detailed route and final report
+---------------------------------
 
 Detailed route started at fourteen threads after the slice's ECO stage
-failed. It was held for 70 minutes, 8 minutes in, while the slice's ECO ran
-alone for memory (``slice_eco_3``), and then resumed.
+failed. It was held for 71 minutes, 8 minutes in, while the slice's ECO ran
+alone for memory (``slice_eco_3``), and then resumed. It reached no
+violation in its sixth iteration, after 55 minutes of running (2:05:38 of
+wall time with the hold, peak 22.1 GB), against eight iterations and 105
+minutes beside other runs in ``top_route_3``. The final stage took 9
+minutes.
+
+.. code-block:: text
+
+    iteration        0       1      2     3    4    5
+    top_route_4  25631    3454   2522   103    1    0
+
+.. image:: img/top_route_4_route.png
+   :width: 640
+   :alt: routed top of top_route_4
+
+The picture is the flow's final report image, scaled down. The final
+report, on the flow's own extraction, reads -55.6 ps of setup at SS on 44
+endpoints (TNS -464.3 ps), hold -28.7 ps at FF on 645 endpoints (TNS
+-5,921.6 ps), 193 pins over the slew limit, 58,253 standard cells of
+7,962 um² and 119.3 mW. The worst setup path runs from the broadcast stage
+into slice 3's ``in_valid``, whose model asks for 256.5 ps of setup at the
+pin. The worst hold paths are the ingress inputs into the skid registers,
+as in ``top_route_3``.
+
+.. code-block:: text
+
+    Startpoint: u_stage_centre.out_valid[1]$_SDFF_PN0_   (clock at 614.1 ps)
+    _26328_/Y (INVx3_ASAP7_75t_R)                        741.4 ^
+    place30384/Y (BUFx6f_ASAP7_75t_L)                    992.8 ^
+    u_slice3/in_valid (rob_slice)                       1031.9 ^
+    u_slice3/core_clk, library setup time 256.45         976.3   required
+    slack (VIOLATED)                                     -55.58
+    Startpoint: rp_data[102] (input port clocked by core_clk)
+    Endpoint: u_rp_skid.out_data[102]$_DFF_P_  Corner: fast  -28.67 (VIOLATED)
+
+The broadcast to the slices is the group that the re-derived slice budgets
+(``in_*`` at 350 ps) made tighter, and it was not traced further here. Hold
+and slew are left to the top's ECO stage, which needs the slice's final
+views and did not run. No sign-off or flat timing ran on this database.
