@@ -136,7 +136,6 @@ as in ``top_route_3``.
     Startpoint: rp_data[102] (input port clocked by core_clk)
     Endpoint: u_rp_skid.out_data[102]$_DFF_P_  Corner: fast  -28.67 (VIOLATED)
 
-The broadcast to the slices is the group that the re-derived slice budgets
-(``in_*`` at 350 ps) made tighter, and it was not traced further here. Hold
+The broadcast into the slices was not traced further here. Hold
 and slew are left to the top's ECO stage, which needs the slice's final
 views and did not run. No sign-off or flat timing ran on this database.

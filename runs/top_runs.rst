@@ -149,10 +149,13 @@ area of the top's own cells and taps, without the slices. A run marked
      - 0 after eight iterations
      - 7,958 (final report)
    * - ``top_route_4`` (views of ``slice_route_4`` before its ECO)
-     - clock tree to global route, detailed route running
-     - -52.6 after the tree, -27.6 at global route
-     - -2,213 after the tree, -620 at global route
-     - +5.5 after the tree, +3.5 at global route
+     - clock tree to GDS
+     - -52.6 after the tree, -27.6 at global route, -55.6 at the final
+       report
+     - -2,213 after the tree, -620 at global route, -464.3 at the final
+       report
+     - +5.5 after the tree, +3.5 at global route, -28.7 at the final
+       report
      - 0
-     - not yet
-     - not recorded
+     - 0 after six iterations
+     - 7,962 (final report)
