@@ -12,9 +12,9 @@ metadata, and hosts the register ring node. The core clock is 1.1 GHz
 (909 ps) and the ring clock 100 MHz, on ASAP7 with the released SRAM shapes
 `fakeram7_64x256` and `fakeram7_256x32` (72 macros).
 
-<img src="runs/img/top_route_3_route.png" width="480" alt="rob_top routed: eight slices in two rows along the spine">
+<img src="runs/img/top_route_4_route.png" width="480" alt="rob_top routed: eight slices in two rows along the spine">
 
-The picture is the routed top of run `top_route_3`: the slices in two rows,
+The picture is the routed top of run `top_route_4`: the slices in two rows,
 the top's own wiring in the spine and in the west and east strips.
 
 ## Status
@@ -48,12 +48,14 @@ floorplan sets (plan section 6.1). On the rebuilt slice's views the top
 reads -27.6 ps of setup, -620 ps of TNS and +3.5 ps of hold at global route,
 with no overflow (`top_route_4`). The ingress credit counter and the ingress
 skid registers lead, and the bar of -10 ps before detailed route is not
-met. On the earlier slice views (`top_route_3`) the top routed without a
-violation in eight iterations. Its final report reads -37.1 ps of setup on
-13 endpoints (TNS -183.3 ps, against -28.7 ns in `top_route_2`), hold
--46.3 ps at FF on the ingress inputs and 241 slew pins, which are left to
-the top's ECO stage. That stage has not yet finished a run. The last
-sign-off of the top is `top_signoff_1`, whose figures the table keeps.
+met. Both lose their time to the derate on an insertion near 650 ps and to
+a short common clock path. The top then routed without a violation in six
+iterations. Its final report reads -55.6 ps of setup on 44 endpoints (TNS
+-464.3 ps), led by the broadcast into slice 3's `in_valid`, hold -28.7 ps
+at FF on the ingress inputs and 193 slew pins. Hold and slew are left to
+the top's ECO stage, which needs the slice's final views and has not yet
+finished a run. The last sign-off of the top is `top_signoff_1`, whose
+figures the table keeps.
 
 `make signoff` ran once from an empty build (`make_signoff_1`) and stopped
 at the slice's ECO stage. The top's flow now starts on the slice's views
@@ -71,8 +73,8 @@ figure. The figures below come from the runs named in each row.
 | Top after the clock tree and repair, setup / hold | not negative | -52.6 ps / +5.5 ps at FF on the rebuilt slice's views; -58.9 ps / +5.9 ps after 2,779 hold buffers on the earlier ones (stock tree: -216.3 ps / +1.3 ps after 8,732) | `top_route_4`; `top_route_3` (`top_route_2`) |
 | Top at global route, setup / hold | not negative; bar before detailed route -10 ps | -27.6 ps (TNS -620 ps) / +3.5 ps, 0 overflow, on the rebuilt slice's views (-38.0 ps, TNS -496 ps / +8.1 ps on the earlier ones) | `top_route_4` (`top_route_3`) |
 | Top clock tree, port registers from the mean / ring clock slew at TT | within 45.45 ps / at most 60 ps | within 35 ps / 40 ps, 4 core clock pins at 66 ps | `top_tree_1` |
-| Top global route / detailed route | no overflow / clean | 0 overflow tiles / 0 violations after eight iterations | `top_route_3` (and `top_route_2`) |
-| Top routed, final report setup / hold | not negative | -37.1 ps on 13 endpoints (TNS -183.3 ps) / -46.3 ps at FF on 765 endpoints | `top_route_3` |
+| Top global route / detailed route | no overflow / clean | 0 overflow tiles / 0 violations after six iterations (eight in `top_route_3` and `top_route_2`) | `top_route_4` |
+| Top routed, final report setup / hold | not negative | -55.6 ps on 44 endpoints (TNS -464.3 ps) / -28.7 ps at FF on 645 endpoints, on the rebuilt slice's views (-37.1 ps / -46.3 ps on the earlier ones) | `top_route_4` (`top_route_3`) |
 | Top sign-off setup / hold, functional | not negative at SS and FF | -216.7 ps at SS (476 endpoints) / -11.0 ps at FF (7 scan paths of the ring) | `top_signoff_1` |
 | Top sign-off setup, shift | not negative | -6.8 ps at SS on one crossing, with the corrected shift constraints (-7.18 ns before) | `top_signoff_1` (section 2, the `--only sdc,constrained,exceptions,slack` run) |
 | Top DRC / LVS | clean | pass / pass | `top_signoff_1` |
