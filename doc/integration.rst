@@ -936,6 +936,7 @@ sign-off records with its figure.
 The flat timing reads −282.1 ps of setup at SS and −11.0 ps of hold at FF in
 ``func`` (``top_signoff_1``). With the scripted tree and the registered
 release eligibility the top reads −27.6 ps of setup and +3.5 ps of hold at
-global route on the slice's present views (``top_route_4``), not yet signed
-off. ``make signoff`` ran once from an empty build and stopped at the
+global route on the slice's present views, and −55.6 ps of setup and
+−28.7 ps of hold at FF in its final report before the ECO stage
+(``top_route_4``), not yet signed off. ``make signoff`` ran once from an empty build and stopped at the
 slice's ECO stage (``make_signoff_1``).
