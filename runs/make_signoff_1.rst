@@ -84,10 +84,10 @@ detailed route was then started by hand (``make top-final``, section 2 of
 ``top_route_4``). No sign-off, view, own check or flat timing ran, and
 nothing was recorded in ``runs/signoff.csv``.
 
-With the top's detailed route of ``top_route_3`` (105 minutes) and the
-top's sign-off of ``top_signoff_1`` (70 minutes), the run comes to at least
-five and a half hours before the top's final stage, its ECO stage, the views
-and the own checks are counted, against the five hours that the schedule
-aims at. The slice's flow up to the top's start (107 minutes, 56 of them in
-detailed route at six threads), the top's detailed route and the top's
-sign-off are the longest parts.
+With the top's detailed route of ``top_route_4`` (55 minutes running) and
+its final stage (9 minutes), and the top's sign-off of ``top_signoff_1``
+(70 minutes), the run comes to about five hours before the top's ECO stage,
+the views and the own checks are counted, against the five hours that the
+schedule aims at. The slice's flow up to the top's start (107 minutes, 56
+of them in detailed route at six threads) and the top's sign-off are the
+longest parts.

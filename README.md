@@ -60,9 +60,9 @@ figures the table keeps.
 `make signoff` ran once from an empty build (`make_signoff_1`) and stopped
 at the slice's ECO stage. The top's flow now starts on the slice's views
 before the ECO, beside the slice's ECO and sign-off. With that run's stage
-times, the top's detailed route of `top_route_3` and the top's sign-off of
-`top_signoff_1`, a full run takes at least five and a half hours, against
-a goal of five. Every open item stands in `signoff/pending` with its
+times (`make_signoff_1`, `top_route_4`) and the top's sign-off of
+`top_signoff_1`, a full run takes about five hours before the top's ECO
+stage, the views and the own checks are counted, against a goal of five. Every open item stands in `signoff/pending` with its
 figure. The figures below come from the runs named in each row.
 
 | Target | Specification | Measured | Run |
