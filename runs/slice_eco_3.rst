@@ -117,8 +117,53 @@ and leaves ``net9877`` as it was routed. A probe that sized the driver of
 
 Commit ``cd3248d`` sets ``ECO_SLEW_MARGIN`` to 0, takes the changes of
 ``slice_eco_3b`` and ``slice_eco_3c`` out again, and makes a failed stage
-write its database (``6_0_eco_failed.odb``) for inspection. The ECO has not
-yet run with it. Whether the new buffer's own net meets the slew limit
-once routed is also open.
+write its database (``6_0_eco_failed.odb``) for inspection. The stage then
+ran alone at fourteen threads (``slice_eco_3d``, ``make slice-views`` on
+``646318f``). The repair added the six hold cells and one BUFx16f on
+``net9016``, and the first route pass ended without a violation.
 
-The slice's views, sign-off and the top's ECO stage wait for this stage.
+.. code-block:: text
+
+    ECO: 7 cells added, 0 resized, 14 nets to route
+    ECO after repair   worst slack max 9.04   worst slack min 5.04
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+    ECO time detailed route 1       444 s
+
+The stage took 11 minutes and the views 2.5 more. The abstract equals the
+one written before the ECO, so the top's ECO stage can read the final
+views. The final report of the ECO variant, which reads one extraction for
+every corner, gives the figures in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``slice_route_4``
+     - ``slice_eco_3d``
+   * - setup WNS at SS
+     - +9.04 ps
+     - +9.04 ps
+   * - hold WNS at FF
+     - -5.21 ps (3 endpoints)
+     - -0.19 ps (1 endpoint)
+   * - pins over the slew limit
+     - 59
+     - 0
+   * - router violations
+     - 0
+     - 0
+   * - standard-cell area
+     - 5,866.8 um²
+     - 5,867.8 um²
+
+.. image:: img/slice_eco_3.png
+   :width: 360
+   :alt: slice after the ECO stage of slice_eco_3d
+
+The ECO's own session reads +5.04 ps of hold with an extraction read per
+corner, and the final report -0.19 ps. Sign-off was not run, so which of
+the two it confirms is open. The slice's sign-off, its flat timing and the
+top's ECO stage on these views were not run.
