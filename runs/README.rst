@@ -175,3 +175,11 @@ core after it.
      - 0
      - 1 short in every pass
      - not measured (9 cells added)
+   * - ``slice_eco_3d``, ``cff03f5``
+     - ECO stage, slew margin 0, final report
+     - +9.04 flow
+     - 0 flow
+     - -0.19 (+5.04 in the ECO session)
+     - 0
+     - 0
+     - 5,868, 57.1%

@@ -10,8 +10,9 @@ on ``741e41f`` laid out the slice again from synthesis (``slice_route_4``)
 at six threads, beside a CI trial for its first 35 minutes. ``make
 signoff`` on ``b9112b4`` then wrote the views before the ECO and ran the
 slice's ECO stage beside the top's flow. The ECO ran three times, each
-time with a changed ``eco.tcl``, and no run routed without a violation.
-No view, sign-off or flat timing ran on the slice.
+time with a changed ``eco.tcl``, and none routed without a violation. The
+fourth run, with the slew margin at 0, routed clean in one pass, and the
+views were written from it. No sign-off or flat timing ran on the slice.
 
 1 Rebuild
 ---------
@@ -119,7 +120,7 @@ Commit ``cd3248d`` sets ``ECO_SLEW_MARGIN`` to 0, takes the changes of
 ``slice_eco_3b`` and ``slice_eco_3c`` out again, and makes a failed stage
 write its database (``6_0_eco_failed.odb``) for inspection. The stage then
 ran alone at fourteen threads (``slice_eco_3d``, ``make slice-views`` on
-``646318f``). The repair added the six hold cells and one BUFx16f on
+``cff03f5``). The repair added the six hold cells and one BUFx16f on
 ``net9016``, and the first route pass ended without a violation.
 
 .. code-block:: text
