@@ -32,12 +32,14 @@ from the wire lengths of the routed top (run `slice_route_3`, plan section
 The slice on those budgets routes without a violation and meets setup by
 9.04 ps in its final report. Hold misses by 5.21 ps at FF on 3 endpoints,
 and 59 pins exceed the slew limit (`slice_route_3`, repeated from an empty
-build as `slice_route_4`). The slice's ECO stage repairs both in its own
-session, but in every run so far its route kept one M2 short between SRAM
-read data and a select net of the read-data multiplexer that the repair had
-split (`slice_eco_3`). The split came from the 10% slew margin, on a net
-that met the limit, and the stage now repairs at the limit. It has not yet
-run so. The last sign-off of the slice is `slice_signoff_2`.
+build as `slice_route_4`). Three runs of the slice's ECO stage kept one M2
+short between SRAM read data and a select net of the read-data multiplexer
+that the repair had split because of its 10% slew margin, although the net
+met the limit. With the repair at the limit itself the stage routes clean
+in one pass, and its final report reads setup +9.04 ps, hold -0.19 ps at
+FF on one endpoint (+5.04 ps in the ECO's own session) and no pin over the
+slew limit (`slice_eco_3`). The views were written from it. The slice has
+not been signed off since `slice_signoff_2`.
 
 The top's clock tree is built by script. Every port register stays within
 35 ps of the registers' mean, and the ring clock's slew falls from 169 ps to
@@ -81,7 +83,7 @@ figure. The figures below come from the runs named in each row.
 | Top slew / port skew | at most 0.32 ns / 45.5 ps | 163 pins over, worst 0.566 ns / 71.8 ps at SS | `top_signoff_1` |
 | Flat timing, functional, setup at SS / hold at FF | not negative | -282.1 ps (inside slice 4, behind its grant) / -11.0 ps | `top_signoff_1` (flat timing, on `top_route_2`) |
 | Slice routed, sign-off setup / hold | not negative at SS and FF | -0.56 ps at SS (3 endpoints) / +4.4 ps at FF | `slice_signoff_2` |
-| Slice on the re-derived budgets, final report setup / hold | not negative | +9.04 ps / -5.21 ps at FF, the same from an empty build; ECO session +9.04 ps / +5.04 ps, route left 2 shorts, and 1 short in every pass of three later runs | `slice_route_3`, `slice_route_4`, `slice_eco_3` |
+| Slice on the re-derived budgets, final report setup / hold | not negative | +9.04 ps / -5.21 ps at FF, the same from an empty build; after the ECO stage +9.04 ps / -0.19 ps (+5.04 ps in the ECO session), routed clean, 0 slew pins | `slice_route_3`, `slice_route_4`, `slice_eco_3` |
 | Slice DRC / LVS / router markers | clean | 0 / pass / 0 | `slice_signoff_2` |
 | Slice slew | at most 0.32 ns | 63 pins over, worst 0.347 ns | `slice_signoff_2` |
 | Cells at first synthesis, slice | about 23,000 (at most 69,000 by the size check) | 33,673 at `CTX_PER_SLICE` = 4 | `slice_cell_counts` |
