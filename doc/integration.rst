@@ -912,8 +912,8 @@ sign-off records with its figure.
      - ``slice_signoff_2``, ``slice_route_4``, ``slice_eco_3``
    * - slice slew
      - 63 pins over 0.32 ns at SS, worst 0.347 ns (59 on the slice on the
-       new budgets, which its ECO splits)
-     - ``slice_signoff_2``, ``slice_route_3``
+       new budgets before its ECO stage, none after it)
+     - ``slice_signoff_2``, ``slice_eco_3``
    * - top setup and hold
      - functional setup −216.7 ps at SS on 476 of 26,039 endpoints
        (``host_ready`` into the host output register, and the grants to
