@@ -165,6 +165,21 @@ every corner, gives the figures in the table.
    :alt: slice after the ECO stage of slice_eco_3d
 
 The ECO's own session reads +5.04 ps of hold with an extraction read per
-corner, and the final report -0.19 ps. Sign-off was not run, so which of
-the two it confirms is open. The slice's sign-off, its flat timing and the
-top's ECO stage on these views were not run.
+corner, and the final report -0.19 ps. A run of the sign-off's timing and
+electrical checks alone (``signoff run signoff/rob_slice.toml --only
+corners,parasitics,slack,clocks,electrical``, not recorded) reads hold
++7.2 ps at FF and no slew, capacitance or fanout miss, and setup -11.3 ps
+at SS on two clock-gating checks that the flow's report leaves out.
+
+.. code-block:: text
+
+    fail setup/func/SS: -0.011275 ns (at least 0), in_valid to
+         u_fifo.g_entry[4].u_gate.u_icg/ENA; 2 of 16649 endpoints miss
+    input external delay    0.3500   0.6381 ^
+    data arrival time                0.9073
+    library setup time     -0.0811   0.8961
+    figures: period_ns=0.909 setup_slack_ns=-0.011275 hold_slack_ns=0.007209
+
+The electrical check found nothing under its pending row, so the row was
+removed. The rest of the slice's sign-off, its flat timing and the top's
+ECO stage on these views were not run.

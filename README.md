@@ -38,8 +38,10 @@ that the repair had split because of its 10% slew margin, although the net
 met the limit. With the repair at the limit itself the stage routes clean
 in one pass, and its final report reads setup +9.04 ps, hold -0.19 ps at
 FF on one endpoint (+5.04 ps in the ECO's own session) and no pin over the
-slew limit (`slice_eco_3`). The views were written from it. The slice has
-not been signed off since `slice_signoff_2`.
+slew limit (`slice_eco_3`). The views were written from it. The
+sign-off's timing checks alone read hold +7.2 ps and setup -11.3 ps on two
+clock-gating checks fed by `in_valid`, which the flow's report leaves out.
+The slice has not had a full sign-off since `slice_signoff_2`.
 
 The top's clock tree is built by script. Every port register stays within
 35 ps of the registers' mean, and the ring clock's slew falls from 169 ps to
