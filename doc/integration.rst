@@ -907,12 +907,13 @@ sign-off records with its figure.
      - −0.56 ps at SS on 3 of 16,649 endpoints (``u_fifo.header_index`` to
        ``u_context.seen``). The slice on the new budgets meets setup by 9.04
        ps and misses hold by 5.21 ps at FF in its final report. After its
-       ECO stage it reads +9.04 ps and −0.19 ps at FF on one endpoint, with
-       no pin over the slew limit, not yet signed off
+       ECO stage the sign-off's timing checks alone read setup −11.3 ps on
+       two clock-gating checks fed by ``in_valid`` and hold +7.2 ps
      - ``slice_signoff_2``, ``slice_route_4``, ``slice_eco_3``
    * - slice slew
      - 63 pins over 0.32 ns at SS, worst 0.347 ns (59 on the slice on the
-       new budgets before its ECO stage, none after it)
+       new budgets before its ECO stage, none after it in the sign-off's
+       electrical check)
      - ``slice_signoff_2``, ``slice_eco_3``
    * - top setup and hold
      - functional setup −216.7 ps at SS on 476 of 26,039 endpoints

@@ -87,7 +87,7 @@ figure. The figures below come from the runs named in each row.
 | Slice routed, sign-off setup / hold | not negative at SS and FF | -0.56 ps at SS (3 endpoints) / +4.4 ps at FF | `slice_signoff_2` |
 | Slice on the re-derived budgets, final report setup / hold | not negative | +9.04 ps / -5.21 ps at FF, the same from an empty build; after the ECO stage +9.04 ps / -0.19 ps (+5.04 ps in the ECO session), routed clean, 0 slew pins | `slice_route_3`, `slice_route_4`, `slice_eco_3` |
 | Slice DRC / LVS / router markers | clean | 0 / pass / 0 | `slice_signoff_2` |
-| Slice slew | at most 0.32 ns | 63 pins over, worst 0.347 ns | `slice_signoff_2` |
+| Slice slew | at most 0.32 ns | 63 pins over, worst 0.347 ns; none after the ECO stage in the sign-off's electrical check alone | `slice_signoff_2`; `slice_eco_3` |
 | Cells at first synthesis, slice | about 23,000 (at most 69,000 by the size check) | 33,673 at `CTX_PER_SLICE` = 4 | `slice_cell_counts` |
 | Cells at first synthesis, top | about 15,000 (at most 45,000 by the size check) | 31,846 | `top_place_1` |
 | `CTX_PER_SLICE` | the value in {4, 8, 16} nearest 23,000 cells | 4 (33,673 / 40,845 / 53,918 cells at 4 / 8 / 16) | `slice_cell_counts` |
