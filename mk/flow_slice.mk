@@ -157,7 +157,7 @@ SLICE_ECO_LOGS    := $(SLICE_DIR)/logs/asap7/rob_slice/eco
 SLICE_ECO_ORFS = $(SLICE_ORFS) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco
 
 $(eval $(call slice_key,eco,$(SLICE_STAMP)/final.key,\
-  flow/slice/eco.tcl flow/slice/supplies.tcl,|ECO|,; echo 'eco cores $(ECO_CORES)'))
+  flow/slice/eco.tcl flow/slice/constraints_built.tcl flow/slice/supplies.tcl,|ECO|,; echo 'eco cores $(ECO_CORES)'))
 
 .PHONY: slice-eco
 slice-eco: $(SLICE_STAMP)/eco.done
@@ -168,7 +168,7 @@ $(SLICE_STAMP)/eco.done: $(SLICE_STAMP)/eco.key $(SLICE_STAMP)/final.done
 	@mkdir -p $(SLICE_ECO_RESULTS)
 	cp $(SLICE_RESULTS)/6_final.odb  $(SLICE_ECO_RESULTS)/6_0_eco.odb
 	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_ECO_RESULTS)/6_0_eco.spef
-	cp $(SLICE_RESULTS)/6_final.sdc  $(SLICE_ECO_RESULTS)/5_route.sdc
+	echo '# stand-in, eco.tcl reads the SDC on the extracted parasitics' > $(SLICE_ECO_RESULTS)/5_route.sdc
 	cp $(SLICE_RESULTS)/1_2_yosys.v  $(SLICE_ECO_RESULTS)/1_2_yosys.v
 	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/slice/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
 	$(SLICE_ECO_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report

@@ -118,6 +118,9 @@ export ECO_SETUP_MARGIN        = 5
 export ECO_HOLD_MARGIN         = 5
 export ECO_CELL_PADDING        = 4
 
+# Constraints read again on the routed slice's parasitics (eco.tcl)
+export ECO_CONSTRAINTS_TCL     = $(SLICE_FLOW)/constraints_built.tcl
+
 # Markers left after this many detailed-route iterations send their nets to
 # a further pass (eco.tcl).
 export ECO_ROUTE_END_ITERATION = 10

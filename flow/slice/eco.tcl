@@ -14,6 +14,11 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
 }
 
+# The constraints are read on the extracted parasitics, as sign-off reads
+# them (constraints_built.tcl). The stage's 5_route.sdc is an empty stand-in
+# (mk/flow_slice.mk), and the SDC read here is written over it at the end.
+source $::env(ECO_CONSTRAINTS_TCL)
+
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -383,3 +388,4 @@ report_design_area
 eco_time "fill"
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
