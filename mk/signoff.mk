@@ -25,5 +25,10 @@ signoff-slice: slice-eco slice-views
 	signoff run signoff/rob_slice.toml --record -j $(SIGNOFF_CORES)
 
 .PHONY: signoff-top
-signoff-top: signoff-slice top-eco
+# The top's check of levels reads the slice's verdict from the slice's own
+# run under build/signoff, made by the step before in `make signoff`, and
+# fails while that run is missing or was made on other GDS or RTL. The target
+# does not depend on the phony signoff-slice, which would run the slice's
+# hour-long sign-off a second time.
+signoff-top: top-eco
 	signoff run signoff/rob_top.toml --record -j $(SIGNOFF_TOP_CORES)
