@@ -145,6 +145,10 @@ export ECO_SETUP_MARGIN        = 5
 export ECO_HOLD_MARGIN         = 5
 export ECO_CELL_PADDING        = 2
 
+# Registers whose clock the ECO delays by one buffer (useful skew, eco.tcl)
+export ECO_SKEW_REGISTERS      = u_ingress_arbiter.credit_q*
+export ECO_SKEW_CELL           = BUFx2_ASAP7_75t_R
+
 # Markers left after this many detailed-route iterations send their nets to
 # a further pass (eco.tcl).
 export ECO_ROUTE_END_ITERATION = 10

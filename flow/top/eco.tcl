@@ -101,6 +101,48 @@ lassign [eco_snapshot $block] cells_before pins_before
 source $::env(TOP_FLOW_DIR)/grt_pre.tcl
 global_route -start_incremental
 
+# ============================================================================
+# Useful skew
+# ============================================================================
+
+# The registers that ECO_SKEW_REGISTERS names take their clock through one
+# more buffer (ECO_SKEW_CELL) on each leaf net that clocks them, placed at
+# the middle of the net's pins among them. The ingress credit counters
+# capture in_credit of the east slices after four repeaters across the die
+# and missed setup by up to 18.2 ps at SS on top_route_4 with the slice's
+# final views, and their own paths onward had 77 ps left at SS and their
+# hold 15.7 ps at FF (trace in the record of the run). A BUFx2 delays their
+# clock by about 32 ps at SS. Hold repair below sees the later clock.
+if {[env_var_exists_and_non_empty ECO_SKEW_REGISTERS]} {
+  set skew_cells [get_cells $::env(ECO_SKEW_REGISTERS)]
+  if {![llength $skew_cells]} {
+    utl::error FLW 943 "ECO: no cell matches ECO_SKEW_REGISTERS ($::env(ECO_SKEW_REGISTERS))"
+  }
+  set by_net [dict create]
+  foreach pin [get_pins -of_objects $skew_cells -filter "name == CLK"] {
+    dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  dict for {net pins} $by_net {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
+    insert_buffer -buffer_cell $::env(ECO_SKEW_CELL) -load_pins $pins -location $location \
+      -buffer_name eco_skew_$count -net_name eco_skew_net_$count
+    utl::report [format "ECO skew: %s before %d clock pins of %s at (%.1f, %.1f)" \
+      $::env(ECO_SKEW_CELL) [llength $pins] $net {*}$location]
+    incr count
+  }
+  utl::report "ECO skew: $count buffers for [llength $skew_cells] registers"
+  eco_report "after skew"
+}
+
 # Kept nets time with their extracted parasitics. Nets that the resizer adds
 # have none and are timed as wire load (EST-0027), hence the margins.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
