@@ -16,7 +16,7 @@ top's runs have a table of their own (Top layout runs, section 1).
 ``runs/signoff.csv`` is written by ``signoff run ... --record`` from
 ``make signoff`` and its parts (``make signoff-slice``, ``make
 signoff-top``). It holds the figures of the last recorded run of each
-level, here the slice's ``slice_signoff_2`` and the top's ``top_signoff_1``.
+level, here the slice's ``slice_signoff_3`` and the top's ``top_signoff_1``.
 
 1 Run table
 -----------
@@ -183,3 +183,19 @@ core after it.
      - 0
      - 0
      - 5,868, 57.1%
+   * - ``slice_eco_4``, ``de72db4``
+     - ECO stage on the constraints read on the routed slice, final report
+     - +9.28 flow
+     - 0 flow
+     - -0.18 (+5.50 in the ECO session)
+     - 0
+     - 0
+     - not read (5 cells added, 3 Vt swaps)
+   * - ``slice_signoff_3``, ``3fb84f6``
+     - sign-off (``make signoff-slice``), SIGNOFF PASS
+     - +9.3
+     - 0
+     - +7.2
+     - not judged
+     - 0
+     - 5,774 (sign-off's cell area; utilization not read)

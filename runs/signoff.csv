@@ -9,18 +9,18 @@ rob_slice,bench_release_latency_east_cycles,13
 rob_slice,bench_release_latency_west_cycles,12
 rob_slice,bench_run_of_five_span_east_cycles,8
 rob_slice,bench_run_of_five_span_west_cycles,8
-rob_slice,cell_area_um2,5764.93
+rob_slice,cell_area_um2,5774.09
 rob_slice,core_area_um2,32699.6
 rob_slice,die_area_um2,33485.9
 rob_slice,excepted_endpoints,0
 rob_slice,exceptions,2
-rob_slice,hold_slack_ns,0.004422
+rob_slice,hold_slack_ns,0.007209
 rob_slice,period_ns,0.909
-rob_slice,power_mw,49.0014
-rob_slice,setup_slack_ns,-0.000563
+rob_slice,power_mw,49.0122
+rob_slice,setup_slack_ns,0.009279
 rob_slice,synth_cells,34006
 rob_slice,timed_endpoints,34570
-rob_slice,wire_length_um,416957
+rob_slice,wire_length_um,414402
 rob_top,bench_cycles,35463
 rob_top,bench_gap_fill_latency_east_cycles,13
 rob_top,bench_gap_fill_latency_west_cycles,12
