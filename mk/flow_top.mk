@@ -267,9 +267,10 @@ top-place-report: $(TOP_REPORTS)/3_place_paths.rpt
 TOP_ECO_RESULTS := $(TOP_DIR)/results/asap7/rob_top/eco
 TOP_ECO_LOGS    := $(TOP_DIR)/logs/asap7/rob_top/eco
 
-# Detailed route of the changed nets runs at 8 threads, the rest of the
-# stage at the flow's 4. The route's count enters this key alone.
-TOP_ECO_CORES   := 8
+# Detailed route runs at the flow's route count of 14 threads, since it
+# routes every net (ECO_ROUTE_EVERY_NET), and the rest of the stage at the
+# flow's 4. The route's count enters this key alone.
+TOP_ECO_CORES   := 14
 
 # The ECO stage times and repairs the top on the slice's final views, which
 # the command line gives after the flow's own, and the slice's final GDS goes

@@ -156,3 +156,7 @@ export ECO_ROUTE_END_ITERATION = 10
 # Nets with a pin on a cell within this many microns of a marker are routed
 # again with the marker's own (eco.tcl).
 export ECO_REROUTE_WINDOW      = 1.0
+export ECO_REROUTE_WINDOW_MAX  = 200
+
+# The first routing pass routes every net from its guides (eco.tcl).
+export ECO_ROUTE_EVERY_NET     = 1

@@ -362,8 +362,21 @@ proc eco_reroute {block names reason} {
       $net setNonDefaultRule [dict get $::rules $name]
       dict unset ::rules $name
     }
-    utl::report "ECO: net $name is routed again ($reason)"
+    if {[llength $names] <= 500} {
+      utl::report "ECO: net $name is routed again ($reason)"
+    }
   }
+  utl::report "ECO: [llength [lsort -unique $names]] nets are routed again ($reason)"
+}
+
+# With ECO_ROUTE_EVERY_NET = 1 the first pass routes every net from its
+# guides, kept nets from those of the flow's global route. Routed with the
+# kept wires in place, the changes of top_eco_2a (510 cells, 1,003 nets) left
+# 1,335 markers after 10 iterations, 1,001 of them within 50 um of the west
+# edge, where the ingress ports enter and the new hold and slew cells stood.
+# The flow's own route of every net had cleared 25,631 in six iterations.
+if {[env_var_equals ECO_ROUTE_EVERY_NET 1] && $rerouted ne {}} {
+  eco_reroute $block [dict keys $saved_guides] "every net"
 }
 
 # A kept net whose pin loses its access points next to a new cell stops the
@@ -407,10 +420,17 @@ for {set pass 1} {$rerouted ne {}} {incr pass} {
     # Rerouted alone, the nets of a marker can meet again where they met
     # (two slice shorts outlived a second pass so). Every signal net on a
     # cell within the window round a marker is routed again with them.
+    # The search goes through every cell for each marker, so it is left out
+    # above ECO_REROUTE_WINDOW_MAX markers.
     set dbu    [$block getDbUnitsPerMicron]
     set window [expr {round($::env(ECO_REROUTE_WINDOW) * $dbu)}]
-    foreach {line x0 y0 x1 y1} [regexp -all -inline \
-        {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    set boxes  [regexp -all -inline \
+        {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text]
+    if {[llength $boxes] / 5 > $::env(ECO_REROUTE_WINDOW_MAX)} {
+      utl::report "ECO: [expr {[llength $boxes] / 5}] markers, no window round them"
+      set boxes {}
+    }
+    foreach {line x0 y0 x1 y1} $boxes {
       set bx0 [expr {round($x0 * $dbu) - $window}]
       set by0 [expr {round($y0 * $dbu) - $window}]
       set bx1 [expr {round($x1 * $dbu) + $window}]
@@ -442,6 +462,7 @@ for {set pass 1} {$rerouted ne {}} {incr pass} {
     break
   }
   if {$pass == 3} {
+    orfs_write_db $::env(RESULTS_DIR)/6_0_eco_failed.odb
     utl::error FLW 941 "ECO: [llength $names] nets still fail after $pass routing passes: $names"
   }
   eco_reroute $block $names $reason
