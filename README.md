@@ -29,19 +29,19 @@ arbiter-equiv` proves in CI. The slice's port budgets were derived again
 from the wire lengths of the routed top (run `slice_route_3`, plan section
 9.5).
 
-The slice on those budgets routes without a violation and meets setup by
-9.04 ps in its final report. Hold misses by 5.21 ps at FF on 3 endpoints,
-and 59 pins exceed the slew limit (`slice_route_3`, repeated from an empty
-build as `slice_route_4`). Three runs of the slice's ECO stage kept one M2
-short between SRAM read data and a select net of the read-data multiplexer
-that the repair had split because of its 10% slew margin, although the net
-met the limit. With the repair at the limit itself the stage routes clean
-in one pass, and its final report reads setup +9.04 ps, hold -0.19 ps at
-FF on one endpoint (+5.04 ps in the ECO's own session) and no pin over the
-slew limit (`slice_eco_3`). The views were written from it. The
-sign-off's timing checks alone read hold +7.2 ps and setup -11.3 ps on two
-clock-gating checks fed by `in_valid`, which the flow's report leaves out.
-The slice has not had a full sign-off since `slice_signoff_2`.
+The slice is signed off: `SIGNOFF PASS rob_slice` in run `slice_signoff_3`
+on `3fb84f6`, with setup +9.3 ps at SS and hold +7.2 ps at FF, recorded in
+`runs/signoff.csv`. It routes without a violation on those budgets
+(`slice_route_3`, repeated from an empty build as `slice_route_4`), and its
+ECO stage repairs hold and slew on the routed slice and routes the changed
+nets in one pass (`slice_eco_3`, with the repair at the slew limit itself).
+The ECO stage now reads the constraints on the routed slice's parasitics,
+as sign-off does. The flow's SDC after the tree had moved the inputs'
+maximum delays to the register with the earliest clock, 26 ps early, which
+hid two clock-gating misses of `in_valid` (-11.3 ps at SS). With the SDC
+read again, the ECO fixes them with three Vt swaps (`slice_eco_4`). The
+stages from the tree to route still carry that early reference until the
+slice is next laid out again.
 
 The top's clock tree is built by script. Every port register stays within
 35 ps of the registers' mean, and the ring clock's slew falls from 169 ps to
@@ -84,24 +84,24 @@ figure. The figures below come from the runs named in each row.
 | Top DRC / LVS | clean | pass / pass | `top_signoff_1` |
 | Top slew / port skew | at most 0.32 ns / 45.5 ps | 163 pins over, worst 0.566 ns / 71.8 ps at SS | `top_signoff_1` |
 | Flat timing, functional, setup at SS / hold at FF | not negative | -282.1 ps (inside slice 4, behind its grant) / -11.0 ps | `top_signoff_1` (flat timing, on `top_route_2`) |
-| Slice routed, sign-off setup / hold | not negative at SS and FF | -0.56 ps at SS (3 endpoints) / +4.4 ps at FF | `slice_signoff_2` |
-| Slice on the re-derived budgets, final report setup / hold | not negative | +9.04 ps / -5.21 ps at FF, the same from an empty build; after the ECO stage +9.04 ps / -0.19 ps (+5.04 ps in the ECO session), routed clean, 0 slew pins | `slice_route_3`, `slice_route_4`, `slice_eco_3` |
-| Slice DRC / LVS / router markers | clean | 0 / pass / 0 | `slice_signoff_2` |
-| Slice slew | at most 0.32 ns | 63 pins over, worst 0.347 ns; none after the ECO stage in the sign-off's electrical check alone | `slice_signoff_2`; `slice_eco_3` |
+| Slice sign-off setup / hold | not negative at SS and FF | +9.3 ps at SS / +7.2 ps at FF, SIGNOFF PASS (-0.56 ps / +4.4 ps in `slice_signoff_2`) | `slice_signoff_3` |
+| Slice on the re-derived budgets, final report setup / hold | not negative | +9.04 ps / -5.21 ps at FF, the same from an empty build; after the ECO stage +9.28 ps / -0.18 ps (+5.50 ps in the ECO session), routed clean, 0 slew pins | `slice_route_3`, `slice_route_4`, `slice_eco_4` |
+| Slice DRC / LVS / router markers | clean | pass / pass / 0 | `slice_signoff_3` |
+| Slice slew | at most 0.32 ns | none over (63 pins over, worst 0.347 ns, before the ECO stage in `slice_signoff_2`) | `slice_signoff_3` |
 | Cells at first synthesis, slice | about 23,000 (at most 69,000 by the size check) | 33,673 at `CTX_PER_SLICE` = 4 | `slice_cell_counts` |
 | Cells at first synthesis, top | about 15,000 (at most 45,000 by the size check) | 31,846 | `top_place_1` |
 | `CTX_PER_SLICE` | the value in {4, 8, 16} nearest 23,000 cells | 4 (33,673 / 40,845 / 53,918 cells at 4 / 8 / 16) | `slice_cell_counts` |
-| Lines in per 1,000 cycles, four or more slices | at least 1,000 | 1,000 | `top_signoff_1`, `slice_signoff_2` (bench `workload`) |
-| Lines out per 1,000 cycles | at least 1,000 | 1,000 | `top_signoff_1`, `slice_signoff_2` (bench `workload`) |
-| Lines per 1,000 cycles, one slice | at least 500 | 500 | `top_signoff_1`, `slice_signoff_2` (bench `one_slice`) |
-| Release pick to host port | at most 6 cycles | 6 edges on every slice (RTL assertions); idle release latency 12 cycles west, 13 east | `top_signoff_1`, `slice_signoff_2` (bench `latency`) |
+| Lines in per 1,000 cycles, four or more slices | at least 1,000 | 1,000 | `top_signoff_1`, `slice_signoff_3` (bench `workload`) |
+| Lines out per 1,000 cycles | at least 1,000 | 1,000 | `top_signoff_1`, `slice_signoff_3` (bench `workload`) |
+| Lines per 1,000 cycles, one slice | at least 500 | 500 | `top_signoff_1`, `slice_signoff_3` (bench `one_slice`) |
+| Release pick to host port | at most 6 cycles | 6 edges on every slice (RTL assertions); idle release latency 12 cycles west, 13 east | `top_signoff_1`, `slice_signoff_3` (bench `latency`) |
 | Test-and-set | one cycle | one cycle (pipeline model, bench `dup_window`) | `make model`, bench |
 | Coverage, lines / branches | 90% / 90% | top 99.65% / 99.62%, slice 100% / 100% | `mutants_2` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | top 27 / 19, slice 29 / 19 | `mutants_2` |
 | Release arbiter against its form before the eligibility register | equal at the outputs | k-induction proof passes, a copy with a shorter window fails | `make arbiter-equiv` in CI (design review, section 8) |
 | SLVT share | at most 35% of cells | slice 4.0%, top 8.6% (final netlists) | `top_signoff_1` (own checks) |
-| Static IR drop | 3% per rail (top 2%, slice 1%) | slice 0.68% at 49.0 mW; top 1.71% at 417 mW with the slices | `slice_signoff_2`, `top_signoff_1` |
-| Gate-level runs, slice / top | every run passes | 22 of 24 / 24 of 24 | `slice_signoff_2`, `top_signoff_1` |
+| Static IR drop | 3% per rail (top 2%, slice 1%) | slice 0.68% at 49.0 mW; top 1.71% at 417 mW with the slices | `slice_signoff_3`, `top_signoff_1` |
+| Gate-level runs, slice / top | every run passes | 24 of 24 / 24 of 24 | `slice_signoff_3`, `top_signoff_1` |
 | Scan flush, slice / top | every chain | 4 of 4 chains / 36 of 36 chains | `top_signoff_1` (own checks) |
 | Slice outline at 56% utilization | from the routed layout | 178.8 x 190.8 um (built 177.2 x 189.0 um); top 825.3 x 441.5 um | `rtl_freeze` |
 | Withdrawn SRAM shapes | none in any netlist or DEF | none in the synthesized and final netlists and final DEFs of both levels | `top_signoff_1` (own checks) |
