@@ -893,8 +893,12 @@ as met. Its worst hold path, −11.0 ps, is a scan path of the ring chain.
 9 Open items
 ============
 
-The block is not signed off. The table lists every open item of the
-sign-off records with its figure.
+The block is not signed off. The slice is: ``SIGNOFF PASS rob_slice`` in
+``slice_signoff_3``, with setup +9.3 ps at SS, hold +7.2 ps at FF and no pin
+over the slew limit, after its ECO stage (``slice_eco_4``). The slice
+figures elsewhere in these notes that name ``slice_signoff_2`` come from
+that earlier layout and have not been taken again. The table lists every
+open item of the top's sign-off records with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -903,18 +907,6 @@ sign-off records with its figure.
    * - Item
      - Figure
      - Run
-   * - slice setup
-     - −0.56 ps at SS on 3 of 16,649 endpoints (``u_fifo.header_index`` to
-       ``u_context.seen``). The slice on the new budgets meets setup by 9.04
-       ps and misses hold by 5.21 ps at FF in its final report. After its
-       ECO stage the sign-off's timing checks alone read setup −11.3 ps on
-       two clock-gating checks fed by ``in_valid`` and hold +7.2 ps
-     - ``slice_signoff_2``, ``slice_route_4``, ``slice_eco_3``
-   * - slice slew
-     - 63 pins over 0.32 ns at SS, worst 0.347 ns (59 on the slice on the
-       new budgets before its ECO stage, none after it in the sign-off's
-       electrical check)
-     - ``slice_signoff_2``, ``slice_eco_3``
    * - top setup and hold
      - functional setup −216.7 ps at SS on 476 of 26,039 endpoints
        (``host_ready`` into the host output register, and the grants to
