@@ -908,28 +908,25 @@ open item of the top's sign-off records with its figure.
      - Figure
      - Run
    * - top setup and hold
-     - functional setup −216.7 ps at SS on 476 of 26,039 endpoints
-       (``host_ready`` into the host output register, and the grants to
-       the west slices), hold −11.0 ps at FF on 7 scan paths of the ring
-       chain, shift setup −6.8 ps at SS on one crossing path
-     - ``top_signoff_1``
+     - functional setup −110.0 ps at SS on 172 of 26,001 endpoints (the
+       multicast ingress ports into their skid's output registers), hold
+       −7.1 ps at FF on 11 endpoints (the release-port skid's spare
+       registers); shift setup passes
+     - ``top_signoff_2``
    * - top slew
-     - 163 pins over 0.32 ns at SS, worst 0.566 ns
-     - ``top_signoff_1``
+     - 22 pins over 0.32 ns at SS, worst 0.482 ns
+     - ``top_signoff_2``
    * - top clocks
-     - port registers 71.8 ps from the mean at SS against 45.5 ps, on 342
-       of 2,438 port registers (the host port's output registers), and
-       ``ring_clk`` slew 168.9 ps at TT against 60 ps on 65 pins
-     - ``top_signoff_1``
-   * - levels
-     - the slice's verdict is open, and its report predates the release
-       merge change in the RTL that its bench reads
-     - ``top_signoff_1``
+     - port registers 62.0 ps from the mean at SS against 45.5 ps, on 124
+       of 2,438 port registers (the multicast skid's spare registers), and
+       one ``core_clk`` pin of that skid at 79.6 ps of slew at TT against
+       60 ps; the ring clock's slew passes
+     - ``top_signoff_2``
+   * - four-state simulation of the top
+     - cannot run: Icarus Verilog stops at line 63 of the release arbiter
+     - ``top_eco_2``, section 6
 
-The flat timing reads −282.1 ps of setup at SS and −11.0 ps of hold at FF in
-``func`` (``top_signoff_1``). With the scripted tree and the registered
-release eligibility the top reads −27.6 ps of setup and +3.5 ps of hold at
-global route on the slice's present views, and −55.6 ps of setup and
-−28.7 ps of hold at FF in its final report before the ECO stage
-(``top_route_4``), not yet signed off. ``make signoff`` ran once from an empty build and stopped at the
-slice's ECO stage (``make_signoff_1``).
+Flat timing on the results of both ECO stages reads −135.8 ps of setup at
+SS and +0.1 ps of hold at FF in ``func``, and passes in ``shift``
+(``top_eco_2``, section 6). ``make signoff`` ran once from an empty build
+and stopped at the slice's ECO stage (``make_signoff_1``).

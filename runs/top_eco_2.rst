@@ -119,3 +119,157 @@ route, changed nets from the incremental one. The flow's own route of every
 net had cleared 25,631 markers in six iterations (``top_route_4``). The
 route runs at the flow's 14 threads. The marker window is left out above
 200 markers, and a failed stage writes its database.
+
+``top_eco_2c`` (``29c4ef8``) ran the stage so. Its repair is the one of
+``top_eco_2b``, the first routing pass routed all 52,230 nets, and the
+router reached no violation in its eighth iteration, 74 minutes into the
+pass. A trial sign-off ran beside it for most of that time. The stage took
+87 minutes with its final report and GDS.
+
+.. code-block:: text
+
+    ECO: 52230 nets are routed again (every net)
+    iteration        0       1      2     3    4    5    6    7
+    top_eco_2c   26527    3817   2634   132   11    2    1    0
+    ECO time detailed route 1      4568 s
+
+.. image:: img/top_eco_2c.png
+   :width: 640
+   :alt: routed top after the ECO stage of top_eco_2c
+
+The picture is the final report's image of the ECO stage, scaled down.
+
+4 Results of top_eco_2c
+-----------------------
+
+The final report reads setup -101.2 ps at SS (TNS -1,275 ps), hold
+-9.07 ps, 22 pins over the slew limit, 8,006.8 um² of standard cells and
+119.4 mW. Probes with one corner loaded, as sign-off reads them, give
+-110.0 ps of setup on 172 endpoints at SS and -7.1 ps of hold on 11
+endpoints at FF.
+
+The credit counters now pass, with their hold at FF kept.
+
+.. code-block:: text
+
+    u_ingress_arbiter.credit_q[15]/D      SS setup    +20.4 ps   (-18.2 before)
+    u_stage_west.out_data[390]/D          SS setup    +30.6 ps   (onward from the counters)
+    u_ingress_arbiter.credit_q[17]/SI     FF hold      +4.0 ps   (+15.7 before)
+
+The repair did the rest of the harm. The worst paths are multicast ingress
+ports into the skid's output registers, and hold repair put two new HB4
+cells on each.
+
+.. code-block:: text
+
+    u_host_port.gen_entry[7].line_q[203]/CLK (reference)    615.6 ^
+    mc_data[468] (in), input external delay   410.0        1025.6 v
+    hold37272/Y (HB4xp67_ASAP7_75t_R, new)   158.3        1194.0 v
+    hold34529/Y (BUFx2_ASAP7_75t_R)           74.9        1268.9 v
+    hold37273/Y (HB4xp67_ASAP7_75t_R, new)   176.0        1444.9 v
+    input415/Y, _31488_/Y                                  1537.3 v
+    u_mc_skid.out_data[468]/CLK (head_clk)                 1472.6 ^   (909 + 563.6)
+    slack                                                   -110.0
+
+Two causes meet on these paths. First, the ECO's session times the nets it
+adds as wire load, and read +1.1 ps of setup after its repair. Routed, each
+HB4 took 158 to 176 ps at SS. Second, the skid's head clock reaches its
+output registers 52 ps before the reference register of the port budgets.
+Its spare clock reaches the spare registers late, as the port skew of the
+trial shows. So the multicast skid's input window sits early for setup on
+its output registers and late for hold on its spare registers. The fix belongs in the tree, which should bring both
+gated branches of each skid to the mean, and not in more delay cells.
+
+5 Sign-off (top_signoff_2)
+--------------------------
+
+``make signoff-top`` on ``28e7028`` judged the results of ``top_eco_2c``
+(``signoff run signoff/rob_top.toml --record -j 14``, 48 minutes, with the
+own checks beside it). It is recorded in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+    OPEN  slack        setup/func/SS: -0.11 ns, mc_data[468] to u_mc_skid.out_data[468];
+                       172 of 26001 endpoints, -2.157 ns in all
+                       hold/func/FF and hold/shift/FF: -0.007083 ns, rp_data[1] to
+                       u_rp_skid.spare_data_q[1]; 11 endpoints, -0.0236 ns in all
+    OPEN  electrical   slew/func/SS: 22 pins over; worst wire24405/A 0.4818 ns,
+                       wire37240/A 0.4382 ns (TT 17 pins, FF 37 pins)
+    OPEN  clocks       port_skew/func/SS/core_clk: 0.062007 ns (at most 0.04545),
+                       u_mc_skid.spare_data_q[538] at 0.6323, mean 0.5703; 124 of 2438
+                       (TT 55.1 ps on 20, FF 51.0 ps on 1); slew/func/TT 79.6 ps at
+                       u_mc_skid.spare_data_q[538]/CLK (at most 60)
+    PASS  lvs, drc (258 rules), routing, ir (VDD 1.60%, VSS 1.71%, at most 2%),
+          power (420 mW at TT on the workload), levels (rob_slice says PASS),
+          goals (die 358,170 um2, at most 364,380), bench, coverage, mutants,
+          gatesim, equiv, crossings, sdc, constrained, exceptions, corners, ...
+    SIGNOFF OPEN rob_top (not signed off): 26 passed; open: slack, clocks, electrical
+
+Against the trial before the stage, the ECO cut the slew pins from 193 to
+22 and the hold misses from 84 to 11 (-12.5 ps to -7.1 ps). Its hold
+cells on the ingress ports cost setup: -47.9 ps on 215 endpoints became
+-110.0 ps on 172. The port skew stands as before, since the stage does not
+touch that branch. The 22 pins left at SS are the inputs of wire buffers
+(the flow's ``wire24405``, the stage's ``wire37240`` and ``wire37242``),
+of gates (``_27775_``, and ``_35061_`` to ``_35127_``), of four buffers, two scan
+inputs of the skids and ``u_host_port.accepted``. They were not traced
+further.
+
+6 Own checks
+------------
+
+``make own-checks`` ran on the ECO stages' results of both levels
+(``slice_eco_4``, ``top_eco_2c``), beside the top's sign-off, and failed.
+
+.. code-block:: text
+
+    slvt_share: PASS 4.2% within 35%    (rob_slice, 1,717 of 40,813 cells)
+    slvt_share: PASS 11.4% within 35%   (rob_top, 5,478 of 47,965 cells)
+    XCHECK PASS rob_slice
+    rtl/rob_release_arbiter.sv:63: error: A reference to a net or variable (`s')
+        is not allowed in a constant expression.
+    xcheck: FAIL rob_top iverilog stopped
+    scan_flush: PASS 4 chains in rob_slice
+    scan_flush: PASS 36 chains in rob_top
+    flat_timing: FAIL flat_func_ss: setup    (WNS -135.8 ps, TNS -18,196.8 ps)
+    flat_timing: PASS flat_func_ff           (hold WNS +0.1 ps)
+    flat_timing: PASS flat_shift_ss          (setup WNS +21.2 ps)
+    flat_timing: PASS flat_shift_ff          (hold WNS +0.1 ps)
+    arbiter-equiv: PASS, the proof passed and the short east window failed as expected
+
+The four-state simulation of the top stops in Icarus Verilog. Line 63 of
+the release arbiter selects one bit of an element of the packed array
+``rel_request`` (``[7:0][2:0]``), with the element indexed by the loop
+variable of an ``always_comb``. That line came in with the
+registered eligibility (``627851f``), which the language allows and which
+Verilator, Yosys and sign-off read. Icarus does not, so the check cannot
+run on the top. It fails, as a check that cannot run must, and is listed
+as open. Neither the RTL nor the check was changed. The slice passes.
+
+Flat timing's worst setup path is the one the top's sign-off names,
+``mc_data[468]`` into ``u_mc_skid.out_data[468]`` (-135.8 ps, against the
+mean of both levels' registers). By interface at SS in ``func``: ingress
+-83.8 ps, release -39.5 ps, egress +8.8 ps, register bus -22.1 ps, reset
+-6.4 ps, scan -74.1 ps. Flat hold passes at FF in both modes by +0.1 ps,
+where the top's sign-off with the slice's timing model reads -7.1 ps on the
+ingress skids' spare registers.
+
+7 Next
+------
+
+These were not run here, and each follows from a cause above.
+
+- Tree: bring both gated branches of each ingress skid to the registers'
+  mean. In the multicast skid, the head clock is 52 ps early against the
+  reference register and the spare clock 62 ps late at SS
+  (``top_signoff_2``). The release-port skid's branches were not measured.
+  The change gives back setup on the ingress ports, and it removes the port
+  skew and the skid's clock slew pin.
+- ECO: time the cells that the repair adds with their placed wire, or bound
+  the hold repair on port paths by a setup margin that covers an HB4's
+  routed delay (158 to 176 ps at SS here against the session's estimate).
+  Place hold cells by their loads, and not at the west edge.
+- Scan: stitch the west stage and the skids by distance, so that no x1
+  scan flop drives a hop of 100 um.
+- Four-state simulation of the top: Icarus cannot read line 63 of the
+  release arbiter.

@@ -159,3 +159,46 @@ area of the top's own cells and taps, without the slices. A run marked
      - 0
      - 0 after six iterations
      - 7,962 (final report)
+   * - ``top_signoff_2t`` (trial sign-off of ``top_route_4`` with the
+       slice's final views, not recorded)
+     - sign-off before the ECO stage
+     - -47.9 (215 endpoints)
+     - -1,898
+     - -12.5 (84 endpoints)
+     - not judged
+     - not reached (LVS stopped at the slice's cell, an artefact of the
+       trial)
+     - not read
+   * - ``top_eco_2a``, ``1103d89``
+     - ECO stage, no skew, stopped in the second routing pass
+     - -15.1 estimated after repair (-47.9 before)
+     - not recorded
+     - -3.2 estimated after repair (-12.5 before)
+     - not run
+     - not reached
+     - not recorded (503 cells added)
+   * - ``top_eco_2b``, ``129e129``
+     - ECO stage with skew on the credit counters, stopped after the
+       second routing pass
+     - +1.1 estimated after repair
+     - 0 estimated
+     - -3.2 estimated after repair
+     - not run
+     - 1,335 markers after 10 iterations of the second pass
+     - not recorded (510 cells added)
+   * - ``top_eco_2c``, ``29c4ef8``
+     - ECO stage, every net routed again, final report
+     - -101.2 (-110.0 at SS with one corner loaded, 172 endpoints)
+     - -1,275
+     - -9.07 (-7.1 at FF with one corner loaded, 11 endpoints)
+     - not run
+     - 0 after eight iterations
+     - 8,007 (final report)
+   * - ``top_signoff_2``, ``28e7028``
+     - sign-off of ``top_eco_2c`` (``make signoff-top``), SIGNOFF OPEN
+     - -110.0 (172 endpoints)
+     - -2,157
+     - -7.1 (11 endpoints)
+     - not judged
+     - 0 (DRC and LVS pass)
+     - 7,692 (sign-off's cell area)

@@ -12,10 +12,11 @@ metadata, and hosts the register ring node. The core clock is 1.1 GHz
 (909 ps) and the ring clock 100 MHz, on ASAP7 with the released SRAM shapes
 `fakeram7_64x256` and `fakeram7_256x32` (72 macros).
 
-<img src="runs/img/top_route_4_route.png" width="480" alt="rob_top routed: eight slices in two rows along the spine">
+<img src="runs/img/top_eco_2c.png" width="480" alt="rob_top routed after its ECO stage: eight slices in two rows along the spine">
 
-The picture is the routed top of run `top_route_4`: the slices in two rows,
-the top's own wiring in the spine and in the west and east strips.
+The picture is the routed top after its ECO stage, run `top_eco_2c`: the
+slices in two rows, the top's own wiring in the spine and in the west and
+east strips.
 
 ## Status
 
@@ -43,30 +44,34 @@ read again, the ECO fixes them with three Vt swaps (`slice_eco_4`). The
 stages from the tree to route still carry that early reference until the
 slice is next laid out again.
 
-The top's clock tree is built by script. Every port register stays within
-35 ps of the registers' mean, and the ring clock's slew falls from 169 ps to
-40 ps at TT (`top_tree_1`, against `top_signoff_1`). Hold repair after the
-tree needs 2,813 delay cells instead of the stock tree's 8,732 (`top_tree_1`,
-against `top_route_2`). The insertion stays near 700 ps at SS, which the
-floorplan sets (plan section 6.1). On the rebuilt slice's views the top
-reads -27.6 ps of setup, -620 ps of TNS and +3.5 ps of hold at global route,
-with no overflow (`top_route_4`). The ingress credit counter and the ingress
-skid registers lead, and the bar of -10 ps before detailed route is not
-met. Both lose their time to the derate on an insertion near 650 ps and to
-a short common clock path. The top then routed without a violation in six
-iterations. Its final report reads -55.6 ps of setup on 44 endpoints (TNS
--464.3 ps), led by the broadcast into slice 3's `in_valid`, hold -28.7 ps
-at FF on the ingress inputs and 193 slew pins. Hold and slew are left to
-the top's ECO stage, which needs the slice's final views and has not yet
-finished a run. The last sign-off of the top is `top_signoff_1`, whose
-figures the table keeps.
+The top is not signed off: `SIGNOFF OPEN rob_top` in run `top_signoff_2`
+on `28e7028`, recorded in `runs/signoff.csv`, with 26 checks passed and
+slack, clocks and electrical open. DRC, LVS, IR drop (1.71%), power
+(420 mW), the outline goal and the slice level pass. The top's clock tree is
+built by script (`top_tree_1`). The top routes without a violation
+(`top_route_4`), and its ECO stage on the slice's final views now runs to
+the end (`top_eco_2`). That stage delays the clock of the ingress credit
+counters, which caught slice 7's credit return 18.2 ps late at SS and now
+pass by 20.4 ps. It repairs slew and hold, and routes every net again in
+eight iterations. Against a trial sign-off before the stage, the slew pins
+fell from 193 to 22 and the hold misses from 84 (-12.5 ps) to 11
+(-7.1 ps). The hold cells it put on the multicast ingress ports cost
+setup, -47.9 ps on 215 endpoints before and -110.0 ps on 172 after. The
+cause is in the tree. The multicast skid's head clock reaches its output
+registers 52 ps before the reference register of the port budgets, and its
+spare clock reaches the spare registers 62 ps after the registers' mean,
+which is also the port skew left (against 45.5 ps). The hold misses left
+are in the release-port skid's spare registers. The project's four-state simulation
+cannot compile the release arbiter since `627851f` (Icarus Verilog), and
+flat timing fails setup at SS by 135.8 ps on the same ingress path
+(`top_eco_2`, section 6).
 
 `make signoff` ran once from an empty build (`make_signoff_1`) and stopped
 at the slice's ECO stage. The top's flow now starts on the slice's views
-before the ECO, beside the slice's ECO and sign-off. With that run's stage
-times (`make_signoff_1`, `top_route_4`) and the top's sign-off of
-`top_signoff_1`, a full run takes about five hours before the top's ECO
-stage, the views and the own checks are counted, against a goal of five. Every open item stands in `signoff/pending` with its
+before the ECO, beside the slice's ECO and sign-off. Summed from the stage
+times (`make_signoff_1`, `top_route_4`, `slice_eco_4`, `top_eco_2`), a full
+run takes about six and a half hours with the top's ECO stage (87 minutes)
+and sign-off (48 minutes), against a goal of five. Every open item stands in `signoff/pending` with its
 figure. The figures below come from the runs named in each row.
 
 | Target | Specification | Measured | Run |
@@ -79,11 +84,11 @@ figure. The figures below come from the runs named in each row.
 | Top clock tree, port registers from the mean / ring clock slew at TT | within 45.45 ps / at most 60 ps | within 35 ps / 40 ps, 4 core clock pins at 66 ps | `top_tree_1` |
 | Top global route / detailed route | no overflow / clean | 0 overflow tiles / 0 violations after six iterations (eight in `top_route_3` and `top_route_2`) | `top_route_4` |
 | Top routed, final report setup / hold | not negative | -55.6 ps on 44 endpoints (TNS -464.3 ps) / -28.7 ps at FF on 645 endpoints, on the rebuilt slice's views (-37.1 ps / -46.3 ps on the earlier ones) | `top_route_4` (`top_route_3`) |
-| Top sign-off setup / hold, functional | not negative at SS and FF | -216.7 ps at SS (476 endpoints) / -11.0 ps at FF (7 scan paths of the ring) | `top_signoff_1` |
-| Top sign-off setup, shift | not negative | -6.8 ps at SS on one crossing, with the corrected shift constraints (-7.18 ns before) | `top_signoff_1` (section 2, the `--only sdc,constrained,exceptions,slack` run) |
-| Top DRC / LVS | clean | pass / pass | `top_signoff_1` |
-| Top slew / port skew | at most 0.32 ns / 45.5 ps | 163 pins over, worst 0.566 ns / 71.8 ps at SS | `top_signoff_1` |
-| Flat timing, functional, setup at SS / hold at FF | not negative | -282.1 ps (inside slice 4, behind its grant) / -11.0 ps | `top_signoff_1` (flat timing, on `top_route_2`) |
+| Top sign-off setup / hold, functional | not negative at SS and FF | -110.0 ps at SS (172 endpoints, multicast ingress into its skid) / -7.1 ps at FF (11 endpoints, ingress skids); before the ECO stage -47.9 ps (215) / -12.5 ps (84) | `top_signoff_2` (`top_eco_2`, trial) |
+| Top sign-off setup, shift | not negative | passes at SS (-6.8 ps on one crossing in `top_signoff_1`) | `top_signoff_2` |
+| Top DRC / LVS | clean | pass / pass | `top_signoff_2` |
+| Top slew / port skew | at most 0.32 ns / 45.5 ps | 22 pins over, worst 0.482 ns / 62.0 ps at SS on 124 of 2,438 port registers (193 pins and 59.1 ps before the ECO stage; 163 pins and 71.8 ps on the stock tree) | `top_signoff_2` (`top_eco_2`, trial; `top_signoff_1`) |
+| Flat timing, functional, setup at SS / hold at FF | not negative | -135.8 ps (multicast ingress into its skid) / +0.1 ps; shift +21.2 ps / +0.1 ps | `top_eco_2` (own checks on `top_eco_2c` and `slice_eco_4`) |
 | Slice sign-off setup / hold | not negative at SS and FF | +9.3 ps at SS / +7.2 ps at FF, SIGNOFF PASS (-0.56 ps / +4.4 ps in `slice_signoff_2`) | `slice_signoff_3` |
 | Slice on the re-derived budgets, final report setup / hold | not negative | +9.04 ps / -5.21 ps at FF, the same from an empty build; after the ECO stage +9.28 ps / -0.18 ps (+5.50 ps in the ECO session), routed clean, 0 slew pins | `slice_route_3`, `slice_route_4`, `slice_eco_4` |
 | Slice DRC / LVS / router markers | clean | pass / pass / 0 | `slice_signoff_3` |
@@ -91,18 +96,19 @@ figure. The figures below come from the runs named in each row.
 | Cells at first synthesis, slice | about 23,000 (at most 69,000 by the size check) | 33,673 at `CTX_PER_SLICE` = 4 | `slice_cell_counts` |
 | Cells at first synthesis, top | about 15,000 (at most 45,000 by the size check) | 31,846 | `top_place_1` |
 | `CTX_PER_SLICE` | the value in {4, 8, 16} nearest 23,000 cells | 4 (33,673 / 40,845 / 53,918 cells at 4 / 8 / 16) | `slice_cell_counts` |
-| Lines in per 1,000 cycles, four or more slices | at least 1,000 | 1,000 | `top_signoff_1`, `slice_signoff_3` (bench `workload`) |
-| Lines out per 1,000 cycles | at least 1,000 | 1,000 | `top_signoff_1`, `slice_signoff_3` (bench `workload`) |
-| Lines per 1,000 cycles, one slice | at least 500 | 500 | `top_signoff_1`, `slice_signoff_3` (bench `one_slice`) |
-| Release pick to host port | at most 6 cycles | 6 edges on every slice (RTL assertions); idle release latency 12 cycles west, 13 east | `top_signoff_1`, `slice_signoff_3` (bench `latency`) |
+| Lines in per 1,000 cycles, four or more slices | at least 1,000 | 1,000 | `top_signoff_2`, `slice_signoff_3` (bench `workload`) |
+| Lines out per 1,000 cycles | at least 1,000 | 1,000 | `top_signoff_2`, `slice_signoff_3` (bench `workload`) |
+| Lines per 1,000 cycles, one slice | at least 500 | 500 | `top_signoff_2`, `slice_signoff_3` (bench `one_slice`) |
+| Release pick to host port | at most 6 cycles | 6 edges on every slice (RTL assertions); idle release latency 12 cycles west, 13 east | `top_signoff_2`, `slice_signoff_3` (bench `latency`) |
 | Test-and-set | one cycle | one cycle (pipeline model, bench `dup_window`) | `make model`, bench |
 | Coverage, lines / branches | 90% / 90% | top 99.65% / 99.62%, slice 100% / 100% | `mutants_2` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | top 27 / 19, slice 29 / 19 | `mutants_2` |
 | Release arbiter against its form before the eligibility register | equal at the outputs | k-induction proof passes, a copy with a shorter window fails | `make arbiter-equiv` in CI (design review, section 8) |
-| SLVT share | at most 35% of cells | slice 4.0%, top 8.6% (final netlists) | `top_signoff_1` (own checks) |
-| Static IR drop | 3% per rail (top 2%, slice 1%) | slice 0.68% at 49.0 mW; top 1.71% at 417 mW with the slices | `slice_signoff_3`, `top_signoff_1` |
-| Gate-level runs, slice / top | every run passes | 24 of 24 / 24 of 24 | `slice_signoff_3`, `top_signoff_1` |
-| Scan flush, slice / top | every chain | 4 of 4 chains / 36 of 36 chains | `top_signoff_1` (own checks) |
+| SLVT share | at most 35% of cells | slice 4.2%, top 11.4% (final netlists after the ECO stages) | `top_eco_2` (own checks) |
+| Static IR drop | 3% per rail (top 2%, slice 1%) | slice 0.68% at 49.0 mW; top 1.71% at 420 mW with the slices | `slice_signoff_3`, `top_signoff_2` |
+| Gate-level runs, slice / top | every run passes | 24 of 24 / 24 of 24 | `slice_signoff_3`, `top_signoff_2` |
+| Scan flush, slice / top | every chain | 4 of 4 chains / 36 of 36 chains | `top_eco_2` (own checks) |
+| Four-state simulation, slice / top | no unknown value after reset | slice passes (1,000 cycles, none unknown) / top cannot run: Icarus Verilog stops at line 63 of the release arbiter, listed as open | `top_eco_2` (own checks) |
 | Slice outline at 56% utilization | from the routed layout | 178.8 x 190.8 um (built 177.2 x 189.0 um); top 825.3 x 441.5 um | `rtl_freeze` |
 | Withdrawn SRAM shapes | none in any netlist or DEF | none in the synthesized and final netlists and final DEFs of both levels | `top_signoff_1` (own checks) |
 
