@@ -910,15 +910,16 @@ open item of the top's sign-off records with its figure.
    * - top setup and hold
      - functional setup −110.0 ps at SS on 172 of 26,001 endpoints (the
        multicast ingress ports into their skid's output registers), hold
-       −7.1 ps at FF on 11 endpoints (the release-port skid's spare
-       registers); shift setup passes
+       −7.1 ps at FF on 11 endpoints (port registers of both ingress
+       skids); shift setup passes
      - ``top_signoff_2``
    * - top slew
      - 22 pins over 0.32 ns at SS, worst 0.482 ns
      - ``top_signoff_2``
    * - top clocks
      - port registers 62.0 ps from the mean at SS against 45.5 ps, on 124
-       of 2,438 port registers (the multicast skid's spare registers), and
+       of 2,438 port registers (worst in the multicast skid's spare
+       registers), and
        one ``core_clk`` pin of that skid at 79.6 ps of slew at TT against
        60 ps; the ring clock's slew passes
      - ``top_signoff_2``

@@ -190,7 +190,7 @@ core after it.
      - -0.18 (+5.50 in the ECO session)
      - 0
      - 0
-     - not read (5 cells added, 3 Vt swaps)
+     - 5,868, 57.1% (5 cells added, 3 Vt swaps)
    * - ``slice_signoff_3``, ``3fb84f6``
      - sign-off (``make signoff-slice``), SIGNOFF PASS
      - +9.3

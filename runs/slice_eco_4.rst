@@ -1,6 +1,5 @@
 .. ===========================================================================
-.. slice_eco_4.rst  slice ECO on constraints read on the routed slice, and
-..                  its sign-off (slice_signoff_3)
+.. slice_eco_4.rst  slice ECO on routed constraints, and sign-off
 .. ===========================================================================
 
 Slice ECO on the routed slice's constraints, and sign-off
@@ -47,8 +46,8 @@ added reads the path 25.6 ps earlier and passing.
     (write_sdc afterwards: both the -min and the -max line name mem_data[490])
 
 So the flow's stages from the tree to the final report timed input setup
-about 26 ps early. The slack that sign-off missed was there from the tree
-on, and the ECO stage had no chance to see it.
+about 26 ps early. The setup miss was present from the tree on, and the ECO
+stage could not see it.
 
 2 Fix
 -----
@@ -67,7 +66,8 @@ slice from the tree, so it is left for the next rebuild of the slice.
 -----
 
 ``make slice-eco slice-views`` on ``de72db4`` took 13.4 minutes: 45 s of
-repair, 8 minutes of detailed route in one pass (14 threads), then fill,
+repair, 7 minutes of detailed route in one pass (``ECO_CORES``, 14
+threads), then fill,
 final report, GDS and the views. The ECO's session, with both corners
 loaded, read the routed slice as follows.
 
@@ -84,7 +84,11 @@ loaded, read the routed slice as follows.
     ECO after repair    worst slack max 9.04     min 5.50    tns max 0.00
     detailed route      175, 3, 1, 0 violations by iteration
 
-The three Vt swaps are on the ``in_valid`` path into the clock gates. The
+The ECO's session picks another register for the port budgets than the
+one-corner probe, since it loads both corners and takes the register
+nearest the mean at each. Both picks lie near the mean, and the session
+reads -10.85 ps where the probe read -11.3 ps. The three Vt swaps are on
+the ``in_valid`` path into the clock gates. The
 slice's abstract is byte for byte the one before the ECO (``cmp``). The
 final report reads setup +9.28 ps, hold -0.18 ps at FF (its single SPEF
 read, as in ``slice_eco_3``), and no pin over the slew limit.
@@ -100,9 +104,9 @@ The picture is the final report's image of the ECO stage, scaled down.
 
 ``make signoff-slice`` on ``3fb84f6`` (``signoff run signoff/rob_slice.toml
 --record -j 4``) ran beside the top's ECO stage and took 25 minutes. Its
-first start on ``de72db4`` was stopped 13 minutes in. By then its slack check
-had passed everything and failed only because the ``rob_slice:slack`` row
-in signoff/pending had nothing left under it. The row was removed
+first start on ``de72db4`` was stopped 13 minutes in. Its slack check had
+passed every item but failed, because the ``rob_slice:slack`` row in
+signoff/pending had no open item left. The row was removed
 (``3fb84f6``) and the run started again.
 
 .. code-block:: text
@@ -152,7 +156,7 @@ register read and bit 27 of a counter. Both are answered in the record of
 5 Not run
 ---------
 
-Flat timing across the top and the slice did not run on this slice. The
-slice was not laid out again from the tree with the corrected
+Flat timing ran later with the top's ECO results (``top_eco_2``, section 6).
+The slice was not laid out again from the tree with a corrected
 ``cts_post.tcl``. The top's ECO stage reads these views (top run
 ``top_eco_2``).

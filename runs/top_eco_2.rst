@@ -16,13 +16,19 @@ the stage starts from.
 ----------------
 
 Run ``top_signoff_2t`` is a trial sign-off of the routed top of
-``top_route_4`` before its ECO stage, with the slice's final views:
-``signoff run signoff/rob_top.toml -D top_dir=build/exp/top_r4 -j 6 --out
-build/exp/so_top_r4``, not recorded. The folder links the base flow's
-final results under the names that sign-off's ``[files]`` reads. The
-top's GDS there holds the slice's GDS from before its ECO, while the
-configuration names the final one, so LVS stops at the cell comparison.
-That failure is an artefact of the trial and says nothing about the layout.
+``top_route_4`` before its ECO stage, with the slice's final views. It was
+not recorded.
+
+.. code-block:: text
+
+    signoff run signoff/rob_top.toml -D top_dir=build/exp/top_r4 -j 6 --out build/exp/so_top_r4
+
+The folder links the base flow's final results under the names that
+sign-off's ``[files]`` reads. The top's GDS there holds the slice's GDS from
+before its ECO, while the configuration names the final one, so LVS stops
+at the cell comparison. That failure comes from the trial setup, not from
+the layout. The trial was stopped after 59 minutes, before its DRC ended,
+to give the top's own sign-off the machine.
 
 .. code-block:: text
 
@@ -46,9 +52,9 @@ into the host output register at -28.7 ps (-216.7 ps in
 ``top_signoff_1``) and the release grant of slice 0 from the reset stage at
 -30.5 ps. The port skew has
 fallen from 71.8 ps on 342 registers (``top_signoff_1``, stock tree) to
-59.1 ps on 111 registers. They are all in the multicast skid's spare
-registers, behind the skid's spare clock gate, whose branch the tree hangs
-late (``top_route_4``, section 1). The ring clock's slew passes, and one
+59.1 ps on 111 registers. The worst is the multicast skid's spare register
+``u_mc_skid.spare_data_q[538]``, behind the skid's spare clock gate, whose
+branch the tree hangs late (``top_route_4``, section 1). The ring clock's slew passes, and one
 ``core_clk`` pin of the same skid is over the clock slew limit at TT.
 
 Probes in OpenROAD with one corner loaded read the same setup, hold and
@@ -82,10 +88,12 @@ onward at +37.8 ps. A BUFx4 LVT gave +8.5 ps.
 3 Runs
 ------
 
-``top_eco_2a`` (``1103d89``) ran the stage without the skew. Repair took
-the ECO session from -47.9 ps of setup and -12.5 ps of hold to -15.1 ps
-and -3.2 ps. It added 503 cells for 999 nets, and the credit counters led.
-The run was stopped in its second routing pass to add the skew.
+``top_eco_2a`` (``1103d89``) ran the stage without the skew. Its log was
+read while it ran and then overwritten by the next run, so only these
+figures are kept. Repair took the ECO session from -47.9 ps of setup and
+-12.5 ps of hold to -15.1 ps and -3.2 ps, and added 503 cells for 999
+nets. The credit counters were the worst paths. The run was stopped in
+its second routing pass to add the skew.
 
 ``top_eco_2b`` (``129e129``) ran with the skew.
 
@@ -101,9 +109,33 @@ The run was stopped in its second routing pass to add the skew.
     detailed route 2: 12321, 1877, 1531, 1345, 1337, 1336, 1335 ... 1335 violations
     ECO time detailed route 2      3055 s
 
-The new cells are 141 BUFx2 wire buffers, 139 HB4 hold cells and 39 HB4
-hold cells on input port nets within 50 um of the west edge, and 38 more
-elsewhere. The wire buffers repair slew on scan hops: an x1 scan flop of
+A probe ran the same repair and wrote the placed database
+(``build/exp/eco_probe_top``). The table gives the new cells by kind.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Cells
+     - Count
+     - Within 50 um of the west edge
+   * - hold cells (HB4)
+     - 187
+     - 178, 39 of them on input port nets
+   * - wire buffers
+     - 282
+     - 120
+   * - slew buffers
+     - 33
+     - 19
+   * - split buffers
+     - 3
+     - 0
+   * - skew buffers
+     - 5
+     - 5
+
+Many of the wire buffers repair slew on scan hops: an x1 scan flop of
 the west stage or the ingress skid drives the scan input of a flop about
 100 um away (HPWL 88 to 114 um). The 1,335 markers left after ten
 iterations were 1,024 shorts and 203 end-of-line keep-outs, and 1,001 of
@@ -120,17 +152,17 @@ net had cleared 25,631 markers in six iterations (``top_route_4``). The
 route runs at the flow's 14 threads. The marker window is left out above
 200 markers, and a failed stage writes its database.
 
-``top_eco_2c`` (``29c4ef8``) ran the stage so. Its repair is the one of
-``top_eco_2b``, the first routing pass routed all 52,230 nets, and the
-router reached no violation in its eighth iteration, 74 minutes into the
-pass. A trial sign-off ran beside it for most of that time. The stage took
+``top_eco_2c`` (``29c4ef8``) ran the stage with this change. Its repair
+matches ``top_eco_2b``. The first routing pass routed all 52,230 nets, and
+the router reached no violation in its ninth iteration (iteration 8), 74
+minutes into the pass. A trial sign-off ran beside it for most of that time. The stage took
 87 minutes with its final report and GDS.
 
 .. code-block:: text
 
     ECO: 52230 nets are routed again (every net)
-    iteration        0       1      2     3    4    5    6    7
-    top_eco_2c   26527    3817   2634   132   11    2    1    0
+    iteration        0       1      2     3    4    5    6    7    8
+    top_eco_2c   26527    3817   2634   132   11    2    1    1    0
     ECO time detailed route 1      4568 s
 
 .. image:: img/top_eco_2c.png
@@ -156,9 +188,9 @@ The credit counters now pass, with their hold at FF kept.
     u_stage_west.out_data[390]/D          SS setup    +30.6 ps   (onward from the counters)
     u_ingress_arbiter.credit_q[17]/SI     FF hold      +4.0 ps   (+15.7 before)
 
-The repair did the rest of the harm. The worst paths are multicast ingress
-ports into the skid's output registers, and hold repair put two new HB4
-cells on each.
+The repair caused the remaining setup loss. The worst paths are multicast
+ingress ports into the skid's output registers, and on the worst path hold
+repair put two new HB4 cells.
 
 .. code-block:: text
 
@@ -172,12 +204,14 @@ cells on each.
     slack                                                   -110.0
 
 Two causes meet on these paths. First, the ECO's session times the nets it
-adds as wire load, and read +1.1 ps of setup after its repair. Routed, each
-HB4 took 158 to 176 ps at SS. Second, the skid's head clock reaches its
+adds as wire load, and read +1.1 ps of setup after its repair. Routed, the
+two HB4 cells of the worst path took 158 and 176 ps at SS. Second, the
+skid's head clock reaches its
 output registers 52 ps before the reference register of the port budgets.
 Its spare clock reaches the spare registers late, as the port skew of the
 trial shows. So the multicast skid's input window sits early for setup on
-its output registers and late for hold on its spare registers. The fix belongs in the tree, which should bring both
+its output registers and late for hold on its spare registers. The fix
+likely belongs in the tree, which should bring both
 gated branches of each skid to the mean, and not in more delay cells.
 
 5 Sign-off (top_signoff_2)
@@ -185,7 +219,8 @@ gated branches of each skid to the mean, and not in more delay cells.
 
 ``make signoff-top`` on ``28e7028`` judged the results of ``top_eco_2c``
 (``signoff run signoff/rob_top.toml --record -j 14``, 48 minutes, with the
-own checks beside it). It is recorded in ``runs/signoff.csv``.
+own checks beside it). It is recorded in ``runs/signoff.csv``. The lines
+below are summarized from its log and report.
 
 .. code-block:: text
 
@@ -205,10 +240,44 @@ own checks beside it). It is recorded in ``runs/signoff.csv``.
           gatesim, equiv, crossings, sdc, constrained, exceptions, corners, ...
     SIGNOFF OPEN rob_top (not signed off): 26 passed; open: slack, clocks, electrical
 
+The table sets the trial before the stage beside this run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - ``top_signoff_2t``, before the stage
+     - ``top_signoff_2``, after ``top_eco_2c``
+   * - setup WNS at SS, functional
+     - -47.9 ps on 215 endpoints
+     - -110.0 ps on 172 endpoints
+   * - setup TNS at SS
+     - -1,898 ps
+     - -2,157 ps
+   * - hold WNS at FF
+     - -12.5 ps on 84 endpoints
+     - -7.1 ps on 11 endpoints
+   * - pins over the slew limit at SS
+     - 193, worst 0.577 ns
+     - 22, worst 0.482 ns
+   * - port skew at SS
+     - 59.1 ps on 111 registers
+     - 62.0 ps on 124 registers
+   * - ingress credit counters, setup at SS (probes)
+     - -18.2 ps
+     - +20.4 ps
+   * - DRC / LVS
+     - not reached (trial stopped) / stopped at the slice's cell (trial)
+     - pass / pass
+   * - verdict
+     - trial, not recorded
+     - SIGNOFF OPEN
+
 Against the trial before the stage, the ECO cut the slew pins from 193 to
 22 and the hold misses from 84 to 11 (-12.5 ps to -7.1 ps). Its hold
 cells on the ingress ports cost setup: -47.9 ps on 215 endpoints became
--110.0 ps on 172. The port skew stands as before, since the stage does not
+-110.0 ps on 172. The port skew is about as before (59.1 to 62.0 ps), since the stage does not
 touch that branch. The 22 pins left at SS are the inputs of wire buffers
 (the flow's ``wire24405``, the stage's ``wire37240`` and ``wire37242``),
 of gates (``_27775_``, and ``_35061_`` to ``_35127_``), of four buffers, two scan
@@ -251,8 +320,8 @@ Flat timing's worst setup path is the one the top's sign-off names,
 mean of both levels' registers). By interface at SS in ``func``: ingress
 -83.8 ps, release -39.5 ps, egress +8.8 ps, register bus -22.1 ps, reset
 -6.4 ps, scan -74.1 ps. Flat hold passes at FF in both modes by +0.1 ps,
-where the top's sign-off with the slice's timing model reads -7.1 ps on the
-ingress skids' spare registers.
+where the top's sign-off with the slice's timing model reads -7.1 ps on
+port registers of both ingress skids.
 
 7 Next
 ------
@@ -262,7 +331,7 @@ These were not run here, and each follows from a cause above.
 - Tree: bring both gated branches of each ingress skid to the registers'
   mean. In the multicast skid, the head clock is 52 ps early against the
   reference register and the spare clock 62 ps late at SS
-  (``top_signoff_2``). The release-port skid's branches were not measured.
+  (``top_signoff_2``). The repair-port skid's branches were not measured.
   The change gives back setup on the ingress ports, and it removes the port
   skew and the skid's clock slew pin.
 - ECO: time the cells that the repair adds with their placed wire, or bound

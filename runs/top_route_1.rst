@@ -13,7 +13,7 @@ the views of the routed slice of ``slice_route_1`` (the same LEF as
 Detailed route ran its first iteration in 26 minutes at fourteen threads
 (21 GB) and left 48,178 violations. The cap of one iteration
 (``DETAILED_ROUTE_END_ITERATION = 1``) still let a second iteration start,
-and the run was stopped in it at the end of the session, so no routed
+and the run was stopped during that iteration, so no routed
 database or GDS of the top was written.
 
 .. image:: img/top_route_1_place.png

@@ -166,8 +166,7 @@ area of the top's own cells and taps, without the slices. A run marked
      - -1,898
      - -12.5 (84 endpoints)
      - not judged
-     - not reached (LVS stopped at the slice's cell, an artefact of the
-       trial)
+     - not reached (the trial was stopped before DRC ended)
      - not read
    * - ``top_eco_2a``, ``1103d89``
      - ECO stage, no skew, stopped in the second routing pass
@@ -192,7 +191,7 @@ area of the top's own cells and taps, without the slices. A run marked
      - -1,275
      - -9.07 (-7.1 at FF with one corner loaded, 11 endpoints)
      - not run
-     - 0 after eight iterations
+     - 0 after nine iterations
      - 8,007 (final report)
    * - ``top_signoff_2``, ``28e7028``
      - sign-off of ``top_eco_2c`` (``make signoff-top``), SIGNOFF OPEN

@@ -14,9 +14,9 @@ metadata, and hosts the register ring node. The core clock is 1.1 GHz
 
 <img src="runs/img/top_eco_2c.png" width="480" alt="rob_top routed after its ECO stage: eight slices in two rows along the spine">
 
-The picture is the routed top after its ECO stage, run `top_eco_2c`: the
-slices in two rows, the top's own wiring in the spine and in the west and
-east strips.
+The picture shows the routed top after its ECO stage (run `top_eco_2c`),
+with the slices in two rows and the top's wiring in the spine and in the
+west and east strips.
 
 ## Status
 
@@ -51,17 +51,17 @@ slack, clocks and electrical open. DRC, LVS, IR drop (1.71%), power
 built by script (`top_tree_1`). The top routes without a violation
 (`top_route_4`), and its ECO stage on the slice's final views now runs to
 the end (`top_eco_2`). That stage delays the clock of the ingress credit
-counters, which caught slice 7's credit return 18.2 ps late at SS and now
-pass by 20.4 ps. It repairs slew and hold, and routes every net again in
-eight iterations. Against a trial sign-off before the stage, the slew pins
+counters. Slice 7's credit return missed setup there by 18.2 ps at SS
+before the stage and passes by 20.4 ps after it. It repairs slew and hold, and routes every net again in
+nine iterations. Against a trial sign-off before the stage, the slew pins
 fell from 193 to 22 and the hold misses from 84 (-12.5 ps) to 11
 (-7.1 ps). The hold cells it put on the multicast ingress ports cost
 setup, -47.9 ps on 215 endpoints before and -110.0 ps on 172 after. The
-cause is in the tree. The multicast skid's head clock reaches its output
-registers 52 ps before the reference register of the port budgets, and its
-spare clock reaches the spare registers 62 ps after the registers' mean,
-which is also the port skew left (against 45.5 ps). The hold misses left
-are in the release-port skid's spare registers. The project's four-state simulation
+likely cause is in the tree. The multicast skid's head clock reaches its
+output registers 52 ps before the reference register of the port budgets,
+and its spare clock reaches the worst spare register 62 ps after the
+registers' mean, which is the port skew left (against 45.5 ps). The hold
+misses left are on the port registers of both ingress skids. The project's four-state simulation
 cannot compile the release arbiter since `627851f` (Icarus Verilog), and
 flat timing fails setup at SS by 135.8 ps on the same ingress path
 (`top_eco_2`, section 6).
