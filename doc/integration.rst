@@ -21,9 +21,12 @@ Ports, formats and registers are given in the Stayton-ROB interface
 specification.
 
 The block is not signed off yet. Every figure below names the run that made
-it, and section 9 lists what is still open. The top's clock tree is being
-redesigned, so every clock and timing figure of the top is that of the
-routed top of run ``top_route_2`` and its sign-off run ``top_signoff_1``.
+it, and section 9 lists what is still open. The slice signs off in run
+``slice_signoff_3`` and the top is open in ``top_signoff_2``, whose figures
+section 9 gives. Sections 2 to 8 still give the figures of the earlier
+layouts (``slice_signoff_2``, ``top_route_2``, ``top_signoff_1``,
+``top_tree_1``) where they name them. They are to be taken again from the
+release run.
 
 The hand-off holds the views in the table.
 
@@ -35,24 +38,20 @@ The hand-off holds the views in the table.
      - Top (``rob_top``)
      - Slice (``rob_slice``)
    * - GDS
-     - routed top of ``top_route_2``, slices merged
-     - routed slice of ``slice_route_2``
+     - routed top after its ECO stage (``top_eco_2c``), slices merged
+     - routed slice after its ECO stage (``slice_eco_4``)
    * - abstract (LEF)
-     - not delivered
-     - ``slice_route_2``, the abstract the top was laid out with
+     - not yet written (``make views`` has not run on ``top_eco_2c``)
+     - ``slice_eco_4``, equal to the abstract the top was laid out with
    * - timing model (Liberty at SS, TT and FF)
-     - not delivered
-     - ``slice_route_2``, written by the sign-off build of
-       ``slice_signoff_2``
+     - not yet written
+     - ``slice_eco_4``, one corner a session
    * - register map
      - the Stayton-ROB interface specification, section 6
      -
    * - run records
-     - ``top_route_2``, ``top_signoff_1``
-     - ``slice_signoff_2`` (with ``slice_route_2``), ``slice_eco_1``
-
-The ECO of run ``slice_eco_1`` closes the slice's setup and slew misses, but
-its database has not been taken into the delivered slice views (section 9).
+     - ``top_route_4``, ``top_eco_2``, ``top_signoff_2``
+     - ``slice_route_4``, ``slice_eco_4``, ``slice_signoff_3``
 
 2 Outline and pins
 ==================
