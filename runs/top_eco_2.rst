@@ -206,13 +206,47 @@ repair put two new HB4 cells.
 Two causes meet on these paths. First, the ECO's session times the nets it
 adds as wire load, and read +1.1 ps of setup after its repair. Routed, the
 two HB4 cells of the worst path took 158 and 176 ps at SS. Second, the
-skid's head clock reaches its
-output registers 52 ps before the reference register of the port budgets.
-Its spare clock reaches the spare registers late, as the port skew of the
-trial shows. So the multicast skid's input window sits early for setup on
-its output registers and late for hold on its spare registers. The fix
-likely belongs in the tree, which should bring both
-gated branches of each skid to the mean, and not in more delay cells.
+path as timed clocks the skid's output register 52 ps before the reference
+register of the port budgets. That comes from the derate rather than from
+the tree's balance. The capture takes the early arrival, derated by 5%
+along a clock path of about 600 ps that it shares with the reference
+register only at the root, while the input delay counts from the
+reference's late arrival. In late arrivals, the registers of both skids
+sit 30 to 37 ps after the mean of all registers (a probe on the same
+database at SS). The results are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Registers
+     - Count
+     - Late arrival at SS, mean (min to max)
+   * - all registers of the top
+     - 10,506
+     - 612.5 ps
+   * - ``u_host_port``
+     - 5,497
+     - 604.5 ps (564.6 to 657.6)
+   * - ``u_mc_skid.out_data``
+     - 576
+     - 644.3 ps (628.3 to 665.4)
+   * - ``u_mc_skid.spare_data_q``
+     - 576
+     - 649.4 ps (627.3 to 677.8)
+   * - ``u_rp_skid.out_data``
+     - 321
+     - 643.8 ps (628.7 to 651.7)
+   * - ``u_rp_skid.spare_data_q``
+     - 321
+     - 642.2 ps (631.9 to 658.2)
+
+The latest spare registers of the multicast skid set the port skew. The
+ingress ports lose about 50 ps of setup to the derate on the long unshared
+clock paths, as the credit paths did before (``top_route_4``), and the
+ECO's hold cells came on top of it. A shorter insertion, or a longer
+common path between the skids and the reference register, would give that
+time back better than more delay cells.
 
 5 Sign-off (top_signoff_2)
 --------------------------
@@ -328,12 +362,12 @@ port registers of both ingress skids.
 
 These were not run here, and each follows from a cause above.
 
-- Tree: bring both gated branches of each ingress skid to the registers'
-  mean. In the multicast skid, the head clock is 52 ps early against the
-  reference register and the spare clock 62 ps late at SS
-  (``top_signoff_2``). The repair-port skid's branches were not measured.
-  The change gives back setup on the ingress ports, and it removes the port
-  skew and the skid's clock slew pin.
+- Tree: shorten the insertion (about 600 to 650 ps at SS, against the
+  plan's 550 ps) and lengthen the clock path that the ingress skids share
+  with the registers near the mean, since the derate on the unshared part
+  costs the ingress ports most of their setup. Bring the multicast skid's
+  latest spare registers (up to 65 ps after the mean) within the port skew
+  window, and mend its one clock pin over the slew limit.
 - ECO: time the cells that the repair adds with their placed wire, or bound
   the hold repair on port paths by a setup margin that covers an HB4's
   routed delay (158 to 176 ps at SS here against the session's estimate).

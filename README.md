@@ -57,11 +57,12 @@ nine iterations. Against a trial sign-off before the stage, the slew pins
 fell from 193 to 22 and the hold misses from 84 (-12.5 ps) to 11
 (-7.1 ps). The hold cells it put on the multicast ingress ports cost
 setup, -47.9 ps on 215 endpoints before and -110.0 ps on 172 after. The
-likely cause is in the tree. The multicast skid's head clock reaches its
-output registers 52 ps before the reference register of the port budgets,
-and its spare clock reaches the worst spare register 62 ps after the
-registers' mean, which is the port skew left (against 45.5 ps). The hold
-misses left are on the port registers of both ingress skids. The project's four-state simulation
+ingress ports also lose about 50 ps to the 5% derate on clock paths of
+about 600 ps that the skids share with the port budgets' reference
+register only at the root. The multicast skid's latest spare registers sit up to 65 ps after
+the registers' mean, which sets the port skew left (62.0 ps against
+45.5 ps). The hold misses left are on the port registers of both ingress
+skids. The project's four-state simulation
 cannot compile the release arbiter since `627851f` (Icarus Verilog), and
 flat timing fails setup at SS by 135.8 ps on the same ingress path
 (`top_eco_2`, section 6).
