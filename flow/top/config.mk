@@ -143,6 +143,12 @@ export ECO_SLEW_MARGIN         = 10
 export ECO_CAP_MARGIN          = 10
 export ECO_SETUP_MARGIN        = 5
 export ECO_HOLD_MARGIN         = 5
+
+# Setup slack that hold repair leaves on a path it delays. A hold cell is
+# moved beside its load, and the wire it leaves behind is timed without
+# parasitics in the ECO's session: 20 ps covers about 100 um of that wire on
+# a weak driver at SS (eco.tcl).
+export ECO_HOLD_SETUP_MARGIN   = 20
 export ECO_CELL_PADDING        = 2
 
 # Registers whose clock the ECO delays by one buffer (useful skew, eco.tcl)

@@ -158,9 +158,77 @@ if {[llength $hold_cells] == 0} {
   utl::error FLW 940 "no HB delay cells loaded for hold repair"
 }
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) \
+  -skip_gate_cloning -verbose
 set_dont_use $hold_cells
 eco_time "repair hold"
+
+# ============================================================================
+# Hold cells beside their loads
+# ============================================================================
+
+# Hold repair puts its cells at the driver. The nets that it makes have no
+# parasitics in this session and are timed without wire (EST-0027), so a
+# weak HB cell that drives the old net's length is timed far too fast. In
+# top_eco_2c two HB4 cells on an ingress port net, placed at the west edge,
+# took 158 and 176 ps at SS once routed, and the path read -110 ps against
+# +1.1 ps here. A hold cell with a single load is therefore moved beside that
+# load (beside where its load goes, for a chain), so that it drives a short
+# wire as timed, and the old net's length stays with its old driver.
+proc eco_hold_target {block name cells_before targets} {
+  upvar $targets target
+  if {[info exists target($name)]} {
+    return $target($name)
+  }
+  set target($name) {}
+  set inst [$block findInst $name]
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]]} { return {} }
+    foreach load [$net getITerms] {
+      if {![$load isOutputSignal]} { lappend loads $load }
+    }
+  }
+  if {[llength $loads] != 1} { return {} }
+  set load_inst [[lindex $loads 0] getInst]
+  set load_name [$load_inst getName]
+  if {![dict exists $cells_before $load_name] && [string match hold* $load_name]} {
+    set place [eco_hold_target $block $load_name $cells_before target]
+    if {$place ne {}} {
+      set target($name) $place
+      return $place
+    }
+  }
+  set box [$load_inst getBBox]
+  set target($name) [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]]
+  return $target($name)
+}
+
+set hold_added {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] && [string match hold* $name]} {
+    lappend hold_added $name
+  }
+}
+array set hold_targets {}
+set hold_moved 0
+set hold_distance 0.0
+set dbu [$block getDbUnitsPerMicron]
+foreach name $hold_added {
+  set place [eco_hold_target $block $name $cells_before hold_targets]
+  if {$place eq {}} continue
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  lassign $place to_x to_y
+  set hold_distance [expr {$hold_distance + (abs($to_x - $x) + abs($to_y - $y)) / double($dbu)}]
+  $inst setLocation $to_x $to_y
+  incr hold_moved
+}
+utl::report [format "ECO hold cells: %d added, %d moved beside their single load, %.0f um in all" \
+  [llength $hold_added] $hold_moved $hold_distance]
 
 # ============================================================================
 # Legalization
