@@ -175,6 +175,43 @@ foreach {interface inputs outputs} {
 }
 
 # ============================================================================
+# Branches
+# ============================================================================
+
+# Late arrival of the top's registers by the clock gate or the leaf tap of
+# clock_tree.tcl above them, which shows a branch hung early or late
+proc branch_of {iterm} {
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "unclocked" }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq ""} { return "clock port" }
+        set name [$driver getName]
+        if {[string match ICG* [[$driver getMaster] getName]]} { return "gate $name" }
+        if {[string match clk_leaf_* $name] || [string match clk_feed_* $name]} { return "tap $name" }
+        set iterm [$driver findITerm A]
+        if {$iterm eq "NULL"} { return "cell $name" }
+    }
+    return "deeper than 40 cells"
+}
+
+set branches [dict create]
+foreach pin $core_regs {
+    set late [clock_latency $pin max]
+    if {$late eq ""} continue
+    dict lappend branches [branch_of [sta::sta_to_db_pin $pin]] $late
+}
+foreach branch [lsort [dict keys $branches]] {
+    set times [dict get $branches $branch]
+    puts [format "clock %s branch %-46s %5d registers  late mean %6.1f  min %6.1f  max %6.1f ps" $corner $branch \
+        [llength $times] [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}] \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+# ============================================================================
 # Clock pin slew and slack
 # ============================================================================
 
