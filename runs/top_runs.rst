@@ -201,3 +201,56 @@ area of the top's own cells and taps, without the slices. A run marked
      - not judged
      - 0 (DRC and LVS pass)
      - 7,692 (sign-off's cell area)
+   * - ``top_tree_2a`` to ``top_tree_2c`` (``top_route_4``'s placement)
+     - clock tree with its repair: gates a level higher, strips' gates on the
+       column node, strips' gates as ICGx4
+     - -85.1, -60.9, -46.1 after repair
+     - -5,333, -8,552, -1,582 after repair
+     - -8.4, -14.1, +9.1 after repair
+     - not run
+     - not run
+     - not recorded
+   * - ``top_eco_3``, ``650353a`` (copy of ``top_route_4``)
+     - ECO stage with hold cells beside their loads, every net routed again,
+       final report
+     - -16.1 (-18.3 at SS in sign-off, 45 endpoints)
+     - -271.5
+     - -5.46 (-9.6 at FF in sign-off, 39 endpoints)
+     - not run
+     - 0 after five iterations
+     - 8,004 (final report)
+   * - ``top_signoff_3``, ``eef6772``
+     - sign-off of ``top_eco_3`` (the command of ``make signoff-top`` at
+       four jobs), SIGNOFF OPEN
+     - -18.3 (45 endpoints)
+     - -348
+     - -9.6 (39 endpoints)
+     - not judged
+     - 0 (DRC and LVS pass)
+     - 7,689 (sign-off's cell area)
+   * - ``top_route_5``, trial commit (strips' gates as ICGx4, scan in bands)
+     - synthesis to GDS
+     - -48.7 after the tree, -27.3 at global route, -35.3 at the final
+       report
+     - -2,198 after the tree, -565 at global route, -387.2 at the final
+       report
+     - +6.4 after the tree, -1.4 at global route, -63.1 at the final report
+     - 0
+     - 0 after seven iterations
+     - 7,969 (final report)
+   * - ``top_eco_4`` (``top_route_5``)
+     - ECO stage, every net routed again, final report
+     - -31.2 (-31.4 at SS in sign-off, 57 endpoints)
+     - -386.6
+     - -31.7 at FF in sign-off (270 endpoints)
+     - not run
+     - 0 after eight iterations
+     - not recorded
+   * - ``top_signoff_4`` (trial in the run's own checkout, trial commit)
+     - sign-off of ``top_eco_4``, SIGNOFF OPEN
+     - -31.4 (57 endpoints)
+     - -397
+     - -31.7 (270 endpoints)
+     - not judged
+     - 0 (DRC and LVS pass)
+     - 7,730 (sign-off's cell area)

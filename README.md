@@ -12,9 +12,9 @@ metadata, and hosts the register ring node. The core clock is 1.1 GHz
 (909 ps) and the ring clock 100 MHz, on ASAP7 with the released SRAM shapes
 `fakeram7_64x256` and `fakeram7_256x32` (72 macros).
 
-<img src="runs/img/top_eco_2c.png" width="480" alt="rob_top routed after its ECO stage: eight slices in two rows along the spine">
+<img src="runs/img/top_eco_3.png" width="480" alt="rob_top routed after its ECO stage: eight slices in two rows along the spine">
 
-The picture shows the routed top after its ECO stage (run `top_eco_2c`),
+The picture shows the routed top after its ECO stage (run `top_eco_3`),
 with the slices in two rows and the top's wiring in the spine and in the
 west and east strips.
 
@@ -44,35 +44,41 @@ read again, the ECO fixes them with three Vt swaps (`slice_eco_4`). The
 stages from the tree to route still carry that early reference until the
 slice is next laid out again.
 
-The top is not signed off: `SIGNOFF OPEN rob_top` in run `top_signoff_2`
-on `28e7028`, recorded in `runs/signoff.csv`, with 26 checks passed and
-slack, clocks and electrical open. DRC, LVS, IR drop (1.71%), power
-(420 mW), the outline goal and the slice level pass. The top's clock tree is
-built by script (`top_tree_1`). The top routes without a violation
-(`top_route_4`), and its ECO stage on the slice's final views now runs to
-the end (`top_eco_2`). That stage delays the clock of the ingress credit
-counters. Slice 7's credit return missed setup there by 18.2 ps at SS
-before the stage and passes by 20.4 ps after it. It repairs slew and hold, and routes every net again in
-nine iterations. Against a trial sign-off before the stage, the slew pins
-fell from 193 to 22 and the hold misses from 84 (-12.5 ps) to 11
-(-7.1 ps). The hold cells it put on the multicast ingress ports cost
-setup, -47.9 ps on 215 endpoints before and -110.0 ps on 172 after. The
-ingress ports also lose about 50 ps to the 5% derate on clock paths of
-about 600 ps that the skids share with the port budgets' reference
-register only at the root. The multicast skid's latest spare registers sit up to 65 ps after
-the registers' mean, which sets the port skew left (62.0 ps against
-45.5 ps). The hold misses left are on the port registers of both ingress
-skids. The project's four-state simulation
-cannot compile the release arbiter since `627851f` (Icarus Verilog), and
-flat timing fails setup at SS by 135.8 ps on the same ingress path
-(`top_eco_2`, section 6).
+The top is not signed off: `SIGNOFF OPEN rob_top` in run `top_signoff_3`
+on `eef6772` (results of `top_eco_3`, flow of `650353a`), recorded in
+`runs/signoff.csv`, with 26 checks passed and slack, clocks and electrical
+open. DRC, LVS, IR drop (1.71%), power (420 mW), the outline goal and the
+slice level pass. The top's clock tree is built by script (`top_tree_1`),
+the top routes without a violation (`top_route_4`), and its ECO stage on
+the slice's final views delays the clock of the ingress credit counters,
+repairs slew, setup and hold, and routes every net again. The stage now
+moves each new hold cell beside its single load, since its session times
+new nets without wire: in `top_eco_2c` two HB4 cells at the west edge
+took 158 and 176 ps at SS once routed. Setup went from -110.0 ps on 172
+endpoints (`top_signoff_2`) to -18.3 ps on 45, the worst path now
+`host_ready` into the host output register. Hold misses by 9.6 ps at FF on
+39 ingress skid registers (11 before), where hold repair kept 20 ps of
+setup. 58 pins are over the slew limit (22 before), most of them on one
+85-load select net of the host port, rerouted. The multicast skid's latest
+spare registers set the port skew (59.0 ps against 45.5 ps).
+
+A run with the strips' clock gates as ICGx4 and the scan chains walked in
+bands (`top_route_5`, a trial commit not kept, in `top_tree_2` and `top_route_5`) cut
+the slew pins before the ECO stage from 232 to 78, but its ingress hold
+read -44.0 ps at FF before the stage against -12.5 ps, and its sign-off
+read worse slack and port skew than `top_signoff_3`. Its changes were
+not kept: the flow is `650353a`'s. The project's
+four-state simulation cannot compile the release arbiter since `627851f`
+(Icarus Verilog), and flat timing failed setup at SS by 135.8 ps on the
+ingress path of `top_eco_2c` (`top_eco_2`, section 6); neither was run on
+`top_eco_3`.
 
 `make signoff` ran once from an empty build (`make_signoff_1`) and stopped
 at the slice's ECO stage. The top's flow now starts on the slice's views
 before the ECO, beside the slice's ECO and sign-off. Summed from the stage
-times (`make_signoff_1`, `top_route_4`, `slice_eco_4`, `top_eco_2`), a full
-run takes about six and a half hours with the top's ECO stage (87 minutes)
-and sign-off (48 minutes), against a goal of five. Every open item stands in `signoff/pending` with its
+times (`make_signoff_1`, `top_route_4`, `slice_eco_4`, `top_eco_3`), a full
+run takes about six hours with the top's ECO stage (67 minutes)
+and sign-off (48 minutes at fourteen jobs), against a goal of five. Every open item stands in `signoff/pending` with its
 figure. The figures below come from the runs named in each row.
 
 | Target | Specification | Measured | Run |
@@ -85,10 +91,10 @@ figure. The figures below come from the runs named in each row.
 | Top clock tree, port registers from the mean / ring clock slew at TT | within 45.45 ps / at most 60 ps | within 35 ps / 40 ps, 4 core clock pins at 66 ps | `top_tree_1` |
 | Top global route / detailed route | no overflow / clean | 0 overflow tiles / 0 violations after six iterations (eight in `top_route_3` and `top_route_2`) | `top_route_4` |
 | Top routed, final report setup / hold | not negative | -55.6 ps on 44 endpoints (TNS -464.3 ps) / -28.7 ps at FF on 645 endpoints, on the rebuilt slice's views (-37.1 ps / -46.3 ps on the earlier ones) | `top_route_4` (`top_route_3`) |
-| Top sign-off setup / hold, functional | not negative at SS and FF | -110.0 ps at SS (172 endpoints, multicast ingress into its skid) / -7.1 ps at FF (11 endpoints, ingress skids); before the ECO stage -47.9 ps (215) / -12.5 ps (84) | `top_signoff_2` (`top_eco_2`, trial) |
-| Top sign-off setup, shift | not negative | passes at SS (-6.8 ps on one crossing in `top_signoff_1`) | `top_signoff_2` |
-| Top DRC / LVS | clean | pass / pass | `top_signoff_2` |
-| Top slew / port skew | at most 0.32 ns / 45.5 ps | 22 pins over, worst 0.482 ns / 62.0 ps at SS on 124 of 2,438 port registers (193 pins and 59.1 ps before the ECO stage; 163 pins and 71.8 ps on the stock tree) | `top_signoff_2` (`top_eco_2`, trial; `top_signoff_1`) |
+| Top sign-off setup / hold, functional | not negative at SS and FF | -18.3 ps at SS (45 endpoints, `host_ready` into the host output register) / -9.6 ps at FF (39 endpoints, ingress skids); -110.0 ps / -7.1 ps before hold cells moved beside their loads | `top_signoff_3` (`top_signoff_2`) |
+| Top sign-off setup, shift | not negative | passes at SS (-6.8 ps on one crossing in `top_signoff_1`) | `top_signoff_3` |
+| Top DRC / LVS | clean | pass / pass | `top_signoff_3` |
+| Top slew / port skew | at most 0.32 ns / 45.5 ps | 58 pins over, worst 0.480 ns / 59.0 ps at SS on 124 of 2,438 port registers (22 pins and 62.0 ps in `top_signoff_2`; 11 pins and 75.2 ps with the scan order in bands and ICGx4 strip gates, `top_signoff_4` trial) | `top_signoff_3` (`top_signoff_2`, `top_route_5`) |
 | Flat timing, functional, setup at SS / hold at FF | not negative | -135.8 ps (multicast ingress into its skid) / +0.1 ps; shift +21.2 ps / +0.1 ps | `top_eco_2` (own checks on `top_eco_2c` and `slice_eco_4`) |
 | Slice sign-off setup / hold | not negative at SS and FF | +9.3 ps at SS / +7.2 ps at FF, SIGNOFF PASS (-0.56 ps / +4.4 ps in `slice_signoff_2`) | `slice_signoff_3` |
 | Slice on the re-derived budgets, final report setup / hold | not negative | +9.04 ps / -5.21 ps at FF, the same from an empty build; after the ECO stage +9.28 ps / -0.18 ps (+5.50 ps in the ECO session), routed clean, 0 slew pins | `slice_route_3`, `slice_route_4`, `slice_eco_4` |
