@@ -22,7 +22,7 @@ specification.
 
 The block is not signed off yet. Every figure below names the run that made
 it, and section 9 lists what is still open. The slice signs off in run
-``slice_signoff_3`` and the top is open in ``top_signoff_2``, whose figures
+``slice_signoff_3`` and the top is open in ``top_signoff_3``, whose figures
 section 9 gives. Sections 2 to 8 still give the figures of the earlier
 layouts (``slice_signoff_2``, ``top_route_2``, ``top_signoff_1``,
 ``top_tree_1``) where they name them. They are to be taken again from the
@@ -38,10 +38,10 @@ The hand-off holds the views in the table.
      - Top (``rob_top``)
      - Slice (``rob_slice``)
    * - GDS
-     - routed top after its ECO stage (``top_eco_2c``), slices merged
+     - routed top after its ECO stage (``top_eco_3``), slices merged
      - routed slice after its ECO stage (``slice_eco_4``)
    * - abstract (LEF)
-     - not yet written (``make views`` has not run on ``top_eco_2c``)
+     - not yet written (``make views`` has not run on ``top_eco_3``)
      - ``slice_eco_4``, equal to the abstract the top was laid out with
    * - timing model (Liberty at SS, TT and FF)
      - not yet written
@@ -50,7 +50,7 @@ The hand-off holds the views in the table.
      - the Stayton-ROB interface specification, section 6
      -
    * - run records
-     - ``top_route_4``, ``top_eco_2``, ``top_signoff_2``
+     - ``top_route_4``, ``top_eco_2``, ``top_eco_3``, ``top_signoff_3``
      - ``slice_route_4``, ``slice_eco_4``, ``slice_signoff_3``
 
 2 Outline and pins
@@ -907,24 +907,28 @@ open item of the top's sign-off records with its figure.
      - Figure
      - Run
    * - top setup and hold
-     - functional setup −110.0 ps at SS on 172 of 26,001 endpoints (the
-       multicast ingress ports into their skid's output registers), hold
-       −7.1 ps at FF on 11 endpoints (port registers of both ingress
+     - functional setup −18.3 ps at SS on 45 of 26,001 endpoints
+       (``host_ready`` through its fan-out into the host output register),
+       hold −9.6 ps at FF on 39 endpoints (port registers of the ingress
        skids); shift setup passes
-     - ``top_signoff_2``
+     - ``top_signoff_3``
    * - top slew
-     - 22 pins over 0.32 ns at SS, worst 0.482 ns
-     - ``top_signoff_2``
+     - 58 pins over 0.32 ns at SS, worst 0.480 ns, most of them on one
+       85-load select net of the host port
+     - ``top_signoff_3``
    * - top clocks
-     - port registers 62.0 ps from the mean at SS against 45.5 ps, on 124
+     - port registers 59.0 ps from the mean at SS against 45.5 ps, on 124
        of 2,438 port registers (worst in the multicast skid's spare
        registers), and
-       one ``core_clk`` pin of that skid at 79.6 ps of slew at TT against
+       one ``core_clk`` pin of that skid at 78.7 ps of slew at TT against
        60 ps; the ring clock's slew passes
-     - ``top_signoff_2``
+     - ``top_signoff_3``
    * - four-state simulation of the top
-     - cannot run: Icarus Verilog stops at line 63 of the release arbiter
-     - ``top_eco_2``, section 6
+     - passes on the RTL (3,300 core and 292 ring cycles, none unknown),
+       with the release arbiter in the form Yosys elaborates from it, since
+       Icarus Verilog cannot elaborate its line 63; that form leaves out
+       the arbiter's immediate assertions
+     - ``make xcheck`` on ``970a9e5``
 
 Flat timing on the results of both ECO stages reads −135.8 ps of setup at
 SS and +0.1 ps of hold at FF in ``func``, and passes in ``shift``

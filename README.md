@@ -67,10 +67,11 @@ bands (`top_route_5`, a trial commit not kept, in `top_tree_2` and `top_route_5`
 the slew pins before the ECO stage from 232 to 78, but its ingress hold
 read -44.0 ps at FF before the stage against -12.5 ps, and its sign-off
 read worse slack and port skew than `top_signoff_3`. Its changes were
-not kept: the flow is `650353a`'s. The project's
-four-state simulation cannot compile the release arbiter since `627851f`
-(Icarus Verilog), and flat timing failed setup at SS by 135.8 ps on the
-ingress path of `top_eco_2c` (`top_eco_2`, section 6); neither was run on
+not kept: the flow is `650353a`'s. The project's four-state simulation
+of the top runs again since `970a9e5`, which simulates the release arbiter
+in the form Yosys elaborates from it (Icarus Verilog cannot elaborate its
+line 63), and passes. Flat timing failed setup at SS by 135.8 ps on the
+ingress path of `top_eco_2c` (`top_eco_2`, section 6) and was not run on
 `top_eco_3`.
 
 `make signoff` ran once from an empty build (`make_signoff_1`) and stopped
@@ -115,7 +116,7 @@ figure. The figures below come from the runs named in each row.
 | Static IR drop | 3% per rail (top 2%, slice 1%) | slice 0.68% at 49.0 mW; top 1.71% at 420 mW with the slices | `slice_signoff_3`, `top_signoff_2` |
 | Gate-level runs, slice / top | every run passes | 24 of 24 / 24 of 24 | `slice_signoff_3`, `top_signoff_2` |
 | Scan flush, slice / top | every chain | 4 of 4 chains / 36 of 36 chains | `top_eco_2` (own checks) |
-| Four-state simulation, slice / top | no unknown value after reset | slice passes (1,000 cycles, none unknown) / top cannot run: Icarus Verilog stops at line 63 of the release arbiter, listed as open | `top_eco_2` (own checks) |
+| Four-state simulation, slice / top | no unknown value after reset | slice passes (1,000 cycles, none unknown) / top passes (3,300 core and 292 ring cycles, none unknown), with the release arbiter as Yosys elaborates it, its immediate assertions left out | `top_eco_2` (own checks) / `make xcheck` on `970a9e5` |
 | Slice outline at 56% utilization | from the routed layout | 178.8 x 190.8 um (built 177.2 x 189.0 um); top 825.3 x 441.5 um | `rtl_freeze` |
 | Withdrawn SRAM shapes | none in any netlist or DEF | none in the synthesized and final netlists and final DEFs of both levels | `top_signoff_1` (own checks) |
 
