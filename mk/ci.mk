@@ -46,7 +46,7 @@ ci-layout-top: slice-abstract
 
 .PHONY: ci
 ci:
-	$(MAKE) cases check-withdrawn-negative arbiter-equiv
+	$(MAKE) cases check-withdrawn-negative arbiter-equiv xcheck xcheck-negative
 	$(MAKE) -k -j 3 --output-sync=target ci-function-slice ci-function-top ci-layout
 
 # The flow's own make steps must run in order, so the layout runs serially.

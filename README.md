@@ -135,7 +135,7 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It regenerates the test cases from the reference model and compares them,
-proves the release arbiter's equivalence (`make arbiter-equiv`), runs `signoff run ... --only lock,design,bench,coverage,mutants` at both levels, takes
+proves the release arbiter's equivalence (`make arbiter-equiv`), runs the four-state simulation of both levels and its lost-reset case (`make xcheck xcheck-negative`), runs `signoff run ... --only lock,design,bench,coverage,mutants` at both levels, takes
 the slice through global placement with its constraint and floorplan checks,
 synthesizes the top on the slice's abstract, checks both netlists for
 withdrawn SRAM shapes and runs `signoff run --early` at both levels.
