@@ -74,8 +74,10 @@ line 63), and passes. Flat timing failed setup at SS by 135.8 ps on the
 ingress path of `top_eco_2c` (`top_eco_2`, section 6) and was not run on
 `top_eco_3`.
 
-`make signoff` ran once from an empty build (`make_signoff_1`) and stopped
-at the slice's ECO stage. The top's flow now starts on the slice's views
+`make signoff` ran twice from an empty build and finished neither time:
+`make_signoff_1` stopped at the slice's ECO stage, and `make_signoff_2` on
+`0af42e6` was stopped in the top's placement after 3 hours 18 minutes, with
+the slice's final report equal to `slice_route_4`'s. The top's flow now starts on the slice's views
 before the ECO, beside the slice's ECO and sign-off. Summed from the stage
 times (`make_signoff_1`, `top_route_4`, `slice_eco_4`, `top_eco_3`), a full
 run takes about six hours with the top's ECO stage (67 minutes)
