@@ -47,7 +47,7 @@ slice is next laid out again.
 The top is not signed off: `SIGNOFF OPEN rob_top` in run `top_signoff_3`
 on `eef6772` (results of `top_eco_3`, flow of `650353a`), recorded in
 `runs/signoff.csv`, with 26 checks passed and slack, clocks and electrical
-open. DRC, LVS, IR drop (1.71%), power (420 mW), the outline goal and the
+open. DRC, LVS, IR drop (1.71%), power (419.9 mW), the outline goal and the
 slice level pass. The top's clock tree is built by script (`top_tree_1`),
 the top routes without a violation (`top_route_4`), and its ECO stage on
 the slice's final views delays the clock of the ingress credit counters,
@@ -63,7 +63,7 @@ setup. 58 pins are over the slew limit (22 before), most of them on one
 spare registers set the port skew (59.0 ps against 45.5 ps).
 
 A run with the strips' clock gates as ICGx4 and the scan chains walked in
-bands (`top_route_5`, a trial commit not kept, in `top_tree_2` and `top_route_5`) cut
+bands (`top_route_5` on a trial commit not kept, recorded in `top_tree_2` and `top_route_5`) cut
 the slew pins before the ECO stage from 232 to 78, but its ingress hold
 read -44.0 ps at FF before the stage against -12.5 ps, and its sign-off
 read worse slack and port skew than `top_signoff_3`. Its changes were
