@@ -1086,10 +1086,12 @@ simulated or placed.
 The change was built as G1 advises. Each half is a module marked
 ``keep_hierarchy`` (``rob_release_pair`` for two slices and
 ``rob_release_half`` for two slices and a line), and the centre merge takes
-two pairs. After the flow's synthesis and floorplan of the top, the four
-kept modules hold 628 cells each, and all 1,216 bits of the two merge
-registers are fed by an OR2 of their own merge's two halves, read from the
-floorplan database by a script that was run once and not committed. The
+two pairs. After the flow's synthesis and floorplan of the top on the
+built change (``f7a08b1``), the four kept modules hold 628 cells each, and
+all 1,216 bits of the two merge registers are fed by an OR2 of their own
+merge's two halves, read from the floorplan database by a script that was
+run once and not committed. That synthesis and floorplan has no run record
+of its own. The first recorded run with the change is ``top_route_2``. The
 plan's sections 2.3 and 9.3 and the RTL comment were revised as G7 advises.
 
 8 Review of the registered release eligibility
@@ -1308,9 +1310,11 @@ mapping decides more than the form (H3). The request's budget is 450 ps.
 By the method of the plan, section 9.5, it would be 377 ps (283 um of wire
 between slice 4 and the eligibility register in ``top_route_2``, 212 ps,
 with 150 ps for the compare and 15 ps of setup), and the placed trial below
-used 449 ps outside slice 0, with the cells of that path left small because
-it had slack. The slice met 250 ps with 417 ps to spare
-(``slice_signoff_2``). The register is
+(``top_place_7``) used 449 ps outside slice 0, with the cells of that path
+left small because it had slack. The slice met 250 ps with 417 ps to spare
+in ``slice_signoff_2``, on the earlier port budgets. The latest slice run,
+``slice_signoff_3``, signs off (SIGNOFF PASS) on the budgets derived again,
+and its record does not give this path's margin. The register is
 reset to zero (H4) and cleared from the pick (H5), and the synthesized top
 holds its eight flops. The miter proof (k-induction at depth 8 with the
 strengthening assertions, and a 30-cycle BMC on the outputs) passes on the
@@ -1321,10 +1325,11 @@ and a copy with the east window one marker short that must fail (H1). All twelve
 sections 2, 5.2 and 9.5 and the model's notes are reworded (H7).
 
 For H2, the top was placed with the change, the slices' views of
-``top_route_2`` and every grant register 20 um from its slice pin. The
-trial first showed the register beside the slice but its QN inverter and
-two buffers left at the spot that global placement gave them near the
-arbiter, so the grant ran out to them and back (−59.9 ps into slice 0).
+``top_route_2`` and every grant register 20 um from its slice pin (run
+``top_place_7``). The trial first showed the register beside the slice but
+its QN inverter and two buffers left at the spot that global placement gave
+them near the arbiter, so the grant ran out to them and back (−59.9 ps into
+slice 0).
 ``grant_place.tcl`` now moves the cells between the register and the pin
 with it. Placed with ideal clocks and placement parasitics at SS, both of
 slice 4's stages then meet, +21.1 ps into the grant register and +2.4 ps

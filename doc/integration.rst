@@ -292,7 +292,10 @@ own bump positions.
 
 The 3% limit per rail is shared as 2% for the top and 1% for the slice. The
 two levels are analysed apart and their drops add. The table gives the
-figures of the functional workload at TT.
+figures of the functional workload at TT. The top's per-rail figures and
+worst points are those of the first sign-off run (``top_signoff_1``), and
+``top_signoff_2`` read the same per rail. The latest run, ``top_signoff_3``,
+gives only its worst drop.
 
 .. list-table::
    :header-rows: 1
@@ -313,6 +316,11 @@ figures of the functional workload at TT.
      - 1.71% (12.0 mV), limit 2%
      - over ``u_slice4``
      - ``top_signoff_1``
+   * - top
+     - worst rail
+     - 1.71%, limit 2%
+     - not read
+     - ``top_signoff_3``
    * - slice
      - VDD
      - 0.64% (4.46 mV), limit 1%
@@ -341,7 +349,9 @@ Both levels rest on the SRAM power of section 7, which is an estimate.
 
 Power is taken on the testbench's ``workload`` run (32,236 ns at the 909 ps
 core period) on the final netlists with extracted parasitics, at TT. The
-table gives it by part.
+table gives it by part. The split of the top's own cells was read only in
+the first sign-off run (``top_signoff_1``, 417.4 mW for the block), and
+``top_signoff_3`` gives the block's total alone.
 
 .. list-table::
    :header-rows: 1
@@ -357,8 +367,8 @@ table gives it by part.
      - 392.0 mW
      - ``slice_signoff_2``
    * - block in functional mode
-     - 417.4 mW
-     - ``top_signoff_1``
+     - 419.9 mW
+     - ``top_signoff_3``
    * - one slice, SRAMs (estimate)
      - 41.4 mW
      - ``slice_signoff_2``
@@ -412,10 +422,13 @@ slice timing model. Clock gates are ``ICGx1_ASAP7_75t_R`` cells, opened by
 
 The top's figures are those of the scripted tree after global route, read
 one corner at a time by the project's clock report (run ``top_tree_1``, on
-the placement of ``top_route_2``). The tree has not yet been through a
-sign-off run, whose figures will replace these. Arrivals are late
-arrivals, and the port offsets are midpoint arrivals against the mean of
-the top's registers. All values are in ps.
+the placement of ``top_route_2``). The designed tree has since been
+through sign-off in ``top_signoff_3``, on the routed top of ``top_eco_3``,
+which reads the latest port register 59.0 ps after the mean at SS (section
+9). Its per-corner figures were not taken again, so the table keeps those
+of ``top_tree_1``. Arrivals are late arrivals, and the port offsets are
+midpoint arrivals against the mean of the top's registers. All values are
+in ps.
 
 .. list-table::
    :header-rows: 1
@@ -487,7 +500,8 @@ The insertion of about 700 ps at SS (``top_tree_1``) is set by the
 floorplan. The clock pin stands 189 um below the spine over a channel without rows, and the slices'
 pins are reached two levels below the trunk halves (the Stayton-ROB plan,
 section 6.1). Four ``core_clk`` pins on one leaf in the spine exceed the
-slew limit at TT (section 9).
+slew limit at TT in ``top_tree_1``. In ``top_signoff_3`` one pin of the
+multicast skid exceeds it (section 9).
 
 4.3 Ring clock
 --------------
@@ -498,8 +512,9 @@ faster than 100 MHz. Signals cross between the clocks only in the
 register-ring crossing, a four-phase handshake whose request and
 acknowledge pass two-flop synchronizers while address, data and status are
 held. Every crossing path is bounded to one core period (909 ps) in both
-modes, without hold checks. One of them misses that bound by 6.8 ps at SS
-in both modes (``cross_addr[2]`` into ``cross_rdata[0]``, ``top_signoff_1``).
+modes, without hold checks. Shift setup passes in ``top_signoff_3``. The
+first sign-off run (``top_signoff_1``) read one crossing 6.8 ps over that
+bound at SS in both modes (``cross_addr[2]`` into ``cross_rdata[0]``).
 
 4.4 Core reset
 --------------
@@ -560,12 +575,14 @@ Every port budget is the part of the cycle taken outside the block, and it
 applies to every signal of the interface in both directions (the Stayton-ROB
 plan, section 9.5). The delays count from the clock edge as it arrives at
 the mean of the block's registers, which was 722.6 ps after the
-``core_clk`` pin and 465.1 ps after the ``ring_clk`` pin at SS in
-``top_signoff_1`` (section 4.2). For an input, the chip's path from that
-edge through its launching register to the pin must take at most the
-budget, and the input must not change before that edge. For an output, the
-chip has the budget from the pin to its capturing register, setup included,
-and the block holds the output at least until that edge. Minimum delays are
+``core_clk`` pin and 465.1 ps after the ``ring_clk`` pin at SS in the
+first sign-off run (``top_signoff_1``, on the stock tree). The port skew
+check of ``top_signoff_3`` reads the ``core_clk`` mean at 572.3 ps at SS.
+For an input, the chip's path from that edge through its launching register
+to the pin must take at most the budget, and the input must not change
+before that edge. For an output, the chip has the budget from the pin to its
+capturing register, setup included, and the block holds the output at least
+until that edge. Minimum delays are
 0 on every port. The budgets are given in the table.
 
 .. list-table::
@@ -623,8 +640,9 @@ there is not timed. Ports are timed with a ``BUFx4_ASAP7_75t_R`` driving
 every input and 10 fF on every output.
 
 The slack of each interface at its budget is given in the next table, at SS
-for setup and at FF for hold, in ``func`` (``top_signoff_1``, worst path at
-each endpoint).
+for setup and at FF for hold, in ``func``, worst path at each endpoint.
+These figures are from the first sign-off run (``top_signoff_1``), and the
+later runs were not read by interface.
 
 .. list-table::
    :header-rows: 1
@@ -666,8 +684,9 @@ each endpoint).
      - +35.9 ps
      - +169.8 ps
 
-The input misses of the multicast, repair and host ports are part of the
-open setup item of section 9.
+In ``top_signoff_3`` the worst setup path is ``host_ready`` into the host
+output register (−18.3 ps), and the worst hold path is ``rp_data[1]`` into
+the repair skid (−9.6 ps), both open items of section 9.
 
 5.2 Slice ports
 ---------------
@@ -812,9 +831,9 @@ to ``rd_out`` of 218 ps. Every timing run uses that view at SS, TT and FF,
 with a derate of 10% where the logic takes 5%. The following figures rest
 on it and are estimates:
 
-* every slack of a path that starts or ends at an SRAM, among them the flat
-  setup figure of −282.1 ps (section 8) and the slice's minimum-period
-  margin,
+* every slack of a path that starts or ends at an SRAM, among them the
+  worst flat setup path of ``top_signoff_1`` (−282.1 ps, section 8) and the
+  slice's minimum-period margin,
 * the arcs of the slice timing model that reach an SRAM, among them the
   setup of ``rel_grant``, 488 ps before the slice clock pin at SS
   (``top_route_2``),
@@ -877,17 +896,24 @@ The flat run of ``top_signoff_1`` reports only its worst path and the five
 worst endpoints of each path group. In the ``core_clk`` group at SS these
 are all inside slice 4, so the release row is the only one it fills. Its
 worst path starts at the same grant register as the top's worst release
-path, and it reads 72.2 ps worse than the model. The other rows will be
-filled by the flat timing of the next top sign-off run, on the redesigned
-clock tree, once the check reports the worst path through each group of
-slice pins.
+path, and it reads 72.2 ps worse than the model.
+
+The latest flat timing ran on the results of both ECO stages (``top_eco_2``,
+on ``top_eco_2c`` and ``slice_eco_4``). Its worst setup path at SS in
+``func`` is ``mc_data[468]`` into ``u_mc_skid.out_data[468]`` at −135.8 ps,
+a top path that no slice pin is on. By interface it reads ingress −83.8 ps,
+release −39.5 ps, egress +8.8 ps, register bus −22.1 ps, reset −6.4 ps and
+scan −74.1 ps. The top's figures with the model were not read by group in
+that run, so the table was not filled again. Flat timing has not been run
+on ``top_eco_3``.
 
 Hold by group is not compared either. The top's worst hold by group at FF
 lies between +17.3 ps (ingress) and +95.5 ps (reset) in ``top_signoff_1``.
-The flat run's five worst hold endpoints at FF in ``core_clk`` are top
+The five worst flat hold endpoints of that run at FF in ``core_clk`` are top
 registers of the host port and the release arbiter, down to −5.3 ps
 (``u_host_port.out_line_q[62]``), where the top's own sign-off reads hold
 as met. Its worst hold path, −11.0 ps, is a scan path of the ring chain.
+The flat run of ``top_eco_2`` passes hold at FF by +0.1 ps in both modes.
 
 9 Open items
 ============
@@ -932,5 +958,6 @@ open item of the top's sign-off records with its figure.
 
 Flat timing on the results of both ECO stages reads −135.8 ps of setup at
 SS and +0.1 ps of hold at FF in ``func``, and passes in ``shift``
-(``top_eco_2``, section 6). ``make signoff`` ran once from an empty build
-and stopped at the slice's ECO stage (``make_signoff_1``).
+(``top_eco_2``, section 6). Flat timing has not been run on the results of
+``top_eco_3``. ``make signoff`` ran once from an empty build and stopped at
+the slice's ECO stage (``make_signoff_1``).

@@ -650,8 +650,10 @@ between the earliest early and the latest late arrival, and clock
 reconvergence pessimism removal takes back the shared part of it on a
 register-to-register path. Port budgets count from the mean arrival of the
 top's registers, and every port register must stay within 5% of the
-period (45.45 ps) of that mean at every corner. The tree keeps them within
-35 ps.
+period (45.45 ps) of that mean at every corner. The scripted tree kept them
+within 35 ps after global route (run ``top_tree_1``). The routed top of
+``top_eco_3`` reads the latest of them 59.0 ps after the mean at SS, with 124
+of 2,438 port registers outside the window (run ``top_signoff_3``).
 
 Signals between the two clocks pass only the crossing of section 6.4. Its
 request and acknowledge pass through two-flop synchronizers (``rob_sync2``,

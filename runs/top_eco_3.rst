@@ -131,9 +131,9 @@ output slew of 29 ps: the wire between them, routed again with every net,
 spreads the slew. The stage's session saw them (371 ps at ``_35061_/A``
 after its repair) and its repair left them. The three worst are inputs of
 wire buffers whose new nets the session timed without wire (``wire24405``
-behind the new ``wire37231``, a BUFx2 driving about 157 um). A third probe
-estimated every net from the stage's incremental global route after
-repair: it saw only 2 slew misses where sign-off later read 58, and its
+behind the new ``wire37231``, a BUFx2 driving about 157 um). A probe of
+the stage that estimated every net from its incremental global route after
+repair saw only 2 slew misses where sign-off later read 58, and its
 second repair stopped with RSZ-0074 (a net of 50 pins that the
 incremental route had reached at one pin only).
 

@@ -114,3 +114,47 @@ fell by 75 ps was not traced. The two changes were taken out of the flow
 again (the trial commit was not kept); the scan order is the
 one to bring back alone, once the port budgets' reference no longer moves
 with the tree.
+
+5 Figures
+---------
+
+The table sets the final report before the ECO stage beside the stage's
+own final report and the trial sign-off, as the top's run table gives them.
+Hold, slew and area of the stage's final report were not recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - ``top_route_5``, final report
+     - ``top_eco_4``, final report
+     - ``top_signoff_4``, trial
+   * - setup WNS at SS
+     - -35.3 ps
+     - -31.2 ps
+     - -31.4 ps on 57 endpoints
+   * - setup TNS at SS
+     - -387.2 ps
+     - -386.6 ps
+     - -397 ps
+   * - hold WNS at FF
+     - -63.1 ps
+     - not recorded
+     - -31.7 ps on 270 endpoints
+   * - pins over the slew limit
+     - 78
+     - not recorded
+     - 11 at SS, worst 0.634 ns
+   * - detailed route
+     - 0 violations after seven iterations
+     - 0 violations after eight iterations
+     - DRC and LVS pass
+   * - standard-cell area
+     - 7,968.6 um²
+     - not recorded
+     - 7,730 um² (sign-off's cell area)
+   * - verdict
+     - not judged
+     - not judged
+     - SIGNOFF OPEN

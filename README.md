@@ -106,17 +106,17 @@ figure. The figures below come from the runs named in each row.
 | Cells at first synthesis, slice | about 23,000 (at most 69,000 by the size check) | 33,673 at `CTX_PER_SLICE` = 4 | `slice_cell_counts` |
 | Cells at first synthesis, top | about 15,000 (at most 45,000 by the size check) | 31,846 | `top_place_1` |
 | `CTX_PER_SLICE` | the value in {4, 8, 16} nearest 23,000 cells | 4 (33,673 / 40,845 / 53,918 cells at 4 / 8 / 16) | `slice_cell_counts` |
-| Lines in per 1,000 cycles, four or more slices | at least 1,000 | 1,000 | `top_signoff_2`, `slice_signoff_3` (bench `workload`) |
-| Lines out per 1,000 cycles | at least 1,000 | 1,000 | `top_signoff_2`, `slice_signoff_3` (bench `workload`) |
-| Lines per 1,000 cycles, one slice | at least 500 | 500 | `top_signoff_2`, `slice_signoff_3` (bench `one_slice`) |
-| Release pick to host port | at most 6 cycles | 6 edges on every slice (RTL assertions); idle release latency 12 cycles west, 13 east | `top_signoff_2`, `slice_signoff_3` (bench `latency`) |
+| Lines in per 1,000 cycles, four or more slices | at least 1,000 | 1,000 | `top_signoff_3`, `slice_signoff_3` (bench `workload`) |
+| Lines out per 1,000 cycles | at least 1,000 | 1,000 | `top_signoff_3`, `slice_signoff_3` (bench `workload`) |
+| Lines per 1,000 cycles, one slice | at least 500 | 500 | `top_signoff_3`, `slice_signoff_3` (bench `one_slice`) |
+| Release pick to host port | at most 6 cycles | 6 edges on every slice (RTL assertions); idle release latency 12 cycles west, 13 east | `top_signoff_3`, `slice_signoff_3` (bench `latency`) |
 | Test-and-set | one cycle | one cycle (pipeline model, bench `dup_window`) | `make model`, bench |
 | Coverage, lines / branches | 90% / 90% | top 99.65% / 99.62%, slice 100% / 100% | `mutants_2` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | top 27 / 19, slice 29 / 19 | `mutants_2` |
 | Release arbiter against its form before the eligibility register | equal at the outputs | k-induction proof passes, a copy with a shorter window fails | `make arbiter-equiv` in CI (design review, section 8) |
 | SLVT share | at most 35% of cells | slice 4.2%, top 11.4% (final netlists after the ECO stages) | `top_eco_2` (own checks) |
-| Static IR drop | 3% per rail (top 2%, slice 1%) | slice 0.68% at 49.0 mW; top 1.71% at 420 mW with the slices | `slice_signoff_3`, `top_signoff_2` |
-| Gate-level runs, slice / top | every run passes | 24 of 24 / 24 of 24 | `slice_signoff_3`, `top_signoff_2` |
+| Static IR drop | 3% per rail (top 2%, slice 1%) | slice passes at 49.0 mW (0.68% in `slice_signoff_2`); top 1.71% at 419.9 mW with the slices | `slice_signoff_3`, `top_signoff_3` |
+| Gate-level runs, slice / top | every run passes | 24 of 24 / pass on the netlists of `top_eco_3` (24 of 24 in `top_signoff_1`) | `slice_signoff_3`, `top_signoff_3` |
 | Scan flush, slice / top | every chain | 4 of 4 chains / 36 of 36 chains | `top_eco_2` (own checks) |
 | Four-state simulation, slice / top | no unknown value after reset | slice passes (1,000 cycles, none unknown) / top passes (3,300 core and 292 ring cycles, none unknown), with the release arbiter as Yosys elaborates it, its immediate assertions left out | `top_eco_2` (own checks) / `make xcheck` on `970a9e5` |
 | Slice outline at 56% utilization | from the routed layout | 178.8 x 190.8 um (built 177.2 x 189.0 um); top 825.3 x 441.5 um | `rtl_freeze` |
