@@ -254,3 +254,13 @@ area of the top's own cells and taps, without the slices. A run marked
      - not judged
      - 0 (DRC and LVS pass)
      - 7,730 (sign-off's cell area)
+   * - ``top_place_8a`` to ``top_place_8c`` (placed slice's abstract)
+     - placement and clock tree: baseline, fan-out limit of 32, skid gates
+       driving halves
+     - +17.8, +1.0 on the ``host_ready`` paths placed (ideal clock);
+       -317.2 and -344.4 after the tree (8a, 8c)
+     - not recorded
+     - -8.2 and -57.7 at FF after the tree (8a, 8c)
+     - 8a stopped in global route (DPL-0036)
+     - not run
+     - 275,006 and 274,996 (placed design area with the slices, 8a, 8b)
