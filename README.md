@@ -70,18 +70,27 @@ read worse slack and port skew than `top_signoff_3`. Its changes were
 not kept: the flow is `650353a`'s. The project's four-state simulation
 of the top runs again since `970a9e5`, which simulates the release arbiter
 in the form Yosys elaborates from it (Icarus Verilog cannot elaborate its
-line 63), and passes. Flat timing failed setup at SS by 135.8 ps on the
+line 63), and passes. Two more changes were judged at placement and the clock tree on the placed
+slice's abstract (`top_place_8`) and not taken: the skids' clock gates
+driving halves of their own clocked the skids up to 272 ps later, and a
+fan-out limit of 32 cleared 435 nets of more than 32 loads but cost
+16.8 ps on the `host_ready` paths. Flat timing failed setup at SS by 135.8 ps on the
 ingress path of `top_eco_2c` (`top_eco_2`, section 6) and was not run on
 `top_eco_3`.
 
-`make signoff` ran twice from an empty build and finished neither time:
-`make_signoff_1` stopped at the slice's ECO stage, and `make_signoff_2` on
-`0af42e6` was stopped in the top's placement after 3 hours 18 minutes, with
-the slice's final report equal to `slice_route_4`'s. The top's flow now starts on the slice's views
-before the ECO, beside the slice's ECO and sign-off. Summed from the stage
-times (`make_signoff_1`, `top_route_4`, `slice_eco_4`, `top_eco_3`), a full
-run takes about six hours with the top's ECO stage (67 minutes)
-and sign-off (48 minutes at fourteen jobs), against a goal of five. Every open item stands in `signoff/pending` with its
+`make signoff` has not yet run end to end. Its third run from an empty
+build (`make_signoff_3`, on `874d439`) took the slice through its flow, ECO
+stage, views and sign-off to `SIGNOFF PASS rob_slice` (+9.3 ps at SS,
++7.2 ps at FF, as `slice_signoff_3`), and the top to the end of a clean detailed route,
+with every stage reading as the run that last made it. It was stopped
+there for lack of time, as the router wrote its results, so the routed top
+was not saved. Its two detailed routes took
+85 and 116 minutes, each beside other work on the same cores,
+and summed with the top's ECO stage (67 minutes), sign-off (48 minutes at
+fourteen jobs), views and own checks the run would take about eight
+hours, against a goal of five. The earlier runs stopped sooner
+(`make_signoff_1` at the slice's ECO stage, `make_signoff_2` in the top's
+placement). Every open item stands in `signoff/pending` with its
 figure. The figures below come from the runs named in each row.
 
 | Target | Specification | Measured | Run |
@@ -99,7 +108,7 @@ figure. The figures below come from the runs named in each row.
 | Top DRC / LVS | clean | pass / pass | `top_signoff_3` |
 | Top slew / port skew | at most 0.32 ns / 45.5 ps | 58 pins over, worst 0.480 ns / 59.0 ps at SS on 124 of 2,438 port registers (22 pins and 62.0 ps in `top_signoff_2`; 11 pins and 75.2 ps with the scan order in bands and ICGx4 strip gates, `top_signoff_4` trial) | `top_signoff_3` (`top_signoff_2`, `top_route_5`) |
 | Flat timing, functional, setup at SS / hold at FF | not negative | -135.8 ps (multicast ingress into its skid) / +0.1 ps; shift +21.2 ps / +0.1 ps | `top_eco_2` (own checks on `top_eco_2c` and `slice_eco_4`) |
-| Slice sign-off setup / hold | not negative at SS and FF | +9.3 ps at SS / +7.2 ps at FF, SIGNOFF PASS (-0.56 ps / +4.4 ps in `slice_signoff_2`) | `slice_signoff_3` |
+| Slice sign-off setup / hold | not negative at SS and FF | +9.3 ps at SS / +7.2 ps at FF, SIGNOFF PASS, the same from an empty build in `make signoff` (-0.56 ps / +4.4 ps in `slice_signoff_2`) | `slice_signoff_3`, `make_signoff_3` |
 | Slice on the re-derived budgets, final report setup / hold | not negative | +9.04 ps / -5.21 ps at FF, the same from an empty build; after the ECO stage +9.28 ps / -0.18 ps (+5.50 ps in the ECO session), routed clean, 0 slew pins | `slice_route_3`, `slice_route_4`, `slice_eco_4` |
 | Slice DRC / LVS / router markers | clean | pass / pass / 0 | `slice_signoff_3` |
 | Slice slew | at most 0.32 ns | none over (63 pins over, worst 0.347 ns, before the ECO stage in `slice_signoff_2`) | `slice_signoff_3` |
