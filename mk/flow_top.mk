@@ -259,6 +259,26 @@ top-place-report: $(TOP_REPORTS)/3_place_paths.rpt
 	@sed '/^Startpoint/,$$d' $(TOP_REPORTS)/3_place_paths.rpt
 
 # ============================================================================
+# Global-route estimate against extraction
+# ============================================================================
+
+# Not part of the flow: reads the flow's routed top under both parasitics
+# (rc_compare.tcl) and fits capacitance per micron by layer (rc_fit.py).
+# Record top_rc_1.
+TOP_RC_DIR     := $(TOP_DIR)/rc_compare
+TOP_RC_RESULTS := $(TOP_DIR)/results/asap7/rob_top/rc_compare
+
+.PHONY: top-rc-compare
+top-rc-compare: $(TOP_STAMP)/final.done
+	@mkdir -p $(TOP_RC_DIR) $(TOP_RC_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/1_2_yosys.v $(TOP_RC_RESULTS)/
+	echo '# stand-in, rc_compare.tcl reads the SDC under each set of parasitics' > $(TOP_RC_RESULTS)/6_final.sdc
+	RC_COMPARE_NETS=$(abspath $(TOP_RC_DIR))/net_rc.csv RC_COMPARE_TIMING=$(abspath $(TOP_RC_DIR))/timing.txt \
+	  $(TOP_ORFS) FLOW_VARIANT=rc_compare RUN_SCRIPT=$(abspath flow/top/rc_compare.tcl) \
+	  RUN_LOG_NAME_STEM=rc_compare run
+	$(PYTHON) flow/top/rc_fit.py $(TOP_RC_DIR)/net_rc.csv | tee $(TOP_RC_DIR)/fit.txt
+
+# ============================================================================
 # ECO on the routed top
 # ============================================================================
 

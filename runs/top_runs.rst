@@ -273,3 +273,20 @@ area of the top's own cells and taps, without the slices. A run marked
      - not run
      - 11,555 at 20% of the first iteration (3,637 routing every net)
      - not recorded
+   * - ``top_rc_1`` (probe of ``make_signoff_3``'s routed top)
+     - global-route estimate against extraction (``make top-rc-compare``)
+     - -27.6 estimated, -55.6 extracted
+     - -475.4 estimated, -1,064.3 extracted
+     - +3.3 estimated, -12.5 extracted
+     - not run
+     - not run
+     - not recorded
+   * - ``top_rc_1b`` (probe, uncommitted stage script)
+     - global route with M6 and M7 at the extracted capacitance, not
+       routed
+     - -35.3 (under its own estimate)
+     - -639.3
+     - -0.1
+     - 0
+     - not run
+     - not recorded
