@@ -276,7 +276,8 @@ top-rc-compare: $(TOP_STAMP)/final.done
 	RC_COMPARE_NETS=$(abspath $(TOP_RC_DIR))/net_rc.csv RC_COMPARE_TIMING=$(abspath $(TOP_RC_DIR))/timing.txt \
 	  $(TOP_ORFS) FLOW_VARIANT=rc_compare RUN_SCRIPT=$(abspath flow/top/rc_compare.tcl) \
 	  RUN_LOG_NAME_STEM=rc_compare run
-	$(PYTHON) flow/top/rc_fit.py $(TOP_RC_DIR)/net_rc.csv | tee $(TOP_RC_DIR)/fit.txt
+	$(PYTHON) flow/top/rc_fit.py $(TOP_RC_DIR)/net_rc.csv --timing $(TOP_RC_DIR)/timing.txt > $(TOP_RC_DIR)/fit.txt
+	cat $(TOP_RC_DIR)/fit.txt
 
 # ============================================================================
 # ECO on the routed top
