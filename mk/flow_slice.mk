@@ -13,8 +13,12 @@ SLICE_REPORTS  := $(SLICE_DIR)/reports/asap7/rob_slice/base
 
 # Runs repeat exactly only at a fixed thread count. The ECO runs while
 # nothing else does, so it has a count of its own, which only its key holds.
+# Detailed route also runs alone in make signoff, at 14 threads: from the
+# same global route it wrote the same database, byte for byte, as at six
+# threads, in 58 minutes against 84 (schedule_1), so its key does not hold
+# the count.
 SLICE_CORES       := 6
-SLICE_ROUTE_CORES := $(SLICE_CORES)
+SLICE_ROUTE_CORES := 14
 ECO_CORES         := 14
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command

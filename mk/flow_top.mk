@@ -169,10 +169,15 @@ $(TOP_STAMP)/route.done: $(TOP_STAMP)/route.key $(TOP_STAMP)/grt.done
 	touch $@
 
 # Fill, the final database, netlist and report, then the GDS with the
-# slice's GDS merged in
+# slice's GDS merged in. The ECO stage reads this database and SPEF and
+# reports on them itself, and sign-off analyses the drop, so the report
+# leaves out the flow's metrics and drop analysis: 5 min 29 s against
+# 17 min 8 s, with the same database, netlist and SPEF (schedule_1).
+TOP_FINAL_TRIM = SKIP_REPORT_METRICS=1 PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
+
 $(TOP_STAMP)/final.done: $(TOP_STAMP)/final.key $(TOP_STAMP)/route.done
 	rm -f $@
-	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(TOP_ORFS) $(TOP_FINAL_TRIM) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(TOP_ORFS) do-gds
 	touch $@
 

@@ -10,14 +10,16 @@ SIGNOFF_TOP_CORES := 14
 # slice's ECO, views and sign-off run beside the top's flow from synthesis
 # on, and the top's detailed route has the machine to itself once the
 # slice's sign-off ends (one detailed route at a time, for memory). The
-# top's ECO stage reads the slice's final views; the top's sign-off reads
-# the slice's verdict and runs alone, and the views and own checks come
-# last.
+# top's ECO stage reads the slice's final views. The top's sign-off reads
+# the slice's verdict, and the views and own checks, which read the ECO
+# stage's results and nothing that the sign-off writes, run beside it
+# (schedule_1).
 .PHONY: signoff
 signoff:
 	$(MAKE) slice-base-views
 	$(MAKE) -k -j 2 signoff-slice top-final
-	$(MAKE) -k signoff-top views own-checks
+	$(MAKE) top-eco
+	$(MAKE) -k -j 3 signoff-top views own-checks
 
 # The slice is judged on the ECO stage's results, which its views come from.
 .PHONY: signoff-slice

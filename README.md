@@ -166,7 +166,7 @@ Other targets:
 | `make slice-outline-figures` | the slice's cell and macro area, and the outlines at 56% utilization |
 | `make own-checks` | SLVT share, four-state simulation, scan flush and flat timing on the final netlists, and the release arbiter's equivalence proof |
 | `make arbiter-equiv` | proves the release arbiter cycle-equivalent to its form before the eligibility register (k-induction), and shows a copy with a shortened window failing |
-| `make signoff` | rebuilds both levels to GDS with their ECO stages and runs `signoff` with `--record` at both levels (figures into `runs/signoff.csv`), then the views and the project's own checks. The top's flow starts on the slice's views before its ECO, and the slice's ECO, views and sign-off run beside the top's flow from synthesis on, so that the top's detailed route has the machine to itself once the slice's sign-off ends. The top's ECO stage reads the slice's final views and stops if the slice abstract differs from the one the top was built on |
+| `make signoff` | rebuilds both levels to GDS with their ECO stages and runs `signoff` with `--record` at both levels (figures into `runs/signoff.csv`), then the views and the project's own checks. The top's flow starts on the slice's views before its ECO, and the slice's ECO, views and sign-off run beside the top's flow from synthesis on, so that the top's detailed route has the machine to itself once the slice's sign-off ends. The top's sign-off, the views and the own checks run side by side once the top's ECO stage has ended. The top's ECO stage reads the slice's final views and stops if the slice abstract differs from the one the top was built on |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) into `build/views` |
 
 Each flow stage reruns when the content of its inputs changes.
