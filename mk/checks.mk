@@ -153,6 +153,27 @@ flat-timing-negative:
 	grep -Eq 'FAIL flat_func_ss: [0-9]+ (drivers without parasitics|partially unannotated drivers)' $(FLAT_DIR)/negative/func_ss.log
 	@echo "flat-timing-negative: the missing SPEF, the tight clock and the wrong slice SPEF failed as expected"
 
+# The same top through the slice timing model, for comparison by interface
+# with flat timing (a report, not one of the own checks; record top_split_1)
+SLICE_MODEL_DIR    := $(CHECKS_DIR)/slice_model
+SLICE_MODEL_INPUTS  = MODEL_TOP_NETLIST=$(TOP_NETLIST) MODEL_TOP_SPEF=$(TOP_SPEF) \
+                      MODEL_SLICE_VIEWS=$(BUILD)/views MODEL_LIB_DIR=$(CHECKS_LIBS) MODEL_SDC_DIR=constraints
+
+.PHONY: slice-model-timing
+slice-model-timing:
+	@mkdir -p $(SLICE_MODEL_DIR)
+	@status=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in ss ff; do \
+	    env -u ROB_SCAN_EN_FREE $(SLICE_MODEL_INPUTS) MODEL_MODE=$${mode} MODEL_CORNER=$${corner} \
+	      sta -no_init -no_splash -threads $(CHECKS_THREADS) -exit scripts/model_timing.tcl \
+	      > $(SLICE_MODEL_DIR)/$${mode}_$${corner}.log 2>&1; \
+	    grep -E '^model_' $(SLICE_MODEL_DIR)/$${mode}_$${corner}.log; \
+	    grep -qx "model_timing: DONE model_$${mode}_$${corner}" $(SLICE_MODEL_DIR)/$${mode}_$${corner}.log || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
 # ============================================================================
 # All own checks
 # ============================================================================

@@ -230,12 +230,100 @@ flow from synthesis (``ad285f2``), so that the top's detailed route runs
 alone, as it did here. Routing only the nets near the ECO's changes does not
 save time with this router (``top_eco_5``).
 
-5 What was not run
+5 Third invocation
 ------------------
 
-The top's sign-off did not finish, so its DRC, its check of levels and
-its goals gave no result, and the top has no new verdict (``top_signoff_3``
-stays its latest). The own checks (SLVT share, four-state simulation, scan
-flush, flat timing and the arbiter's proof) did not run on these results,
-so flat timing has still not been run on the results of ``top_eco_3``. The
-views were written but were not compared with those of ``views_1``.
+The same clone, still at ``d3a48c7``, went on from the same build folder
+at 05:51 UTC on 23 December with ``make -k signoff-top own-checks``. Every
+stage read as unchanged, so only the top's sign-off and then the own checks
+ran. Probes ran beside them at four to fourteen threads (``top_rc_1``,
+``schedule_1``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Step
+     - Finished (UTC)
+     - Minutes
+   * - top sign-off, ``signoff run signoff/rob_top.toml --record -j 14``
+     - 07:45
+     - 114 (DRC 70 of them)
+   * - own checks (SLVT share, four-state simulation, scan flush, flat
+       timing, the arbiter's proof)
+     - 08:29
+     - 43
+
+The top's sign-off gave the same figures as ``top_signoff_3``, and wrote
+the same 23 figures to ``runs/signoff.csv``, which therefore did not
+change. Its DRC, check of levels and goals, which the second invocation
+had not reached, pass.
+
+.. code-block:: text
+
+    OPEN  electrical   7 of 13 items passed, 1026 s
+          slew/func/SS: 58 pins over; worst wire24405/A 0.4801 ns (at most 0.32)
+    OPEN  slack        27 of 30 items passed, 1036 s
+          setup/func/SS: -0.018338 ns, host_ready to u_host_port.out_line_q[486]; 45 of 26001 endpoints miss
+          hold/func/FF: -0.009624 ns, rp_data[1] to u_rp_skid.spare_data_q[1]; 39 of 25999 endpoints miss
+    OPEN  clocks       11 of 16 items passed, 2756 s
+          port_skew/func/SS/core_clk: 0.059008 ns (at most 0.04545), u_mc_skid.spare_data_q[538]; 124 of 2438 port registers over
+          slew/func/TT: 78.692 ps (at most 60), u_mc_skid.spare_data_q[538]/CLK; 1 of 10506 pins over
+    PASS  drc          3 of 3 items passed, 6853 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF OPEN rob_top (not signed off): 26 passed; open: slack, clocks, electrical;
+          not applicable: frozen, antenna, rebuilt, faults, record
+
+The own checks passed but for flat timing, which fails functional setup at
+SS. This is the first flat timing of the results of ``top_eco_3``.
+
+.. code-block:: text
+
+    slvt_share: PASS 4.2% within 35%          (rob_slice)
+    slvt_share: PASS 11.4% within 35%         (rob_top)
+    XCHECK PASS rob_slice                     (1,000 cycles, none unknown)
+    XCHECK PASS rob_top                       (3,300 core and 292 ring cycles, none unknown)
+    scan_flush: PASS 4 chains in rob_slice
+    scan_flush: PASS 36 chains in rob_top
+    flat_func_ss_setup_wns_ps -72.3   flat_func_ss_setup_tns_ps -13294.6   flat_func_ss_hold_wns_ps 14.2
+    flat_func_ff_setup_wns_ps 116.8   flat_func_ff_hold_wns_ps 0.4
+    flat_shift_ss_setup_wns_ps 23.6   flat_shift_ss_hold_wns_ps 14.2
+    flat_shift_ff_setup_wns_ps 261.6  flat_shift_ff_hold_wns_ps 0.4
+    flat_timing: FAIL flat_func_ss: setup
+    arbiter-equiv: PASS, the proof passed and the short east window failed as expected
+
+Flat setup at SS by slice interface, worst path through the slices' pins:
+
+.. code-block:: text
+
+    flat_func_ss_ingress_setup_ps -72.3     flat_func_ss_ingress_hold_ps 128.4
+    flat_func_ss_release_setup_ps -41.9     flat_func_ss_release_hold_ps 111.5
+    flat_func_ss_egress_setup_ps -3.3       flat_func_ss_egress_hold_ps 104.3
+    flat_func_ss_registers_setup_ps -19.1   flat_func_ss_registers_hold_ps 128.6
+    flat_func_ss_reset_setup_ps -1.7        flat_func_ss_reset_hold_ps 322.3
+    flat_func_ss_scan_setup_ps -71.5        flat_func_ss_scan_hold_ps 144.5
+
+The worst flat path runs from the centre stage of the ingress pipeline into
+slice 3's FIFO. The centre stage's register is clocked at 629.0 ps and the
+slice's at 538.9 ps, and inside the slice the input passes four hold
+buffers and its input buffer (443 ps with the wire into the first) before
+its register:
+
+.. code-block:: text
+
+    u_stage_centre.out_data[158]/CLK                              629.0 ^
+    place29063, place29062, place29061 (BUFx3, BUFx5, BUFx3)   ... 1045.5 ^  (slew 196.9 ps)
+    u_slice3/hold15592/Y (BUFx2_ASAP7_75t_R)            267.6   1313.2 ^
+    u_slice3/hold13894, hold13635, input100, hold13636  175.4   1488.6 ^
+    u_slice3/u_fifo.g_entry[5].data[158]/D                        1488.6
+    clock core_clk at the slice register                 538.9   1447.9
+    uncertainty -27.0, reconvergence pessimism +20.1, setup -24.7
+    slack                                                           -72.3
+
+6 What was not run
+------------------
+
+The views were written in the second invocation but were not compared with
+those of ``views_1``. Sign-off and flat timing were run on this build only;
+no run since has made the top again.
