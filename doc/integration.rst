@@ -846,74 +846,133 @@ on it and are estimates:
 
 The top is signed off with the slice timing model, which stops at the slice
 pins. The flat timing check (``make flat-timing``) times the top with every
-slice's netlist and parasitics in place. The table compares the worst setup
-slack at SS of each slice interface group in the top's sign-off with the
-flat figure of the same path. The top's figures come from the per-endpoint
-slack table of ``top_signoff_1``. For a group that leaves the slice the
-figure is the worst endpoint whose worst path starts at a pin of the group.
+slice's netlist and parasitics in place, and ``make slice-model-timing``
+times the same top through the model. Both report the worst slack of any
+path through the pins of each slice interface group, which need not be the
+same path in both. The figures below come from the layout of
+``make_signoff_3`` (top ``top_eco_3``, slice ``slice_eco_4``) and record
+``top_split_1``. "Model" is the model that layout was signed off with;
+"tables" is the model as the flow now writes it, with each input's setup
+given over the input's slew (section 8.1).
 
-.. list-table::
+.. list-table:: Functional setup at SS, ps
    :header-rows: 1
-   :widths: 14 24 24 22 16
+   :widths: 16 28 14 14 14 14
 
    * - Group
      - Slice pins
-     - Top with the model
-     - Flat, same path
-     - Flat minus top
+     - Flat
+     - Model
+     - Tables
+     - Flat minus tables
    * - ingress
      - ``in_*``, ``in_credit``
-     - −41.7 ps (``in_credit``, slice 3)
-     - not reported
-     - not reported
+     - −72.3
+     - −14.8
+     - −57.7
+     - −14.6
    * - release
      - ``rel_grant``, ``rel_request``
-     - −209.9 ps (``rel_grant``, slice 4)
-     - −282.1 ps, through the same grant to an SRAM chip enable of slice 4
-     - −72.2 ps
+     - −41.9
+     - +16.2
+     - −7.1
+     - −34.8
    * - egress
      - ``eg_*``
-     - +5.8 ps (``eg_data``, slice 2)
-     - not reported
-     - not reported
+     - −3.3
+     - −8.6
+     - −8.6
+     - +5.3
    * - register bus
      - ``reg_*``
-     - +25.6 ps (``reg_ack``, slice 7)
-     - not reported
-     - not reported
+     - −19.1
+     - +67.4
+     - −4.7
+     - −14.4
    * - reset
      - ``core_rst_n``
-     - +64.5 ps (slice 3)
-     - not reported
-     - not reported
+     - −1.7
+     - +100.1
+     - +12.6
+     - −14.3
    * - scan
      - ``scan_*``
-     - +125.5 ps (``scan_in``, slice 6)
-     - not reported
-     - not reported
+     - −71.5
+     - +13.8
+     - −27.0
+     - −44.5
 
-The flat run of ``top_signoff_1`` reports only its worst path and the five
-worst endpoints of each path group. In the ``core_clk`` group at SS these
-are all inside slice 4, so the release row is the only one it fills. Its
-worst path starts at the same grant register as the top's worst release
-path, and it reads 72.2 ps worse than the model.
+.. list-table:: Functional hold at FF, ps
+   :header-rows: 1
+   :widths: 16 28 14 14 14 14
 
-The latest flat timing ran on the results of both ECO stages (``top_eco_2``,
-on ``top_eco_2c`` and ``slice_eco_4``). Its worst setup path at SS in
-``func`` is ``mc_data[468]`` into ``u_mc_skid.out_data[468]`` at −135.8 ps,
-a top path that no slice pin is on. By interface it reads ingress −83.8 ps,
-release −39.5 ps, egress +8.8 ps, register bus −22.1 ps, reset −6.4 ps and
-scan −74.1 ps. The top's figures with the model were not read by group in
-that run, so the table was not filled again. Flat timing has not been run
-on ``top_eco_3``.
+   * - Group
+     - Slice pins
+     - Flat
+     - Model
+     - Tables
+     - Flat minus tables
+   * - ingress
+     - ``in_*``, ``in_credit``
+     - +46.0
+     - +51.8
+     - +51.8
+     - −5.8
+   * - release
+     - ``rel_grant``, ``rel_request``
+     - +5.0
+     - +14.8
+     - +14.8
+     - −9.8
+   * - egress
+     - ``eg_*``
+     - +49.5
+     - +64.8
+     - +64.8
+     - −15.3
+   * - register bus
+     - ``reg_*``
+     - +50.5
+     - +64.8
+     - +64.8
+     - −14.3
+   * - reset
+     - ``core_rst_n``
+     - +128.5
+     - +135.5
+     - +135.5
+     - −7.0
+   * - scan
+     - ``scan_*``
+     - +75.2
+     - +63.9
+     - +63.9
+     - +11.3
 
-Hold by group is not compared either. The top's worst hold by group at FF
-lies between +17.3 ps (ingress) and +95.5 ps (reset) in ``top_signoff_1``.
-The five worst flat hold endpoints of that run at FF in ``core_clk`` are top
-registers of the host port and the release arbiter, down to −5.3 ps
-(``u_host_port.out_line_q[62]``), where the top's own sign-off reads hold
-as met. Its worst hold path, −11.0 ps, is a scan path of the ring chain.
-The flat run of ``top_eco_2`` passes hold at FF by +0.1 ps in both modes.
+A chip that times the top through the slice model should therefore keep
+45 ps of setup and 15 ps of hold in hand on paths that cross a slice's
+edge, or time them flat.
+
+8.1 What the model leaves out
+-----------------------------
+
+* **Input slew.** ``write_timing_model`` gives each input's setup and hold
+  as one number, valid at the input transition the model is written with.
+  The flow now writes the model at 0, 50, 100, 200, 320 and 640 ps on the
+  data inputs and gives each setup as a table over the input's transition;
+  hold keeps the value at no slew, where it is largest.
+* **Slew limit.** Each constrained input now carries ``max_transition :
+  320`` ps, the limit of the kit's cells. On the layout above, made before,
+  501 of the 5,064 slice inputs arrive with more than 320 ps at SS, the
+  worst 1,357.5 ps at ``u_slice3/in_hdr[1]``. The chip must hold every slice
+  input to 320 ps.
+* **Clock slew.** The model is written with an ideal ``core_clk``. The top's
+  taps give the slices about 55 ps at SS, which clocks the slice's
+  registers about 12 ps later than the model has them: input setup and
+  output hold then read better, and input hold and output setup worse, than
+  the model gives them (the hold column above is the difference this
+  leaves on the ingress, release and reset groups).
+
 
 9 Open items
 ============

@@ -189,7 +189,7 @@ SLICE_CORNERS := ss tt ff
 SLICE_MODES   := func shift
 
 $(eval $(call slice_key,views,$(SLICE_STAMP)/eco.key,\
-  flow/slice/views.tcl constraints/rob_slice.func.sdc constraints/rob_slice.shift.sdc,))
+  flow/slice/views.tcl flow/slice/slew_tables.py constraints/rob_slice.func.sdc constraints/rob_slice.shift.sdc,))
 
 # The kit has one set of extraction rules, so every corner's SPEF is the
 # final report's extraction. Each timing model is written in a session of its
@@ -234,7 +234,7 @@ all: slice-views
 SLICE_BASE_VIEWS := $(SLICE_DIR)/views_base
 
 $(eval $(call slice_key,base_views,$(SLICE_STAMP)/final.key,\
-  flow/slice/views.tcl constraints/rob_slice.func.sdc,))
+  flow/slice/views.tcl flow/slice/slew_tables.py constraints/rob_slice.func.sdc,))
 
 $(SLICE_STAMP)/base_views.done: $(SLICE_STAMP)/base_views.key $(SLICE_STAMP)/final.done
 	rm -f $@

@@ -290,3 +290,21 @@ area of the top's own cells and taps, without the slices. A run marked
      - 0
      - not run
      - not recorded
+   * - ``make_signoff_3`` (third invocation)
+     - sign-off of the ``top_eco_3`` layout made from an empty build,
+       SIGNOFF OPEN, and the own checks
+     - -18.3 (45 endpoints); flat -72.3
+     - -348; flat -13,295
+     - -9.6 (39 endpoints); flat +0.4
+     - not judged
+     - 0 (DRC and LVS pass)
+     - 7,689 (sign-off's cell area)
+   * - ``top_split_1`` (on ``make_signoff_3``'s layout)
+     - the same top through the slice's model with setup tables over the
+       input slew
+     - -57.7 (ingress)
+     - not recorded
+     - -5.3 at FF
+     - not run
+     - not run
+     - not recorded

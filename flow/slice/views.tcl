@@ -47,7 +47,26 @@ report_tns -digits 1
 
 # Functional models keep the names that the top reads.
 set name [expr {$mode eq "func" ? "rob_slice_$corner" : "rob_slice_${mode}_$corner"}]
-write_timing_model -library_name $name -cell_name rob_slice $out/$name.lib
+
+# write_timing_model gives each input's setup and hold as one number, valid
+# at the input transition it is written with, while the first cells behind
+# an input slow down as its slew grows (top_split_1). The model is written
+# once for each transition on the data inputs, and slew_tables.py merges
+# them into constraints indexed by the input's transition, with the kit's
+# slew limit on each input pin. The clock input stays ideal, as before.
+set slews {0 50 100 200 320 640}
+set parts {}
+foreach slew $slews {
+  set_input_transition $slew [all_inputs -no_clocks]
+  write_timing_model -library_name $name -cell_name rob_slice $out/$name.slew$slew.lib
+  lappend parts $slew=$out/$name.slew$slew.lib
+}
+set_input_transition 0 [all_inputs -no_clocks]
+puts [exec python3 [file join [file dirname [info script]] slew_tables.py] \
+  --out $out/$name.lib --limit 320 {*}$parts]
+foreach part $parts {
+  file delete [lindex [split $part =] 1]
+}
 if {$corner eq "tt" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $out/rob_slice.lef
 }

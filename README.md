@@ -74,22 +74,40 @@ line 63), and passes. Two more changes were judged at placement and the clock tr
 slice's abstract (`top_place_8`) and not taken: the skids' clock gates
 driving halves of their own clocked the skids up to 272 ps later, and a
 fan-out limit of 32 cleared 435 nets of more than 32 loads but cost
-16.8 ps on the `host_ready` paths. Flat timing failed setup at SS by 135.8 ps on the
-ingress path of `top_eco_2c` (`top_eco_2`, section 6) and was not run on
-`top_eco_3`.
+16.8 ps on the `host_ready` paths.
 
-`make signoff` has made every result from an empty build, but in two
+Flat timing of the results of `top_eco_3` fails functional setup at SS by
+72.3 ps (TNS -13.3 ns), on the ingress path into slice 3's FIFO, and passes
+hold at FF (+0.4 ps) and shift mode (`make_signoff_3`, section 5; -135.8 ps
+on `top_eco_2c` before). Through the slice's timing model the same top reads
+-14.8 ps on that interface. The model gave each input's setup as one number,
+valid only for an ideal input slew, and no slew limit at the slices' pins,
+where 501 of 5,064 inputs arrive with more than 320 ps, up to 1.36 ns
+(`top_split_1`). The slice's views now give setup as a table over the input
+slew and each input the kit's 320 ps limit, which brings the model's setup
+by interface within 14 to 45 ps of flat timing, from up to 102 ps. The
+top's flow has not yet run on those views to its route.
+
+`make signoff` has made every result from an empty build, but in three
 invocations of make on one build folder (`make_signoff_3`, on `874d439`
 and then `d3a48c7`, which differs only in documents and records). The first
 took the slice to `SIGNOFF PASS rob_slice` (+9.3 ps at SS, +7.2 ps at FF, as
 `slice_signoff_3`) and the top through global route, and was stopped as the
 top's router wrote its results. The second routed the top again and ran its
-ECO stage and the views, and its sign-off was stopped in the DRC after 89
-minutes, with every check that had finished reading as `top_signoff_3`.
-The own checks did not run. Every stage read as the run that last made it.
-Summed, one invocation would take about nine hours on this machine, against
-a goal of five. The top's detailed route (101 minutes alone) and the ECO
-stage's route of every net (117 minutes) are the largest parts. The earlier
+ECO stage and the views, and its sign-off was stopped in the DRC. The third
+ran the top's sign-off to its end (`SIGNOFF OPEN rob_top`, every figure as
+`top_signoff_3`, DRC passing) and the own checks, of which flat timing
+fails. Every stage read as the run that last made it. Summed, one
+invocation would have taken about nine hours on this machine, against a goal
+of five. Three cuts that leave every result as it was are now in the flow
+(`schedule_1`): the slice's detailed route at 14 threads (the same database
+byte for byte, 58 minutes against 84), the top's first final report without
+the flow's metrics and drop analysis (5.5 minutes against 17), and the
+top's sign-off, views and own checks side by side. With them one invocation
+is estimated at about seven and a half hours. The top's detailed route (101
+minutes alone) and the ECO stage's route of every net (117 minutes) remain
+the largest parts, and a repair on the global route's estimate before one
+route cannot spare the second (`top_rc_1`). The earlier
 runs stopped sooner (`make_signoff_1` at the slice's ECO stage,
 `make_signoff_2` in the top's placement). Every open item stands in
 `signoff/pending` with its figure. The figures below come from the runs
@@ -107,9 +125,10 @@ named in each row.
 | Top routed, final report setup / hold | not negative | -55.6 ps on 44 endpoints (TNS -464.3 ps) / -28.7 ps at FF on 645 endpoints, on the rebuilt slice's views (-37.1 ps / -46.3 ps on the earlier ones) | `top_route_4` (`top_route_3`) |
 | Top sign-off setup / hold, functional | not negative at SS and FF | -18.3 ps at SS (45 endpoints, `host_ready` into the host output register) / -9.6 ps at FF (39 endpoints, ingress skids); -110.0 ps / -7.1 ps before hold cells moved beside their loads; the same from an empty build | `top_signoff_3`, `make_signoff_3` (`top_signoff_2`) |
 | Top sign-off setup, shift | not negative | passes at SS (-6.8 ps on one crossing in `top_signoff_1`) | `top_signoff_3` |
-| Top DRC / LVS | clean | pass / pass | `top_signoff_3` |
+| Top DRC / LVS | clean | pass / pass, the same from an empty build | `top_signoff_3`, `make_signoff_3` |
 | Top slew / port skew | at most 0.32 ns / 45.5 ps | 58 pins over, worst 0.480 ns / 59.0 ps at SS on 124 of 2,438 port registers (22 pins and 62.0 ps in `top_signoff_2`; 11 pins and 75.2 ps with the scan order in bands and ICGx4 strip gates, `top_signoff_4` trial); the same from an empty build | `top_signoff_3`, `make_signoff_3` (`top_signoff_2`, `top_route_5`) |
-| Flat timing, functional, setup at SS / hold at FF | not negative | -135.8 ps (multicast ingress into its skid) / +0.1 ps; shift +21.2 ps / +0.1 ps | `top_eco_2` (own checks on `top_eco_2c` and `slice_eco_4`) |
+| Flat timing, functional, setup at SS / hold at FF | not negative | -72.3 ps (TNS -13.3 ns, ingress into slice 3's FIFO) / +0.4 ps; shift +23.6 ps / +0.4 ps (-135.8 ps / +0.1 ps on `top_eco_2c`) | `make_signoff_3` (own checks on `top_eco_3` and `slice_eco_4`; `top_eco_2`) |
+| Slice model against flat timing, setup at SS by interface | (the model is what the top is signed off with) | within 14 to 45 ps of flat with setup tables over the input slew, up to 102 ps with the scalar model; hold at FF 6 to 15 ps optimistic; 501 slice inputs over 320 ps | `top_split_1` |
 | Slice sign-off setup / hold | not negative at SS and FF | +9.3 ps at SS / +7.2 ps at FF, SIGNOFF PASS, the same from an empty build in `make signoff` (-0.56 ps / +4.4 ps in `slice_signoff_2`) | `slice_signoff_3`, `make_signoff_3` |
 | Slice on the re-derived budgets, final report setup / hold | not negative | +9.04 ps / -5.21 ps at FF, the same from an empty build; after the ECO stage +9.28 ps / -0.18 ps (+5.50 ps in the ECO session), routed clean, 0 slew pins | `slice_route_3`, `slice_route_4`, `slice_eco_4` |
 | Slice DRC / LVS / router markers | clean | pass / pass / 0 | `slice_signoff_3` |
@@ -125,11 +144,11 @@ named in each row.
 | Coverage, lines / branches | 90% / 90% | top 99.65% / 99.62%, slice 100% / 100% | `mutants_2` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | top 27 / 19, slice 29 / 19 | `mutants_2` |
 | Release arbiter against its form before the eligibility register | equal at the outputs | k-induction proof passes, a copy with a shorter window fails | `make arbiter-equiv` in CI (design review, section 8) |
-| SLVT share | at most 35% of cells | slice 4.2%, top 11.4% (final netlists after the ECO stages) | `top_eco_2` (own checks) |
+| SLVT share | at most 35% of cells | slice 4.2%, top 11.4% (final netlists after the ECO stages) | `make_signoff_3` (own checks; the same in `top_eco_2`) |
 | Static IR drop | 3% per rail (top 2%, slice 1%) | slice passes at 49.0 mW (0.68% in `slice_signoff_2`); top 1.71% at 419.9 mW with the slices | `slice_signoff_3`, `top_signoff_3` |
 | Gate-level runs, slice / top | every run passes | 24 of 24 / pass on the netlists of `top_eco_3` (24 of 24 in `top_signoff_1`) | `slice_signoff_3`, `top_signoff_3` |
-| Scan flush, slice / top | every chain | 4 of 4 chains / 36 of 36 chains | `top_eco_2` (own checks) |
-| Four-state simulation, slice / top | no unknown value after reset | slice passes (1,000 cycles, none unknown) / top passes (3,300 core and 292 ring cycles, none unknown), with the release arbiter as Yosys elaborates it, its immediate assertions left out | `top_eco_2` (own checks) / `make xcheck` on `970a9e5` |
+| Scan flush, slice / top | every chain | 4 of 4 chains / 36 of 36 chains | `make_signoff_3` (own checks; the same in `top_eco_2`) |
+| Four-state simulation, slice / top | no unknown value after reset | slice passes (1,000 cycles, none unknown) / top passes (3,300 core and 292 ring cycles, none unknown), with the release arbiter as Yosys elaborates it, its immediate assertions left out | `make_signoff_3` (own checks on `top_eco_3`) |
 | Slice outline at 56% utilization | from the routed layout | 178.8 x 190.8 um (built 177.2 x 189.0 um); top 825.3 x 441.5 um | `rtl_freeze` |
 | Withdrawn SRAM shapes | none in any netlist or DEF | none in the synthesized and final netlists and final DEFs of both levels | `top_signoff_1` (own checks) |
 
@@ -165,6 +184,8 @@ Other targets:
 | `make slice-eco`, `make top-eco` | the ECO stage on the routed slice or top, into the level's `eco` flow variant, which the views, the sign-off configurations and the project's own checks read |
 | `make slice-outline-figures` | the slice's cell and macro area, and the outlines at 56% utilization |
 | `make own-checks` | SLVT share, four-state simulation, scan flush and flat timing on the final netlists, and the release arbiter's equivalence proof |
+| `make slice-model-timing` | the top with each slice as its timing model, by slice interface and with the slew at the slices' inputs, for comparison with flat timing (a report, `top_split_1`) |
+| `make top-rc-compare` | the flow's routed top under the global route's estimate and under extraction, with capacitance per micron fitted by layer (a report, `top_rc_1`) |
 | `make arbiter-equiv` | proves the release arbiter cycle-equivalent to its form before the eligibility register (k-induction), and shows a copy with a shortened window failing |
 | `make signoff` | rebuilds both levels to GDS with their ECO stages and runs `signoff` with `--record` at both levels (figures into `runs/signoff.csv`), then the views and the project's own checks. The top's flow starts on the slice's views before its ECO, and the slice's ECO, views and sign-off run beside the top's flow from synthesis on, so that the top's detailed route has the machine to itself once the slice's sign-off ends. The top's sign-off, the views and the own checks run side by side once the top's ECO stage has ended. The top's ECO stage reads the slice's final views and stops if the slice abstract differs from the one the top was built on |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) into `build/views` |
