@@ -171,3 +171,30 @@ The views of the slice change, so the top's flow, which reads them from
 synthesis on, runs again in the next ``make signoff``. Its repair then
 holds the slices' inputs to 320 ps and times their setup at the slew they
 get.
+
+5 The top's flow on the changed views, to global route (top_split_1b)
+---------------------------------------------------------------------
+
+A clean clone of ``764c5b2`` with a copy of the slice's results of
+``make_signoff_3`` rebuilt the slice's views before its ECO with the change
+and ran the top from synthesis to global route. Synthesis and the
+floorplan came out identical. It was not routed.
+
+.. code-block:: text
+
+                              make_signoff_3 (scalar)   changed views
+    placement repair_design   311 buffers, 137 nets     341 buffers, 154 nets
+    after the tree            -52.6 / +5.5, TNS -2213.3 -32.4 / +0.9, TNS -1038.0
+    global route, final       -27.6 / +3.5, TNS -620.1  -86.5 / -2.2, TNS -970.3
+    slice inputs over 320 ps  568 (estimate)            36 (estimate), worst 1,499.5 ps
+    slice inputs over 150 ps  1,894                     1,109
+    worst setup through       ingress -3.3, registers   ingress -21.9, registers +4.8,
+    slice inputs (estimate)   +49.4, scan +14.4         scan +2.9, release -0.8
+
+The slices' inputs are now mostly held to the limit, and their setup reads
+at the slew they get. The worst path at global route is not at a slice
+input: slice 7's ``in_credit`` into the ingress credit counters, whose
+placement now has five repeaters instead of four (-86.5 ps against
+-27.6 ps). The ECO stage delays these counters' clock (``top_eco_2``).
+Neither run meets the bar of -10 ps before detailed route. The change is
+kept; the next ``make signoff`` is its first route and sign-off.
