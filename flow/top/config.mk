@@ -124,9 +124,14 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # into the top's; only the final views carry one.
 export ADDITIONAL_GDS = $(wildcard $(TOP_VIEWS)/rob_slice.gds)
 
-# The router's iterations are capped, so that a run that stops converging
-# still ends with a routed database and its GDS. The cap counts from zero.
-export DETAILED_ROUTE_END_ITERATION  = 15
+# This route serves only the extraction that the ECO stage repairs on: the
+# ECO stage routes every net again from the guides (ECO_ROUTE_EVERY_NET),
+# and its route is the one that sign-off reads. The router therefore stops
+# after its first iteration, which routes every net and leaves the markers
+# of its shorts and spacings. In make_signoff_3 that first iteration took
+# 40 of the full route's 116 minutes, and only the ECO stage's route needs
+# to end clean.
+export DETAILED_ROUTE_END_ITERATION  = 1
 
 # ============================================================================
 # Reports
