@@ -127,10 +127,10 @@ export ADDITIONAL_GDS = $(wildcard $(TOP_VIEWS)/rob_slice.gds)
 # This route serves only the extraction that the ECO stage repairs on: the
 # ECO stage routes every net again from the guides (ECO_ROUTE_EVERY_NET),
 # and its route is the one that sign-off reads. The router therefore stops
-# after its first iteration, which routes every net and leaves the markers
-# of its shorts and spacings. In make_signoff_3 that first iteration took
-# 40 of the full route's 116 minutes, and only the ECO stage's route needs
-# to end clean.
+# after its first two iterations (the cap counts from zero), which route
+# every net and leave the markers of the first search and repair (3,321 in
+# release_1_0, against 0 after six iterations in top_route_4). Only the ECO
+# stage's route needs to end clean.
 export DETAILED_ROUTE_END_ITERATION  = 1
 
 # ============================================================================
