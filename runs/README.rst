@@ -17,7 +17,7 @@ top's runs have a table of their own (Top layout runs, section 1).
 ``runs/signoff.csv`` is written by ``signoff run ... --record`` from
 ``make signoff`` and its parts (``make signoff-slice``, ``make
 signoff-top``). It holds the figures of the last recorded run of each
-level, here the slice's ``slice_signoff_3`` and the top's ``top_split_2``.
+level, here both levels' from ``release_1_0``.
 
 1 Run table
 -----------
@@ -200,3 +200,11 @@ core after it.
      - not judged
      - 0
      - 5,774 (sign-off's cell area; utilization not read)
+   * - ``release_1_0``, ``d0124f6``
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +9.3
+     - 0
+     - +7.2
+     - not judged
+     - 0
+     - 5,774 (sign-off's cell area; the same detailed route, byte for byte)

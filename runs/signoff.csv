@@ -31,16 +31,16 @@ rob_top,bench_release_latency_east_cycles,13
 rob_top,bench_release_latency_west_cycles,12
 rob_top,bench_run_of_five_span_east_cycles,8
 rob_top,bench_run_of_five_span_west_cycles,8
-rob_top,cell_area_um2,7766.42
+rob_top,cell_area_um2,7771.34
 rob_top,core_area_um2,355461
 rob_top,die_area_um2,358168
 rob_top,excepted_endpoints,1116
 rob_top,exceptions,10
-rob_top,hold_slack_ns,-0.015763
+rob_top,hold_slack_ns,-0.013816
 rob_top,max_delays_ns,10.909
 rob_top,period_ns,0.909
-rob_top,power_mw,419.777
-rob_top,setup_slack_ns,-0.029469
+rob_top,power_mw,419.784
+rob_top,setup_slack_ns,-0.032639
 rob_top,synth_cells,33436
 rob_top,timed_endpoints,63953
-rob_top,wire_length_um,1.77849e+06
+rob_top,wire_length_um,1.77853e+06

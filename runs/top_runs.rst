@@ -328,3 +328,13 @@ area of the top's own cells and taps, without the slices. A run marked
      - 0
      - 0 after iteration 6 (ECO route 0)
      - not recorded
+   * - ``release_1_0``, ``d0124f6`` (``make signoff`` from a clean checkout)
+     - first route stopped after two iterations, ECO stage, sign-off,
+       flat timing
+     - -42.9 before the ECO stage; -32.6 final report; -32.6 sign-off;
+       flat -48.8
+     - -2,525.0; -200.1; -219.8; flat -8,188.8
+     - -26.3; -13.1; -8.8 at FF (-10.1 at SS); flat +1.0
+     - 0
+     - 3,321 after iteration 1 (ECO route 0); sign-off DRC passes
+     - 7,771 (sign-off's cell area)
