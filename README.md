@@ -12,115 +12,81 @@ metadata, and hosts the register ring node. The core clock is 1.1 GHz
 (909 ps) and the ring clock 100 MHz, on ASAP7 with the released SRAM shapes
 `fakeram7_64x256` and `fakeram7_256x32` (72 macros).
 
-<img src="runs/img/top_eco_3.png" width="480" alt="rob_top routed after its ECO stage: eight slices in two rows along the spine">
+<img src="runs/img/release_1_0.png" width="480" alt="rob_top routed after its ECO stage in release 1.0: eight slices in two rows along the spine">
 
-The picture shows the routed top after its ECO stage (run `top_eco_3`),
-with the slices in two rows and the top's wiring in the spine and in the
-west and east strips.
+The picture shows the routed top of release 1.0 after its ECO stage (run
+`release_1_0`, the final report's image scaled down), with the slices in
+two rows and the top's wiring in the spine and in the west and east strips.
 
 ## Status
 
-The design is not signed off. The RTL was frozen at `7f951cc`, and two
-changes followed, each with its reason and review: the release merges OR
-their slices by column (`f7a08b1`, design review, section 7), and the
-release arbiter registers each slice's eligibility a cycle ahead, so that
-its pick reads registered bits only (`627851f`, design review, section 8).
-The second is cycle-equivalent to the arbiter before it, which `make
-arbiter-equiv` proves in CI. The slice's port budgets were derived again
-from the wire lengths of the routed top (run `slice_route_3`, plan, section
-9.5).
+Release 1.0 is commit `d0124f6`. One `make signoff` from a clean checkout
+made both levels from the RTL to GDS with their ECO stages, the hand-off
+views, both sign-off runs and the project's own checks, in 4 h 28 min on
+this machine (run `release_1_0`, within the goal of five hours; the clone
+moved from `668b4e3` to `d0124f6` before the top's stages, section 1 of
+its record). The slice
+is signed off. The top is not signed off: `SIGNOFF OPEN rob_top`, with
+slack, clocks and electrical open, and flat timing fails functional setup
+at SS. Every open item stands in `signoff/pending` with its figure, and
+`signoff run --release` was not run.
 
-The slice is signed off: `SIGNOFF PASS rob_slice` in run `slice_signoff_3`
-on `3fb84f6`, with setup +9.3 ps at SS and hold +7.2 ps at FF, recorded in
-`runs/signoff.csv`. It routes without a violation on those budgets
-(`slice_route_3`, repeated from an empty build as `slice_route_4`), and its
-ECO stage repairs hold and slew on the routed slice and routes the changed
-nets in one pass (`slice_eco_3`, with the repair at the slew limit itself).
-The ECO stage now reads the constraints on the routed slice's parasitics,
-as sign-off does. The flow's SDC after the tree had moved the inputs'
-maximum delays to the register with the earliest clock, 26 ps early, which
-hid two clock-gating misses of `in_valid` (-11.3 ps at SS). With the SDC
-read again, the ECO fixes them with three Vt swaps (`slice_eco_4`). The
-stages from the tree to route still carry that early reference until the
-slice is next laid out again.
+The RTL was frozen at `7f951cc`, and two changes followed, each with its
+reason and review: the release merges OR their slices by column
+(`f7a08b1`, design review, section 7), and the release arbiter registers
+each slice's eligibility a cycle ahead, so that its pick reads registered
+bits only (`627851f`, design review, section 8). The second is
+cycle-equivalent to the arbiter before it, which `make arbiter-equiv`
+proves in CI. The slice's port budgets were derived again from the wire
+lengths of the routed top (run `slice_route_3`, plan, section 9.5).
 
-The top is not signed off: `SIGNOFF OPEN rob_top` in run `top_signoff_3`
-on `eef6772` (results of `top_eco_3`, flow of `650353a`), recorded then in
-`runs/signoff.csv`, with 26 checks passed and slack, clocks and electrical
-open. DRC, LVS, IR drop (1.71%), power (419.9 mW), the outline goal and the
-slice level pass. The top's clock tree is built by script (`top_tree_1`),
-the top routes without a violation (`top_route_4`), and its ECO stage on
-the slice's final views delays the clock of the ingress credit counters,
-repairs slew, setup and hold, and routes every net again. The stage now
-moves each new hold cell beside its single load, since the stage times
-new nets without wire: in `top_eco_2c` two HB4 cells at the west edge
-took 158 and 176 ps at SS once routed. Setup went from -110.0 ps on 172
-endpoints (`top_signoff_2`) to -18.3 ps on 45, the worst path now
-`host_ready` into the host output register. Hold misses by 9.6 ps at FF on
-39 ingress skid registers (11 before), where hold repair kept 20 ps of
-setup. 58 pins are over the slew limit (22 before), most of them on one
-85-load select net of the host port, rerouted. The multicast skid's latest
-spare registers set the port skew (59.0 ps against 45.5 ps).
+The slice passes sign-off with setup +9.3 ps at SS and hold +7.2 ps at FF,
+the figures of `slice_signoff_3`. Its ECO stage repairs hold and slew on
+the routed slice and routes the changed nets in one pass (`slice_eco_4`).
+Its views give each input's setup as a table over the input slew and the
+kit's 320 ps slew limit (`top_split_1`).
 
-A run with the strips' clock gates as ICGx4 and the scan chains walked in
-bands (`top_route_5`, on a trial commit that was not kept, with the tree variants of `top_tree_2`) cut
-the slew pins before the ECO stage from 232 to 78, but its ingress hold
-read -44.0 ps at FF before the stage against -12.5 ps on `top_route_4` (`top_eco_2`), and its sign-off
-read worse slack and port skew than `top_signoff_3`. Its changes were
-not kept: the flow is `650353a`'s. The project's four-state simulation
-of the top runs again since `970a9e5`, which simulates the release arbiter
-in the form Yosys elaborates from it (Icarus Verilog cannot elaborate its
-line 63), and passes. Two more changes were judged at placement and the clock tree on the placed
-slice's abstract (`top_place_8`) and not taken: the skids' clock gates
-driving halves of their own clocked the skids up to 272 ps later, and a
-fan-out limit of 32 cleared 435 nets of more than 32 loads but cost
-16.8 ps on the `host_ready` paths.
+The top's clock tree is built by script (`top_tree_1`). Its flow repairs
+on the slice's views before the slice's ECO, and its first detailed route
+stops after two iterations, since it serves only the extraction that the
+ECO stage repairs on. The ECO stage, on the slice's final views, delays the
+clock of the ingress credit counters, repairs slew, setup and hold, moves
+each hold cell beside its load, and routes every net again, to no marker.
+In `release_1_0` the top's sign-off passes DRC, LVS, IR drop (1.71%),
+power (419.8 mW at TT on the workload) and the outline goal, and misses these:
 
-Flat timing of the results of `top_eco_3` fails functional setup at SS by
-72.3 ps (TNS -13.3 ns), on the ingress path into slice 3's FIFO, and passes
-hold at FF (+0.4 ps) and shift mode (`make_signoff_3`, section 5; -135.8 ps
-on `top_eco_2c` before). Through the slice's timing model the same top reads
--14.8 ps on that interface. The model gave each input's setup as one number,
-valid only for an ideal input slew, and no slew limit at the slices' pins,
-where 501 of 5,064 inputs arrive with more than 320 ps, up to 1.36 ns
-(`top_split_1`). The slice's views now give setup as a table over the input
-slew and each input the kit's 320 ps limit, which brings the model's setup
-by interface to within 14 to 45 ps of flat timing on the optimistic side, from up to 102 ps, and 5 ps pessimistic on egress. Laid out and
-repaired on those views (`top_split_2`, on the build of
-`top_split_1b` with `make signoff`), the top reads -52.7 ps flat at SS
-(TNS -8.0 ns) and -3.2 ps of hold at FF, both on the skids' input ports
-behind the ECO stage's hold cells, and the slice interfaces -29.9 ps at
-worst (ingress -22.9 ps, scan +63.2 ps). Its sign-off is `SIGNOFF OPEN
-rob_top` with DRC, LVS and IR drop passing: 14 slew pins against 58 and 18
-hold endpoints at FF (-8.3 ps) against 39, but setup -29.5 ps on 116
-endpoints, port skew 66.4 ps and clock slew 90.9 ps, each worse than
-`top_signoff_3`, since the ECO stage added 369 hold cells against 160.
-`runs/signoff.csv` holds this run's figures for the top.
+| Class | Figure in `release_1_0` | Worst |
+|---|---|---|
+| Setup at SS | -32.6 ps on 33 of 26,001 endpoints (TNS -219.8 ps) | `u_stage_centre.out_valid[3]` into `u_slice7/in_valid` |
+| Hold at FF / SS | -8.8 ps on 39 endpoints / -10.1 ps on 1 | `rp_data[240]` / `rp_data[0]` into the repair skid |
+| Slew at SS | 22 pins over 0.32 ns, worst 0.486 ns | `wire39645/A` |
+| Port skew at SS | 74.0 ps against 45.5 ps, 1,050 of 2,438 port registers over | `u_mc_skid.spare_data_q[550]` |
+| Core clock slew at TT | 89.0 ps against 60 ps on 2 pins | `u_rp_skid.out_data[237]` |
+| Flat timing, functional setup at SS | -48.8 ps (TNS -8,188.8 ps); hold at FF and shift mode pass | `rp_data[224]` into the repair skid |
 
-`make signoff` has made every result from an empty build, but in three
-invocations of make on one build folder (`make_signoff_3`, on `874d439`
-and then `d3a48c7`, which differs only in documents and records). The first
-took the slice to `SIGNOFF PASS rob_slice` (+9.3 ps at SS, +7.2 ps at FF, as
-`slice_signoff_3`) and the top through global route, and was stopped as the
-top's router wrote its results. The second routed the top again and ran its
-ECO stage and the views, and its sign-off was stopped in the DRC. The third
-ran the top's sign-off to its end (`SIGNOFF OPEN rob_top`, every figure as
-`top_signoff_3`, DRC passing) and the own checks, of which flat timing
-fails. Every stage read as the run that last made it. Summed, one
-invocation would have taken about nine hours on this machine, against a goal
-of five. Three cuts that leave every result as it was are now in the flow
-(`schedule_1`): the slice's detailed route at 14 threads (the same database
-byte for byte, 58 minutes against 84), the top's first final report without
-the flow's metrics and drop analysis (5.5 minutes against 17), and the
-top's sign-off, views and own checks side by side. With them one invocation
-is estimated at about seven and a half hours. The top's detailed route (101
-minutes alone) and the ECO stage's route of every net (117 minutes) remain
-the largest parts, and a repair on the global route's estimate before one
-route cannot spare the second (`top_rc_1`). The earlier
-runs stopped sooner (`make_signoff_1` at the slice's ECO stage,
-`make_signoff_2` in the top's placement). Every open item stands in
-`signoff/pending` with its figure. The figures below come from the runs
-named in each row.
+Each class has had three or more attempts at its cause, each with its
+record (`signoff/pending` names them). The best figures stand in different
+runs: setup -18.3 ps and port skew 59.0 ps in `top_signoff_3`, on the
+scalar slice model, and 14 slew pins in `top_split_2`. Flat timing, which
+the scalar model hid, is best in this release (-48.8 ps, against -72.3 ps
+on the scalar model). In sign-off the worst setup paths are the centre
+stage's broadcast into slices 7 and 3 (the slice's model asks 269 ps of
+setup at `in_valid` for the 191 ps slew that the last wire gives), an
+input of the repair skid and the merge spine, at -32.6 to -12.7 ps. The
+hold misses and the port skew are on the ingress skids, whose registers
+are clocked up to 74 ps from the ports' mean, and the ECO stage's hold
+cells on their inputs cost setup.
+
+`make signoff` took 4 h 28 min in `release_1_0`, against about nine hours
+summed from the stages of `make_signoff_3` on an earlier machine. Most of
+that is the machine: the slice's detailed route wrote the same database in
+24 minutes against 58. The flow's own cuts are the slice's route at
+fourteen threads, the top's first final report without metrics (both
+`schedule_1`), the sign-off, views and own checks side by side, and the
+top's first route stopped after two iterations (`release_1_0`, section 3).
+
+The table gives each target with the release's figure where `release_1_0`
+measured it, and otherwise the figure of the run named in its row.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -128,38 +94,38 @@ named in each row.
 | Core clock, placed setup WNS / TNS at SS, top | 909 ps; WNS no worse than -45 ps at placement | -0.5 ps / -1.2 ps with the eligibility register (-52.3 ps / -52.3 ps after the merge change) | `top_place_7` (`top_route_2`) |
 | Hold at FF (ideal clocks), slice / top | not negative | +0.1 ps / +0.0 ps | `slice_place_3`, `top_place_6` |
 | Top after the clock tree and repair, setup / hold | not negative | -52.6 ps / +5.5 ps at FF on the rebuilt slice's views; -58.9 ps / +5.9 ps after 2,779 hold buffers on the earlier ones (stock tree: -216.3 ps / +1.3 ps after 8,732) | `top_route_4`; `top_route_3` (`top_route_2`) |
-| Top at global route, setup / hold | not negative; bar before detailed route -10 ps | -27.6 ps (TNS -620 ps) / +3.5 ps, 0 overflow, on the rebuilt slice's views (-38.0 ps, TNS -496 ps / +8.1 ps on the earlier ones) | `top_route_4` (`top_route_3`) |
+| Top at global route, setup / hold | not negative; bar before detailed route -10 ps | -86.5 ps (TNS -970.3 ps) / -2.2 ps, 0 overflow, on the slice's setup tables (-27.6 ps, TNS -620 ps / +3.5 ps on the scalar model in `top_route_4`) | `release_1_0` (`top_route_4`) |
 | Top clock tree, port registers from the mean / ring clock slew at TT | within 45.45 ps / at most 60 ps | within 35 ps / 40 ps, 4 core clock pins at 66 ps | `top_tree_1` |
-| Top global route / detailed route | no overflow / clean | 0 overflow tiles / 0 violations after six iterations (eight in `top_route_3` and `top_route_2`) | `top_route_4` |
-| Top routed, final report setup / hold | not negative | -55.6 ps on 44 endpoints (TNS -464.3 ps) / -28.7 ps at FF on 645 endpoints, on the rebuilt slice's views (-37.1 ps / -46.3 ps on the earlier ones) | `top_route_4` (`top_route_3`) |
-| Top sign-off setup / hold, functional | not negative at SS and FF | -18.3 ps at SS (45 endpoints, `host_ready` into the host output register) / -9.6 ps at FF (39 endpoints, ingress skids); -110.0 ps / -7.1 ps before hold cells moved beside their loads; the same from an empty build | `top_signoff_3`, `make_signoff_3` (`top_signoff_2`) |
-| Top sign-off setup, shift | not negative | passes at SS (-6.8 ps on one crossing in `top_signoff_1`) | `top_signoff_3` |
-| Top DRC / LVS | clean | pass / pass, the same from an empty build | `top_signoff_3`, `make_signoff_3` |
-| Top slew / port skew | at most 0.32 ns / 45.5 ps | 58 pins over, worst 0.480 ns / 59.0 ps at SS on 124 of 2,438 port registers (22 pins and 62.0 ps in `top_signoff_2`; 11 pins and 75.2 ps with the scan order in bands and ICGx4 strip gates, `top_signoff_4` trial); the same from an empty build | `top_signoff_3`, `make_signoff_3` (`top_signoff_2`, `top_route_5`) |
-| Flat timing, functional, setup at SS / hold at FF | not negative | -52.7 ps (TNS -8.0 ns, `mc_data[416]` into the multicast skid) / -3.2 ps on the slice's setup tables; -72.3 ps (TNS -13.3 ns, ingress into slice 3's FIFO) / +0.4 ps on the scalar model, shift +23.6 ps / +0.4 ps (-135.8 ps / +0.1 ps on `top_eco_2c`) | `top_split_2`; `make_signoff_3` (own checks on `top_eco_3` and `slice_eco_4`; `top_eco_2`) |
-| Slice model against flat timing, setup at SS by interface | (the model is what the top is signed off with) | optimistic by 14 to 45 ps on five interfaces and 5 ps pessimistic on egress with setup tables over the input slew, up to 102 ps with the scalar model; hold at FF 6 to 15 ps optimistic; on the top laid out on the tables, setup optimistic by 12 to 44 ps and egress 11 ps pessimistic; 501 slice inputs over 320 ps on the scalar model, 28 on the tables | `top_split_1`, `top_split_2` |
-| Slice sign-off setup / hold | not negative at SS and FF | +9.3 ps at SS / +7.2 ps at FF, SIGNOFF PASS, the same from an empty build in `make signoff` (-0.56 ps / +4.4 ps in `slice_signoff_2`) | `slice_signoff_3`, `make_signoff_3` |
+| Top global route / detailed route | no overflow / clean | 0 overflow tiles / the ECO stage's route of every net 0 markers after six iterations (the first route stops after two, with 3,321 markers, since only extraction reads it) | `release_1_0` |
+| Top routed, final report setup / hold | not negative | after the ECO stage, -32.6 ps (TNS -200.1 ps) / -13.1 ps on the flow's extraction; before it, on the first route, -42.9 ps / -26.3 ps at FF (206 / 328 endpoints) in the ECO stage's session | `release_1_0` (`top_route_4` for a full first route: -55.6 ps / -28.7 ps on the scalar model) |
+| Top sign-off setup / hold, functional | not negative at SS and FF | -32.6 ps at SS (33 endpoints, TNS -219.8 ps, `u_stage_centre.out_valid[3]` into `u_slice7/in_valid`) / -8.8 ps at FF (39 endpoints, repair skid inputs), -10.1 ps at SS on `rp_data[0]`; best setup -18.3 ps on the scalar model | `release_1_0` (`top_signoff_3`) |
+| Top sign-off setup, shift | not negative | passes at SS (-6.8 ps on one crossing in `top_signoff_1`) | `release_1_0` |
+| Top DRC / LVS | clean | pass (722 of 3,608 windows, as sign-off draws them) / pass | `release_1_0` |
+| Top slew / port skew | at most 0.32 ns / 45.5 ps | 22 pins over, worst 0.486 ns / 74.0 ps at SS, 1,050 of 2,438 port registers over; best 14 pins (`top_split_2`) and 59.0 ps (`top_signoff_3`) | `release_1_0` |
+| Flat timing, functional, setup at SS / hold at FF | not negative | -48.8 ps (TNS -8.2 ns, `rp_data[224]` into the repair skid) / +1.0 ps; shift +7.4 ps / +1.0 ps; -52.7 ps in `top_split_2`, -72.3 ps on the scalar model | `release_1_0` (own checks) |
+| Slice model against flat timing, setup at SS by interface | (the model is what the top is signed off with) | optimistic by 7 to 45 ps on five interfaces and 9.9 ps pessimistic on egress, with setup tables over the input slew (up to 102 ps with the scalar model, `top_split_1`); hold at FF 8 to 15 ps optimistic on four interfaces; 28 slice inputs over 320 ps | `release_1_0` (`make slice-model-timing`, functional mode) |
+| Slice sign-off setup / hold | not negative at SS and FF | +9.3 ps at SS / +7.2 ps at FF, SIGNOFF PASS, as `slice_signoff_3` | `release_1_0` |
 | Slice on the re-derived budgets, final report setup / hold | not negative | +9.04 ps / -5.21 ps at FF, the same from an empty build; after the ECO stage +9.28 ps / -0.18 ps (+5.50 ps in the ECO session), routed clean, 0 slew pins | `slice_route_3`, `slice_route_4`, `slice_eco_4` |
-| Slice DRC / LVS / router markers | clean | pass / pass / 0 | `slice_signoff_3` |
-| Slice slew | at most 0.32 ns | none over (63 pins over, worst 0.347 ns, before the ECO stage in `slice_signoff_2`) | `slice_signoff_3` |
+| Slice DRC / LVS / router markers | clean | pass / pass / 0 after the ECO stage's route | `release_1_0` |
+| Slice slew | at most 0.32 ns | none over (63 pins over, worst 0.347 ns, before the ECO stage in `slice_signoff_2`) | `release_1_0` |
 | Cells at first synthesis, slice | about 23,000 (at most 69,000 by the size check) | 33,673 at `CTX_PER_SLICE` = 4 | `slice_cell_counts` |
 | Cells at first synthesis, top | about 15,000 (at most 45,000 by the size check) | 31,846 | `top_place_1` |
 | `CTX_PER_SLICE` | the value in {4, 8, 16} nearest 23,000 cells | 4 (33,673 / 40,845 / 53,918 cells at 4 / 8 / 16) | `slice_cell_counts` |
-| Lines in per 1,000 cycles, four or more slices | at least 1,000 | 1,000 | `top_signoff_3`, `slice_signoff_3` (bench `workload`) |
-| Lines out per 1,000 cycles | at least 1,000 | 1,000 | `top_signoff_3`, `slice_signoff_3` (bench `workload`) |
-| Lines per 1,000 cycles, one slice | at least 500 | 500 | `top_signoff_3`, `slice_signoff_3` (bench `one_slice`) |
-| Release pick to host port | at most 6 cycles | 6 edges on every slice (RTL assertions); idle release latency 12 cycles west, 13 east | `top_signoff_3`, `slice_signoff_3` (bench `latency`) |
+| Lines in per 1,000 cycles, four or more slices | at least 1,000 | 1,000 | `release_1_0` (bench `workload`, both levels) |
+| Lines out per 1,000 cycles | at least 1,000 | 1,000 | `release_1_0` (bench `workload`, both levels) |
+| Lines per 1,000 cycles, one slice | at least 500 | 500 | `release_1_0` (bench `one_slice`, both levels) |
+| Release pick to host port | at most 6 cycles | 6 edges on every slice (RTL assertions); idle release latency 12 cycles west, 13 east | `release_1_0` (bench `latency`, both levels) |
 | Test-and-set | one cycle | one cycle (pipeline model, bench `dup_window`) | `make model`, bench `dup_window` |
 | Coverage, lines / branches | 90% / 90% | top 99.65% / 99.62%, slice 100% / 100% | `mutants_2` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | top 27 / 19, slice 29 / 19 | `mutants_2` |
 | Release arbiter against its form before the eligibility register | equal at the outputs | k-induction proof passes, a copy with a shorter window fails | `make arbiter-equiv` in CI (design review, section 8) |
-| SLVT share | at most 35% of cells | slice 4.2%, top 11.4% (final netlists after the ECO stages) | `make_signoff_3` (own checks; the same in `top_eco_2`) |
-| Static IR drop | 3% per rail (top 2%, slice 1%) | slice passes at 49.0 mW (0.68% in `slice_signoff_2`); top 1.71% at 419.9 mW with the slices | `slice_signoff_3`, `top_signoff_3` |
-| Gate-level runs, slice / top | every run passes | 24 of 24 / pass on the netlists of `top_eco_3` (24 of 24 in `top_signoff_1`) | `slice_signoff_3`, `top_signoff_3` |
-| Scan flush, slice / top | every chain | 4 of 4 chains / 36 of 36 chains | `make_signoff_3` (own checks; the same in `top_eco_2`) |
-| Four-state simulation, slice / top | no unknown value after reset | slice passes (1,000 cycles, none unknown) / top passes (3,300 core and 292 ring cycles, none unknown), with the release arbiter as Yosys elaborates it, its immediate assertions left out | `make_signoff_3` (own checks on `top_eco_3`) |
+| SLVT share | at most 35% of cells | slice 4.2%, top 11.2% (final netlists after the ECO stages) | `release_1_0` (own checks) |
+| Static IR drop | 3% per rail (top 2%, slice 1%) | slice 0.68% at 49.0 mW; top 1.71% at 419.8 mW with the slices | `release_1_0` |
+| Gate-level runs, slice / top | every run passes | 24 of 24 / 24 of 24 | `release_1_0` |
+| Scan flush, slice / top | every chain | 4 of 4 chains / 36 of 36 chains | `release_1_0` (own checks) |
+| Four-state simulation, slice / top | no unknown value after reset | slice passes (1,000 cycles, none unknown) / top passes (3,300 core and 292 ring cycles, none unknown), with the release arbiter as Yosys elaborates it, its immediate assertions left out | `release_1_0` (own checks) |
 | Slice outline at 56% utilization | from the routed layout | 178.8 x 190.8 um (built 177.2 x 189.0 um); top 825.3 x 441.5 um | `rtl_freeze` |
-| Withdrawn SRAM shapes | none in any netlist or DEF | none in the synthesized and final netlists and final DEFs of both levels | `top_signoff_1` (own checks) |
+| Withdrawn SRAM shapes | none in any netlist or DEF | none in the synthesized and final netlists and final DEFs of both levels (12 files) | `release_1_0` (`make check-withdrawn` afterwards) |
 
 The bench, coverage and mutant figures are signoff's own, from
 `signoff run signoff/NAME.toml --only ...` (run `mutants_2`, on `9847c4a`
