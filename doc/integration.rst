@@ -21,12 +21,11 @@ Ports, formats and registers are given in the Stayton-ROB interface
 specification.
 
 The block is not signed off yet. Every figure below names the run that made
-it, and section 9 lists what is still open. The slice signs off in run
-``slice_signoff_3`` and the top is open in ``top_signoff_3``, whose figures
-section 9 gives. Sections 2 to 7 still give the figures of the earlier
-layouts (``slice_signoff_2``, ``top_route_2``, ``top_signoff_1``,
-``top_tree_1``) where they name them. They are to be taken again from the
-next full run of ``make signoff``.
+it, and section 9 lists what is still open. The figures are those of
+``release_1_0``, a full run of ``make signoff`` from a clean checkout, in
+which the slice signs off (``SIGNOFF PASS rob_slice``) and the top does not
+(``SIGNOFF OPEN rob_top``). The few figures that ``release_1_0`` does not
+measure keep the earlier runs they name.
 
 The hand-off holds the views in the table.
 
@@ -38,23 +37,20 @@ The hand-off holds the views in the table.
      - Top (``rob_top``)
      - Slice (``rob_slice``)
    * - GDS
-     - routed top after its ECO stage (``top_eco_3``), slices merged
-     - routed slice after its ECO stage (``slice_eco_4``)
+     - routed top after its ECO stage (``release_1_0``), slices merged
+     - routed slice after its ECO stage (``release_1_0``)
    * - abstract (LEF)
-     - written from the results of ``top_eco_3`` in ``make_signoff_3``, not
-       compared with those of ``views_1``
-     - ``slice_eco_4``, equal to the abstract the top was laid out with
+     - written from the ECO stage's results in ``release_1_0``
+     - ``release_1_0``, equal to the abstract the top was laid out with
    * - timing model (Liberty at SS, TT and FF)
-     - written from the results of ``top_eco_3`` in ``make_signoff_3``, not
-       compared with those of ``views_1``
-     - ``slice_eco_4``, written one corner at a time
+     - written from the ECO stage's results in ``release_1_0``
+     - ``release_1_0``, written one corner at a time
    * - register map
      - the Stayton-ROB interface specification, section 6
      -
    * - run records
-     - ``top_route_4``, ``top_eco_2``, ``top_eco_3``, ``top_signoff_3``,
-       ``make_signoff_3``, ``top_split_1``
-     - ``slice_route_4``, ``slice_eco_4``, ``slice_signoff_3``
+     - ``release_1_0``
+     - ``release_1_0``
 
 2 Outline and pins
 ==================
@@ -63,10 +59,10 @@ The hand-off holds the views in the table.
 ---------
 
 The slice die is 177.174 x 189.000 um with a core of 175.014 x 186.840 um,
-57.1% utilized (``slice_signoff_2``). It holds nine SRAM macros (section 7)
+57.1% utilized (``release_1_0``). It holds nine SRAM macros (section 7)
 in the north half and its logic in the south half. Its 1,282 signal pins are
 all on M5 on the south edge, grouped by interface as the table shows
-(abstract of ``slice_route_2``).
+(abstract of ``release_1_0``).
 
 .. list-table::
    :header-rows: 1
@@ -92,16 +88,16 @@ all on M5 on the south edge, grouped by interface as the table shows
 
 The supply pins are the M6 straps, 35 for each of VDD and VSS. The abstract
 obstructs M1 to M6 over the whole outline except a 1.08 um margin on the
-west and east edges.
+west and east edges and a 0.841 um margin on the north edge
+(``release_1_0``).
 
 2.2 Top
 -------
 
 The top die is 817.344 x 438.210 um with a core of 815.184 x 436.050 um
-(``top_signoff_1``). Both outlines are within the goals fixed at RTL freeze,
+(``release_1_0``). Both outlines are within the goals fixed at RTL freeze,
 33,486 um² against 34,113 um² for the slice and 358,168 um² against
-364,380 um² for the top (sign-off records of ``slice_signoff_2`` and
-``top_signoff_1``). The slices are placed as the
+364,380 um² for the top (sign-off records of ``release_1_0``). The slices are placed as the
 table shows, with the north row facing the spine in R0 and the south row in
 MX, so that every slice's pin edge faces the spine.
 
@@ -129,7 +125,7 @@ The spine between the rows is 60.210 um high. The west strip is 39.744 um
 wide, the east strip 40.554 um and the three channels between the columns
 9.450 um. The slice rows reach the north and south die edges, so the pins of
 those edges stand over the strips and channels. The pins are listed by edge
-in the next table (final DEF of ``top_route_2``). Along the west and east
+in the next table (abstract of ``release_1_0``). Along the west and east
 edges the position is y, along the north and south edges x.
 
 .. list-table::
@@ -217,7 +213,7 @@ of slices 0 and 4 leave through the west strip, 1 and 5 through channel 1,
 
 Around each slice the top keeps a halo without standard-cell rows of 5 um in
 x and 2 um in y, and a placement blockage fills each channel between two
-slices (``top_route_2``). The top routes signals on M2 to M7, and since the
+slices (final DEF of ``release_1_0``). The top routes signals on M2 to M7, and since the
 slice obstructs M1 to M6 and global route gives M7 over a slice no
 capacity, no top signal crosses a slice. Only the top's M7, M8 and M9
 supply straps pass over the slices.
@@ -295,10 +291,7 @@ own bump positions.
 
 The 3% limit per rail is shared as 2% for the top and 1% for the slice. The
 two levels are analysed apart and their drops add. The table gives the
-figures of the functional workload at TT. The top's per-rail figures and
-worst points are those of the first sign-off run (``top_signoff_1``), and
-``top_signoff_2`` read the same per rail. The latest run, ``top_signoff_3``,
-gives only its worst drop.
+figures of the functional workload at TT in ``release_1_0``.
 
 .. list-table::
    :header-rows: 1
@@ -313,37 +306,32 @@ gives only its worst drop.
      - VDD
      - 1.60% (11.2 mV), limit 2%
      - over ``u_slice6``
-     - ``top_signoff_1``
+     - ``release_1_0``
    * - top
      - VSS
      - 1.71% (12.0 mV), limit 2%
      - over ``u_slice4``
-     - ``top_signoff_1``
-   * - top
-     - worst rail
-     - 1.71%, limit 2%
-     - not read
-     - ``top_signoff_3``
+     - ``release_1_0``
    * - slice
      - VDD
-     - 0.64% (4.46 mV), limit 1%
+     - 0.64% (4.49 mV), limit 1%
      - SRAM clock buffer, north edge
-     - ``slice_signoff_2``
+     - ``release_1_0``
    * - slice
      - VSS
-     - 0.68% (4.76 mV), limit 1%
+     - 0.68% (4.79 mV), limit 1%
      - SRAM clock buffer, north edge
-     - ``slice_signoff_2``
+     - ``release_1_0``
    * - sum
      - VDD
      - 2.24%, limit 3%
      -
-     - ``top_signoff_1``, ``slice_signoff_2``
+     - ``release_1_0``
    * - sum
      - VSS
      - 2.39%, limit 3%
      -
-     - ``top_signoff_1``, ``slice_signoff_2``
+     - ``release_1_0``
 
 Both levels rest on the SRAM power of section 7, which is an estimate.
 
@@ -352,9 +340,7 @@ Both levels rest on the SRAM power of section 7, which is an estimate.
 
 Power is taken on the testbench's ``workload`` run (32,236 ns at the 909 ps
 core period) on the final netlists with extracted parasitics, at TT. The
-table gives it by part. The split of the top's own cells was read only in
-the first sign-off run (``top_signoff_1``, 417.4 mW for the block), and
-``top_signoff_3`` gives the block's total alone.
+table gives it by part, from ``release_1_0``.
 
 .. list-table::
    :header-rows: 1
@@ -363,21 +349,21 @@ the first sign-off run (``top_signoff_1``, 417.4 mW for the block), and
    * - Part
      - Power
      - Run
-   * - top's own cells, clock tree 10.5 mW of it
-     - 25.3 mW
-     - ``top_signoff_1``
-   * - eight slices at 49.0 mW
-     - 392.0 mW
-     - ``slice_signoff_2``
+   * - top's own cells, clock tree 13.0 mW of it
+     - 27.7 mW
+     - ``release_1_0``
+   * - eight slices at 49.01 mW
+     - 392.1 mW
+     - ``release_1_0``
    * - block in functional mode
-     - 419.9 mW
-     - ``top_signoff_3``
-   * - one slice, SRAMs (estimate)
+     - 419.8 mW
+     - ``release_1_0``
+   * - one slice, SRAMs (estimate, leakage 1.16 mW of it)
      - 41.4 mW
-     - ``slice_signoff_2``
-   * - one slice, logic (clock tree 4.0 mW, leakage 1.2 mW)
+     - ``release_1_0``
+   * - one slice, logic (clock tree 4.0 mW, leakage 0.07 mW)
      - 7.6 mW
-     - ``slice_signoff_2``
+     - ``release_1_0``
    * - block in shift mode
      - not analysed
      -
@@ -423,15 +409,16 @@ slice timing model. Clock gates are ``ICGx1_ASAP7_75t_R`` cells, opened by
 4.2 Clock figures
 -----------------
 
-The top's figures are those of the scripted tree after global route, read
-one corner at a time by the project's clock report (run ``top_tree_1``, on
-the placement of ``top_route_2``). The designed tree has since been
-through sign-off in ``top_signoff_3``, on the routed top of ``top_eco_3``,
-which reads the latest port register 59.0 ps after the mean at SS (section
-9). Its per-corner figures were not taken again, so the table keeps those
-of ``top_tree_1``. Arrivals are late arrivals, and the port offsets are
-midpoint arrivals against the mean of the top's registers. All values are
-in ps.
+The table gives the clock figures by corner. The top rows come from the
+top's sign-off in ``release_1_0``, on the routed top after its ECO stage.
+Sign-off reports neither the slice registers through the slice model nor
+the skew with derates, so those two rows keep the project's clock report on
+the scripted tree after global route (``top_tree_1``, on the placement of
+``top_route_2``), which takes late arrivals. The slice rows come from the
+slice's sign-off in ``release_1_0``. Sign-off takes each arrival as the
+midpoint of the early and the late arrival, and the port offsets are taken
+against the mean of the registers of the same level. All values are in
+ps.
 
 .. list-table::
    :header-rows: 1
@@ -443,15 +430,15 @@ in ps.
      - FF
      - Run
    * - ``core_clk`` top registers, earliest to latest
-     - 617 to 709
-     - 490 to 576
-     - 418 to 501
-     - ``top_tree_1``
+     - 357 to 587
+     - 284 to 476
+     - 242 to 413
+     - ``release_1_0``
    * - ``core_clk`` mean of the top's registers
-     - 618.5
-     - 495.2
-     - 425.7
-     - ``top_tree_1``
+     - 513.2
+     - 410.6
+     - 352.5
+     - ``release_1_0``
    * - ``core_clk`` slice registers through the slice model
      - 674 to 687
      - 541 to 553
@@ -464,47 +451,48 @@ in ps.
      - 83.1 / 133.6
      - ``top_tree_1``
    * - ``core_clk`` port registers from the mean (limit 45.45)
-     - -34 to +28
-     - -32 to +26
-     - -30 to +25
-     - ``top_tree_1``
+     - -51.5 to +74.0
+     - -47.7 to +65.6
+     - -44.8 to +60.8
+     - ``release_1_0``
    * - ``core_clk`` worst register clock pin slew (limit 60 at TT)
-     - 70.0
-     - 66.2 (4 pins over)
-     - 65.3
-     - ``top_tree_1``
+     - 92.2
+     - 89.0 (2 pins over)
+     - 88.0
+     - ``release_1_0``
    * - ``ring_clk`` worst register clock pin slew (limit 60 at TT)
-     - 43.6
-     - 40.1
-     - 38.9
-     - ``top_tree_1``
-   * - slice tree insertion delay, mean of the registers
-     - 263.2
-     - 197.0
-     - 161.2
-     - ``slice_signoff_2``
-   * - slice timing model, shortest / longest clock path
-     - 199.1 / 270.4
-     - 154.2 / 215.6
-     - 127.9 / 184.7
-     - ``slice_signoff_2``
-   * - slice skew
-     - 70.5
-     - not reported
-     - not reported
-     - ``slice_signoff_2``
-   * - slice port registers, worst distance from the mean (limit 45.5)
-     - 27.9
-     - 28.8
+     - 33.0
+     - 29.9
      - 29.1
-     - ``slice_signoff_2``
+     - ``release_1_0``
+   * - slice tree insertion delay, mean of the registers
+     - 264.2
+     - 198.0
+     - 162.2
+     - ``release_1_0``
+   * - slice timing model, shortest / longest clock path (rise)
+     - 197.6 / 279.1
+     - 151.8 / 223.0
+     - 125.6 / 191.7
+     - ``release_1_0``
+   * - slice skew
+     - 86.1
+     - 72.1
+     - 64.6
+     - ``release_1_0``
+   * - slice port registers, worst distance from the mean (limit 45.45)
+     - 38.7
+     - 37.0
+     - 35.3
+     - ``release_1_0``
 
-The insertion of about 700 ps at SS (``top_tree_1``) is set by the
-floorplan. The clock pin stands 189 um below the spine over a channel without rows, and the slices'
-pins are reached two levels below the trunk halves (the Stayton-ROB plan,
-section 6.1). Four ``core_clk`` pins on one leaf in the spine exceed the
-slew limit at TT in ``top_tree_1``. In ``top_signoff_3`` one pin of the
-multicast skid exceeds it (section 9).
+The insertion of up to 587 ps at SS at the top's registers
+(``release_1_0``) is set by the floorplan. The clock pin stands 189 um
+below the spine over a channel without rows, and the slices' pins are
+reached two levels below the trunk halves (the Stayton-ROB plan, section
+6.1). In ``release_1_0`` two ``core_clk`` pins of the repair skid's output
+register (``u_rp_skid.out_data[225]`` and ``[237]``) exceed the slew limit
+at TT (section 9).
 
 4.3 Ring clock
 --------------
@@ -515,9 +503,9 @@ faster than 100 MHz. Signals cross between the clocks only in the
 register-ring crossing, a four-phase handshake whose request and
 acknowledge pass two-flop synchronizers while address, data and status are
 held. Every crossing path is bounded to one core period (909 ps) in both
-modes, without hold checks. Shift setup passes in ``top_signoff_3``. The
-first sign-off run (``top_signoff_1``) read one crossing 6.8 ps over that
-bound at SS in both modes (``cross_addr[2]`` into ``cross_rdata[0]``).
+modes, without hold checks. The tightest crossing (``cross_addr[2]`` into
+``cross_rdata[0]``) meets that bound by 7.4 ps at SS in both modes
+(``release_1_0``).
 
 4.4 Core reset
 --------------
@@ -577,10 +565,8 @@ reads the register back after a ring reset.
 Every port budget is the part of the cycle taken outside the block, and it
 applies to every signal of the interface in both directions (the Stayton-ROB
 plan, section 9.5). The delays count from the clock edge as it arrives at
-the mean of the block's registers, which was 722.6 ps after the
-``core_clk`` pin and 465.1 ps after the ``ring_clk`` pin at SS in the
-first sign-off run (``top_signoff_1``, on the stock tree). The port skew
-check of ``top_signoff_3`` reads the ``core_clk`` mean at 572.3 ps at SS.
+the mean of the top's registers, which is 513.2 ps after the ``core_clk``
+pin and 563.2 ps after the ``ring_clk`` pin at SS (``release_1_0``).
 For an input, the chip's path from that edge through its launching register
 to the pin must take at most the budget, and the input must not change
 before that edge. For an output, the chip has the budget from the pin to its
@@ -643,9 +629,9 @@ there is not timed. Ports are timed with a ``BUFx4_ASAP7_75t_R`` driving
 every input and 10 fF on every output.
 
 The slack of each interface at its budget is given in the next table, at SS
-for setup and at FF for hold, in ``func``, worst path at each endpoint.
-These figures are from the first sign-off run (``top_signoff_1``), and the
-later runs were not read by interface.
+for setup and at FF for hold, in ``func``, worst path at each endpoint of
+the top's sign-off in ``release_1_0``. The scan row leaves out chain 32,
+whose budget is on ``ring_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -657,50 +643,51 @@ later runs were not read by interface.
      - Hold, inputs
      - Hold, outputs
    * - multicast
-     - −107.9 ps
-     - +224.9 ps
-     - +4.2 ps
-     - +105.2 ps
+     - −8.3 ps
+     - +229.0 ps
+     - −6.3 ps
+     - +105.9 ps
    * - repair
-     - −98.1 ps
-     - +235.8 ps
-     - +12.4 ps
-     - +81.4 ps
+     - −16.1 ps
+     - +232.7 ps
+     - −8.8 ps
+     - +78.8 ps
    * - host
-     - −216.7 ps
-     - +15.7 ps
-     - +18.6 ps
-     - +27.5 ps
+     - −12.6 ps
+     - +148.4 ps
+     - +92.0 ps
+     - +30.9 ps
    * - core reset
-     - +118.9 ps
+     - +179.7 ps
      -
-     - +42.3 ps
+     - +39.0 ps
      -
    * - ring
-     - +3,817.0 ps
-     - +4,190.7 ps
-     - +9.9 ps
-     - +153.1 ps
+     - +3,676.7 ps
+     - +4,152.4 ps
+     - +46.5 ps
+     - +143.0 ps
    * - scan
-     - +91.1 ps
-     - +68.9 ps
-     - +35.9 ps
-     - +169.8 ps
+     - +112.2 ps
+     - +47.0 ps
+     - +72.4 ps
+     - +208.1 ps
 
-In ``top_signoff_3`` the worst setup path is ``host_ready`` into the host
-output register (−18.3 ps), and the worst hold path is ``rp_data[1]`` into
-the repair skid (−9.6 ps), both open items of section 9.
+The inputs of the multicast and repair skids miss setup and hold, and
+``host_ready`` misses setup into the host output register. The worst setup
+path of the top is internal (section 9). The worst hold path at FF is
+``rp_data[240]`` into the repair skid's spare register (−8.8 ps).
 
 5.2 Slice ports
 ---------------
 
 Inside the top, each slice port has a partition budget set from the longest
 of the eight slice placements in the routed top of ``top_route_2`` (the
-Stayton-ROB plan, section 9.5). The slice of ``slice_route_3`` was laid
-out against these budgets, and its timing model
-carries the slice's own share of each path into the top's sign-off. In
-``shift`` every slice port carries 5 ns. The budgets are given in the
-table.
+Stayton-ROB plan, section 9.5). Every slice layout since ``slice_route_3``
+has used these budgets, and the slice of ``release_1_0`` is signed off
+against them. Its timing model carries the slice's own share of each
+path into the top's sign-off. In ``shift`` every slice port carries 5 ns.
+The budgets are given in the table.
 
 .. list-table::
    :header-rows: 1
@@ -744,8 +731,8 @@ The block has full scan with 36 chains on ports ``scan_in[35:0]`` and
 ``scan_out[35:0]``. Slice i owns chains 4i to 4i + 3, which the top passes
 straight to its ports. Chains 33 to 35 are the top's own chains on
 ``core_clk`` and chain 32 its chain on ``ring_clk``. The chains are given in
-the table, with their lengths from the stitching of ``slice_route_2`` and
-``top_route_2``.
+the table, with their lengths from the stitching of both levels in
+``release_1_0``.
 
 .. list-table::
    :header-rows: 1
@@ -768,7 +755,7 @@ the table, with their lengths from the stitching of ``slice_route_2`` and
      - by clock branch, in bands across the slice
    * - 33 to 35
      - ``core_clk``
-     - 3,455
+     - 3,448 in 33, 3,449 in 34 and 35
      - none
      - west, centre and east third of the top's flops, each clock gate's
        flops together
@@ -778,16 +765,18 @@ the table, with their lengths from the stitching of ``slice_route_2`` and
      - none
      - the ring node's flops
 
-A full load therefore takes 3,455 shift cycles, 34.6 us at the shift
+A full load therefore takes 3,449 shift cycles, 34.5 us at the shift
 period. In the slice a lockup latch stands at each change of clock branch,
-nine in all, on the launching branch. The top's core chains change clock
-branch 21 times without a lockup latch, so hold at those changes rests on
-timing repair alone. Each flop passes its inverted
+nine in all, on the launching branch. The top's core chains have no lockup
+latch, so hold at their changes of clock branch rests on timing repair
+alone. The stitching of ``top_route_2`` counted 21 such changes, and
+``release_1_0`` does not report their number. Each flop passes its inverted
 output (QN) to the next scan input, so a pattern reaches ``scan_out``
 inverted once per flop and once per inverter that repair placed in the
 chain. The chains were shifted in simulation on the final netlists of both
-levels, 4 of 4 in the slice and 36 of 36 in the top (``make scan-flush``,
-``top_signoff_1``). No chain ends on the first flop of a synchronizer.
+levels (``make scan-flush``), and all 4 chains pass in the slice and all
+36 in the top (``release_1_0``). No chain ends on the first flop of a
+synchronizer.
 
 Shift runs both clocks at 10 ns (100 MHz), and they stay asynchronous. Every
 port carries 50% of the shift period. ``scan_en`` must be held at 0 in
@@ -795,10 +784,10 @@ functional operation. In ``shift`` it is timed on ``core_clk`` with a 5 ns
 budget, and into the ring chain it is bounded by one shift period, because
 it must settle before the first shift edge and hold through the shift. The
 chip must therefore switch ``scan_en`` from a register on ``core_clk`` at
-least one shift period before the first shift edge. With the shift
-constraints as committed, ``scan_en`` has +470.5 ps of setup slack at SS
-into the top's flops, +1,909 ps into the ring chain and +28.1 ps of hold at
-FF (rerun of ``top_signoff_1`` with the corrected shift constraints).
+least one shift period before the first shift edge. In ``shift``,
+``scan_en`` has +1,037.9 ps of setup slack at SS into the top's flops,
++2,055.4 ps into the ring chain and +29.2 ps of hold at FF
+(``release_1_0``).
 No capture mode is constrained, and capture at speed was not analysed.
 
 7 SRAM release
@@ -826,8 +815,8 @@ table gives them.
 
 No other shape is used. The withdrawn shapes ``fakeram_256x128`` and
 ``fakeram_256x64`` appear in none of the synthesized and final netlists and
-final DEFs of either level (withdrawn-shape check on the layouts of
-``slice_signoff_2`` and ``top_signoff_1``).
+final DEFs of either level (``make check-withdrawn`` on the 12 netlists
+and DEFs of ``release_1_0``, run after that run on its build).
 
 Both macros have a typical-only timing view at 0.7 V and 25 °C, with a clock
 to ``rd_out`` of 218 ps. Every timing run uses that view at SS, TT and FF,
@@ -835,11 +824,12 @@ with a derate of 10% where the logic takes 5%. The following figures rest
 on it and are estimates:
 
 * every slack of a path that starts or ends at an SRAM, among them the
-  worst flat setup path of ``top_signoff_1`` (−282.1 ps, section 8) and the
+  worst flat setup path of ``top_signoff_1`` (−282.1 ps) and the
   slice's minimum-period margin,
 * the arcs of the slice timing model that reach an SRAM, among them the
-  setup of ``rel_grant``, 488 ps before the slice clock pin at SS
-  (``top_route_2``),
+  setup of ``rel_grant`` at SS, which the model of ``release_1_0`` gives as
+  425.7 ps before the slice clock pin for a rising input without slew and
+  492.4 ps for a falling input at 320 ps of slew,
 * the SRAM power of 41.4 mW per slice (section 3.4), which adds 1.6 mW per
   ``fakeram7_64x256`` and 0.8 mW per ``fakeram7_256x32`` to the view's own
   figure, and so both IR drop figures of section 3.3.
@@ -849,113 +839,100 @@ on it and are estimates:
 
 The top is signed off with the slice timing model, which stops at the slice
 pins. The flat timing check (``make flat-timing``) times the top with every
-slice's netlist and parasitics in place, and ``make slice-model-timing``
-times the same top through the model. Both report the worst slack of any
-path through the pins of each slice interface group, which need not be the
-same path in both. The figures below come from the layout of
-``make_signoff_3`` (top ``top_eco_3``, slice ``slice_eco_4``) and record
-``top_split_1``. "Model" is the model that layout was signed off with, and
-"tables" the model as the flow now writes it, with each input's setup
-given over the input's slew (section 8.1). The two tables give setup at SS
-and hold at FF by interface group.
+slice's netlist and parasitics in place. Both columns of the tables come
+from the layout of ``release_1_0``, which was laid out and signed off with
+the model as the flow now writes it, each input's setup given over the
+input's slew (section 8.1). "Flat" is the worst slack of any path through
+the pins of the slice interface group in the flat timing check. "Model" is
+the worst endpoint slack of the top's sign-off among the endpoints whose
+worst path ends at, or starts from, a pin of the group. A path through an
+output pin that is not the worst at its endpoint is therefore not counted
+in the model column, and the two columns need not show the same path. The
+two tables give setup at SS and hold at FF by interface group.
 
 .. list-table:: Functional setup at SS, ps
    :header-rows: 1
-   :widths: 16 28 14 14 14 14
+   :widths: 18 34 16 16 16
 
    * - Group
      - Slice pins
      - Flat
      - Model
-     - Tables
-     - Flat minus tables
+     - Flat minus model
    * - ingress
      - ``in_*``, ``in_credit``
-     - −72.3
-     - −14.8
-     - −57.7
-     - −14.6
+     - −39.9
+     - −32.6
+     - −7.3
    * - release
      - ``rel_grant``, ``rel_request``
-     - −41.9
-     - +16.2
-     - −7.1
+     - −24.4
+     - +10.4
      - −34.8
    * - egress
      - ``eg_*``
-     - −3.3
-     - −8.6
-     - −8.6
-     - +5.3
+     - +3.4
+     - −6.5
+     - +9.9
    * - register bus
      - ``reg_*``
-     - −19.1
-     - +67.4
-     - −4.7
-     - −14.4
+     - −24.2
+     - −11.5
+     - −12.7
    * - reset
      - ``core_rst_n``
-     - −1.7
-     - +100.1
-     - +12.6
-     - −14.3
+     - +78.3
+     - +90.5
+     - −12.2
    * - scan
      - ``scan_*``
-     - −71.5
-     - +13.8
-     - −27.0
-     - −44.5
+     - +67.0
+     - +112.2
+     - −45.2
 
 .. list-table:: Functional hold at FF, ps
    :header-rows: 1
-   :widths: 16 28 14 14 14 14
+   :widths: 18 34 16 16 16
 
    * - Group
      - Slice pins
      - Flat
      - Model
-     - Tables
-     - Flat minus tables
+     - Flat minus model
    * - ingress
      - ``in_*``, ``in_credit``
-     - +46.0
-     - +51.8
-     - +51.8
-     - −5.8
+     - +48.3
+     - +56.3
+     - −8.0
    * - release
      - ``rel_grant``, ``rel_request``
-     - +5.0
-     - +14.8
-     - +14.8
-     - −9.8
+     - +1.0
+     - +12.1
+     - −11.1
    * - egress
      - ``eg_*``
-     - +49.5
-     - +64.8
-     - +64.8
-     - −15.3
+     - +48.4
+     - +63.5
+     - −15.1
    * - register bus
      - ``reg_*``
-     - +50.5
-     - +64.8
-     - +64.8
-     - −14.3
+     - +57.8
+     - +65.5
+     - −7.7
    * - reset
      - ``core_rst_n``
-     - +128.5
-     - +135.5
-     - +135.5
-     - −7.0
+     - +130.3
+     - +127.1
+     - +3.2
    * - scan
      - ``scan_*``
-     - +75.2
-     - +63.9
-     - +63.9
-     - +11.3
+     - +100.0
+     - +91.5
+     - +8.5
 
-A chip that times the top through the slice model should therefore keep
-45 ps of setup and 15 ps of hold in hand on paths that cross a slice's
-edge, or time them flat.
+A chip that times the top through the slice model should therefore keep at
+least 45.2 ps of setup and 15.1 ps of hold in hand on paths that cross a
+slice's edge, or time them flat.
 
 8.1 What the model leaves out
 -----------------------------
@@ -966,28 +943,38 @@ edge, or time them flat.
   data inputs and gives each setup as a table over the input's transition.
   Hold keeps the value at no slew, where it is largest.
 * **Slew limit.** Each constrained input now carries ``max_transition :
-  320`` ps, the limit of the kit's cells. On the layout above, made before,
-  501 of the 5,064 slice inputs arrive with more than 320 ps at SS, the
-  worst 1,357.5 ps at ``u_slice3/in_hdr[1]``. The chip must hold every slice
+  320`` ps, the limit of the kit's cells, and the top's sign-off checks it.
+  In ``release_1_0`` sign-off's slew check reports no slice input over the
+  limit, but ``make slice-model-timing`` on the same layout reads 28 slice
+  inputs over 320 ps at SS, the worst 1,081.0 ps at ``u_slice7/in_hdr[4]``.
+  That pin has no ``max_transition`` in the model and 0 fF of capacitance,
+  as an input that the slice does not read would have. The other 27 were
+  not looked at. On the layout of
+  ``make_signoff_3``, made with a model without that limit, 501 of the 5,064
+  slice inputs arrived with more than 320 ps at SS, the worst 1,357.5 ps at
+  ``u_slice3/in_hdr[1]`` (``top_split_1``). The chip must hold every slice
   input to 320 ps.
 * **Clock slew.** The model is written with an ideal ``core_clk``. The top's
-  taps give the slices about 55 ps at SS, which clocks the slice's
-  registers about 12 ps later than the model has them: input setup and
-  output hold then read better, and input hold and output setup worse, than
-  the model gives them (the hold column above is the difference this
-  leaves on the ingress, release and reset groups).
+  taps gave the slices about 55 ps at SS in ``top_split_1``, which clocks
+  the slice's registers about 12 ps later than the model has them. Input
+  setup and output hold then read better, and input hold and output setup
+  worse, than the model gives them. In ``release_1_0`` flat hold reads 8.0
+  and 11.1 ps below the model on the ingress and release groups.
 
 
 9 Open items
 ============
 
 The block is not signed off. The slice is: ``SIGNOFF PASS rob_slice`` in
-``slice_signoff_3``, with setup +9.3 ps at SS, hold +7.2 ps at FF and no pin
-over the slew limit, after its ECO stage (``slice_eco_4``). The slice
-figures elsewhere in these notes that name ``slice_signoff_2`` come from
-that earlier layout and have not been taken again. The table lists every
-open item of the top, from its sign-off records and the project's own
-checks, with its figure.
+``release_1_0``, with setup +9.3 ps at SS, hold +7.2 ps at FF and no pin
+over the slew limit, after its ECO stage. The top is not:
+``SIGNOFF OPEN rob_top`` in ``release_1_0``, with 26 checks passed and
+slack, clocks and electrical open. DRC, LVS, IR drop, power, the outline
+goal and the slice level pass. The withdrawn-shape check of section 7 is
+not part of ``make signoff`` and was run on the same build afterwards. The
+table lists
+every open item of the top, from its sign-off and the project's own checks
+in ``release_1_0``, with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -997,47 +984,46 @@ checks, with its figure.
      - Figure
      - Run
    * - top setup and hold
-     - functional setup −18.3 ps at SS on 45 of 26,001 endpoints
-       (``host_ready`` through its fan-out into the host output register),
-       hold −9.6 ps at FF on 39 endpoints (port registers of the ingress
-       skids). Shift setup passes.
-     - ``top_signoff_3``
+     - functional setup −32.6 ps at SS on 33 of 26,001 endpoints (TNS
+       −219.8 ps), worst from ``u_stage_centre.out_valid[3]`` into
+       ``u_slice7/in_valid``. Hold −8.8 ps at FF on 39 endpoints, worst
+       ``rp_data[240]`` into ``u_rp_skid.spare_data_q[240]``, and on one
+       endpoint at SS (−10.1 ps) and TT (−13.8 ps), ``rp_data[0]`` into
+       ``u_rp_skid.spare_data_q[0]``, in both modes. Shift setup passes.
+     - ``release_1_0``
    * - flat timing of the top
-     - functional setup −72.3 ps at SS (TNS −13.3 ns) on the ingress into
-       slice 3's FIFO, which the slice model read as −14.8 ps (section 8).
-       Functional hold and shift mode pass. On the slice's setup tables the
-       top reads −52.7 ps at SS and −3.2 ps of hold at FF, both on the
-       skids' input ports, with the slice interfaces at −29.9 ps at worst.
-     - ``make_signoff_3``, ``top_split_1``, ``top_split_2``
-   * - slice input slew
-     - 501 of the 5,064 slice inputs over 320 ps at SS, worst 1,357.5 ps,
-       which no sign-off check reads (section 8.1)
-     - ``top_split_1``
+     - functional setup −48.8 ps at SS (TNS −8.2 ns), worst ``rp_data[224]``
+       into ``u_rp_skid.spare_data_q[224]``, with the slice interfaces at
+       −39.9 ps at worst (ingress, section 8). Functional hold (+1.0 ps at
+       FF) and shift mode pass.
+     - ``release_1_0``
    * - top slew
-     - 58 pins over 0.32 ns at SS, worst 0.480 ns, most of them on one
-       85-load select net of the host port
-     - ``top_signoff_3``
+     - 22 pins over 0.32 ns at SS, worst 0.486 ns at ``wire39645/A``, 13 at
+       TT and 9 at FF. No slice input is among them.
+     - ``release_1_0``
+   * - slice input slew
+     - 28 slice inputs over 320 ps at SS through the slice's model, worst
+       1,081.0 ps at ``u_slice7/in_hdr[4]``, a pin without a
+       ``max_transition`` in the model (section 8.1). Sign-off's slew check
+       does not report them.
+     - ``release_1_0`` (``make slice-model-timing``)
    * - top clocks
-     - port registers 59.0 ps from the mean at SS against 45.5 ps, on 124
-       of 2,438 port registers (worst in the multicast skid's spare
-       registers), and
-       one ``core_clk`` pin of that skid at 78.7 ps of slew at TT against
-       60 ps. The ring clock's slew passes.
-     - ``top_signoff_3``
+     - port registers 74.0 ps from the mean at SS against 45.45 ps, on
+       1,050 of 2,438 port registers (worst
+       ``u_mc_skid.spare_data_q[550]``), and two ``core_clk`` pins of the
+       repair skid's output register at 89.0 ps of slew at TT against
+       60 ps. The ring clock's slew and port skew pass.
+     - ``release_1_0``
    * - four-state simulation of the top
      - passes on the RTL (3,300 core and 292 ring cycles, none unknown),
        with the release arbiter in the form Yosys elaborates from it, since
        Icarus Verilog cannot elaborate its line 63. That form leaves out
        the arbiter's immediate assertions.
-     - ``make xcheck`` on ``970a9e5``, ``make_signoff_3``
+     - ``release_1_0``
 
-Flat timing on the results of ``top_eco_3`` and ``slice_eco_4`` reads
-−72.3 ps of setup at SS and +0.4 ps of hold at FF in ``func``, and passes in
-``shift`` with +23.6 ps of setup at SS (``make_signoff_3``, section 5). On
-the earlier results of ``top_eco_2c`` it read −135.8 ps and +0.1 ps
-(``top_eco_2``, section 6). ``make signoff`` has made every result from an
-empty build, but only in three invocations of make on one build folder
-(``make_signoff_3``). One invocation is estimated at about seven and a half
-hours against a goal of five (``schedule_1``). The first two runs stopped
-at the slice's ECO stage (``make_signoff_1``) and in the top's placement
-(``make_signoff_2``).
+Flat timing on the results of ``release_1_0`` reads −48.8 ps of setup at SS
+and +1.0 ps of hold at FF in ``func``, and passes in ``shift`` with +7.4 ps
+of setup at SS and +1.0 ps of hold at FF. ``make signoff`` made every
+result of ``release_1_0`` from a clean checkout in one invocation, in
+4 h 28 min of wall time against the goal of five hours. It
+ended with an error from the failing flat timing check.
