@@ -415,10 +415,11 @@ Sign-off reports neither the slice registers through the slice model nor
 the skew with derates, so those two rows keep the project's clock report on
 the scripted tree after global route (``top_tree_1``, on the placement of
 ``top_route_2``), which takes late arrivals. The slice rows come from the
-slice's sign-off in ``release_1_0``. Sign-off takes each arrival as the
-midpoint of the early and the late arrival, and the port offsets are taken
-against the mean of the registers of the same level. All values are in
-ps.
+slice's sign-off in ``release_1_0``. Their arrivals are read from
+sign-off's timing tables, from which the figures of its port skew check
+(65.6 ps at TT, 60.8 ps at FF) come out again, and the port offsets are
+taken against the mean of the registers of the same level. All values are
+in ps.
 
 .. list-table::
    :header-rows: 1
