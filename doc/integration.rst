@@ -948,9 +948,10 @@ slice's edge, or time them flat.
   In ``release_1_0`` sign-off's slew check reports no slice input over the
   limit, but ``make slice-model-timing`` on the same layout reads 28 slice
   inputs over 320 ps at SS, the worst 1,081.0 ps at ``u_slice7/in_hdr[4]``.
-  That pin has no ``max_transition`` in the model and 0 fF of capacitance,
-  as an input that the slice does not read would have. The other 27 were
-  not looked at. On the layout of
+  All 28 are ``in_hdr[0]`` to ``in_hdr[6]`` of slices 2, 3, 6 and 7, bits
+  that the slice does not read. Its netlist has no load on them, and the
+  model gives them 0 fF and no ``max_transition``, so their slew reaches no
+  cell. On the layout of
   ``make_signoff_3``, made with a model without that limit, 501 of the 5,064
   slice inputs arrived with more than 320 ps at SS, the worst 1,357.5 ps at
   ``u_slice3/in_hdr[1]`` (``top_split_1``). The chip must hold every slice
@@ -1002,12 +1003,6 @@ in ``release_1_0``, with its figure.
      - 22 pins over 0.32 ns at SS, worst 0.486 ns at ``wire39645/A``, 13 at
        TT and 9 at FF. No slice input is among them.
      - ``release_1_0``
-   * - slice input slew
-     - 28 slice inputs over 320 ps at SS through the slice's model, worst
-       1,081.0 ps at ``u_slice7/in_hdr[4]``, a pin without a
-       ``max_transition`` in the model (section 8.1). Sign-off's slew check
-       does not report them.
-     - ``release_1_0`` (``make slice-model-timing``)
    * - top clocks
      - port registers 74.0 ps from the mean at SS against 45.45 ps, on
        1,050 of 2,438 port registers (worst

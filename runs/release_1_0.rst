@@ -236,7 +236,11 @@ The model's setup is optimistic by 7 to 45 ps (release 34.8 ps, scan
 45.4 ps) and 9.9 ps pessimistic on egress. Its hold is optimistic by 8 to
 15 ps on ingress, release, egress and registers, and pessimistic by 3.2 and
 14.3 ps on reset and scan. It reads 28 slice inputs over 320 ps at SS,
-worst 1,081.0 ps at ``u_slice7/in_hdr[4]``, as in ``top_split_2``.
+worst 1,081.0 ps at ``u_slice7/in_hdr[4]``, as in ``top_split_2``. A
+probe script on the same inputs, not committed, listed them: all 28 are
+``in_hdr[0]`` to ``in_hdr[6]`` of slices 2, 3, 6 and 7. The slice's
+netlist reads none of these seven bits, and the model gives them 0 fF and
+no ``max_transition``, so their slew reaches no cell.
 
 6 Views
 -------

@@ -103,7 +103,7 @@ measured it, and otherwise the figure of the run named in its row.
 | Top DRC / LVS | clean | pass (722 of 3,608 windows, as sign-off draws them) / pass | `release_1_0` |
 | Top slew / port skew | at most 0.32 ns / 45.5 ps | 22 pins over, worst 0.486 ns / 74.0 ps at SS, 1,050 of 2,438 port registers over; best 14 pins (`top_split_2`) and 59.0 ps (`top_signoff_3`) | `release_1_0` |
 | Flat timing, functional, setup at SS / hold at FF | not negative | -48.8 ps (TNS -8.2 ns, `rp_data[224]` into the repair skid) / +1.0 ps; shift +7.4 ps / +1.0 ps; -52.7 ps in `top_split_2`, -72.3 ps on the scalar model | `release_1_0` (own checks) |
-| Slice model against flat timing, setup at SS by interface | (the model is what the top is signed off with) | optimistic by 7 to 45 ps on five interfaces and 9.9 ps pessimistic on egress, with setup tables over the input slew (up to 102 ps with the scalar model, `top_split_1`); hold at FF 8 to 15 ps optimistic on four interfaces; 28 slice inputs over 320 ps | `release_1_0` (`make slice-model-timing`, functional mode) |
+| Slice model against flat timing, setup at SS by interface | (the model is what the top is signed off with) | optimistic by 7 to 45 ps on five interfaces and 9.9 ps pessimistic on egress, with setup tables over the input slew (up to 102 ps with the scalar model, `top_split_1`); hold at FF 8 to 15 ps optimistic on four interfaces; 28 slice inputs over 320 ps, all of them header bits 0 to 6, which the slice does not read | `release_1_0` (`make slice-model-timing`, functional mode) |
 | Slice sign-off setup / hold | not negative at SS and FF | +9.3 ps at SS / +7.2 ps at FF, SIGNOFF PASS, as `slice_signoff_3` | `release_1_0` |
 | Slice on the re-derived budgets, final report setup / hold | not negative | +9.04 ps / -5.21 ps at FF, the same from an empty build; after the ECO stage +9.28 ps / -0.18 ps (+5.50 ps in the ECO session), routed clean, 0 slew pins | `slice_route_3`, `slice_route_4`, `slice_eco_4` |
 | Slice DRC / LVS / router markers | clean | pass / pass / 0 after the ECO stage's route | `release_1_0` |
