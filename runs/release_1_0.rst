@@ -24,8 +24,8 @@ section 3). ``make signoff`` runs each step as a make of its own, so every
 stage of the top read ``d0124f6``, and the slice's stages read files that
 are equal in both commits. Every stage key of both levels, computed again
 at ``d0124f6`` after the run, equals the key that the run built under. The
-release's commit is ``d0124f6``. The later
-commits change documents and comments only.
+release's commit is ``d0124f6``. The later commits change documents and
+comments only.
 
 The run ended at 00:01 on 24 December with the top's sign-off. The
 table gives the end of each stage, from the stamps of the stages and the
@@ -123,14 +123,15 @@ resized three cells (5 cells added, 3 resized, 18 nets to route), as in
 3 Top, first route and ECO stage
 --------------------------------
 
-The top through global route equals ``top_split_1b``: -86.5 ps of setup
-and -2.2 ps of hold after the stage's repair, under its estimate. The first
+The top's global route reads as that of ``top_split_1b``: -86.5 ps of
+setup (TNS -970.3 ps) and -2.2 ps of hold after the stage's repair, under
+its estimate. The first
 detailed route serves only the extraction that the ECO stage repairs on,
 since the ECO stage routes every net again from the guides. It now stops
 after two iterations (``DETAILED_ROUTE_END_ITERATION`` = 1, counted from
 zero), with 3,321 markers left, and took 44 minutes, the first 12 of them
-beside the slice's sign-off. The ECO stage read the following on that route, against the full
-route of ``top_split_2`` on the same global route:
+beside the slice's sign-off. The ECO stage read the following on that
+route, against the full route of ``top_split_2`` on the same global route:
 
 .. code-block:: text
 
