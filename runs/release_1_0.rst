@@ -25,7 +25,9 @@ stage of the top read ``d0124f6``, and the slice's stages read files that
 are equal in both commits. Every stage key of both levels, computed again
 at ``d0124f6`` after the run, equals the key that the run built under. The
 release's commit is ``d0124f6``. The later commits change documents and
-comments only.
+comments only. One of them is a comment in the Detailed route section of
+the top's configuration, which the route stage's key hashes, so a build at
+a later commit routes the top again from its global route.
 
 The run ended at 00:01 on 24 December with the top's sign-off. The
 table gives the end of each stage, from the stamps of the stages and the
