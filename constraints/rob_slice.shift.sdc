@@ -30,12 +30,9 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # Mode
 # ============================================================================
 
-# scan_en is held high while the chains shift. OpenSTA passes no clock edge
-# through an ICG whose SE is held at 1, so the layout flow's own checks set
-# ROB_SCAN_EN_FREE and time shift with scan_en free.
-if {![info exists ::env(ROB_SCAN_EN_FREE)]} {
-  set_case_analysis 1 [get_ports scan_en]
-}
+# scan_en is left free, as at the top. A clock gate whose SE is held at 1
+# passes no clock edge in the timer, so case analysis on scan_en would leave
+# the registers behind the slice's nine clock gates untimed in this mode.
 
 # ============================================================================
 # Drivers and loads

@@ -348,16 +348,16 @@ slice-counts: $(foreach count,$(SLICE_CONTEXTS),$(SLICE_STAMP)/count$(count).don
 SLICE_CHECK := $(SLICE_DIR)/check
 
 # Fails on an unconstrained endpoint, an SDC name that matches nothing, an
-# illegal macro or an unconnected supply, in both modes. Shift is timed with
-# scan_en free (see the shift SDC), func with it held low.
+# illegal macro or an unconnected supply, in both modes, with each mode's
+# constraints read as sign-off reads them: scan_en free in shift, held low in
+# func.
 .PHONY: slice-ci
 slice-ci: $(SLICE_STAMP)/gplace.done
 	@mkdir -p $(SLICE_CHECK)
 	@for mode in func shift; do \
 	  echo "slice-ci: $$mode"; \
-	  free=$$([ $$mode = shift ] && echo 1); \
-	  env PLATFORM_DIR=$(abspath $(SLICE_PLATFORM)) CHECK_DIR=$(SLICE_CHECK) \
-	  $${free:+ROB_SCAN_EN_FREE=1} CHECK_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb CHECK_SDC=constraints/rob_slice.$$mode.sdc \
+	  env -u ROB_SCAN_EN_FREE PLATFORM_DIR=$(abspath $(SLICE_PLATFORM)) CHECK_DIR=$(SLICE_CHECK) \
+	  CHECK_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb CHECK_SDC=constraints/rob_slice.$$mode.sdc \
 	    openroad -no_init -no_splash -exit -threads $(SLICE_CORES) flow/slice/ci_check.tcl \
 	    > $(SLICE_CHECK)/ci_$$mode.log 2>&1; status=$$?; \
 	  grep -E '^CHECK|not found|matches nothing|STA-0(3|4)[0-9][0-9]' $(SLICE_CHECK)/ci_$$mode.log; \

@@ -78,5 +78,5 @@ reason = "held by the core side while the acknowledge is up; the ring side takes
 # constant zero, which its timing model leaves without an arc.
 [[crossing]]
 scheme = "static"
-from   = ["u_slice*.eg_meta"]
+from   = ["u_slice*.eg_meta[17]", "u_slice*.eg_meta[18]", "u_slice*.eg_meta[19]", "u_slice*.eg_meta[20]", "u_slice*.eg_meta[21]", "u_slice*.eg_meta[22]", "u_slice*.eg_meta[23]", "u_slice*.eg_meta[24]", "u_slice*.eg_meta[25]", "u_slice*.eg_meta[26]", "u_slice*.eg_meta[27]", "u_slice*.eg_meta[28]", "u_slice*.eg_meta[29]", "u_slice*.eg_meta[30]", "u_slice*.eg_meta[31]"]
 reason = "egress metadata bits 31:17 are constant zero in the slice"

@@ -24,8 +24,9 @@ read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
 read_db $::env(VIEW_ODB)
 read_spef $::env(VIEW_SPEF)
 
-# Port budgets count from the built tree's mean arrival. Both modes leave
-# scan_en free, since held high in shift mode it stops the clock at every ICG.
+# Port budgets count from the built tree's mean arrival. The functional view
+# leaves scan_en free as the shift constraints do, so that its hold to the
+# scan flops is in the model.
 set ::env(ROB_NO_DRIVER)    1
 set ::env(ROB_SCAN_EN_FREE) 1
 set ::clock_tree_built      1
