@@ -527,7 +527,7 @@ from cycle t to cycle u − 1.
    * - t
      - as in normal operation, a beat taken is discarded, a host transfer
        completes
-     - carried out
+     - started as usual (interface specification, section 8.7)
    * - t + 1
      - as in cycle t
      - answered ERROR
@@ -549,8 +549,9 @@ and 9.
 --------------
 
 ``ring_rst_n`` is sampled on ``ring_clk`` with a budget of 5 ns, so the chip
-must drive it from a register on ``ring_clk``. While it is low,
-``ring_out_valid`` is low and frames arriving at the node are lost. A ring
+must drive it from a register on ``ring_clk``. ``ring_out_valid`` is low
+from the first ring edge that samples ``ring_rst_n`` low to the first edge
+that samples it high, and no frame arriving while it is low is accepted. A ring
 reset loses only the register access in progress, and the stream ports are
 not affected. A request in the first ring cycle after the reset is accepted,
 and its crossing waits until the acknowledge of the lost access has fallen.

@@ -190,7 +190,9 @@ the 10 ns period in ``shift``, where every port carries 50%. The RTL ties
 ``scan_out`` low, and the chains are stitched in layout.
 
 A transfer takes place on a stream in every cycle in which its valid and
-ready are both high. ``host_data``, ``host_addr`` and ``host_meta`` are
+ready are both high. Once ``mc_valid`` or ``rp_valid`` is high, it stays
+high, with its data, header and ``rp_beat`` unchanged, until the beat is
+taken. ``host_data``, ``host_addr`` and ``host_meta`` are
 meaningful only while ``host_valid`` is high, and they stay unchanged while
 ``host_valid`` is high and ``host_ready`` is low.
 
@@ -478,7 +480,9 @@ above, as the table shows.
      - 13:7
 
 From the pick of a line for release to its appearance at the host output
-register takes six cycles. With traffic over four or more slices the block
+register takes six cycles. In an idle block the host output register is
+loaded 12 edges (west slice) or 13 edges (east slice) after the edge that
+takes a multicast line. With traffic over four or more slices the block
 takes and delivers one line a cycle. One slice alone delivers one line every
 two cycles.
 
@@ -568,8 +572,11 @@ progress the core side answers ERROR (section 8.7). The node itself answers
 only BUSY, and it has no view of the core reset.
 
 Every request for 0x05 receives exactly one response outside ring reset. An
-accepted access is answered in the first empty slot after its crossing has
-completed, a few ring cycles after the request.
+accepted access is answered after its crossing has completed. At the rated
+clocks the response is ready for the slot four ring cycles after the
+request, or up to three ring cycles later for the first access after a ring
+reset that lost an access, and it leaves in the first empty slot from then
+on.
 
 5.3 Ring master
 ---------------
@@ -796,7 +803,8 @@ reset.
 
 The counters count registered copies of their events, so a counter changes
 one edge after the event that it counts takes effect, and a counter read
-lags a read of ``HEAD`` or ``RELEASED`` by one cycle.
+lags a read of ``HEAD`` or ``RELEASED`` by one cycle. An empty grant, like a
+release, takes effect at the edge that ends its grant cycle.
 
 6.4 Top registers
 -----------------
@@ -1135,9 +1143,10 @@ gives the cases in which a frame meets the node's own work.
      - BUSY response in the request's slot, the request is not performed
    * - request for 0x05 while a response waits
      - BUSY response in the request's slot, the response keeps waiting
-   * - request for 0x05 in the slot right after the response, while the
-       acknowledge of the crossing is still high
-     - BUSY response in the request's slot
+   * - request for 0x05 in either of the two slots right after the
+       response
+     - BUSY while the acknowledge of the crossing is still high, otherwise
+       accepted. A later request is accepted.
    * - a passing frame while a response waits
      - the frame is forwarded, the response keeps waiting
    * - empty slot while a response waits
@@ -1162,8 +1171,11 @@ is registered once beside its pin and then passes the two reset stages, and
 core reset is in progress for the endpoint while that register or either
 stage is low. With ``core_rst_n`` low from cycle t to cycle u − 1, this is
 cycles t + 1 to u + 2. A request raised by the node reaches the core side
-through two synchronizer flops. The table gives the outcome by the cycle in
-which the access reaches the core side, or in which the node raises it.
+through two synchronizer flops. The node raises the request at the ring
+edge that takes the request frame, or, after a ring reset, at the first ring
+edge at which its synchronized acknowledge reads low. The table gives the
+outcome by the cycle in which the access reaches the core side, or in which
+the node raises it.
 
 .. list-table::
    :header-rows: 1
@@ -1184,13 +1196,12 @@ which the access reaches the core side, or in which the node raises it.
 
 A request raised in cycle u is synchronized at edge u + 2, while core reset
 is still in progress, because the pipeline behind the pin is one stage
-deeper than the synchronizer. The ERROR answer crosses back like any other,
-so it leaves in the first empty slot a few ring cycles after the request.
+deeper than the synchronizer. The ERROR answer crosses back like any other
+and takes the same time as an OK answer (section 5.2).
 An access answered ERROR leaves no trace after the reset. In a short reset
 of one to four ring periods an access is either answered OK and performed,
 before or after the reset, or answered ERROR. In a long reset every access
-is answered ERROR within a few ring cycles, without waiting for the reset to
-end. An access repeated after an ERROR is carried out normally once the
+is answered ERROR in that time, without waiting for the reset to end. An access repeated after an ERROR is carried out normally once the
 reset has ended.
 
 8.8 Free order
@@ -1248,7 +1259,9 @@ reset and is taken as in normal operation. Segments are unbound after the
 reset until software binds a context. The ring keeps running through a core
 reset, with accesses to this node answered as section 8.7 gives.
 
-During ring reset ``ring_out_valid`` is low and no frame is accepted. Only
+``ring_out_valid`` is low from the first ring edge that samples
+``ring_rst_n`` low to the first edge that samples it high, and no frame
+arriving while it is low is accepted. Only
 the access in progress is lost. Its response is not sent, and a write that
 had already reached the core side may have been performed. The stream ports
 are not affected. A request in the first ring cycle after the reset ends is

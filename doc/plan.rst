@@ -160,7 +160,8 @@ stall in the slice.
 
 The release candidate register is reloaded at every edge from registered
 state. Among the enabled contexts whose head line is ready it picks one
-round-robin, starting from the context after the one released last. It
+round-robin, starting from the context after the one released last (after a
+core reset, as if context 0 had been released last). It
 holds the context, the slot, the host address (base plus 64 times the
 context's release count) and a valid bit. A line becomes releasable only
 through its ready bit, not through its seen bit, so a release cannot read a
@@ -734,17 +735,19 @@ access at either end of the reset.
 6.3 Ring reset
 --------------
 
-``ring_rst_n`` resets the ring node and the ring side of the crossing. While
-it is low, ``ring_out_valid`` is low and no frame is accepted, so frames
-arriving at the node are lost. A ring reset alone loses only the access in
+``ring_rst_n`` resets the ring node and the ring side of the crossing.
+``ring_out_valid`` is low from the first ring edge that samples
+``ring_rst_n`` low to the first edge that samples it high, and no frame
+arriving while it is low is accepted, so such frames are lost. A ring reset alone loses only the access in
 progress. The core side sees the request fall, completes the four-phase
 handshake and returns to idle. A write that had already reached the core
 side may have been performed, so software reads the register back after a
 ring reset. Core traffic is not affected.
 
 In normal operation the node stays busy until its synchronized acknowledge
-has fallen, so a request in the slot right after an answer is answered
-BUSY. A short ring reset can end while the core side still holds the
+has fallen. A request for the node in either of the two slots right after
+an answer is answered BUSY while the acknowledge of the crossing is still
+high, and accepted otherwise. A later request is accepted. A short ring reset can end while the core side still holds the
 acknowledge of the lost access. The node then accepts a new request at
 once, but raises its crossing request only once its synchronized
 acknowledge reads low. Otherwise it would take the old acknowledge and
@@ -1406,14 +1409,15 @@ simulation. The runs are listed in the table.
        block, read-write and read-only registers, writes ignored while
        enabled, and the ring node: passing frames forwarded, BUSY for a
        request right behind an accepted one and for a request in the slot
-       right after an answer, and a response waiting through 30 passing
+       right after an answer while the acknowledge is still high, and a
+       response waiting through 30 passing
        frames for the first empty slot.
    * - ``core_reset``
      - Core resets of one to four ring periods in mid-traffic with a ring
        write in flight and read back, lines offered at the ports through
        each reset, an access and a transfer just after the reset, and a
-       long reset in which ring accesses are answered ERROR within a few
-       ring cycles.
+       long reset in which ring accesses are answered ERROR without waiting
+       for the reset to end.
    * - ``ring_reset``
      - Ring resets in mid-traffic, a ring reset at each of twelve points of
        a write with the next access in the first ring cycle after it, and a

@@ -114,7 +114,7 @@ measured it, and otherwise the figure of the run named in its row.
 | Lines in per 1,000 cycles, four or more slices | at least 1,000 | 1,000 | `release_1_0` (bench `workload`, both levels) |
 | Lines out per 1,000 cycles | at least 1,000 | 1,000 | `release_1_0` (bench `workload`, both levels) |
 | Lines per 1,000 cycles, one slice | at least 500 | 500 | `release_1_0` (bench `one_slice`, both levels) |
-| Release pick to host port | at most 6 cycles | 6 edges on every slice (RTL assertions); idle release latency 12 cycles west, 13 east | `release_1_0` (bench `latency`, both levels) |
+| Release pick to host port | at most 6 cycles | 6 edges on every slice (RTL assertions); in an idle block the host output register is loaded 12 edges (west slice) or 13 edges (east slice) after the edge that takes a multicast line | `release_1_0` (bench `latency`, both levels) |
 | Test-and-set | one cycle | one cycle (pipeline model, bench `dup_window`) | `make model`, bench `dup_window` |
 | Coverage, lines / branches | 90% / 90% | top 99.65% / 99.62%, slice 100% / 100% | `mutants_2` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | top 27 / 19, slice 29 / 19 | `mutants_2` |
