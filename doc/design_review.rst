@@ -1339,3 +1339,226 @@ into the slice, and the top's worst setup slack is −0.5 ps (−153.2 ps in
 ``top_route_2`` mainly through the clock tree, so the decisive check is the
 global route of the next top run, on its designed tree. If slice 4 misses
 there, a grant stage is the way out.
+
+9 Review of the backlog-first release pick
+==========================================
+
+The release arbiter's pick was changed after release 1.0, because a slice
+that carries a larger share of the lines left the host port idle. With two
+contexts in slice 7 and one in each of six other slices, sent in runs of
+five lines per context, the committed arbiter delivered 993 to 995 lines per
+1,000 cycles. The change was reviewed twice before it was built, each time
+from the uncommitted diff of ``rob_release_arbiter.sv``, the plan (sections
+2.3, 3.1, 5.2, 5.3, 9.5, 10 and 11), the interface specification (section
+4), the formal files, ``gen_cases.py`` and ``rob_tb.sv``. Each review ran
+the testbench on the changed tree and on the committed arbiter, with added
+cases of its own outside the repository (``r_*`` below), ran ``make
+arbiter-equiv`` and further mutants, and synthesized both arbiters with
+Yosys (``synth -flatten``, ``dfflibmap``, ``abc -D 909`` on the SS Liberty
+of the three threshold voltages) and timed them in OpenSTA at 909 ps with
+ideal clocks and no wire. No layout, gate-level, scan or sign-off step was
+run in either review.
+
+The first candidate took the round robin over the slices with a backlog
+(count less grants in flight of two or more) whenever there was one. The
+table lists what the first review found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 46 9 40
+
+   * - ID
+     - Finding
+     - Severity
+     - Action
+   * - K1
+     - A line can wait without bound. With slices 6 and 7 holding a
+       backlog at the full rate and one line in slice 0, the two backlog
+       slices alternate, and the line in slice 0 left after 8,093 cycles
+       (13 on the committed arbiter).
+     - serious
+     - After 15 backlog picks in a row while another eligible slice waited,
+       a slice without a backlog is picked, from a pointer of its own. The
+       ``backpressure`` run ends with this case, six light slices and a
+       latency limit of 141 cycles. The first candidate fails it (8,089
+       cycles).
+   * - K2
+     - A slice that takes half of the lines, beside four at 1/8, gave 969
+       lines per 1,000 cycles, and the plan's new sentence that a line
+       leaves whenever another slice holds one was false.
+     - serious
+     - The sentence is removed. The plan, section 5.2, and the interface
+       specification, section 4, state the shares for which one line a
+       cycle holds and what larger shares lose. Not fixed in the design.
+   * - K3
+     - The group test and pool multiplexer ahead of the round robin added
+       125.4 ps and three levels to the pick into the west grant registers.
+     - serious
+     - Two round robins run side by side and a multiplexer, whose select
+       comes from registers only, takes one (L6).
+   * - K4
+     - ``rel_request`` to ``eligible_q`` grew from 126.9 to 146.5 ps,
+       against 150 ps in section 9.5.
+     - minor
+     - 111.0 ps in the revision (L6).
+   * - K5
+     - The plan cited this section before it existed.
+     - minor
+     - This section.
+   * - K6
+     - None found in the proof. Three more mutants of the backlog decode
+       fail it.
+     - none
+     - The three mutants are in ``make arbiter-equiv``.
+   * - K7
+     - None found for the count, reset, credits, disables or schedule.
+     - none
+     - None.
+
+The revision was reviewed again. The table lists what the second review
+found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 46 9 40
+
+   * - ID
+     - Finding
+     - Severity
+     - Action
+   * - L1
+     - The revised plan said that one line a cycle holds with one slice at
+       up to 3/8. With 3/8 and 2/8 in slices 7 and 6 and 1/8 in three
+       others (``r_three_two``) the host port loses 5 lines in 4,000
+       cycles, 10 in 8,000 and 19 in 16,000. With the patience rule
+       removed the case still loses 6 in 8,000, so the round robin between
+       two backlog slices is the main cause. Two slices at 3/8
+       (``r_two_heavy``) lose 9 in 16,000 on both arbiters.
+     - serious
+     - The plan and the interface specification state the limit as
+       measured. The loss is open and listed in the README. A rule that
+       takes the deeper backlog first was not tried.
+   * - L2
+     - The interface specification and the README gave one line a cycle
+       for traffic over four or more slices without a condition.
+     - minor
+     - Both give the condition.
+   * - L3
+     - The plan gave no bound on the wait. With one line in each of slices
+       0 to 5 beside two backlog slices, the six lines left 23 to 103
+       cycles after arrival, one every 16 picks, over the starvation
+       phase's limit of 64.
+     - minor
+     - Section 5.2 gives 128 picks. The phase has six light slices and a
+       limit of 141 cycles (128 picks and 13 cycles to the host port).
+   * - L4
+     - None found in the proof. The reference states the backlog threshold
+       independently, but the group select, patience counter and light
+       pointer in the same form as the module, so the proof checks the
+       retiming and not the rule. A patience of 14 is beyond the proof's
+       depths (sby reports UNKNOWN).
+     - none
+     - ``a_patience`` asserts the counter's range in every testbench run.
+       The patience mutant of ``make arbiter-equiv`` uses a patience of 1.
+   * - L5
+     - None found for the count, reset, credits, disables or schedule.
+       ``backlog_next`` implies ``eligible_next``, the pick clears both,
+       and the selected group is never empty while ``pick_any`` is high.
+     - none
+     - None.
+   * - L6
+     - None found in timing. Every pick path of the revision is within
+       17 ps of the committed one or shorter, with no more levels.
+     - none
+     - Read the pick into the west grant registers in the placed top.
+
+The table gives lines out per 1,000 cycles, on the testbench's runs and the
+reviews' cases, with 4,000-cycle windows unless stated. Contexts are given
+per slice, each sending runs of five lines in turn.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 18 18
+
+   * - Run
+     - Contexts per slice
+     - Committed
+     - Revision
+   * - ``workload``, first window
+     - two in each east slice
+     - 1,000
+     - 1,000
+   * - ``workload``, skewed window of 8,000 cycles
+     - slice 7 two, six others one
+     - 993
+     - 1,000
+   * - ``one_slice``
+     - slice 6, then slice 1
+     - 500
+     - 500
+   * - ``r_three_eighths``, 8,000 cycles
+     - slice 7 three, five others one
+     - 986
+     - 1,000
+   * - ``r_three_two``, 8,000 cycles
+     - slice 7 three, slice 6 two, three others one
+     - 980
+     - 999
+   * - ``r_two_heavy``
+     - slices 6 and 7 three, two others one
+     - 999
+     - 999
+   * - ``r_four_uneven``
+     - slice 7 two, three others one
+     - 981
+     - 998
+   * - ``r_half_eighths``
+     - slice 7 four, four others one
+     - 927
+     - 967
+
+The table gives the unplaced timing of the two arbiters, arrival at the D
+pin with clock to output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Path
+     - Committed
+     - Revision
+     - Difference
+   * - pick to ``grant_q`` (west)
+     - 401.8 ps, 8 levels
+     - 369.4 ps, 8 levels
+     - −32.4 ps
+   * - pick to ``grant_centre_q``
+     - 397.7 ps, 8 levels
+     - 356.6 ps, 8 levels
+     - −41.1 ps
+   * - pick to ``rotate_q``
+     - 414.1 ps, 9 levels
+     - 430.8 ps, 9 levels
+     - +16.7 ps
+   * - pick to ``credit_q``
+     - 479.9 ps, 11 levels
+     - 362.5 ps, 9 levels
+     - −117.4 ps
+   * - ``rel_request`` to ``eligible_q``
+     - 126.9 ps, 5 levels
+     - 111.0 ps, 6 levels
+     - −15.9 ps
+
+The revision was built with the actions above. Its equivalence proof
+(``make arbiter-equiv``) compares it with the arbiter before the
+eligibility register, to which ``formal/backlog_first.sed`` adds the same
+rule, and seven mutants fail it: the short east window, each of the three
+backlog thresholds one line low, the picked slice's backlog bit kept, one
+pointer for both groups, and a patience of one pick. All twelve testbench
+runs pass. Twelve further seeds of the ``workload`` run were generated and
+run outside the repository: on the revision the first window read 999 on
+two seeds (as on the committed arbiter) and the skewed window 999 on one of
+the ten that reached it. The committed arbiter read 993 to 995 in every
+skewed window it reached. With the first candidate, every idle host cycle
+traced on three seeds came in a cycle in which no slice was eligible. The
+top's placed timing of the pick is read in the next top run.

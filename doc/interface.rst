@@ -482,9 +482,10 @@ above, as the table shows.
 From the pick of a line for release to its appearance at the host output
 register takes six cycles. In an idle block the host output register is
 loaded 12 edges (west slice) or 13 edges (east slice) after the edge that
-takes a multicast line. With traffic over four or more slices the block
-takes and delivers one line a cycle. One slice alone delivers one line every
-two cycles.
+takes a multicast line. With traffic over four or more slices, where no
+slice takes more than a quarter of the lines, the block takes and delivers
+one line a cycle. Larger shares lose some host cycles (Stayton-ROB plan,
+section 5.2). One slice alone delivers one line every two cycles.
 
 5 Register ring
 ===============

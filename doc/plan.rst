@@ -513,7 +513,29 @@ A slice s is eligible in cycle p when all of these hold:
 * it was not picked in cycle p−1,
 * a host credit is available.
 
-One eligible slice is picked round-robin each cycle. The grants in flight of
+One eligible slice is picked each cycle. A slice has a backlog when its
+count minus its grants in flight is two or more. Slices with a backlog are
+picked first, round-robin among themselves, and the other eligible slices
+are picked round-robin, from a pointer of their own, in the cycles in which
+no slice has a backlog. After 15 backlog picks in a row while another
+eligible slice waited, one of the waiting slices is picked instead. A slice
+without a backlog is therefore picked within 128 picks (eight picks of its
+group, each after at most 15 backlog picks), and a slice with a backlog
+within 15.
+
+A plain round robin gives a slice that carries a larger share of the lines
+no more picks than the others. Its backlog then grows until it is the only
+eligible slice, and since no slice is picked twice in a row, the host port
+idles in every other cycle. Picking the backlog first keeps the lines of
+the other slices for the cycles in which the heavy slice cannot be picked.
+This sustains one line a cycle where one slice takes a quarter of the
+lines and the others an eighth each (section 10). With larger shares some
+host cycles are still lost: about one in 800 with shares of 3/8 and 2/8
+beside three slices at 1/8, and 3% with one slice at half of the lines,
+which must then be granted in every other cycle without a miss (Stayton-ROB
+design review, section 9).
+
+The grants in flight of
 a slice are its picks in the last 3 cycles for a west slice and the last 4
 for an east slice. That is the time until the count seen by the arbiter
 shows the release. For a west slice the head moves at edge 2 after the pick,
@@ -523,7 +545,9 @@ grant register adds one cycle.
 
 The arbiter at the spine centre forms the first two conditions one cycle
 ahead and holds them in an eligibility register (``eligible_q``), one bit
-for each slice, reset to zero with the rest of the arbiter. In cycle p−1 it
+for each slice, reset to zero with the rest of the arbiter. A backlog
+register (``backlog_q``) is formed beside it in the same way, with the
+threshold one line higher. In cycle p−1 it
 takes the count as it arrives on ``rel_request`` and compares it with the
 slice's picks of cycles p−3 and p−2 (west, at most one) or p−4 to p−2
 (east, at most two), read from the slot markers. The compare is decoded by
@@ -532,11 +556,13 @@ of the slice picked in cycle p−1 is cleared from the pick itself, since a
 slice picked in cycle p−1 is not eligible in cycle p. A separate register of
 the last pick would hold the same value as the grant registers, and
 synthesis would merge the two, so the round robin would read registers that
-sit beside the far slices. The pick in cycle p is then a round robin over
-the eight registered bits and the credit count, and its result reaches the
-grant registers beside the west slices in the same cycle. The decision of
-every cycle is the one the centre request register of the earlier plan
-gave, which section 8 of the Stayton-ROB design review proves.
+sit beside the far slices. The two round robins of cycle p run side by side
+on the registered bits, and a multiplexer, whose select comes from
+registers only, takes one of them. Its result reaches the grant registers
+beside the west slices in the same cycle. The decision
+of every cycle is the one that the centre request register of the earlier
+plan gives with the same backlog rule, which sections 8 and 9 of the
+Stayton-ROB design review prove.
 
 Within its window an east slice has at most two picks in flight, because no
 slice is picked twice in a row. Examining every context four lines deep lets
@@ -1281,7 +1307,12 @@ testbench reports ``in_lines_per_kcycle`` and ``out_lines_per_kcycle`` from
 the ``workload`` run and ``one_slice_lines_per_kcycle`` from the
 ``one_slice`` run. The bars are 1,000, 1,000 and 500 lines per 1,000 cycles.
 
-The ``workload`` run follows the traffic model below.
+The ``workload`` run follows the traffic model below. A second steady window
+of 8,000 cycles in the same run, with the same bars
+(``skewed_in_lines_per_kcycle`` and ``skewed_out_lines_per_kcycle``), has
+one context in each of slices 0, 1, 2, 3, 5 and 6 and two in slice 7, which
+then takes a quarter of the lines. There the lines arrive in runs of five
+consecutive lines of one context, and one line in ten is sent as repair.
 
 * Eight contexts are spread over at least four slices, including the east
   slices 2, 3, 6 and 7.
@@ -1295,7 +1326,12 @@ The ``workload`` run follows the traffic model below.
 * Duplicates and out-of-window segments are sent after the steady window.
 
 One line a cycle out needs at least two slices with a releasable line in
-every cycle, because no slice is granted twice in a row. A slice that
+every cycle, because no slice is granted twice in a row. The backlog-first
+pick keeps this true where one slice takes a quarter of the lines and the
+others an eighth each, and not for every larger share (section 5.2). The
+traffic's repair lines can also leave a single slice with releasable lines
+for a cycle, and on other random seeds the run reads 999 at times
+(Stayton-ROB design review, section 9). A slice that
 takes a quarter of the traffic uses its macros in half of the cycles, one
 write and one read for every line.
 
@@ -1363,7 +1399,8 @@ simulation. The runs are listed in the table.
      - The traffic model of section 10 on eight contexts, two in each east
        slice, with one line in twelve sent as repair. It measures the rates
        in and out over 4,000 cycles, then sends duplicates, late and
-       out-of-window copies.
+       out-of-window copies. A second window of 8,000 cycles measures the
+       rates with two contexts in slice 7 and one in each of six others.
    * - ``one_slice``
      - Every context of slice 6 from one slot offset, so that lines of all
        contexts share rows in flight, then the same in west slice 1. The

@@ -22,7 +22,8 @@ arbiter-ref:
 ARBITER_EQUIV_FILES := rtl/rob_pkg.sv formal/rob_release_arbiter_ref.sv \
                        formal/rob_release_arbiter_equiv.sv formal/rob_release_arbiter_equiv.sby
 ARBITER_PROOF_DIR   := $(FORMAL_DIR)/arbiter_equiv
-ARBITER_MUTANT_DIR  := $(FORMAL_DIR)/arbiter_short_east
+ARBITER_MUTANTS     := short_east_window backlog_threshold backlog_one_pick backlog_two_picks \
+                       backlog_kept shared_pointer short_patience
 
 # One task of the miter, run in the case folder $(1) that holds the arbiter
 # under test, because sby reads its files from the folder it starts in. The
@@ -34,23 +35,31 @@ arbiter_sby = (cd $(1) && sby -f -d $(2) rob_release_arbiter_equiv.sby $(2)) > $
 
 .PHONY: arbiter-equiv
 arbiter-equiv:
-	rm -rf $(ARBITER_PROOF_DIR) $(ARBITER_MUTANT_DIR)
-	mkdir -p $(ARBITER_PROOF_DIR) $(ARBITER_MUTANT_DIR)
+	rm -rf $(ARBITER_PROOF_DIR) $(addprefix $(FORMAL_DIR)/arbiter_,$(ARBITER_MUTANTS))
+	mkdir -p $(ARBITER_PROOF_DIR)
 
 # k-induction against the committed arbiter
 	cp $(ARBITER_EQUIV_FILES) rtl/rob_release_arbiter.sv $(ARBITER_PROOF_DIR)/
 	@$(call arbiter_sby,$(ARBITER_PROOF_DIR),prove); \
 	test $$status -eq 0 || { echo "arbiter-equiv: proof did not pass (sby exit $$status)"; exit 1; }
 
-# The east window cut to two markers must fail the proof, and a BMC on the
-# outputs alone must show a port that differs.
-	cp $(ARBITER_EQUIV_FILES) $(ARBITER_MUTANT_DIR)/
-	sed -f formal/short_east_window.sed rtl/rob_release_arbiter.sv > $(ARBITER_MUTANT_DIR)/rob_release_arbiter.sv
-	! cmp -s rtl/rob_release_arbiter.sv $(ARBITER_MUTANT_DIR)/rob_release_arbiter.sv
-	@$(call arbiter_sby,$(ARBITER_MUTANT_DIR),prove); \
-	test $$status -eq 2 || { echo "arbiter-equiv: short east window did not fail the proof (sby exit $$status)"; exit 1; }
-	@$(call arbiter_sby,$(ARBITER_MUTANT_DIR),outputs); \
-	test $$status -eq 2 || { echo "arbiter-equiv: short east window did not fail at the outputs (sby exit $$status)"; exit 1; }
-	grep -Eq 'failed assertion rob_release_arbiter_equiv\.a_(rel_grant|slot_old|drain_pipe) ' $(ARBITER_MUTANT_DIR)/outputs.log
+# Each mutant (the east window cut to two markers, a backlog threshold one
+# line low, the picked slice's backlog bit kept, one pointer for both groups,
+# a patience of one pick) must fail the proof, and a BMC on the outputs
+# alone must show a port that differs.
+	@for mutant in $(ARBITER_MUTANTS); do \
+	  dir=$(FORMAL_DIR)/arbiter_$$mutant; \
+	  mkdir -p $$dir; \
+	  cp $(ARBITER_EQUIV_FILES) $$dir/; \
+	  sed -f formal/$$mutant.sed rtl/rob_release_arbiter.sv > $$dir/rob_release_arbiter.sv; \
+	  if cmp -s rtl/rob_release_arbiter.sv $$dir/rob_release_arbiter.sv; then \
+	    echo "arbiter-equiv: $$mutant.sed changed nothing"; exit 1; fi; \
+	  $(call arbiter_sby,$$dir,prove); \
+	  test $$status -eq 2 || { echo "arbiter-equiv: $$mutant did not fail the proof (sby exit $$status)"; exit 1; }; \
+	  $(call arbiter_sby,$$dir,outputs); \
+	  test $$status -eq 2 || { echo "arbiter-equiv: $$mutant did not fail at the outputs (sby exit $$status)"; exit 1; }; \
+	  grep -Eq 'failed assertion rob_release_arbiter_equiv\.a_(rel_grant|slot_old|drain_pipe) ' $$dir/outputs.log \
+	    || { echo "arbiter-equiv: $$mutant failed, but not at an output"; exit 1; }; \
+	done
 
-	@echo "arbiter-equiv: PASS, the proof passed and the short east window failed as expected"
+	@echo "arbiter-equiv: PASS, the proof passed and every mutant failed as expected"

@@ -25,9 +25,13 @@ module rob_release_arbiter (
   localparam logic [7:0] EAST    = 8'b1100_1100;
   localparam logic [3:0] CREDITS = 4'(rob_pkg::HOST_SLOTS);
   localparam int         DEPTH   = 5;
+  localparam logic [3:0] PATIENCE = 4'd15;
 
   logic [7:0]          eligible_q;
+  logic [7:0]          backlog_q;
   logic [7:0]          rotate_q;
+  logic [7:0]          rotate_light_q;
+  logic [3:0]          passed_q;
   logic [3:0]          credit_q;
   logic [7:0]          grant_centre_q;
   logic [7:0]          grant_q;
@@ -38,8 +42,13 @@ module rob_release_arbiter (
 
   logic [7:0][1:0]     inflight;
   logic [7:0]          eligible_next;
-  logic [7:0]          masked;
-  logic [7:0]          candidates;
+  logic [7:0]          backlog_next;
+  logic [7:0]          light;
+  logic                from_backlog;
+  logic [7:0]          backlog_masked;
+  logic [7:0]          backlog_candidates;
+  logic [7:0]          light_masked;
+  logic [7:0]          light_candidates;
   logic [7:0]          pick;
   logic [2:0]          pick_slice;
   logic                pick_any;
@@ -62,25 +71,45 @@ module rob_release_arbiter (
       eligible_next[s] = inflight[s] == 2'd0 ? rel_request[s] != 3'd0
                        : inflight[s] == 2'd1 ? rel_request[s][2] | rel_request[s][1]
                        :                       rel_request[s][2] | (rel_request[s][1] & rel_request[s][0]);
+      backlog_next[s]  = inflight[s] == 2'd0 ? rel_request[s][2] | rel_request[s][1]
+                       : inflight[s] == 2'd1 ? rel_request[s][2] | (rel_request[s][1] & rel_request[s][0])
+                       :                       rel_request[s][2];
     end
   end
 
   // A slice picked in this cycle is not eligible in the next. The bit is
   // cleared from the pick itself: a register of the last pick would be
   // merged with the grant registers, which sit beside the far slices.
+  // backlog_q marks the eligible slices with two or more lines beyond their
+  // grants in flight.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       eligible_q <= '0;
+      backlog_q  <= '0;
     end else begin
       eligible_q <= eligible_next & ~pick;
+      backlog_q  <= backlog_next & ~pick;
     end
   end
 
-  // round robin from the slice after the last pick
-  assign masked     = eligible_q & rotate_q;
-  assign candidates = (masked != 8'd0) ? masked : eligible_q;
-  assign pick_any   = (candidates != 8'd0) & (credit_q != 4'd0);
-  assign pick       = (candidates & (~candidates + 8'd1)) & {8{pick_any}};
+  // Slices with a backlog are picked first. A plain round robin gives a slice
+  // that carries a larger share of the lines no more picks than the others,
+  // so its backlog grows until it is the only eligible slice, and it is then
+  // granted in every other cycle only. After PATIENCE backlog picks in a row
+  // while another slice waited, one of the waiting slices is picked, so that
+  // no slice waits without bound. Each group has its own round robin, and
+  // both run in parallel so that the group select adds one multiplexer only.
+  assign light        = eligible_q & ~backlog_q;
+  assign from_backlog = (backlog_q != 8'd0) & ((light == 8'd0) | (passed_q != PATIENCE));
+
+  assign backlog_masked     = backlog_q & rotate_q;
+  assign backlog_candidates = (backlog_masked != 8'd0) ? backlog_masked : backlog_q;
+  assign light_masked       = light & rotate_light_q;
+  assign light_candidates   = (light_masked != 8'd0) ? light_masked : light;
+
+  assign pick_any = (eligible_q != 8'd0) & (credit_q != 4'd0);
+  assign pick     = (from_backlog ? backlog_candidates & (~backlog_candidates + 8'd1)
+                                  : light_candidates & (~light_candidates + 8'd1)) & {8{pick_any}};
 
   always_comb begin
     pick_slice = 3'd0;
@@ -91,9 +120,15 @@ module rob_release_arbiter (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rotate_q <= 8'hff;
+      rotate_q       <= 8'hff;
+      rotate_light_q <= 8'hff;
+      passed_q       <= '0;
     end else if (pick_any) begin
       rotate_q <= ~(pick | (pick - 8'd1));
+      if (!from_backlog) begin
+        rotate_light_q <= ~(pick | (pick - 8'd1));
+      end
+      passed_q <= (from_backlog && light != 8'd0) ? passed_q + 4'd1 : 4'd0;
     end
   end
 
@@ -173,6 +208,8 @@ module rob_release_arbiter (
       a_credit_range: assert (credit_q <= CREDITS);
       a_credit_taken: assert (!(pick_any && credit_q == 4'd0));
       a_grant_spaced: assert ((rel_grant & grant_last_q) == 8'd0);
+      a_backlog_held: assert ((backlog_q & ~eligible_q) == 8'd0);
+      a_patience:     assert (passed_q <= PATIENCE);
       a_centre_slot:  assert (!centre_arrived || (marker_valid_q[DEPTH-1] && !EAST[marker_slice_q[DEPTH-1]]));
       a_east_slot:    assert (!line_arrived || marker_valid_q[DEPTH]);
     end

@@ -36,7 +36,7 @@ module rob_tb;
   localparam logic [7:0] OP_FIGDIFF   = 8'h19;
   localparam logic [7:0] OP_ORDER     = 8'h1A;
 
-  localparam int PROGRAM_WORDS = 32768;
+  localparam int PROGRAM_WORDS = 65536;
   localparam int BINDINGS      = 1024;
   localparam int FIGURES       = 6;
   localparam longint MAX_CYCLES = 1_500_000;
@@ -1058,6 +1058,11 @@ module rob_tb;
             $display("FIGURE out_lines_per_kcycle %0d", out_rate);
             if (in_rate < 1000 || out_rate < 1000)
               fail($sformatf("sustained rate %0d in, %0d out, below 1000 lines per 1000 cycles", in_rate, out_rate));
+          end else if (x == 3) begin
+            $display("FIGURE skewed_in_lines_per_kcycle %0d", in_rate);
+            $display("FIGURE skewed_out_lines_per_kcycle %0d", out_rate);
+            if (in_rate < 1000 || out_rate < 1000)
+              fail($sformatf("sustained rate with skewed shares %0d in, %0d out, below 1000 lines per 1000 cycles", in_rate, out_rate));
           end else if (x == 1) begin
             $display("FIGURE one_slice_lines_per_kcycle %0d", out_rate);
             if (out_rate < 500)
