@@ -71,8 +71,9 @@ ERROR_RING_CYCLES = 5
 
 CRESET_PROBES, CRESET_HOLD, CRESET_RELEASE, CRESET_FINISHED = 1, 2, 4, 8
 
-# latency of slice 1's first line in the backlog-first phase of the latency
-# run, measured on the design: slice 0's line leaves one cycle later
+# latency of slice d's first line in the backlog-first phase of the latency
+# run, the same for every slice, measured on the design; a pick of slice
+# d - 1 ahead of it delays it by one cycle
 BACKLOG_FIRST_LATENCY = 57
 
 WEST = (0, 1, 4, 5)
@@ -1275,26 +1276,31 @@ def case_latency(p):
             p.unbind(binding)
         p.counters([slice_index])
 
-    # Backlog first. With the host stopped, nine lines of slice 5 take every
-    # host credit, and then slice 0 gets one line and slice 1 two. When the
-    # host resumes, slice 1 is picked first, ahead of slice 0, which comes
-    # first in round-robin order after slice 5.
-    fill, single, double = p.bind(5, 0), p.bind(0, 0), p.bind(1, 0)
-    p.host(HOST_LOW)
-    for seq in range(fill.start, fill.start + 9):
-        p.mc(fill, seq)
-    fill.next = fill.start + 9
-    p.wait(50)
-    p.mc(single, single.start)
-    single.next = single.start + 1
-    p.timed[(double.ident, 0)] = (FIG_LATENCY_WEST, BACKLOG_FIRST_LATENCY, False, True)
-    p.mc(double, double.start, timed=True)
-    p.mc(double, double.start + 1)
-    double.next = double.start + 2
-    p.wait(50)
-    p.host(HOST_HIGH)
-    p.sync()
-    p.counters([0, 1, 5])
+    # Backlog first, for every slice d. With the host stopped, nine lines of
+    # slice d - 2 take every host credit, and then slice d - 1 gets one line
+    # and slice d two. When the host resumes, slice d is picked first, ahead
+    # of slice d - 1, which comes first in round-robin order.
+    for double_slice in range(SLICES):
+        fill = p.bind((double_slice - 2) % SLICES, 0)
+        single = p.bind((double_slice - 1) % SLICES, 0)
+        double = p.bind(double_slice, 0)
+        p.host(HOST_LOW)
+        for seq in range(fill.start, fill.start + 9):
+            p.mc(fill, seq)
+        fill.next = fill.start + 9
+        p.wait(50)
+        p.mc(single, single.start)
+        single.next = single.start + 1
+        p.timed[(double.ident, 0)] = (FIG_LATENCY_WEST, BACKLOG_FIRST_LATENCY, False, True)
+        p.mc(double, double.start, timed=True)
+        p.mc(double, double.start + 1)
+        double.next = double.start + 2
+        p.wait(50)
+        p.host(HOST_HIGH)
+        p.sync()
+        for binding in (fill, single, double):
+            p.unbind(binding)
+        p.sync()
 
 
 # case, random seed
