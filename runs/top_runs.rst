@@ -338,3 +338,13 @@ area of the top's own cells and taps, without the slices. A run marked
      - 0
      - 3,321 after iteration 1 (ECO route 0); sign-off DRC passes
      - 7,771 (sign-off's cell area)
+   * - ``release_1_1``, ``462c6f6`` (clean checkout, backlog-first release pick)
+     - first route stopped after two iterations, ECO stage, sign-off,
+       flat timing
+     - -60.1 before the ECO stage; -51.3 final report; -43.3 sign-off;
+       flat -66.5
+     - -5,364.0; -6,724.9; -3,917; flat -15,416.5
+     - -34.4; -17.1; -16.8 at FF (-4.4 at TT); flat -16.8
+     - 0
+     - 3,554 after iteration 1 (ECO route 0); sign-off DRC passes
+     - 7,729 (sign-off's cell area)

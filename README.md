@@ -12,36 +12,47 @@ metadata, and hosts the register ring node. The core clock is 1.1 GHz
 (909 ps) and the ring clock 100 MHz, on ASAP7 with the released SRAM shapes
 `fakeram7_64x256` and `fakeram7_256x32` (72 macros).
 
-<img src="runs/img/release_1_0.png" width="480" alt="rob_top routed after its ECO stage in release 1.0: eight slices in two rows along the spine">
+<img src="runs/img/release_1_1.png" width="480" alt="rob_top routed after its ECO stage in release 1.1: eight slices in two rows along the spine">
 
-The picture shows the routed top of release 1.0 after its ECO stage (run
-`release_1_0`, the final report's image scaled down), with the slices in
+The picture shows the routed top of release 1.1 after its ECO stage (run
+`release_1_1`, the final report's image scaled down), with the slices in
 two rows and the top's wiring in the spine and in the west and east strips.
 
 ## Status
 
-Release 1.0 is commit `d0124f6`. One `make signoff` from a clean checkout
-made both levels from the RTL to GDS with their ECO stages, the hand-off
-views, both sign-off runs and the project's own checks, in 4 h 28 min on
-this machine (run `release_1_0`, within the goal of five hours; the clone
-moved from `668b4e3` to `d0124f6` before the top's stages, section 1 of
-its record). The slice
-is signed off. The top is not signed off: `SIGNOFF OPEN rob_top`, with
+Release 1.1 is commit `462c6f6`. It is the layout of three changes to
+release 1.0: the release arbiter picks slices with a backlog first (design
+review, section 9), the slice's shift mode is timed with `scan_en` free,
+and the top's static crossing entry names bits 17 to 31 of each slice's
+`eg_meta` only. A clean checkout on an empty build made both levels from
+the RTL to GDS with their ECO stages, the hand-off views, both sign-off
+runs and the project's own checks (run `release_1_1`; `make
+slice-base-views` and then `make signoff`, with the clone moved forward
+before the stages that read the changed files, section 1 of its record).
+The slice is signed off, in shift mode too with the gated registers'
+paths timed. The top is not signed off: `SIGNOFF OPEN rob_top`, with
 slack, clocks and electrical open, and flat timing fails functional setup
-at SS. Every open item stands in `signoff/pending` with its figure, and
-`signoff run --release` was not run.
+at SS and hold at FF. Every open item stands in `signoff/pending` with its
+figure, and `signoff run --release` was not run. The top's timing is worse
+than in release 1.0 (setup -43.3 ps against -32.6 ps, hold -16.8 ps
+against -8.8 ps): its first route, on the placement that the changed
+arbiter moved, left the ECO stage twice the hold endpoints.
 
 The RTL was frozen at `7f951cc`, and two changes followed, each with its
 reason and review: the release merges OR their slices by column
 (`f7a08b1`, design review, section 7), and the release arbiter registers
 each slice's eligibility a cycle ahead, so that its pick reads registered
-bits only (`627851f`, design review, section 8). The second is
-cycle-equivalent to the arbiter before it, which `make arbiter-equiv`
-proves in CI. The slice's port budgets were derived again from the wire
+bits only (`627851f`, design review, section 8). The arbiter then picks
+slices with a backlog of two or more lines first, so that a slice carrying
+a larger share of the traffic does not leave the host port idle (design
+review, section 9). The arbiter is cycle-equivalent to its form before the
+eligibility register with the same backlog rule, which `make
+arbiter-equiv` proves in CI. The slice's port budgets were derived again from the wire
 lengths of the routed top (run `slice_route_3`, plan, section 9.5).
 
 The slice passes sign-off with setup +9.3 ps at SS and hold +7.2 ps at FF,
-the figures of `slice_signoff_3`. Its ECO stage repairs hold and slew on
+the figures of `slice_signoff_3`, and in shift mode, with `scan_en` free,
+setup +4,231.9 ps at SS and hold +7.2 ps at FF (`release_1_1`). Its ECO stage repairs hold and slew on
 the routed slice and routes the changed nets in one pass (`slice_eco_4`).
 Its views give each input's setup as a table over the input slew and the
 kit's 320 ps slew limit (`top_split_1`).
@@ -52,32 +63,34 @@ stops after two iterations, since it serves only the extraction that the
 ECO stage repairs on. The ECO stage, on the slice's final views, delays the
 clock of the ingress credit counters, repairs slew, setup and hold, moves
 each hold cell beside its load, and routes every net again, to no marker.
-In `release_1_0` the top's sign-off passes DRC, LVS, IR drop (1.71%),
-power (419.8 mW at TT on the workload) and the outline goal, and misses these:
+In `release_1_1` the top's sign-off passes DRC, LVS, IR drop (1.74%),
+power (431.7 mW at TT on the workload), crossings and the outline goal,
+and misses these (release 1.0's figures in brackets):
 
-| Class | Figure in `release_1_0` | Worst |
+| Class | Figure in `release_1_1` | Worst |
 |---|---|---|
-| Setup at SS | -32.6 ps on 33 of 26,001 endpoints (TNS -219.8 ps) | `u_stage_centre.out_valid[3]` into `u_slice7/in_valid` |
-| Hold at FF / SS | -8.8 ps on 39 endpoints / -10.1 ps on 1 | `rp_data[240]` / `rp_data[0]` into the repair skid |
-| Slew at SS | 22 pins over 0.32 ns, worst 0.486 ns | `wire39645/A` |
-| Port skew at SS | 74.0 ps against 45.5 ps, 1,050 of 2,438 port registers over | `u_mc_skid.spare_data_q[550]` |
-| Core clock slew at TT | 89.0 ps against 60 ps on 2 pins | `u_rp_skid.out_data[237]` |
-| Flat timing, functional setup at SS | -48.8 ps (TNS -8,188.8 ps); hold at FF and shift mode pass | `rp_data[224]` into the repair skid |
+| Setup at SS | -43.3 ps on 283 of 26,041 endpoints, TNS -3,917 ps (-32.6 ps on 33) | `rp_data[19]` into the repair skid |
+| Hold at FF / TT | -16.8 ps on 97 endpoints / -4.4 ps on 1 (-8.8 ps on 39 at FF) | `u_rp_skid.spare_data_q[273]` into `u_rp_skid.out_data[273]` |
+| Slew at SS | 19 pins over 0.32 ns, worst 0.468 ns (22 pins) | `input617/A` |
+| Port skew at SS | 72.7 ps against 45.5 ps, 965 of 2,439 port registers over (74.0 ps) | `u_rp_skid.out_data[264]` |
+| Core clock slew at TT | 86.8 ps against 60 ps on 5 pins (89.0 ps) | `u_rp_skid.out_data[264]` |
+| Flat timing, functional | setup -66.5 ps at SS (TNS -15,416.5 ps), hold -16.8 ps at FF; shift setup passes (-48.8 ps, hold passing) | `rp_data[19]` into the repair skid |
 
 Each class has had three or more attempts at its cause, each with its
 record (`signoff/pending` names them). The best figures stand in different
 runs: setup -18.3 ps and port skew 59.0 ps in `top_signoff_3`, on the
 scalar slice model, and 14 slew pins in `top_split_2`. Flat timing, which
-the scalar model hid, is best in this release (-48.8 ps, against -72.3 ps
-on the scalar model). In sign-off the worst setup paths are the centre
-stage's broadcast into slices 7 and 3 (the slice's model asks 269 ps of
-setup at `in_valid` for the 191 ps slew that the last wire gives), an
-input of the repair skid and the merge spine, at -32.6 to -12.7 ps. The
-hold misses and the port skew are on the ingress skids, whose registers
-are clocked up to 74 ps from the ports' mean, and the ECO stage's hold
-cells on their inputs cost setup.
+the scalar model hid, is best in release 1.0 (-48.8 ps, against -72.3 ps
+on the scalar model). In `release_1_1` the worst setup paths are all the
+repair skid's input ports, through the ECO stage's hold cells (-43.3 to
+-38.8 ps). The first route on the placement that the changed arbiter moved
+left the ECO stage 679 hold endpoints against 328 in release 1.0, and its
+551 hold cells on the skid inputs cost setup. The hold misses and the port
+skew are on the ingress skids, whose registers are clocked up to 73 ps
+from the ports' mean.
 
-`make signoff` took 4 h 28 min in `release_1_0`, against about nine hours
+Release 1.1 took 4 h 29 min from the first stage to the top's sign-off
+(`release_1_1`, section 1). `make signoff` took 4 h 28 min in `release_1_0`, against about nine hours
 summed from the stages of `make_signoff_3` on an earlier machine. Most of
 that is the machine: the slice's detailed route wrote the same database in
 24 minutes against 58. The flow's own cuts are the slice's route at
@@ -85,8 +98,9 @@ fourteen threads, the top's first final report without metrics (both
 `schedule_1`), the sign-off, views and own checks side by side, and the
 top's first route stopped after two iterations (`release_1_0`, section 3).
 
-The table gives each target with the release's figure where `release_1_0`
-measured it, and otherwise the figure of the run named in its row.
+The table gives each target with the figure of the run named in its row.
+Rows that name `release_1_0` for the top give release 1.0's figure where
+release 1.1 was not read for it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -94,43 +108,45 @@ measured it, and otherwise the figure of the run named in its row.
 | Core clock, placed setup WNS / TNS at SS, top | 909 ps; WNS no worse than -45 ps at placement | -0.5 ps / -1.2 ps with the eligibility register (-52.3 ps / -52.3 ps after the merge change) | `top_place_7` (`top_route_2`) |
 | Hold at FF (ideal clocks), slice / top | not negative | +0.1 ps / +0.0 ps | `slice_place_3`, `top_place_6` |
 | Top after the clock tree and repair, setup / hold | not negative | -52.6 ps / +5.5 ps at FF on the rebuilt slice's views; -58.9 ps / +5.9 ps after 2,779 hold buffers on the earlier ones (stock tree: -216.3 ps / +1.3 ps after 8,732) | `top_route_4`; `top_route_3` (`top_route_2`) |
-| Top at global route, setup / hold | not negative; bar before detailed route -10 ps | -86.5 ps (TNS -970.3 ps) / -2.2 ps, 0 overflow, on the slice's setup tables (-27.6 ps, TNS -620 ps / +3.5 ps on the scalar model in `top_route_4`) | `release_1_0` (`top_route_4`) |
+| Top at global route, setup / hold | not negative; bar before detailed route -10 ps | -70.8 ps (TNS -1,156.5 ps) / +8.3 ps, 0 overflow, on the slice's setup tables (-86.5 ps / -2.2 ps in `release_1_0`; -27.6 ps, TNS -620 ps / +3.5 ps on the scalar model in `top_route_4`) | `release_1_1` (`release_1_0`, `top_route_4`) |
 | Top clock tree, port registers from the mean / ring clock slew at TT | within 45.45 ps / at most 60 ps | within 35 ps / 40 ps, 4 core clock pins at 66 ps | `top_tree_1` |
-| Top global route / detailed route | no overflow / clean | 0 overflow tiles / the ECO stage's route of every net 0 markers after six iterations (the first route stops after two, with 3,321 markers, since only extraction reads it) | `release_1_0` |
-| Top routed, final report setup / hold | not negative | after the ECO stage, -32.6 ps (TNS -200.1 ps) / -13.1 ps on the flow's extraction; before it, on the first route, -42.9 ps / -26.3 ps at FF (206 / 328 endpoints) in the ECO stage's session | `release_1_0` (`top_route_4` for a full first route: -55.6 ps / -28.7 ps on the scalar model) |
-| Top sign-off setup / hold, functional | not negative at SS and FF | -32.6 ps at SS (33 endpoints, TNS -219.8 ps, `u_stage_centre.out_valid[3]` into `u_slice7/in_valid`) / -8.8 ps at FF (39 endpoints, repair skid inputs), -10.1 ps at SS on `rp_data[0]`; best setup -18.3 ps on the scalar model | `release_1_0` (`top_signoff_3`) |
-| Top sign-off setup, shift | not negative | passes at SS (-6.8 ps on one crossing in `top_signoff_1`) | `release_1_0` |
-| Top DRC / LVS | clean | pass (722 of 3,608 windows, as sign-off draws them) / pass | `release_1_0` |
-| Top slew / port skew | at most 0.32 ns / 45.5 ps | 22 pins over, worst 0.486 ns / 74.0 ps at SS, 1,050 of 2,438 port registers over; best 14 pins (`top_split_2`) and 59.0 ps (`top_signoff_3`) | `release_1_0` |
-| Flat timing, functional, setup at SS / hold at FF | not negative | -48.8 ps (TNS -8.2 ns, `rp_data[224]` into the repair skid) / +1.0 ps; shift +7.4 ps / +1.0 ps; -52.7 ps in `top_split_2`, -72.3 ps on the scalar model | `release_1_0` (own checks) |
+| Top global route / detailed route | no overflow / clean | 0 overflow tiles / the ECO stage's route of every net 0 markers after seven iterations (the first route stops after two, with 3,554 markers, since only extraction reads it) | `release_1_1` |
+| Top routed, final report setup / hold | not negative | after the ECO stage, -51.3 ps (TNS -6,724.9 ps) / -17.1 ps on the flow's extraction; before it, on the first route, -60.1 ps / -34.4 ps at FF (419 / 679 endpoints) in the ECO stage's session (-32.6 ps / -13.1 ps after, -42.9 ps / -26.3 ps before, in `release_1_0`) | `release_1_1` (`top_route_4` for a full first route: -55.6 ps / -28.7 ps on the scalar model) |
+| Top sign-off setup / hold, functional | not negative at SS and FF | -43.3 ps at SS (283 endpoints, TNS -3,917 ps, `rp_data[19]` into the repair skid) / -16.8 ps at FF (97 endpoints, inside the repair skid), -4.4 ps at TT on one; -32.6 ps / -8.8 ps in `release_1_0`; best setup -18.3 ps on the scalar model | `release_1_1` (`release_1_0`, `top_signoff_3`) |
+| Top sign-off setup, shift | not negative | passes, +259.2 ps at SS (-6.8 ps on one crossing in `top_signoff_1`) | `release_1_1` |
+| Top DRC / LVS | clean | pass (722 of 3,608 windows, as sign-off draws them) / pass | `release_1_1` |
+| Top slew / port skew | at most 0.32 ns / 45.5 ps | 19 pins over, worst 0.468 ns / 72.7 ps at SS, 965 of 2,439 port registers over; best 14 pins (`top_split_2`) and 59.0 ps (`top_signoff_3`) | `release_1_1` |
+| Flat timing, functional, setup at SS / hold at FF | not negative | -66.5 ps (TNS -15.4 ns, `rp_data[19]` into the repair skid) / -16.8 ps; shift +259.2 ps / -16.8 ps; -48.8 ps / +1.0 ps in `release_1_0`, -72.3 ps on the scalar model | `release_1_1` (own checks) |
 | Slice model against flat timing, setup at SS by interface | (the model is what the top is signed off with) | optimistic by 7 to 45 ps on five interfaces and 9.9 ps pessimistic on egress, with setup tables over the input slew (up to 102 ps with the scalar model, `top_split_1`); hold at FF 8 to 15 ps optimistic on four interfaces; 28 slice inputs over 320 ps, all of them header bits 0 to 6, which the slice does not read | `release_1_0` (`make slice-model-timing`, functional mode) |
-| Slice sign-off setup / hold | not negative at SS and FF | +9.3 ps at SS / +7.2 ps at FF, SIGNOFF PASS, as `slice_signoff_3` | `release_1_0` |
+| Slice sign-off setup / hold | not negative at SS and FF, every mode | functional +9.3 ps at SS / +7.2 ps at FF; shift, with `scan_en` free, +4,231.9 ps / +7.2 ps; SIGNOFF PASS | `release_1_1` |
 | Slice on the re-derived budgets, final report setup / hold | not negative | +9.04 ps / -5.21 ps at FF, the same from an empty build; after the ECO stage +9.28 ps / -0.18 ps (+5.50 ps in the ECO session), routed clean, 0 slew pins | `slice_route_3`, `slice_route_4`, `slice_eco_4` |
-| Slice DRC / LVS / router markers | clean | pass / pass / 0 after the ECO stage's route | `release_1_0` |
-| Slice slew | at most 0.32 ns | none over (63 pins over, worst 0.347 ns, before the ECO stage in `slice_signoff_2`) | `release_1_0` |
+| Slice DRC / LVS / router markers | clean | pass / pass / 0 after the ECO stage's route | `release_1_1` |
+| Slice slew | at most 0.32 ns | none over (63 pins over, worst 0.347 ns, before the ECO stage in `slice_signoff_2`) | `release_1_1` |
 | Cells at first synthesis, slice | about 23,000 (at most 69,000 by the size check) | 33,673 at `CTX_PER_SLICE` = 4 | `slice_cell_counts` |
 | Cells at first synthesis, top | about 15,000 (at most 45,000 by the size check) | 31,846 | `top_place_1` |
 | `CTX_PER_SLICE` | the value in {4, 8, 16} nearest 23,000 cells | 4 (33,673 / 40,845 / 53,918 cells at 4 / 8 / 16) | `slice_cell_counts` |
-| Lines in per 1,000 cycles, four or more slices | at least 1,000 | 1,000 | `release_1_0` (bench `workload`, both levels) |
-| Lines out per 1,000 cycles | at least 1,000 | 1,000 | `release_1_0` (bench `workload`, both levels) |
-| Lines per 1,000 cycles, one slice | at least 500 | 500 | `release_1_0` (bench `one_slice`, both levels) |
-| Release pick to host port | at most 6 cycles | 6 edges on every slice (RTL assertions); in an idle block the host output register is loaded 12 edges (west slice) or 13 edges (east slice) after the edge that takes a multicast line | `release_1_0` (bench `latency`, both levels) |
+| Lines in per 1,000 cycles, four or more slices | at least 1,000 | 1,000 on two east slice pairs; 1,000 with slice 7 at a quarter of the lines and six slices at an eighth | `release_1_1` (bench `workload`, both windows, both levels) |
+| Lines out per 1,000 cycles | at least 1,000 | 1,000 and 1,000 in the same two windows (993 in the second on the arbiter before the backlog-first pick) | `release_1_1` (bench `workload`, both levels) |
+| Lines out per 1,000 cycles, larger shares | at least 1,000 | not met: 999 with shares of 3/8 and 2/8 (about one line in 800 lost), 967 with one slice at half; on other random seeds of the `workload` run, 999 in 3 of 22 windows | design review, section 9 (review cases and seeds run outside the repository) |
+| Wait of an eligible slice for its pick | bounded | at most 128 picks by design; 141 cycles from arrival held in bench `backpressure` | design review, section 9 |
+| Lines per 1,000 cycles, one slice | at least 500 | 500 | `release_1_1` (bench `one_slice`, both levels) |
+| Release pick to host port | at most 6 cycles | 6 edges on every slice (RTL assertions); in an idle block the host output register is loaded 12 edges (west slice) or 13 edges (east slice) after the edge that takes a multicast line | `release_1_1` (bench `latency`, both levels) |
 | Test-and-set | one cycle | one cycle (pipeline model, bench `dup_window`) | `make model`, bench `dup_window` |
-| Coverage, lines / branches | 90% / 90% | top 99.65% / 99.62%, slice 100% / 100% | `mutants_2` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 27 / 19, slice 29 / 19 | `mutants_2` |
-| Release arbiter against its form before the eligibility register | equal at the outputs | k-induction proof passes, a copy with a shorter window fails | `make arbiter-equiv` in CI (design review, section 8) |
-| SLVT share | at most 35% of cells | slice 4.2%, top 11.2% (final netlists after the ECO stages) | `release_1_0` (own checks) |
-| Static IR drop | 3% per rail (top 2%, slice 1%) | slice 0.68% at 49.0 mW; top 1.71% at 419.8 mW with the slices | `release_1_0` |
-| Gate-level runs, slice / top | every run passes | 24 of 24 / 24 of 24 | `release_1_0` |
-| Scan flush, slice / top | every chain | 4 of 4 chains / 36 of 36 chains | `release_1_0` (own checks) |
-| Four-state simulation, slice / top | no unknown value after reset | slice passes (1,000 cycles, none unknown) / top passes (3,300 core and 292 ring cycles, none unknown), with the release arbiter as Yosys elaborates it, its immediate assertions left out | `release_1_0` (own checks) |
+| Coverage, lines / branches | 90% / 90% | top 99.66% / 99.63%, slice 100% / 100% | `release_1_1` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 27 / 19 (one more proved equivalent), slice 29 / 19; the survivors have tests or arguments in `mutants_2` and `mutants_3` | `release_1_1` (`mutants_3`) |
+| Release arbiter against its form before the eligibility register, backlog rule added to both | equal at the outputs | k-induction proof passes, copies with a shorter window or a lower backlog threshold fail | `make arbiter-equiv` in CI (design review, sections 8 and 9) |
+| SLVT share | at most 35% of cells | slice 4.2%, top 14.0% (final netlists after the ECO stages) | `release_1_1` (own checks) |
+| Static IR drop | 3% per rail (top 2%, slice 1%) | slice 0.68% at 49.9 mW; top 1.74% at 431.7 mW with the slices | `release_1_1` |
+| Gate-level runs, slice / top | every run passes | 24 of 24 / 24 of 24 | `release_1_1` |
+| Scan flush, slice / top | every chain | 4 of 4 chains / 36 of 36 chains | `release_1_1` (own checks) |
+| Four-state simulation, slice / top | no unknown value after reset | slice passes (1,000 cycles, none unknown) / top passes (3,300 core and 292 ring cycles, none unknown), with the release arbiter as Yosys elaborates it, its immediate assertions left out | `release_1_1` (own checks) |
 | Slice outline at 56% utilization | from the routed layout | 178.8 x 190.8 um (built 177.2 x 189.0 um); top 825.3 x 441.5 um | `rtl_freeze` |
-| Withdrawn SRAM shapes | none in any netlist or DEF | none in the synthesized and final netlists and final DEFs of both levels (12 files) | `release_1_0` (`make check-withdrawn` afterwards) |
+| Withdrawn SRAM shapes | none in any netlist or DEF | none in the synthesized and final netlists and final DEFs of both levels (12 files) | `release_1_1` (`make check-withdrawn` afterwards) |
 
-The bench, coverage and mutant figures are signoff's own, from
-`signoff run signoff/NAME.toml --only ...` (run `mutants_2`, on `9847c4a`
-with an uncommitted form of the release arbiter, not compared with the one
-that `627851f` committed). CI runs the same checks on every commit.
+The bench, coverage and mutant figures are signoff's own, from the
+sign-off runs of `release_1_1` (the slice's on the testbench of `f8f1e47`)
+and from `signoff run signoff/NAME.toml --only ...` in `mutants_3`. CI runs
+the same checks on every commit.
 Every slack above rests on the SRAMs' typical-only timing view, derated 10%.
 `top_route_2` and `top_route_3` read the views of `slice_route_2`. From
 `top_route_4` on, the top's flow reads those of `slice_route_4` before its
@@ -162,7 +178,7 @@ Other targets:
 | `make own-checks` | SLVT share, four-state simulation, scan flush and flat timing on the final netlists, and the release arbiter's equivalence proof |
 | `make slice-model-timing` | the top with each slice as its timing model, by slice interface and with the slew at the slices' inputs, for comparison with flat timing (a report, `top_split_1`) |
 | `make top-rc-compare` | the flow's routed top under the global route's estimate and under extraction, with capacitance per micron fitted by layer (a report, `top_rc_1`) |
-| `make arbiter-equiv` | proves the release arbiter cycle-equivalent to its form before the eligibility register (k-induction), and shows a copy with a shortened window failing |
+| `make arbiter-equiv` | proves the release arbiter cycle-equivalent to its form before the eligibility register with the backlog rule added (k-induction), and shows copies with a shortened window or a lower backlog threshold failing |
 | `make signoff` | rebuilds both levels to GDS with their ECO stages and runs `signoff` with `--record` at both levels (figures into `runs/signoff.csv`), then the views and the project's own checks. The top's flow starts on the slice's views before its ECO, and the slice's ECO, views and sign-off run beside the top's flow from synthesis on, so that the top's detailed route has the machine to itself once the slice's sign-off ends. The top's sign-off, the views and the own checks run side by side once the top's ECO stage has ended. The top's ECO stage reads the slice's final views and stops if the slice abstract differs from the one the top was built on |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) into `build/views` |
 
