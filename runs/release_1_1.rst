@@ -22,7 +22,7 @@ at either level.
 The clone was made at ``b51fc1a`` (the shift constraints and the crossing
 entry) and ``make slice-base-views`` started at 16:27 UTC on 24 December.
 It was moved to ``2cab197`` (the arbiter) at 17:01, while the slice was in
-global route, to ``f8f1e47`` at 17:25 and to ``462c6f6`` at 18:31, after
+detailed route, to ``f8f1e47`` at 17:25 and to ``462c6f6`` at 18:31, after
 the slice's sign-off and before the top's. ``make signoff`` started at
 17:28, when the slice's views before its ECO stage were written. The
 commits after ``2cab197`` change the testbench's generated cases, the case
