@@ -513,27 +513,25 @@ A slice s is eligible in cycle p when all of these hold:
 * it was not picked in cycle p−1,
 * a host credit is available.
 
-One eligible slice is picked each cycle. A slice has a backlog when its
-count minus its grants in flight is two or more. Slices with a backlog are
-picked first, round-robin among themselves, and the other eligible slices
-are picked round-robin, from a pointer of their own, in the cycles in which
-no slice has a backlog. After 15 backlog picks in a row while another
-eligible slice waited, one of the waiting slices is picked instead. A slice
-without a backlog is therefore picked within 128 picks (eight picks of its
-group, each after at most 15 backlog picks), and a slice with a backlog
-within 15.
+One eligible slice is picked each cycle, the deepest first: the slice whose
+count, less its grants in flight, is the largest, round-robin among equals.
+The count is the four-deep, saturating count above, so the depth ranks
+slices by the lines they can release next and not by every line they hold.
+A round robin that ignores the depth gives a slice that carries a larger
+share of the lines too few picks. Its lines then pile up until it is the
+only eligible slice, and since no slice is picked twice in a row, the host
+port idles in every other cycle. Picking the deepest slice first spends the
+other slices' lines only in the cycles in which the deep slice cannot be
+picked.
 
-A plain round robin gives a slice that carries a larger share of the lines
-no more picks than the others. Its backlog then grows until it is the only
-eligible slice, and since no slice is picked twice in a row, the host port
-idles in every other cycle. Picking the backlog first keeps the lines of
-the other slices for the cycles in which the heavy slice cannot be picked.
-This sustains one line a cycle where one slice takes a quarter of the
-lines and the others an eighth each (section 10). With larger shares some
-host cycles are still lost: about one in 800 with shares of 3/8 and 2/8
-beside three slices at 1/8, and 3% with one slice at half of the lines,
-which must then be granted in every other cycle without a miss (Stayton-ROB
-design review, section 9).
+After 31 picks in a row that passed over an eligible slice, the pick goes
+round all eligible slices from a pointer of its own, which moves only on
+such picks. The same fair round robin takes the cycles in which both depth
+sets described below are empty. A waiting slice is eligible at every fair
+pick, and the fair pointer never passes it without picking it, so it is
+picked within eight fair picks. An eligible slice is therefore passed over
+by at most 255 picks (31 + 7 × 32), twice the bound of the backlog-first
+pick that came before.
 
 The grants in flight of
 a slice are its picks in the last 3 cycles for a west slice and the last 4
@@ -545,9 +543,7 @@ grant register adds one cycle.
 
 The arbiter at the spine centre forms the first two conditions one cycle
 ahead and holds them in an eligibility register (``eligible_q``), one bit
-for each slice, reset to zero with the rest of the arbiter. A backlog
-register (``backlog_q``) is formed beside it in the same way, with the
-threshold one line higher. In cycle p−1 it
+for each slice, reset to zero with the rest of the arbiter. In cycle p−1 it
 takes the count as it arrives on ``rel_request`` and compares it with the
 slice's picks of cycles p−3 and p−2 (west, at most one) or p−4 to p−2
 (east, at most two), read from the slot markers. The compare is decoded by
@@ -556,19 +552,37 @@ of the slice picked in cycle p−1 is cleared from the pick itself, since a
 slice picked in cycle p−1 is not eligible in cycle p. A separate register of
 the last pick would hold the same value as the grant registers, and
 synthesis would merge the two, so the round robin would read registers that
-sit beside the far slices. The two round robins of cycle p run side by side
-on the registered bits, and a multiplexer, whose select comes from
-registers only, takes one of them. Its result reaches the grant registers
-beside the west slices in the same cycle. The decision
-of every cycle is the one that the centre request register of the earlier
-plan gives with the same backlog rule, which sections 8 and 9 of the
-Stayton-ROB design review prove.
+sit beside the far slices.
+
+The depths are formed one cycle earlier than the eligibility, from a centre
+register of the counts (``request_q``), so that ``rel_request`` itself only
+gains the load of that register. In cycle p−1 each slice's registered count
+(as it arrived in cycle p−2), less its picks of cycles p−4 to p−2 (west) or
+p−5 to p−2 (east), is its depth. Pairwise compares give the deepest set,
+which no slice exceeds, and the second set, which only the deepest set
+exceeds. The slice picked in cycle p−1 is taken out of both, and where it
+alone was deepest, the second set is then the deepest set of the others.
+
+The set to pick from in cycle p and its pointer are chosen in cycle p−1 and
+registered (``members_q`` and ``pointer_q``). The choice reads the depths,
+the patience count and the pick of cycle p−1 only: the deepest set, else
+the second set, else every slice under the fair rule. The eligibility of
+cycle p then masks the chosen set as it is registered, so ``rel_request``
+passes the compare and one gate. A slice in a depth set is eligible in cycle
+p, because its count falls between the two samples by at most the release
+of the pick that its depth already subtracts. Only a disable, which removes
+counted lines, can leave the chosen set without an eligible slice, and the
+cycle then has no pick. In cycle p the pick is one round robin on the two
+registers, and its result reaches the grant registers beside the west
+slices in the same cycle. The decision of every cycle is the one that the
+centre request register of the earlier plan gives with the same rule, which
+sections 8 and 10 of the Stayton-ROB design review prove.
 
 Within its window an east slice has at most two picks in flight, because no
 slice is picked twice in a row. Examining every context four lines deep lets
 a slice with one active context keep one release every two cycles (finding
-R9 of the design review). The count of 7 is enough, because no more than
-two grants are ever subtracted from it.
+R9 of the design review). The count of 7 is enough for the eligibility,
+because no more than two grants are ever subtracted from it.
 
 A disable can remove a line that a slice has already counted. The arbiter
 may then grant a slice whose candidate has become invalid, and the grant is

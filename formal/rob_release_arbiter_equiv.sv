@@ -85,8 +85,11 @@ module rob_release_arbiter_equiv (
   always_comb begin
     if (reset_seen) begin
       a_state_eligible:     assert (u_dut.eligible_q == u_ref.eligible);
-      a_state_backlog:      assert (u_dut.backlog_q == u_ref.backlog);
-      a_state_rotate_light: assert (u_dut.rotate_light_q == u_ref.rotate_light_q);
+      a_state_request:      assert (u_dut.request_q == u_ref.request_q);
+      a_state_members:      assert (u_dut.members_q == u_ref.pool);
+      a_state_pointer:      assert (u_dut.pointer_q == u_ref.pointer);
+      a_state_fair:         assert (u_dut.fair_q == u_ref.take_fair);
+      a_state_rotate_fair:  assert (u_dut.rotate_fair_q == u_ref.rotate_fair_q);
       a_state_passed:       assert (u_dut.passed_q == u_ref.passed_q);
       a_state_credit:       assert (u_dut.credit_q == u_ref.credit_q);
       a_state_rotate:       assert (u_dut.rotate_q == u_ref.rotate_q);

@@ -1,4 +1,4 @@
 # ----------------------------------------------------------------------------
-# shared_pointer.sed  waiting slices picked from the backlog pointer
+# shared_pointer.sed  fair round robin on the shared pointer
 # ----------------------------------------------------------------------------
-s/light_masked       = light & rotate_light_q;/light_masked       = light \& rotate_q;/
+s/assign pointer_next = fair_next ? rotate_fair_next : rotate_next;/assign pointer_next = rotate_next;/

@@ -1,4 +1,4 @@
 # ----------------------------------------------------------------------------
 # short_east_window.sed  east eligibility window cut to two markers
 # ----------------------------------------------------------------------------
-s/if (EAST\[s\]) begin/if (1'b0) begin/
+0,/if (EAST\[s\]) begin/s//if (1'b0) begin/

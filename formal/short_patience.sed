@@ -1,4 +1,4 @@
 # ----------------------------------------------------------------------------
-# short_patience.sed  waiting slice picked after one backlog pick
+# short_patience.sed  patience of one pick
 # ----------------------------------------------------------------------------
-s/PATIENCE = 4'd15;/PATIENCE = 4'd1;/
+s/PATIENCE = 5'd31;/PATIENCE = 5'd1;/

@@ -22,8 +22,8 @@ arbiter-ref:
 ARBITER_EQUIV_FILES := rtl/rob_pkg.sv formal/rob_release_arbiter_ref.sv \
                        formal/rob_release_arbiter_equiv.sv formal/rob_release_arbiter_equiv.sby
 ARBITER_PROOF_DIR   := $(FORMAL_DIR)/arbiter_equiv
-ARBITER_MUTANTS     := short_east_window backlog_threshold backlog_one_pick backlog_two_picks \
-                       backlog_kept shared_pointer short_patience
+ARBITER_MUTANTS     := short_east_window eligible_one_pick depth_short_window \
+                       depth_zero second_ignored shared_pointer short_patience passed_kept
 
 # One task of the miter, run in the case folder $(1) that holds the arbiter
 # under test, because sby reads its files from the folder it starts in. The
@@ -43,10 +43,12 @@ arbiter-equiv:
 	@$(call arbiter_sby,$(ARBITER_PROOF_DIR),prove); \
 	test $$status -eq 0 || { echo "arbiter-equiv: proof did not pass (sby exit $$status)"; exit 1; }
 
-# Each mutant (the east window cut to two markers, a backlog threshold one
-# line low, the picked slice's backlog bit kept, one pointer for both groups,
-# a patience of one pick) must fail the proof, and a BMC on the outputs
-# alone must show a port that differs.
+# Each mutant (the east eligibility window cut to two markers, an eligibility
+# threshold one line high, a depth that misses one marker, empty slices in
+# the deepest set, the second set never taken, one pointer for the fair
+# round robin, a patience of one pick, the passed count kept while no slice
+# waits) must fail the proof, and a BMC on the outputs alone must show a
+# port that differs.
 	@for mutant in $(ARBITER_MUTANTS); do \
 	  dir=$(FORMAL_DIR)/arbiter_$$mutant; \
 	  mkdir -p $$dir; \

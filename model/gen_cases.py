@@ -356,6 +356,24 @@ def case_workload(p):
     for binding in skewed:
         p.check_binding(binding)
 
+    # Slice 7 carries three of eight contexts and slice 6 two. The turns of
+    # one slice's contexts are spread over the round, or follow one another
+    # (DEEP_TURNS, for model/workload_seeds.py).
+    light = {b.slice_index: b for b in skewed if b.slice_index in (0, 1, 5)}
+    six = [b for b in bindings if b.slice_index == 6]
+    seven = [b for b in bindings if b.slice_index == 7] + [p.bind(7, 3)]
+    if DEEP_TURNS == "spread":
+        deep = [seven[0], light[0], six[0], seven[1], light[1], six[1], seven[2], light[5]]
+    else:
+        deep = [light[0], light[1], light[5]] + six + seven
+    p.traffic(deep, 1400, run=5, block=4, repair=1 / 10.0, by_context=True)
+    p.wait(2000)
+    p.emit(OP_WINDOW, 4, z=8000)
+    p.sync()
+    p.counters()
+    for binding in deep:
+        p.check_binding(binding)
+
 
 def case_one_slice(p):
     # Every context starts on one slot offset, so lines of all contexts share rows in flight.
@@ -712,16 +730,16 @@ def case_backpressure(p):
         p.check_binding(binding)
 
     # One line in each of slices 0 to 5 while slices 6 and 7 keep a backlog
-    # at the full rate. Each line is picked within 128 picks (eight picks of
-    # the slices without a backlog, each after at most 15 backlog picks) and
-    # leaves 13 cycles after that at most.
+    # at the full rate. Each line is picked within 256 picks (eight picks of
+    # the fair round robin, each after at most 31 other picks) and leaves 13
+    # cycles after that at most.
     heavy = [b for b in everything if b.slice_index in (6, 7) and b.ctx in (0, 1)]
     light = [b for b in everything if b.slice_index < 6 and b.ctx == 0]
     p.host(HOST_LOW)
     p.traffic(heavy, W - 4, run=5, block=4, by_context=True)
     p.wait(100)
     for binding in light:
-        p.timed[(binding.ident, binding.next - binding.start)] = (FIG_LATENCY_WEST, 128 + 13, False, True)
+        p.timed[(binding.ident, binding.next - binding.start)] = (FIG_LATENCY_WEST, 256 + 13, False, True)
         p.mc(binding, binding.next, timed=True)
         binding.next += 1
     p.host(HOST_HIGH)
@@ -1302,6 +1320,9 @@ def case_latency(p):
             p.unbind(binding)
         p.sync()
 
+
+# order of the turns in the workload run's window at 3/8
+DEEP_TURNS = "spread"
 
 # case, random seed
 CASES = {

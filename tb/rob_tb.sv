@@ -1063,6 +1063,11 @@ module rob_tb;
             $display("FIGURE skewed_out_lines_per_kcycle %0d", out_rate);
             if (in_rate < 1000 || out_rate < 1000)
               fail($sformatf("sustained rate with skewed shares %0d in, %0d out, below 1000 lines per 1000 cycles", in_rate, out_rate));
+          end else if (x == 4) begin
+            $display("FIGURE deep_in_lines_per_kcycle %0d", in_rate);
+            $display("FIGURE deep_out_lines_per_kcycle %0d", out_rate);
+            if (in_rate < 1000 || out_rate < 1000)
+              fail($sformatf("sustained rate with one slice at 3/8 %0d in, %0d out, below 1000 lines per 1000 cycles", in_rate, out_rate));
           end else if (x == 1) begin
             $display("FIGURE one_slice_lines_per_kcycle %0d", out_rate);
             if (out_rate < 500)

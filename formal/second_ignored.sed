@@ -1,4 +1,4 @@
 # ----------------------------------------------------------------------------
-# backlog_kept.sed  backlog bit of the picked slice kept
+# second_ignored.sed  second set never taken
 # ----------------------------------------------------------------------------
-s/backlog_q  <= backlog_next & ~pick;/backlog_q  <= backlog_next;/
+s/assign second_next  = second \& ~pick;/assign second_next  = 8'd0;/
