@@ -1562,3 +1562,227 @@ the ten that reached it. The committed arbiter read 993 to 995 in every
 skewed window it reached. With the first candidate, every idle host cycle
 traced on three seeds came in a cycle in which no slice was eligible. The
 top's placed timing of the pick is read in the next top run.
+
+10 Release pick by depth
+========================
+
+The backlog-first pick of section 9 still lost host cycles with one slice
+at 3/8 of the lines beside slices at 2/8 and 1/8. It served every slice
+with two or more lines beyond its grants as one round-robin group, so the
+heaviest slice got no more picks than the others in the group, fell behind,
+and was then the only eligible slice. The pick was changed to take the
+deepest eligible slice first. The change was reviewed twice before it was
+built, each time from the uncommitted arbiter, its committed form, the
+plan (sections 5.2, 5.3, 9.5 and 10), the testbench and case generator, the
+formal reference and mutants, and the placed slack of ``release_1_1``. Each
+review ran the testbench on the candidate and on the committed arbiter,
+``make arbiter-equiv`` and proofs of its own on the module with free inputs
+(SymbiYosys with Yices), and synthesized both arbiters with Yosys
+(``synth -flatten``, ``dfflibmap``, ABC with the flow's speed script on the
+SS Liberty of the three threshold voltages), timed in OpenSTA at 909 ps with
+ideal clocks and no wire. No layout, gate-level, scan or sign-off step was
+run in either review.
+
+The first candidate ranked the slices by a running maximum over the depths,
+registered the deepest and second sets without the eligibility, and chose
+between three round robins in the pick's own cycle. The table lists what
+the first review found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 46 9 40
+
+   * - ID
+     - Finding
+     - Severity
+     - Action
+   * - M1
+     - The ranking path from ``request_q`` and the markers into the second
+       set took 895.5 ps over 28 levels unplaced, because the two loops of
+       the running maximum formed a serial chain of compares.
+     - serious
+     - The sets are formed by pairwise compares, as the reference states
+       them (M1 of the revision, 607.5 ps into ``pointer_q`` unplaced).
+   * - M2
+     - The pick into slice 4's grant register grew from 274.4 to 432.7 ps,
+       against +52.5 ps of placed slack in ``release_1_1``. The select read
+       the sets ANDed with ``eligible_q`` and their empty tests.
+     - serious
+     - The set to pick from and its pointer are chosen a cycle ahead into
+       ``members_q`` and ``pointer_q``, and the pick is one round robin on
+       them, written as a parallel prefix search.
+   * - M3
+     - The depth is the four-deep count saturating at 7, less the grants in
+       flight, not the lines held. An east slice with three full contexts
+       and two picks in flight reads 5 beside a slice reading 6, though it
+       holds ten lines more. The draft's sentence that slices with seven or
+       more lines rank equal was false.
+     - minor
+     - Plan, section 5.2, states that the depth ranks slices by the lines
+       that they can release next. The sentence was removed.
+   * - M4
+     - None found in the alignment of the depth. A k-induction proof (depth
+       10) with an abstract slice at each port shows the depth equal to the
+       lines held less the picks not yet released and the last two edges'
+       arrivals, so one line too deep for the slice picked in the forming
+       cycle. A copy without the east slices' fourth marker fails at step
+       14. No grant found an empty slice.
+     - none
+     - None.
+   * - M5
+     - None found in the wait bound, and it is tight: an eligible slice is
+       passed over by at most 8P + 7 picks with a patience of P, 255 at 31.
+       BMC with P = 1 passes at 15 and fails at 14, and with P = 2 fails at
+       22 and passes at 23 to step 36. P = 31 was not run.
+     - none
+     - Plan, section 5.2, says that the bound doubled.
+   * - M6
+     - The new window reads 1,000 in and out (committed arbiter 998 out).
+       With each slice's contexts in consecutive turns, so that 15 lines in
+       a row go to slice 7, it reads 998 (committed arbiter 986).
+     - minor
+     - Listed as a miss (table below). Not fixed in the design.
+   * - M7
+     - The output-only check of a mutant without the east slices' fourth
+       marker in the depth did not end in 15 minutes at step 6.
+     - minor
+     - That mutant was dropped from ``make arbiter-equiv``. It fails the
+       proof's state checks, and the abstract-slice proof of M4 catches it.
+   * - M8
+     - The proposal's claims that the select adds one multiplexer, that the
+       most lines held rank first, and its seed figures, which had no case
+       in the repository, were false or unsupported.
+     - minor
+     - ``model/workload_seeds.py`` and ``make bench-seeds`` make the seed
+       figures, and the texts were corrected.
+
+The revision was reviewed again. The table lists what the second review
+found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 46 9 40
+
+   * - ID
+     - Finding
+     - Severity
+     - Action
+   * - N1
+     - Choosing the set a cycle ahead put the late ``rel_request`` through
+       the eligibility, the sets' empty tests and the choice into
+       ``members_q``: 294.4 ps over 10 levels from slice 4 against 72.0 ps
+       over 2 into ``eligible_q``, about −22 ps against +200.6 ps of placed
+       slack, and beyond the 150 ps of top logic in section 9.5.
+     - serious
+     - The choice reads the depths, the patience and the pick only, and
+       the eligibility masks the chosen set as it is registered. A slice in
+       a depth set is eligible in the next cycle unless picked or disabled
+       (plan, section 5.2), so the rule is unchanged without disables, and
+       a disable can cost one pick. The reference states the same rule.
+       ``rel_request`` to any register is 123.0 ps over 4 levels unplaced
+       (118.7 ps committed).
+   * - N2
+     - The grant paths are resolved unplaced: slice 4 302.1 ps (+27.7 ps),
+       slice 0 +48.2 ps, slice 1 +104.2 ps, each with placed margin by
+       this estimate.
+     - minor
+     - Read in the placed top (below).
+   * - N3
+     - M1 is resolved: the depth path ends at ``pointer_q`` with about
+       +250 ps unplaced.
+     - none
+     - None.
+   * - N4
+     - None found in the proof. The reference checks the retiming, the
+       marker offsets and the round robin against code written apart, but
+       it states the rule in the plan's terms, so an error shared by the
+       plan and the reference would pass.
+     - none
+     - None. The testbench's windows measure the rule's effect.
+   * - N5
+     - None found for spacing, credits or the wait bound with the select a
+       cycle ahead. ``a_wait_bound`` is checked in simulation only.
+     - none
+     - None.
+   * - N6
+     - None found at reset. ``fair_q`` (1) and ``pointer_q`` (all ones) are
+       rewritten before they are read.
+     - none
+     - None.
+   * - N7
+     - The draft of plan section 5.2 described the first candidate.
+     - minor
+     - Rewritten for the built form.
+
+The table gives the unplaced timing of the committed arbiter and of the
+built form (after N1), arrival at the D pin with clock to output, from the
+second review's scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Path
+     - Committed
+     - Built
+     - Difference
+   * - pick to grant register of slice 4
+     - 274.4 ps, 9 levels
+     - 297.0 ps, 7 levels
+     - +22.6 ps
+   * - pick to grant register of slice 0
+     - 259.5 ps, 5 levels
+     - 292.0 ps, 6 levels
+     - +32.5 ps
+   * - pick to grant register of slice 1
+     - 272.9 ps, 8 levels
+     - 351.1 ps, 8 levels
+     - +78.2 ps
+   * - pick to grant register of slice 5
+     - 273.7 ps, 9 levels
+     - 270.4 ps, 5 levels
+     - −3.3 ps
+   * - markers to ``pointer_q`` (depth, sets, choice)
+     - none
+     - 607.5 ps, 17 levels
+     - new
+   * - ``rel_request`` to any register
+     - 118.7 ps, 4 levels
+     - 123.0 ps, 4 levels
+     - +4.3 ps
+
+The table gives the ``workload`` run's windows on both arbiters, from
+``make bench-seeds`` on seeds 2000 to 2023 and from the committed case. A
+run stops at its first window below 1,000, so later windows count only the
+seeds that reached them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Window (lines out per 1,000 cycles)
+     - Backlog-first pick
+     - Depth-first pick
+   * - first window, two contexts in each east slice
+     - 999 on 8 of 24 seeds, else 1,000
+     - 999 on 6 of 24 seeds, else 1,000
+   * - skewed window, slice 7 at 1/4
+     - 999 on 1 of 17, else 1,000
+     - 999 on 2 of 18, else 1,000
+   * - window at 3/8, turns spread (committed case: 998 and 1,000)
+     - 998 to 999 on 16 seeds
+     - 1,000 on 16 seeds
+   * - window at 3/8, turns consecutive
+     - 990 to 993 on 16 seeds
+     - 998 to 1,000 on 16 seeds (1,000 on 2, 999 on 7, 998 on 7)
+
+The built form passes all twelve testbench runs and ``make
+arbiter-equiv``, whose reference is the arbiter before the eligibility
+register with ``formal/depth_first.sed`` applied. Eight mutants fail it:
+the short east eligibility window, the eligibility threshold one line high
+after one pick, a depth without the third marker, slices without a line in
+the deepest set, the second set never taken, one pointer for the fair round
+robin, a patience of one pick, and the passed count kept while no other
+slice waits. The misses at 999 in the first and skewed windows come from
+the traffic's gaps, as in section 9. The consecutive-turn case stays below
+1,000 and its cause was not traced.

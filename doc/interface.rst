@@ -482,10 +482,12 @@ above, as the table shows.
 From the pick of a line for release to its appearance at the host output
 register takes six cycles. In an idle block the host output register is
 loaded 12 edges (west slice) or 13 edges (east slice) after the edge that
-takes a multicast line. With traffic over four or more slices, where no
-slice takes more than a quarter of the lines, the block takes and delivers
-one line a cycle. Larger shares lose some host cycles (Stayton-ROB plan,
-section 5.2). One slice alone delivers one line every two cycles.
+takes a multicast line. With traffic over four or more slices, where every
+slice takes less than half of the lines, the block takes and delivers one
+line a cycle. A slice with half of the lines or more is held to one line
+every two cycles, as one slice alone is. Where one slice's contexts send
+their runs one after another, up to two host cycles in 1,000 can be lost
+(Stayton-ROB plan, section 10).
 
 5 Register ring
 ===============

@@ -1321,12 +1321,16 @@ testbench reports ``in_lines_per_kcycle`` and ``out_lines_per_kcycle`` from
 the ``workload`` run and ``one_slice_lines_per_kcycle`` from the
 ``one_slice`` run. The bars are 1,000, 1,000 and 500 lines per 1,000 cycles.
 
-The ``workload`` run follows the traffic model below. A second steady window
-of 8,000 cycles in the same run, with the same bars
-(``skewed_in_lines_per_kcycle`` and ``skewed_out_lines_per_kcycle``), has
-one context in each of slices 0, 1, 2, 3, 5 and 6 and two in slice 7, which
-then takes a quarter of the lines. There the lines arrive in runs of five
-consecutive lines of one context, and one line in ten is sent as repair.
+The ``workload`` run follows the traffic model below. Two more steady
+windows of 8,000 cycles in the same run have the same bars. The skewed
+window (``skewed_in_lines_per_kcycle`` and ``skewed_out_lines_per_kcycle``)
+has one context in each of slices 0, 1, 2, 3, 5 and 6 and two in slice 7,
+which then takes a quarter of the lines. The deep window
+(``deep_in_lines_per_kcycle`` and ``deep_out_lines_per_kcycle``) has three
+contexts in slice 7, two in slice 6 and one in each of slices 0, 1 and 5, so
+slice 7 takes 3/8 of the lines, and the turns of one slice's contexts are
+spread over the round. In both, each context's turn is a run of five
+consecutive lines, and one line in ten is sent as repair.
 
 * Eight contexts are spread over at least four slices, including the east
   slices 2, 3, 6 and 7.
@@ -1340,12 +1344,16 @@ consecutive lines of one context, and one line in ten is sent as repair.
 * Duplicates and out-of-window segments are sent after the steady window.
 
 One line a cycle out needs at least two slices with a releasable line in
-every cycle, because no slice is granted twice in a row. The backlog-first
-pick keeps this true where one slice takes a quarter of the lines and the
-others an eighth each, and not for every larger share (section 5.2). The
-traffic's repair lines can also leave a single slice with releasable lines
-for a cycle, and on other random seeds the run reads 999 at times
-(Stayton-ROB design review, section 9). A slice that
+every cycle, because no slice is granted twice in a row. A slice at half of
+the lines or more is at its own limit of one line every two cycles. Below
+that, the depth-first pick (section 5.2) keeps the other slices' lines for
+the cycles in which the deepest slice cannot be picked, and the three
+windows read 1,000 (bench ``workload``). Two cases still lose host cycles
+(Stayton-ROB design review, section 10). Where one slice's contexts take
+their turns one after another, so that 15 lines in a row go to slice 7, the
+deep window reads 998 to 1,000 over 16 seeds. The traffic's repair lines
+can also leave a single slice with releasable lines for a cycle, and on
+other seeds the first and skewed windows read 999 at times. A slice that
 takes a quarter of the traffic uses its macros in half of the cycles, one
 write and one read for every line.
 

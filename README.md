@@ -125,16 +125,16 @@ release 1.1 was not read for it.
 | Cells at first synthesis, slice | about 23,000 (at most 69,000 by the size check) | 33,673 at `CTX_PER_SLICE` = 4 | `slice_cell_counts` |
 | Cells at first synthesis, top | about 15,000 (at most 45,000 by the size check) | 31,846 | `top_place_1` |
 | `CTX_PER_SLICE` | the value in {4, 8, 16} nearest 23,000 cells | 4 (33,673 / 40,845 / 53,918 cells at 4 / 8 / 16) | `slice_cell_counts` |
-| Lines in per 1,000 cycles, four or more slices | at least 1,000 | 1,000 on two east slice pairs; 1,000 with slice 7 at a quarter of the lines and six slices at an eighth | `release_1_1` (bench `workload`, both windows, both levels) |
-| Lines out per 1,000 cycles | at least 1,000 | 1,000 and 1,000 in the same two windows (993 in the second on the arbiter before the backlog-first pick) | `release_1_1` (bench `workload`, both levels) |
-| Lines out per 1,000 cycles, larger shares | at least 1,000 | not met: 999 with shares of 3/8 and 2/8 (about one line in 800 lost), 967 with one slice at half; on other random seeds of the `workload` run, 999 in 3 of 22 windows | design review, section 9 (review cases and seeds run outside the repository) |
-| Wait of an eligible slice for its pick | bounded | at most 128 picks by design; 141 cycles from arrival held in bench `backpressure` | design review, section 9 |
+| Lines in per 1,000 cycles, four or more slices | at least 1,000 | 1,000 on two east slice pairs; 1,000 with slice 7 at a quarter of the lines and six slices at an eighth; 1,000 with slice 7 at 3/8, slice 6 at 2/8 and three slices at an eighth | bench `workload`, all three windows (RTL) |
+| Lines out per 1,000 cycles | at least 1,000 | 1,000 in each of the three windows (998 in the third on the backlog-first pick) | bench `workload` (RTL) |
+| Lines out per 1,000 cycles, other seeds and turn orders | at least 1,000 | not met everywhere: with slice 7's three contexts in consecutive turns, 998 to 1,000 over 16 seeds; on 24 seeds the first window reads 999 on 6 and the skewed window 999 on 2 of 18 (traffic gaps); a slice at half of the lines is at its own limit | `make bench-seeds` (design review, section 10) |
+| Wait of an eligible slice for its pick | bounded | passed over by at most 255 picks (assertion `a_wait_bound` in every run); 269 cycles from arrival held in bench `backpressure` | design review, section 10 |
 | Lines per 1,000 cycles, one slice | at least 500 | 500 | `release_1_1` (bench `one_slice`, both levels) |
 | Release pick to host port | at most 6 cycles | 6 edges on every slice (RTL assertions); in an idle block the host output register is loaded 12 edges (west slice) or 13 edges (east slice) after the edge that takes a multicast line | `release_1_1` (bench `latency`, both levels) |
 | Test-and-set | one cycle | one cycle (pipeline model, bench `dup_window`) | `make model`, bench `dup_window` |
 | Coverage, lines / branches | 90% / 90% | top 99.66% / 99.63%, slice 100% / 100% | `release_1_1` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | top 27 / 19 (one more proved equivalent), slice 29 / 19; the survivors have tests or arguments in `mutants_2` and `mutants_3` | `release_1_1` (`mutants_3`) |
-| Release arbiter against its form before the eligibility register, backlog rule added to both | equal at the outputs | k-induction proof passes, copies with a shorter window or a lower backlog threshold fail | `make arbiter-equiv` in CI (design review, sections 8 and 9) |
+| Release arbiter against its form before the eligibility register, depth rule added to both | equal at the outputs | k-induction proof passes, eight mutants (windows, thresholds, depth sets, pointers, patience) fail it and differ at the ports | `make arbiter-equiv` in CI (design review, sections 8 and 10) |
 | SLVT share | at most 35% of cells | slice 4.2%, top 14.0% (final netlists after the ECO stages) | `release_1_1` (own checks) |
 | Static IR drop | 3% per rail (top 2%, slice 1%) | slice 0.68% at 49.9 mW; top 1.74% at 431.7 mW with the slices | `release_1_1` |
 | Gate-level runs, slice / top | every run passes | 24 of 24 / 24 of 24 | `release_1_1` |
@@ -178,7 +178,8 @@ Other targets:
 | `make own-checks` | SLVT share, four-state simulation, scan flush and flat timing on the final netlists, and the release arbiter's equivalence proof |
 | `make slice-model-timing` | the top with each slice as its timing model, by slice interface and with the slew at the slices' inputs, for comparison with flat timing (a report, `top_split_1`) |
 | `make top-rc-compare` | the flow's routed top under the global route's estimate and under extraction, with capacitance per micron fitted by layer (a report, `top_rc_1`) |
-| `make arbiter-equiv` | proves the release arbiter cycle-equivalent to its form before the eligibility register with the backlog rule added (k-induction), and shows copies with a shortened window or a lower backlog threshold failing |
+| `make arbiter-equiv` | proves the release arbiter cycle-equivalent to its form before the eligibility register with the depth rule added (k-induction), and shows eight mutants failing |
+| `make bench-seeds` | runs the `workload` case over 24 seeds (`SEEDS`), with the 3/8 window's turns spread or consecutive (`TURNS`); not part of CI |
 | `make signoff` | rebuilds both levels to GDS with their ECO stages and runs `signoff` with `--record` at both levels (figures into `runs/signoff.csv`), then the views and the project's own checks. The top's flow starts on the slice's views before its ECO, and the slice's ECO, views and sign-off run beside the top's flow from synthesis on, so that the top's detailed route has the machine to itself once the slice's sign-off ends. The top's sign-off, the views and the own checks run side by side once the top's ECO stage has ended. The top's ECO stage reads the slice's final views and stops if the slice abstract differs from the one the top was built on |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) into `build/views` |
 
