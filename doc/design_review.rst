@@ -1778,11 +1778,14 @@ seeds that reached them.
 
 The built form passes all twelve testbench runs and ``make
 arbiter-equiv``, whose reference is the arbiter before the eligibility
-register with ``formal/depth_first.sed`` applied. Eight mutants fail it:
-the short east eligibility window, the eligibility threshold one line high
-after one pick, a depth without the third marker, slices without a line in
-the deepest set, the second set never taken, one pointer for the fair round
-robin, a patience of one pick, and the passed count kept while no other
-slice waits. The misses at 999 in the first and skewed windows come from
+register with ``formal/depth_first.sed`` applied. Seven mutants fail it and
+differ at the ports within the output check's 16 cycles: the short east
+eligibility window, the eligibility threshold one line high after one pick,
+a depth without the third marker, slices without a line in the deepest set,
+the second set never taken, one pointer for the fair round robin, and a
+patience of one pick. A mutant that keeps the passed count while no other
+slice waits (``formal/passed_kept.sed``) fails the proof's state checks, but
+its picks differ only after 31 picks, beyond the output check, which ran
+out of its 900 s. It is kept in ``formal/`` and left out of the list. The misses at 999 in the first and skewed windows come from
 the traffic's gaps, as in section 9. The consecutive-turn case stays below
 1,000 and its cause was not traced.

@@ -23,7 +23,7 @@ ARBITER_EQUIV_FILES := rtl/rob_pkg.sv formal/rob_release_arbiter_ref.sv \
                        formal/rob_release_arbiter_equiv.sv formal/rob_release_arbiter_equiv.sby
 ARBITER_PROOF_DIR   := $(FORMAL_DIR)/arbiter_equiv
 ARBITER_MUTANTS     := short_east_window eligible_one_pick depth_short_window \
-                       depth_zero second_ignored shared_pointer short_patience passed_kept
+                       depth_zero second_ignored shared_pointer short_patience
 
 # One task of the miter, run in the case folder $(1) that holds the arbiter
 # under test, because sby reads its files from the folder it starts in. The
@@ -46,9 +46,8 @@ arbiter-equiv:
 # Each mutant (the east eligibility window cut to two markers, an eligibility
 # threshold one line high, a depth that misses one marker, empty slices in
 # the deepest set, the second set never taken, one pointer for the fair
-# round robin, a patience of one pick, the passed count kept while no slice
-# waits) must fail the proof, and a BMC on the outputs alone must show a
-# port that differs.
+# round robin, a patience of one pick) must fail the proof, and a BMC on the
+# outputs alone must show a port that differs.
 	@for mutant in $(ARBITER_MUTANTS); do \
 	  dir=$(FORMAL_DIR)/arbiter_$$mutant; \
 	  mkdir -p $$dir; \

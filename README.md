@@ -134,7 +134,7 @@ release 1.1 was not read for it.
 | Test-and-set | one cycle | one cycle (pipeline model, bench `dup_window`) | `make model`, bench `dup_window` |
 | Coverage, lines / branches | 90% / 90% | top 99.66% / 99.63%, slice 100% / 100% | `release_1_1` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | top 27 / 19 (one more proved equivalent), slice 29 / 19; the survivors have tests or arguments in `mutants_2` and `mutants_3` | `release_1_1` (`mutants_3`) |
-| Release arbiter against its form before the eligibility register, depth rule added to both | equal at the outputs | k-induction proof passes, eight mutants (windows, thresholds, depth sets, pointers, patience) fail it and differ at the ports | `make arbiter-equiv` in CI (design review, sections 8 and 10) |
+| Release arbiter against its form before the eligibility register, depth rule added to both | equal at the outputs | k-induction proof passes, seven mutants (windows, thresholds, depth sets, pointers, patience) fail it and differ at the ports | `make arbiter-equiv` in CI (design review, sections 8 and 10) |
 | SLVT share | at most 35% of cells | slice 4.2%, top 14.0% (final netlists after the ECO stages) | `release_1_1` (own checks) |
 | Static IR drop | 3% per rail (top 2%, slice 1%) | slice 0.68% at 49.9 mW; top 1.74% at 431.7 mW with the slices | `release_1_1` |
 | Gate-level runs, slice / top | every run passes | 24 of 24 / 24 of 24 | `release_1_1` |
@@ -178,7 +178,7 @@ Other targets:
 | `make own-checks` | SLVT share, four-state simulation, scan flush and flat timing on the final netlists, and the release arbiter's equivalence proof |
 | `make slice-model-timing` | the top with each slice as its timing model, by slice interface and with the slew at the slices' inputs, for comparison with flat timing (a report, `top_split_1`) |
 | `make top-rc-compare` | the flow's routed top under the global route's estimate and under extraction, with capacitance per micron fitted by layer (a report, `top_rc_1`) |
-| `make arbiter-equiv` | proves the release arbiter cycle-equivalent to its form before the eligibility register with the depth rule added (k-induction), and shows eight mutants failing |
+| `make arbiter-equiv` | proves the release arbiter cycle-equivalent to its form before the eligibility register with the depth rule added (k-induction), and shows seven mutants failing |
 | `make bench-seeds` | runs the `workload` case over 24 seeds (`SEEDS`), with the 3/8 window's turns spread or consecutive (`TURNS`); not part of CI |
 | `make signoff` | rebuilds both levels to GDS with their ECO stages and runs `signoff` with `--record` at both levels (figures into `runs/signoff.csv`), then the views and the project's own checks. The top's flow starts on the slice's views before its ECO, and the slice's ECO, views and sign-off run beside the top's flow from synthesis on, so that the top's detailed route has the machine to itself once the slice's sign-off ends. The top's sign-off, the views and the own checks run side by side once the top's ECO stage has ended. The top's ECO stage reads the slice's final views and stops if the slice abstract differs from the one the top was built on |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) into `build/views` |
