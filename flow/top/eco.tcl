@@ -21,7 +21,7 @@ foreach corner $::env(CORNERS) {
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
-utl::report "ECO reference [array get ::clock_arrival::chosen]"
+puts "ECO reference [array get ::clock_arrival::chosen]"
 
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -145,11 +145,16 @@ if {[env_var_exists_and_non_empty ECO_SKEW_REGISTERS]} {
 
 # Kept nets time with their extracted parasitics. Nets that the resizer adds
 # have none and are timed as wire load (EST-0027), hence the margins.
+# The flow's hold cells stay as they are. Resized for slew, a hold cell at
+# a port lost its delay, and hold repair then put two new ones on the net.
+set flow_hold_cells [get_cells -quiet hold*]
+set_dont_touch $flow_hold_cells
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 eco_time "repair design"
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
 eco_time "repair setup"
+unset_dont_touch $flow_hold_cells
 
 # The HB delay cells, which the platform's *xp* pattern bars, are freed for
 # hold repair alone.
