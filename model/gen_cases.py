@@ -398,14 +398,17 @@ def case_one_slice(p):
     p.sync()
 
     # Every context of every slice has a full window ready at once. Round
-    # robin lets each context's first line out within two turns of the others.
+    # robin lets each context's first line out within two turns of the others,
+    # and every slice's first line leaves within the wait bound of 256 picks
+    # and 13 cycles after the last first line arrives.
     bindings = [p.bind(s, ctx) for s in range(SLICES) for ctx in range(CTX)]
     for number in range(1, W):
         for binding in bindings:
             p.mc(binding, binding.start + number)
     p.wait(100)
     for binding in bindings:
-        p.mc(binding, binding.start)
+        p.timed[(binding.ident, 0)] = (FIG_LATENCY_WEST, 256 + 13, False, True)
+        p.mc(binding, binding.start, timed=True)
         binding.next = binding.start + W
     p.sync()
     for first in bindings:
