@@ -22,10 +22,11 @@ specification.
 
 The block is not signed off yet. Every figure below names the run that made
 it, and section 9 lists what is still open. The figures are those of
-``release_1_0``, a full run of ``make signoff`` from a clean checkout, in
-which the slice signs off (``SIGNOFF PASS rob_slice``) and the top does not
-(``SIGNOFF OPEN rob_top``). The few figures that ``release_1_0`` does not
-measure keep the earlier runs they name.
+``release_1_2``, a run of ``make slice-base-views`` and then ``make signoff`` from a
+clean checkout, in which the slice signs off (``SIGNOFF PASS rob_slice``) and the top does not
+(``SIGNOFF OPEN rob_top``). The few figures that ``release_1_2`` does not
+measure keep the earlier runs they name, among them the comparison of
+section 8 with ``release_1_0``.
 
 The hand-off holds the views in the table.
 
@@ -37,20 +38,20 @@ The hand-off holds the views in the table.
      - Top (``rob_top``)
      - Slice (``rob_slice``)
    * - GDS
-     - routed top after its ECO stage (``release_1_0``), slices merged
-     - routed slice after its ECO stage (``release_1_0``)
+     - routed top after its ECO stage (``release_1_2``), slices merged
+     - routed slice after its ECO stage (``release_1_2``)
    * - abstract (LEF)
-     - written from the ECO stage's results in ``release_1_0``
-     - ``release_1_0``, equal to the abstract the top was laid out with
+     - written from the ECO stage's results in ``release_1_2``
+     - ``release_1_2``, equal to the abstract the top was laid out with
    * - timing model (Liberty at SS, TT and FF)
-     - written from the ECO stage's results in ``release_1_0``
-     - ``release_1_0``, written one corner at a time
+     - written from the ECO stage's results in ``release_1_2``
+     - ``release_1_2``, written one corner at a time
    * - register map
      - the Stayton-ROB interface specification, section 6
      -
    * - run records
-     - ``release_1_0``
-     - ``release_1_0``
+     - ``release_1_2``
+     - ``release_1_2``
 
 2 Outline and pins
 ==================
@@ -59,10 +60,10 @@ The hand-off holds the views in the table.
 ---------
 
 The slice die is 177.174 x 189.000 um with a core of 175.014 x 186.840 um,
-57.1% utilized (``release_1_0``). It holds nine SRAM macros (section 7)
+57.1% utilized (``release_1_2``). It holds nine SRAM macros (section 7)
 in the north half and its logic in the south half. Its 1,282 signal pins are
 all on M5 on the south edge, grouped by interface as the table shows
-(abstract of ``release_1_0``).
+(abstract of ``release_1_2``).
 
 .. list-table::
    :header-rows: 1
@@ -89,15 +90,15 @@ all on M5 on the south edge, grouped by interface as the table shows
 The supply pins are the M6 straps, 35 for each of VDD and VSS. The abstract
 obstructs M1 to M6 over the whole outline except a 1.08 um margin on the
 west and east edges and a 0.841 um margin on the north edge
-(``release_1_0``).
+(``release_1_2``).
 
 2.2 Top
 -------
 
 The top die is 817.344 x 438.210 um with a core of 815.184 x 436.050 um
-(``release_1_0``). Both outlines are within the goals fixed at RTL freeze,
+(``release_1_2``). Both outlines are within the goals fixed at RTL freeze,
 33,486 um² against 34,113 um² for the slice and 358,168 um² against
-364,380 um² for the top (sign-off records of ``release_1_0``). The slices are placed as the
+364,380 um² for the top (sign-off records of ``release_1_2``). The slices are placed as the
 table shows, with the north row facing the spine in R0 and the south row in
 MX, so that every slice's pin edge faces the spine.
 
@@ -125,7 +126,7 @@ The spine between the rows is 60.210 um high. The west strip is 39.744 um
 wide, the east strip 40.554 um and the three channels between the columns
 9.450 um. The slice rows reach the north and south die edges, so the pins of
 those edges stand over the strips and channels. The pins are listed by edge
-in the next table (abstract of ``release_1_0``). Along the west and east
+in the next table (abstract of ``release_1_2``). Along the west and east
 edges the position is y, along the north and south edges x.
 
 .. list-table::
@@ -213,7 +214,7 @@ of slices 0 and 4 leave through the west strip, 1 and 5 through channel 1,
 
 Around each slice the top keeps a halo without standard-cell rows of 5 um in
 x and 2 um in y, and a placement blockage fills each channel between two
-slices (final DEF of ``release_1_0``). The top routes signals on M2 to M7, and since the
+slices (final DEF of ``release_1_2``). The top routes signals on M2 to M7, and since the
 slice obstructs M1 to M6 and global route gives M7 over a slice no
 capacity, no top signal crosses a slice. Only the top's M7, M8 and M9
 supply straps pass over the slices.
@@ -291,7 +292,7 @@ own bump positions.
 
 The 3% limit per rail is shared as 2% for the top and 1% for the slice. The
 two levels are analysed apart and their drops add. The table gives the
-figures of the functional workload at TT in ``release_1_0``.
+figures of the functional workload at TT in ``release_1_2``.
 
 .. list-table::
    :header-rows: 1
@@ -304,43 +305,43 @@ figures of the functional workload at TT in ``release_1_0``.
      - Run
    * - top
      - VDD
-     - 1.60% (11.2 mV), limit 2%
+     - 1.64% (11.5 mV), limit 2%
      - over ``u_slice6``
-     - ``release_1_0``
+     - ``release_1_2``
    * - top
      - VSS
-     - 1.71% (12.0 mV), limit 2%
+     - 1.75% (12.3 mV), limit 2%
      - over ``u_slice4``
-     - ``release_1_0``
+     - ``release_1_2``
    * - slice
      - VDD
      - 0.64% (4.49 mV), limit 1%
      - SRAM clock buffer, north edge
-     - ``release_1_0``
+     - ``release_1_2``
    * - slice
      - VSS
      - 0.68% (4.79 mV), limit 1%
      - SRAM clock buffer, north edge
-     - ``release_1_0``
+     - ``release_1_2``
    * - sum
      - VDD
-     - 2.24%, limit 3%
+     - 2.29%, limit 3%
      -
-     - ``release_1_0``
+     - ``release_1_2``
    * - sum
      - VSS
-     - 2.39%, limit 3%
+     - 2.44%, limit 3%
      -
-     - ``release_1_0``
+     - ``release_1_2``
 
 Both levels rest on the SRAM power of section 7, which is an estimate.
 
 3.4 Power
 ---------
 
-Power is taken on the testbench's ``workload`` run (32,236 ns at the 909 ps
+Power is taken on the testbench's ``workload`` run (75,262 ns at the 909 ps
 core period) on the final netlists with extracted parasitics, at TT. The
-table gives it by part, from ``release_1_0``.
+table gives it by part, from ``release_1_2``.
 
 .. list-table::
    :header-rows: 1
@@ -349,21 +350,21 @@ table gives it by part, from ``release_1_0``.
    * - Part
      - Power
      - Run
-   * - top's own cells, clock tree 13.0 mW of it
-     - 27.7 mW
-     - ``release_1_0``
-   * - eight slices at 49.01 mW
-     - 392.1 mW
-     - ``release_1_0``
+   * - top's own cells, clock tree 14.0 mW of it
+     - 35.3 mW
+     - ``release_1_2``
+   * - eight slices at 50.27 mW
+     - 402.2 mW
+     - ``release_1_2``
    * - block in functional mode
-     - 419.8 mW
-     - ``release_1_0``
+     - 437.5 mW
+     - ``release_1_2``
    * - one slice, SRAMs (estimate, leakage 1.16 mW of it)
      - 41.4 mW
-     - ``release_1_0``
-   * - one slice, logic (clock tree 4.0 mW, leakage 0.07 mW)
-     - 7.6 mW
-     - ``release_1_0``
+     - ``release_1_2``
+   * - one slice, logic (clock tree 4.0 mW, leakage 0.06 mW)
+     - 8.9 mW
+     - ``release_1_2``
    * - block in shift mode
      - not analysed
      -
@@ -410,14 +411,14 @@ slice timing model. Clock gates are ``ICGx1_ASAP7_75t_R`` cells, opened by
 -----------------
 
 The table gives the clock figures by corner. The top rows come from the
-top's sign-off in ``release_1_0``, on the routed top after its ECO stage.
+top's sign-off in ``release_1_2``, on the routed top after its ECO stage.
 Sign-off reports neither the slice registers through the slice model nor
 the skew with derates, so those two rows keep the project's clock report on
 the scripted tree after global route (``top_tree_1``, on the placement of
 ``top_route_2``), which takes late arrivals. The slice rows come from the
-slice's sign-off in ``release_1_0``. Their arrivals are read from
+slice's sign-off in ``release_1_2``. Their arrivals are read from
 sign-off's timing tables, from which the figures of its port skew check
-(65.6 ps at TT, 60.8 ps at FF) come out again, and the port offsets are
+(46.3 ps at TT, 41.7 ps at FF) come out again, and the port offsets are
 taken against the mean of the registers of the same level. All values are
 in ps.
 
@@ -431,15 +432,15 @@ in ps.
      - FF
      - Run
    * - ``core_clk`` top registers, earliest to latest
-     - 357 to 587
-     - 284 to 476
-     - 242 to 413
-     - ``release_1_0``
+     - 354 to 555
+     - 281 to 447
+     - 239 to 385
+     - ``release_1_2``
    * - ``core_clk`` mean of the top's registers
-     - 513.2
-     - 410.6
-     - 352.5
-     - ``release_1_0``
+     - 501.8
+     - 400.5
+     - 343.2
+     - ``release_1_2``
    * - ``core_clk`` slice registers through the slice model
      - 674 to 687
      - 541 to 553
@@ -452,48 +453,48 @@ in ps.
      - 83.1 / 133.6
      - ``top_tree_1``
    * - ``core_clk`` port registers from the mean (limit 45.45)
-     - -51.5 to +74.0
-     - -47.7 to +65.6
-     - -44.8 to +60.8
-     - ``release_1_0``
+     - -40.8 to +53.4
+     - -37.8 to +46.3
+     - -35.6 to +41.7
+     - ``release_1_2``
    * - ``core_clk`` worst register clock pin slew (limit 60 at TT)
-     - 92.2
-     - 89.0 (2 pins over)
-     - 88.0
-     - ``release_1_0``
+     - 71.5
+     - 67.6 (3 pins over)
+     - 66.7
+     - ``release_1_2``
    * - ``ring_clk`` worst register clock pin slew (limit 60 at TT)
-     - 33.0
-     - 29.9
-     - 29.1
-     - ``release_1_0``
+     - 26.7
+     - 23.3
+     - 22.4
+     - ``release_1_2``
    * - slice tree insertion delay, mean of the registers
      - 264.2
      - 198.0
      - 162.2
-     - ``release_1_0``
+     - ``release_1_2``
    * - slice timing model, shortest / longest clock path (rise)
      - 197.6 / 279.1
      - 151.8 / 223.0
      - 125.6 / 191.7
-     - ``release_1_0``
+     - ``release_1_2``
    * - slice skew
      - 86.1
      - 72.1
      - 64.6
-     - ``release_1_0``
+     - ``release_1_2``
    * - slice port registers, worst distance from the mean (limit 45.45)
      - 38.7
      - 37.0
      - 35.3
-     - ``release_1_0``
+     - ``release_1_2``
 
-The insertion of up to 587 ps at SS at the top's registers
-(``release_1_0``) is set by the floorplan. The clock pin stands 189 um
+The insertion of up to 555 ps at SS at the top's registers
+(``release_1_2``) is set by the floorplan. The clock pin stands 189 um
 below the spine over a channel without rows, and the slices' pins are
 reached two levels below the trunk halves (the Stayton-ROB plan, section
-6.1). In ``release_1_0`` two ``core_clk`` pins of the repair skid's output
-register (``u_rp_skid.out_data[225]`` and ``[237]``) exceed the slew limit
-at TT (section 9).
+6.1). In ``release_1_2`` three ``core_clk`` pins of the multicast skid's
+registers (worst ``u_mc_skid.spare_data_q[223]``, 67.6 ps) exceed the slew
+limit at TT (section 9).
 
 4.3 Ring clock
 --------------
@@ -505,8 +506,8 @@ register-ring crossing, a four-phase handshake whose request and
 acknowledge pass two-flop synchronizers while address, data and status are
 held. Every crossing path is bounded to one core period (909 ps) in both
 modes, without hold checks. The tightest crossing (``cross_addr[2]`` into
-``cross_rdata[0]``) meets that bound by 7.4 ps at SS in both modes
-(``release_1_0``).
+``cross_rdata[0]``) meets that bound by 102.3 ps at SS in both modes
+(``release_1_2``).
 
 4.4 Core reset
 --------------
@@ -567,8 +568,8 @@ reads the register back after a ring reset.
 Every port budget is the part of the cycle taken outside the block, and it
 applies to every signal of the interface in both directions (the Stayton-ROB
 plan, section 9.5). The delays count from the clock edge as it arrives at
-the mean of the top's registers, which is 513.2 ps after the ``core_clk``
-pin and 563.2 ps after the ``ring_clk`` pin at SS (``release_1_0``).
+the mean of the top's registers, which is 501.8 ps after the ``core_clk``
+pin and 499.7 ps after the ``ring_clk`` pin at SS (``release_1_2``).
 For an input, the chip's path from that edge through its launching register
 to the pin must take at most the budget, and the input must not change
 before that edge. For an output, the chip has the budget from the pin to its
@@ -632,7 +633,7 @@ every input and 10 fF on every output.
 
 The slack of each interface at its budget is given in the next table, at SS
 for setup and at FF for hold, in ``func``, worst path at each endpoint of
-the top's sign-off in ``release_1_0``. The scan row leaves out chain 32,
+the top's sign-off in ``release_1_2``. The scan row leaves out chain 32,
 whose budget is on ``ring_clk``.
 
 .. list-table::
@@ -645,40 +646,43 @@ whose budget is on ``ring_clk``.
      - Hold, inputs
      - Hold, outputs
    * - multicast
-     - −8.3 ps
-     - +229.0 ps
-     - −6.3 ps
-     - +105.9 ps
+     - +8.3 ps
+     - +277.8 ps
+     - −0.7 ps
+     - +77.8 ps
    * - repair
-     - −16.1 ps
-     - +232.7 ps
-     - −8.8 ps
-     - +78.8 ps
+     - −8.2 ps
+     - +243.1 ps
+     - +1.8 ps
+     - +72.9 ps
    * - host
-     - −12.6 ps
-     - +148.4 ps
-     - +92.0 ps
-     - +30.9 ps
+     - −27.2 ps
+     - +131.3 ps
+     - +47.0 ps
+     - +43.0 ps
    * - core reset
-     - +179.7 ps
+     - +77.0 ps
      -
-     - +39.0 ps
+     - +102.7 ps
      -
    * - ring
-     - +3,676.7 ps
-     - +4,152.4 ps
-     - +46.5 ps
-     - +143.0 ps
+     - +3,914.1 ps
+     - +4,272.6 ps
+     - +146.1 ps
+     - +97.5 ps
    * - scan
-     - +112.2 ps
-     - +47.0 ps
-     - +72.4 ps
-     - +208.1 ps
+     - +113.8 ps
+     - +71.9 ps
+     - +69.3 ps
+     - +194.6 ps
 
-The inputs of the multicast and repair skids miss setup and hold, and
-``host_ready`` misses setup into the host output register. The worst setup
-path of the top is internal (section 9). The worst hold path at FF is
-``rp_data[240]`` into the repair skid's spare register (−8.8 ps).
+The multicast inputs miss hold by 0.7 ps, the repair inputs miss setup by
+8.2 ps, and ``host_ready`` misses setup into the host output register by
+27.2 ps. The worst setup
+path of the top is slice 3's credit, from ``u_slice3/in_credit`` into the ingress
+arbiter's counters (section 9). The worst hold path at FF is the multicast
+skid's input, from
+``mc_data[25]`` to ``u_mc_skid.out_data[25]`` (−0.7 ps).
 
 5.2 Slice ports
 ---------------
@@ -686,7 +690,7 @@ path of the top is internal (section 9). The worst hold path at FF is
 Inside the top, each slice port has a partition budget set from the longest
 of the eight slice placements in the routed top of ``top_route_2`` (the
 Stayton-ROB plan, section 9.5). Every slice layout since ``slice_route_3``
-has used these budgets, and the slice of ``release_1_0`` is signed off
+has used these budgets, and the slice of ``release_1_2`` is signed off
 against them. Its timing model carries the slice's own share of each
 path into the top's sign-off. In ``shift`` every slice port carries 5 ns.
 The budgets are given in the table.
@@ -734,7 +738,7 @@ The block has full scan with 36 chains on ports ``scan_in[35:0]`` and
 straight to its ports. Chains 33 to 35 are the top's own chains on
 ``core_clk`` and chain 32 its chain on ``ring_clk``. The chains are given in
 the table, with their lengths from the stitching of both levels in
-``release_1_0``.
+``release_1_2``.
 
 .. list-table::
    :header-rows: 1
@@ -757,7 +761,7 @@ the table, with their lengths from the stitching of both levels in
      - by clock branch, in bands across the slice
    * - 33 to 35
      - ``core_clk``
-     - 3,448 in 33, 3,449 in 34 and 35
+     - 3,467 in 33, 3,468 in 34 and 3,468 in 35
      - none
      - west, centre and east third of the top's flops, each clock gate's
        flops together
@@ -767,17 +771,17 @@ the table, with their lengths from the stitching of both levels in
      - none
      - the ring node's flops
 
-A full load therefore takes 3,449 shift cycles, 34.5 us at the shift
+A full load therefore takes 3,468 shift cycles, 34.7 us at the shift
 period. In the slice a lockup latch stands at each change of clock branch,
 nine in all, on the launching branch. The top's core chains have no lockup
 latch, so hold at their changes of clock branch rests on timing repair
 alone. The stitching of ``top_route_2`` counted 21 such changes, and
-``release_1_0`` does not report their number. Each flop passes its inverted
+``release_1_2`` does not report their number. Each flop passes its inverted
 output (QN) to the next scan input, so a pattern reaches ``scan_out``
 inverted once per flop and once per inverter that repair placed in the
 chain. The chains were shifted in simulation on the final netlists of both
 levels (``make scan-flush``), and all 4 chains pass in the slice and all
-36 in the top (``release_1_0``). No chain ends on the first flop of a
+36 in the top (``release_1_2``). No chain ends on the first flop of a
 synchronizer.
 
 Shift runs both clocks at 10 ns (100 MHz), and they stay asynchronous. Every
@@ -787,9 +791,9 @@ budget, and into the ring chain it is bounded by one shift period, because
 it must settle before the first shift edge and hold through the shift. The
 chip must therefore switch ``scan_en`` from a register on ``core_clk`` at
 least one shift period before the first shift edge. In ``shift``,
-``scan_en`` has +1,037.9 ps of setup slack at SS into the top's flops,
-+2,055.4 ps into the ring chain and +29.2 ps of hold at FF
-(``release_1_0``).
+``scan_en`` has +896.8 ps of setup slack at SS into the top's flops,
++1,979.7 ps into the ring chain and +47.1 ps of hold at FF
+(``release_1_2``).
 No capture mode is constrained, and capture at speed was not analysed.
 
 7 SRAM release
@@ -818,7 +822,7 @@ table gives them.
 No other shape is used. The withdrawn shapes ``fakeram_256x128`` and
 ``fakeram_256x64`` appear in none of the synthesized and final netlists and
 final DEFs of either level (``make check-withdrawn`` on the 12 netlists
-and DEFs of ``release_1_0``, run after that run on its build).
+and DEFs of ``release_1_2``, run after that run on its build).
 
 Both macros have a typical-only timing view at 0.7 V and 25 °C, with a clock
 to ``rd_out`` of 218 ps. Every timing run uses that view at SS, TT and FF,
@@ -829,7 +833,7 @@ on it and are estimates:
   worst flat setup path of ``top_signoff_1`` (−282.1 ps) and the
   slice's minimum-period margin,
 * the arcs of the slice timing model that reach an SRAM, among them the
-  setup of ``rel_grant`` at SS, which the model of ``release_1_0`` gives as
+  setup of ``rel_grant`` at SS, which the model of ``release_1_2`` gives as
   425.7 ps before the slice clock pin for a rising input without slew and
   492.4 ps for a falling input at 320 ps of slew,
 * the SRAM power of 41.4 mW per slice (section 3.4), which adds 1.6 mW per
@@ -969,15 +973,15 @@ slice's edge, or time them flat.
 ============
 
 The block is not signed off. The slice is: ``SIGNOFF PASS rob_slice`` in
-``release_1_0``, with setup +9.3 ps at SS, hold +7.2 ps at FF and no pin
+``release_1_2``, with setup +9.3 ps at SS, hold +7.2 ps at FF and no pin
 over the slew limit, after its ECO stage. The top is not:
-``SIGNOFF OPEN rob_top`` in ``release_1_0``, with 26 checks passed and
+``SIGNOFF OPEN rob_top`` in ``release_1_2``, with 26 checks passed and
 slack, clocks and electrical open. DRC, LVS, IR drop, power, the outline
 goal and the slice level pass. The withdrawn-shape check of section 7 is
 not part of ``make signoff`` and was run on the same build afterwards. The
 table lists
 every open item of the top, from its sign-off and the project's own checks
-in ``release_1_0``, with its figure.
+in ``release_1_2``, with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -987,40 +991,41 @@ in ``release_1_0``, with its figure.
      - Figure
      - Run
    * - top setup and hold
-     - functional setup −32.6 ps at SS on 33 of 26,001 endpoints (TNS
-       −219.8 ps), worst from ``u_stage_centre.out_valid[3]`` into
-       ``u_slice7/in_valid``. Hold −8.8 ps at FF on 39 endpoints, worst
-       ``rp_data[240]`` into ``u_rp_skid.spare_data_q[240]``, and on one
-       endpoint at SS (−10.1 ps) and TT (−13.8 ps), ``rp_data[0]`` into
-       ``u_rp_skid.spare_data_q[0]``, in both modes. Shift setup passes.
-     - ``release_1_0``
+     - functional setup −83.5 ps at SS on 53 of 26,115 endpoints (TNS
+       −784.6 ps), worst from ``u_slice3/in_credit`` into
+       ``u_ingress_arbiter.credit_q[14]``. Hold −0.7 ps at FF on 3 endpoints, worst
+       ``mc_data[25]`` into ``u_mc_skid.out_data[25]``, in both modes. Hold passes at SS and TT,
+       and shift setup passes.
+     - ``release_1_2``
    * - flat timing of the top
-     - functional setup −48.8 ps at SS (TNS −8.2 ns), worst ``rp_data[224]``
-       into ``u_rp_skid.spare_data_q[224]``, with the slice interfaces at
-       −39.9 ps at worst (ingress, section 8). Functional hold (+1.0 ps at
-       FF) and shift mode pass.
-     - ``release_1_0``
+     - functional setup −74.2 ps at SS (TNS −7.5 ns), worst ``u_slice3/u_fifo.credit``
+       into ``u_ingress_arbiter.credit_q[14]``, with the slice interfaces at
+       −74.2 ps at worst (ingress). Functional hold misses by 4.5 ps at FF,
+       and shift mode passes setup and misses hold at FF by the same amount.
+     - ``release_1_2``
    * - top slew
-     - 22 pins over 0.32 ns at SS, worst 0.486 ns at ``wire39645/A``, 13 at
-       TT and 9 at FF. No slice input is among them.
-     - ``release_1_0``
+     - 41 pins over 0.32 ns at SS, worst 0.474 ns at ``wire39460/A``, 27 at
+       TT and 37 at FF. No slice input is among them.
+     - ``release_1_2``
    * - top clocks
-     - port registers 74.0 ps from the mean at SS against 45.45 ps, on
-       1,050 of 2,438 port registers (worst
-       ``u_mc_skid.spare_data_q[550]``), and two ``core_clk`` pins of the
-       repair skid's output register at 89.0 ps of slew at TT against
-       60 ps. The ring clock's slew and port skew pass.
-     - ``release_1_0``
+     - port registers 53.4 ps from the mean at SS against 45.45 ps, on
+       4 of 2,439 port registers (worst
+       ``u_mc_skid.spare_data_q[566]``), and three ``core_clk`` pins of the
+       multicast skid's registers at up to 67.6 ps of
+       slew at TT against 60 ps. The ring clock's slew and port skew pass.
+     - ``release_1_2``
    * - four-state simulation of the top
      - passes on the RTL (3,300 core and 292 ring cycles, none unknown),
        with the release arbiter in the form Yosys elaborates from it, since
        Icarus Verilog cannot elaborate its line 63. That form leaves out
        the arbiter's immediate assertions.
-     - ``release_1_0``
+     - ``release_1_2``
 
-Flat timing on the results of ``release_1_0`` reads −48.8 ps of setup at SS
-and +1.0 ps of hold at FF in ``func``, and passes in ``shift`` with +7.4 ps
-of setup at SS and +1.0 ps of hold at FF. ``make signoff`` made every
-result of ``release_1_0`` from a clean checkout in one invocation, in
-4 h 28 min of wall time against the goal of five hours. It
-ended with an error from the failing flat timing check.
+Flat timing on the results of ``release_1_2`` reads −74.2 ps of setup at SS
+and −4.5 ps of hold at FF in ``func``. In ``shift`` it reads +102.3 ps
+of setup at SS and −4.5 ps of hold at FF. ``release_1_2`` was made from a clean
+checkout by ``make slice-base-views`` and then ``make signoff``, in 5 h 8 min
+of wall time from the first stage to the top's sign-off, with two layout
+trials and a CI trial beside it, against the goal of five hours (4 h 29 min
+in ``release_1_1``). ``make signoff`` ended with an error from the failing flat
+timing check.

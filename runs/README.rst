@@ -17,7 +17,7 @@ top's runs have a table of their own (Top layout runs, section 1).
 ``runs/signoff.csv`` is written by ``signoff run ... --record`` from
 ``make signoff`` and its parts (``make signoff-slice``, ``make
 signoff-top``). It holds the figures of the last recorded run of each
-level, here both levels' from ``release_1_1``.
+level, here both levels' from ``release_1_2``.
 
 1 Run table
 -----------
@@ -211,6 +211,15 @@ core after it.
    * - ``release_1_1``, ``462c6f6``
      - ``make signoff`` from a clean checkout, shift mode with ``scan_en``
        free, SIGNOFF PASS
+     - +9.3
+     - 0
+     - +7.2
+     - not judged
+     - 0
+     - 5,774 (sign-off's cell area; the same detailed route as
+       ``release_1_0``, byte for byte)
+   * - ``release_1_2``, ``66b198c``
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
      - +9.3
      - 0
      - +7.2

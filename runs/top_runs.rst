@@ -338,6 +338,33 @@ area of the top's own cells and taps, without the slices. A run marked
      - 0
      - 3,321 after iteration 1 (ECO route 0); sign-off DRC passes
      - 7,771 (sign-off's cell area)
+   * - ``top_place_9`` (trial clone, release 1.1's build)
+     - placement with the arbiter's set choice reading the eligibility
+       (design review, section 10, N1)
+     - -1.6; requests to centre +43.3
+     - -1.6
+     - +1.0 (ideal clock)
+     - not run
+     - not run
+     - not recorded
+   * - ``top_tree_3`` (trial clone, release 1.1's placement)
+     - clock tree and global route with the strips' gates on a node of
+       their own fed from the trunk's half
+     - -99.2 before repair, -46.8 after
+     - -8,542.6, -3,472.7
+     - -51.2 before repair (1,885 endpoints), -12.5 after
+     - 0
+     - not run
+     - not recorded
+   * - ``top_eco_6`` (trial clone, release 1.1's first route)
+     - ECO stage with the flow's hold cells kept through slew and setup
+       repair, stopped for memory in its route
+     - not recorded; 29 setup endpoints in the session after repair
+     - not recorded
+     - 164 hold endpoints in the session after repair
+     - not run
+     - not finished
+     - not recorded
    * - ``release_1_1``, ``462c6f6`` (clean checkout, backlog-first release pick)
      - first route stopped after two iterations, ECO stage, sign-off,
        flat timing
@@ -348,3 +375,14 @@ area of the top's own cells and taps, without the slices. A run marked
      - 0
      - 3,554 after iteration 1 (ECO route 0); sign-off DRC passes
      - 7,729 (sign-off's cell area)
+   * - ``release_1_2``, ``66b198c`` (clean checkout, depth-first release
+       pick, flow's hold cells kept in the ECO stage)
+     - first route stopped after two iterations, ECO stage, sign-off,
+       flat timing
+     - -56.2 before the ECO stage; -83.5 final report; -83.5 sign-off;
+       flat -74.2
+     - -3,258.8; -844.2; -784.6; flat -7,547.3
+     - -8.9; -0.2; -0.7 at FF (SS and TT pass); flat -4.5
+     - 0
+     - 3,760 after iteration 1 (ECO route 0); sign-off DRC passes
+     - 7,827 (sign-off's cell area)

@@ -12,47 +12,50 @@ metadata, and hosts the register ring node. The core clock is 1.1 GHz
 (909 ps) and the ring clock 100 MHz, on ASAP7 with the released SRAM shapes
 `fakeram7_64x256` and `fakeram7_256x32` (72 macros).
 
-<img src="runs/img/release_1_1.png" width="480" alt="rob_top routed after its ECO stage in release 1.1: eight slices in two rows along the spine">
+<img src="runs/img/release_1_2.png" width="480" alt="rob_top routed after its ECO stage in release 1.2: eight slices in two rows along the spine">
 
-The picture shows the routed top of release 1.1 after its ECO stage (run
-`release_1_1`, the final report's image scaled down), with the slices in
+The picture shows the routed top of release 1.2 after its ECO stage (run
+`release_1_2`, the final report's image scaled down), with the slices in
 two rows and the top's wiring in the spine and in the west and east strips.
 
 ## Status
 
-Release 1.1 is commit `462c6f6`. It is the layout of three changes to
-release 1.0: the release arbiter picks slices with a backlog first (design
-review, section 9), the slice's shift mode is timed with `scan_en` free,
-and the top's static crossing entry names bits 17 to 31 of each slice's
-`eg_meta` only. A clean checkout on an empty build made both levels from
-the RTL to GDS with their ECO stages, the hand-off views, both sign-off
-runs and the project's own checks (run `release_1_1`; `make
+Release 1.2 is commit `66b198c`. It is the layout of two changes to
+release 1.1: the release arbiter picks the deepest slice first (design
+review, section 10), and the top's ECO stage keeps the flow's hold cells
+through its slew and setup repair. A clean checkout on an empty build made
+both levels from the RTL to GDS with their ECO stages, the hand-off views,
+both sign-off runs and the project's own checks (run `release_1_2`; `make
 slice-base-views` and then `make signoff`, with the clone moved forward
 before the stages that read the changed files, section 1 of its record).
-The slice is signed off, in shift mode too with the gated registers'
-paths timed. The top is not signed off: `SIGNOFF OPEN rob_top`, with
-slack, clocks and electrical open, and flat timing fails functional setup
-at SS and hold at FF. Every open item stands in `signoff/pending` with its
-figure, and `signoff run --release` was not run. The top's timing is worse
-than in release 1.0 (setup -43.3 ps against -32.6 ps, hold -16.8 ps
-against -8.8 ps): its first route, on the placement that the changed
-arbiter moved, left the ECO stage twice the hold endpoints.
+The slice is signed off. The top is not signed off: `SIGNOFF OPEN
+rob_top`, with slack, clocks and electrical open, and flat timing fails
+functional setup at SS and hold at FF. Every open item stands in
+`signoff/pending` with its figure, and `signoff run --release` was not
+run. Against release 1.0 the top is better in hold (-0.7 ps on 3
+endpoints against -8.8 ps on 39), port skew (53.4 ps against 74.0 ps) and
+clock slew (67.6 ps against 89.0 ps), and worse in setup (-83.5 ps against
+-32.6 ps), slew pins (41 against 22) and flat setup (-74.2 ps against
+-48.8 ps). The setup and slew misses come from wire buffers that the ECO
+stage adds and times without wire, above all one on slice 3's credit net;
+no ECO has been made on them yet.
 
 The RTL was frozen at `7f951cc`, and two changes followed, each with its
 reason and review: the release merges OR their slices by column
 (`f7a08b1`, design review, section 7), and the release arbiter registers
 each slice's eligibility a cycle ahead, so that its pick reads registered
-bits only (`627851f`, design review, section 8). The arbiter then picks
-slices with a backlog of two or more lines first, so that a slice carrying
-a larger share of the traffic does not leave the host port idle (design
-review, section 9). The arbiter is cycle-equivalent to its form before the
-eligibility register with the same backlog rule, which `make
-arbiter-equiv` proves in CI. The slice's port budgets were derived again from the wire
+bits only (`627851f`, design review, section 8). The arbiter now picks
+the eligible slice holding the most lines beyond its grants in flight
+first, so that a slice carrying a larger share of the traffic does not
+leave the host port idle (`685e966`, design review, section 10), in place
+of the backlog-first pick of release 1.1 (section 9). The arbiter is
+cycle-equivalent to its form before the eligibility register with the same
+depth rule, which `make arbiter-equiv` proves in CI. The slice's port budgets were derived again from the wire
 lengths of the routed top (run `slice_route_3`, plan, section 9.5).
 
 The slice passes sign-off with setup +9.3 ps at SS and hold +7.2 ps at FF,
 the figures of `slice_signoff_3`, and in shift mode, with `scan_en` free,
-setup +4,231.9 ps at SS and hold +7.2 ps at FF (`release_1_1`). Its ECO stage repairs hold and slew on
+setup +4,231.9 ps at SS and hold +7.2 ps at FF (`release_1_2`). Its ECO stage repairs hold and slew on
 the routed slice and routes the changed nets in one pass (`slice_eco_4`).
 Its views give each input's setup as a table over the input slew and the
 kit's 320 ps slew limit (`top_split_1`).
@@ -63,34 +66,37 @@ stops after two iterations, since it serves only the extraction that the
 ECO stage repairs on. The ECO stage, on the slice's final views, delays the
 clock of the ingress credit counters, repairs slew, setup and hold, moves
 each hold cell beside its load, and routes every net again, to no marker.
-In `release_1_1` the top's sign-off passes DRC, LVS, IR drop (1.74%),
-power (431.7 mW at TT on the workload), crossings and the outline goal,
-and misses these (release 1.0's figures in brackets):
+The flow's own hold cells are kept through the stage's slew and setup
+repair. In `release_1_2` the top's sign-off passes DRC, LVS, IR drop
+(1.75%), power (437.5 mW at TT on the workload), crossings and the outline
+goal, and misses these (release 1.0's figures in brackets):
 
-| Class | Figure in `release_1_1` | Worst |
+| Class | Figure in `release_1_2` | Worst |
 |---|---|---|
-| Setup at SS | -43.3 ps on 283 of 26,041 endpoints, TNS -3,917 ps (-32.6 ps on 33) | `rp_data[19]` into the repair skid |
-| Hold at FF / TT | -16.8 ps on 97 endpoints / -4.4 ps on 1 (-8.8 ps on 39 at FF) | `u_rp_skid.spare_data_q[273]` into `u_rp_skid.out_data[273]` |
-| Slew at SS | 19 pins over 0.32 ns, worst 0.468 ns (22 pins) | `input617/A` |
-| Port skew at SS | 72.7 ps against 45.5 ps, 965 of 2,439 port registers over (74.0 ps) | `u_rp_skid.out_data[264]` |
-| Core clock slew at TT | 86.8 ps against 60 ps on 5 pins (89.0 ps) | `u_rp_skid.out_data[264]` |
-| Flat timing, functional | setup -66.5 ps at SS (TNS -15,416.5 ps), hold -16.8 ps at FF; shift setup passes (-48.8 ps, hold passing) | `rp_data[19]` into the repair skid |
+| Setup at SS | -83.5 ps on 53 of 26,115 endpoints, TNS -784.6 ps (-32.6 ps on 33) | slice 3's `in_credit` into `u_ingress_arbiter.credit_q[14]` |
+| Hold at FF | -0.7 ps on 3 endpoints (-8.8 ps on 39) | `mc_data[25]` into `u_mc_skid.out_data[25]` |
+| Slew at SS | 41 pins over 0.32 ns, worst 0.474 ns (22 pins) | `wire39460/A` |
+| Port skew at SS | 53.4 ps against 45.5 ps, 4 of 2,439 port registers over (74.0 ps) | `u_mc_skid.spare_data_q[566]` |
+| Core clock slew at TT | 67.6 ps against 60 ps on 3 pins (89.0 ps) | `u_mc_skid.spare_data_q[223]` |
+| Flat timing, functional | setup -74.2 ps at SS (TNS -7,547.3 ps), hold -4.5 ps at FF; shift setup passes (-48.8 ps, hold passing) | slice 3's credit into the ingress arbiter |
 
 Each class has had three or more attempts at its cause, each with its
 record (`signoff/pending` names them). The best figures stand in different
-runs: setup -18.3 ps and port skew 59.0 ps in `top_signoff_3`, on the
-scalar slice model, and 14 slew pins in `top_split_2`. Flat timing, which
-the scalar model hid, is best in release 1.0 (-48.8 ps, against -72.3 ps
-on the scalar model). In `release_1_1` the worst setup paths are all the
-repair skid's input ports, through the ECO stage's hold cells (-43.3 to
--38.8 ps). The first route on the placement that the changed arbiter moved
-left the ECO stage 679 hold endpoints against 328 in release 1.0, and its
-551 hold cells on the skid inputs cost setup. The hold misses and the port
-skew are on the ingress skids, whose registers are clocked up to 73 ps
-from the ports' mean.
+runs: setup -18.3 ps in `top_signoff_3`, on the scalar slice model, port
+skew 53.4 ps and hold -0.7 ps in `release_1_2`, and 14 slew pins in
+`top_split_2`. Flat timing, which the scalar model hid, is best in release
+1.0 (-48.8 ps, against -72.3 ps on the scalar model). In `release_1_2` the
+four worst setup paths are slice 3's credit into its counter bits (-58.6 to
+-83.5 ps), through a `BUFx2` wire buffer that the ECO stage put halfway
+along the net from the east column to the west strip and timed without
+wire, and the next is the reset register into the host port's acceptance
+(-29.4 ps). Keeping the flow's hold cells took the ECO stage from 679 hold
+endpoints in release 1.1 to 2 and its hold cells from 551 to 7, and its
+slew repair then buffered more long nets, which makes most of the slew
+misses.
 
-Release 1.1 took 4 h 29 min from the first stage to the top's sign-off
-(`release_1_1`, section 1). `make signoff` took 4 h 28 min in `release_1_0`, against about nine hours
+Release 1.2 took 5 h 8 min from the first stage to the top's sign-off
+(`release_1_2`, section 1), with two trials and a CI trial beside it. `make signoff` took 4 h 28 min in `release_1_0`, against about nine hours
 summed from the stages of `make_signoff_3` on an earlier machine. Most of
 that is the machine: the slice's detailed route wrote the same database in
 24 minutes against 58. The flow's own cuts are the slice's route at
@@ -100,7 +106,7 @@ top's first route stopped after two iterations (`release_1_0`, section 3).
 
 The table gives each target with the figure of the run named in its row.
 Rows that name `release_1_0` for the top give release 1.0's figure where
-release 1.1 was not read for it.
+release 1.2 was not read for it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -108,20 +114,20 @@ release 1.1 was not read for it.
 | Core clock, placed setup WNS / TNS at SS, top | 909 ps; WNS no worse than -45 ps at placement | -0.5 ps / -1.2 ps with the eligibility register (-52.3 ps / -52.3 ps after the merge change) | `top_place_7` (`top_route_2`) |
 | Hold at FF (ideal clocks), slice / top | not negative | +0.1 ps / +0.0 ps | `slice_place_3`, `top_place_6` |
 | Top after the clock tree and repair, setup / hold | not negative | -52.6 ps / +5.5 ps at FF on the rebuilt slice's views; -58.9 ps / +5.9 ps after 2,779 hold buffers on the earlier ones (stock tree: -216.3 ps / +1.3 ps after 8,732) | `top_route_4`; `top_route_3` (`top_route_2`) |
-| Top at global route, setup / hold | not negative; bar before detailed route -10 ps | -70.8 ps (TNS -1,156.5 ps) / +8.3 ps, 0 overflow, on the slice's setup tables (-86.5 ps / -2.2 ps in `release_1_0`; -27.6 ps, TNS -620 ps / +3.5 ps on the scalar model in `top_route_4`) | `release_1_1` (`release_1_0`, `top_route_4`) |
+| Top at global route, setup / hold | not negative; bar before detailed route -10 ps | -36.0 ps (TNS -1,074.2 ps) / +0.6 ps, 0 overflow, on the slice's setup tables (-70.8 ps / +8.3 ps in `release_1_1`, -86.5 ps / -2.2 ps in `release_1_0`; -27.6 ps, TNS -620 ps / +3.5 ps on the scalar model in `top_route_4`) | `release_1_2` (`release_1_1`, `release_1_0`, `top_route_4`) |
 | Top clock tree, port registers from the mean / ring clock slew at TT | within 45.45 ps / at most 60 ps | within 35 ps / 40 ps, 4 core clock pins at 66 ps | `top_tree_1` |
-| Top global route / detailed route | no overflow / clean | 0 overflow tiles / the ECO stage's route of every net 0 markers after seven iterations (the first route stops after two, with 3,554 markers, since only extraction reads it) | `release_1_1` |
-| Top routed, final report setup / hold | not negative | after the ECO stage, -51.3 ps (TNS -6,724.9 ps) / -17.1 ps on the flow's extraction; before it, on the first route, -60.1 ps / -34.4 ps at FF (419 / 679 endpoints) in the ECO stage's session (-32.6 ps / -13.1 ps after, -42.9 ps / -26.3 ps before, in `release_1_0`) | `release_1_1` (`top_route_4` for a full first route: -55.6 ps / -28.7 ps on the scalar model) |
-| Top sign-off setup / hold, functional | not negative at SS and FF | -43.3 ps at SS (283 endpoints, TNS -3,917 ps, `rp_data[19]` into the repair skid) / -16.8 ps at FF (97 endpoints, inside the repair skid), -4.4 ps at TT on one; -32.6 ps / -8.8 ps in `release_1_0`; best setup -18.3 ps on the scalar model | `release_1_1` (`release_1_0`, `top_signoff_3`) |
-| Top sign-off setup, shift | not negative | passes, +259.2 ps at SS (-6.8 ps on one crossing in `top_signoff_1`) | `release_1_1` |
-| Top DRC / LVS | clean | pass (722 of 3,608 windows, as sign-off draws them) / pass | `release_1_1` |
-| Top slew / port skew | at most 0.32 ns / 45.5 ps | 19 pins over, worst 0.468 ns / 72.7 ps at SS, 965 of 2,439 port registers over; best 14 pins (`top_split_2`) and 59.0 ps (`top_signoff_3`) | `release_1_1` |
-| Flat timing, functional, setup at SS / hold at FF | not negative | -66.5 ps (TNS -15.4 ns, `rp_data[19]` into the repair skid) / -16.8 ps; shift +259.2 ps / -16.8 ps; -48.8 ps / +1.0 ps in `release_1_0`, -72.3 ps on the scalar model | `release_1_1` (own checks) |
+| Top global route / detailed route | no overflow / clean | 0 overflow tiles / the ECO stage's route of every net 0 markers after eight iterations (the first route stops after two, with 3,760 markers, since only extraction reads it) | `release_1_2` |
+| Top routed, final report setup / hold | not negative | after the ECO stage, -83.5 ps (TNS -844.2 ps) / -0.2 ps on the flow's extraction; before it, on the first route, -56.2 ps / -8.9 ps at FF (280 / 2 endpoints) in the ECO stage's session, +4.9 ps / +5.5 ps after its repair (-51.3 ps / -17.1 ps after the stage in `release_1_1`, -32.6 ps / -13.1 ps in `release_1_0`) | `release_1_2` (`top_route_4` for a full first route: -55.6 ps / -28.7 ps on the scalar model) |
+| Top sign-off setup / hold, functional | not negative at SS and FF | -83.5 ps at SS (53 endpoints, TNS -784.6 ps, slice 3's credit into the ingress arbiter) / -0.7 ps at FF (3 endpoints, `mc_data[25]` into the multicast skid); -32.6 ps / -8.8 ps in `release_1_0`, -43.3 ps / -16.8 ps in `release_1_1`; best setup -18.3 ps on the scalar model | `release_1_2` (`release_1_0`, `release_1_1`, `top_signoff_3`) |
+| Top sign-off setup, shift | not negative | passes at SS (-6.8 ps on one crossing in `top_signoff_1`) | `release_1_2` |
+| Top DRC / LVS | clean | pass (722 of 3,608 windows, as sign-off draws them) / pass | `release_1_2` |
+| Top slew / port skew | at most 0.32 ns / 45.5 ps | 41 pins over, worst 0.474 ns / 53.4 ps at SS, 4 of 2,439 port registers over; best 14 pins (`top_split_2`) | `release_1_2` |
+| Flat timing, functional, setup at SS / hold at FF | not negative | -74.2 ps (TNS -7.5 ns, slice 3's credit into the ingress arbiter) / -4.5 ps; shift +102.3 ps / -4.5 ps; -48.8 ps / +1.0 ps in `release_1_0`, -66.5 ps / -16.8 ps in `release_1_1`, -72.3 ps on the scalar model | `release_1_2` (own checks) |
 | Slice model against flat timing, setup at SS by interface | (the model is what the top is signed off with) | optimistic by 7 to 45 ps on five interfaces and 9.9 ps pessimistic on egress, with setup tables over the input slew (up to 102 ps with the scalar model, `top_split_1`); hold at FF 8 to 15 ps optimistic on four interfaces; 28 slice inputs over 320 ps, all of them header bits 0 to 6, which the slice does not read | `release_1_0` (`make slice-model-timing`, functional mode) |
-| Slice sign-off setup / hold | not negative at SS and FF, every mode | functional +9.3 ps at SS / +7.2 ps at FF; shift, with `scan_en` free, +4,231.9 ps / +7.2 ps; SIGNOFF PASS | `release_1_1` |
+| Slice sign-off setup / hold | not negative at SS and FF, every mode | functional +9.3 ps at SS / +7.2 ps at FF; shift, with `scan_en` free, +4,231.9 ps / +7.2 ps; SIGNOFF PASS | `release_1_2` |
 | Slice on the re-derived budgets, final report setup / hold | not negative | +9.04 ps / -5.21 ps at FF, the same from an empty build; after the ECO stage +9.28 ps / -0.18 ps (+5.50 ps in the ECO session), routed clean, 0 slew pins | `slice_route_3`, `slice_route_4`, `slice_eco_4` |
-| Slice DRC / LVS / router markers | clean | pass / pass / 0 after the ECO stage's route | `release_1_1` |
-| Slice slew | at most 0.32 ns | none over (63 pins over, worst 0.347 ns, before the ECO stage in `slice_signoff_2`) | `release_1_1` |
+| Slice DRC / LVS / router markers | clean | pass / pass / 0 after the ECO stage's route | `release_1_2` |
+| Slice slew | at most 0.32 ns | none over (63 pins over, worst 0.347 ns, before the ECO stage in `slice_signoff_2`) | `release_1_2` |
 | Cells at first synthesis, slice | about 23,000 (at most 69,000 by the size check) | 33,673 at `CTX_PER_SLICE` = 4 | `slice_cell_counts` |
 | Cells at first synthesis, top | about 15,000 (at most 45,000 by the size check) | 31,846 | `top_place_1` |
 | `CTX_PER_SLICE` | the value in {4, 8, 16} nearest 23,000 cells | 4 (33,673 / 40,845 / 53,918 cells at 4 / 8 / 16) | `slice_cell_counts` |
@@ -129,23 +135,23 @@ release 1.1 was not read for it.
 | Lines out per 1,000 cycles | at least 1,000 | 1,000 in each of the three windows (998 in the third on the backlog-first pick) | bench `workload` (RTL) |
 | Lines out per 1,000 cycles, other seeds and turn orders | at least 1,000 | not met everywhere: with slice 7's three contexts in consecutive turns, 998 to 1,000 over 16 seeds; on 24 seeds the first window reads 999 on 6 and the skewed window 999 on 2 of 18 (traffic gaps); a slice at half of the lines is at its own limit | `make bench-seeds` (design review, section 10) |
 | Wait of an eligible slice for its pick | bounded | passed over by at most 255 picks (assertion `a_wait_bound` in every run); 269 cycles from arrival held in bench `backpressure` | design review, section 10 |
-| Lines per 1,000 cycles, one slice | at least 500 | 500 | `release_1_1` (bench `one_slice`, both levels) |
-| Release pick to host port | at most 6 cycles | 6 edges on every slice (RTL assertions); in an idle block the host output register is loaded 12 edges (west slice) or 13 edges (east slice) after the edge that takes a multicast line | `release_1_1` (bench `latency`, both levels) |
+| Lines per 1,000 cycles, one slice | at least 500 | 500 | `release_1_2` (bench `one_slice`, both levels) |
+| Release pick to host port | at most 6 cycles | 6 edges on every slice (RTL assertions); in an idle block the host output register is loaded 12 edges (west slice) or 13 edges (east slice) after the edge that takes a multicast line | `release_1_2` (bench `latency`, both levels) |
 | Test-and-set | one cycle | one cycle (pipeline model, bench `dup_window`) | `make model`, bench `dup_window` |
-| Coverage, lines / branches | 90% / 90% | top 99.66% / 99.63%, slice 100% / 100% | `release_1_1` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 27 / 19 (one more proved equivalent), slice 29 / 19; the survivors have tests or arguments in `mutants_2` and `mutants_3` | `release_1_1` (`mutants_3`) |
+| Coverage, lines / branches | 90% / 90% | top 99.68% / 99.65%, slice 100% / 100% | `release_1_2` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 27 / 19, slice 29 / 19; the survivors have tests or arguments in `mutants_2` and `mutants_4` | `release_1_2` (`mutants_4`) |
 | Release arbiter against its form before the eligibility register, depth rule added to both | equal at the outputs | k-induction proof passes, seven mutants (windows, thresholds, depth sets, pointers, patience) fail it and differ at the ports | `make arbiter-equiv` in CI (design review, sections 8 and 10) |
-| SLVT share | at most 35% of cells | slice 4.2%, top 14.0% (final netlists after the ECO stages) | `release_1_1` (own checks) |
-| Static IR drop | 3% per rail (top 2%, slice 1%) | slice 0.68% at 49.9 mW; top 1.74% at 431.7 mW with the slices | `release_1_1` |
-| Gate-level runs, slice / top | every run passes | 24 of 24 / 24 of 24 | `release_1_1` |
-| Scan flush, slice / top | every chain | 4 of 4 chains / 36 of 36 chains | `release_1_1` (own checks) |
-| Four-state simulation, slice / top | no unknown value after reset | slice passes (1,000 cycles, none unknown) / top passes (3,300 core and 292 ring cycles, none unknown), with the release arbiter as Yosys elaborates it, its immediate assertions left out | `release_1_1` (own checks) |
+| SLVT share | at most 35% of cells | slice 4.2%, top 9.0% (final netlists after the ECO stages) | `release_1_2` (own checks) |
+| Static IR drop | 3% per rail (top 2%, slice 1%) | slice 0.68% at 50.3 mW; top 1.75% at 437.5 mW with the slices | `release_1_2` |
+| Gate-level runs, slice / top | every run passes | 24 of 24 / 24 of 24 | `release_1_2` |
+| Scan flush, slice / top | every chain | 4 of 4 chains / 36 of 36 chains | `release_1_2` (own checks) |
+| Four-state simulation, slice / top | no unknown value after reset | slice passes (1,000 cycles, none unknown) / top passes (3,300 core and 292 ring cycles, none unknown), with the release arbiter as Yosys elaborates it, its immediate assertions left out | `release_1_2` (own checks) |
 | Slice outline at 56% utilization | from the routed layout | 178.8 x 190.8 um (built 177.2 x 189.0 um); top 825.3 x 441.5 um | `rtl_freeze` |
-| Withdrawn SRAM shapes | none in any netlist or DEF | none in the synthesized and final netlists and final DEFs of both levels (12 files) | `release_1_1` (`make check-withdrawn` afterwards) |
+| Withdrawn SRAM shapes | none in any netlist or DEF | none in the synthesized and final netlists and final DEFs of both levels (12 files) | `release_1_2` (`make check-withdrawn` afterwards) |
 
 The bench, coverage and mutant figures are signoff's own, from the
-sign-off runs of `release_1_1` (the slice's on the testbench of `f8f1e47`)
-and from `signoff run signoff/NAME.toml --only ...` in `mutants_3`. CI runs
+sign-off runs of `release_1_2` (the slice's on the testbench of `685e966`)
+and from `signoff run signoff/NAME.toml --only ...` in `mutants_4`. CI runs
 the same checks on every commit.
 Every slack above rests on the SRAMs' typical-only timing view, derated 10%.
 `top_route_2` and `top_route_3` read the views of `slice_route_2`. From
