@@ -1025,7 +1025,7 @@ Flat timing on the results of ``release_1_2`` reads −74.2 ps of setup at SS
 and −4.5 ps of hold at FF in ``func``. In ``shift`` it reads +102.3 ps
 of setup at SS and −4.5 ps of hold at FF. ``release_1_2`` was made from a clean
 checkout by ``make slice-base-views`` and then ``make signoff``, in 5 h 8 min
-of wall time from the first stage to the top's sign-off, with two layout
+of wall time from the first stage to the top's sign-off, with three layout
 trials and a CI trial beside it, against the goal of five hours (4 h 29 min
 in ``release_1_1``). ``make signoff`` ended with an error from the failing flat
 timing check.

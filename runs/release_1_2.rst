@@ -33,7 +33,7 @@ testbench of ``685e966`` and the top's that of ``66b198c``. The release's
 commit is ``66b198c``.
 
 The table gives the end of each stage, from the stamps of the stages, the
-logs and the sign-off folders. Two trials ran beside the run (section 4)
+logs and the sign-off folders. Three trials ran beside the run (section 4)
 and a CI trial beside the top's route, so the top's global and detailed
 route took longer than in ``release_1_1``.
 

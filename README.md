@@ -96,7 +96,7 @@ slew repair then buffered more long nets, which makes most of the slew
 misses.
 
 Release 1.2 took 5 h 8 min from the first stage to the top's sign-off
-(`release_1_2`, section 1), with two trials and a CI trial beside it. `make signoff` took 4 h 28 min in `release_1_0`, against about nine hours
+(`release_1_2`, section 1), with three layout trials and a CI trial beside it. `make signoff` took 4 h 28 min in `release_1_0`, against about nine hours
 summed from the stages of `make_signoff_3` on an earlier machine. Most of
 that is the machine: the slice's detailed route wrote the same database in
 24 minutes against 58. The flow's own cuts are the slice's route at
